@@ -1,0 +1,150 @@
+# Brunig-TGEN build. Every output lies under build/.
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+BUILD := build
+PLATFORM := $(BUILD)/platform
+SYNTH := $(BUILD)/synth
+ENGINE := $(BUILD)/tgen_engine
+CI := $(BUILD)/ci
+
+# Four pinned cores for every tool
+CPUS ?= 0-3
+OPENROAD := taskset -c $(CPUS) openroad -no_init -exit
+YOSYS := TMPDIR=/tmp taskset -c $(CPUS) yosys -q
+
+RTL := $(sort $(wildcard rtl/*.sv))
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(sort $(wildcard $(KIT)/lef/* $(KIT)/lib/NLDM/* $(KIT)/gds/* $(KIT)/KLayout/* \
+  $(KIT)/drc/* $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl))
+TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
+
+.PHONY: all platform synth-engine synth-top engine-floorplan engine-scan engine-power \
+  engine-place engine-repair engine-detail engine-views withdrawn-macro-check \
+  floorplan-check floorplan-check-fails ci-flow test clean FORCE
+
+all: engine-views synth-top
+
+# A step reruns when the content of its inputs changes, not their dates: its
+# stamp holds a hash of the inputs and the tools, and is rewritten only when
+# that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run-time platform, without the withdrawn SRAM
+platform: $(PLATFORM)/manifest.sha256
+
+$(PLATFORM)/manifest.sha256: $(BUILD)/platform.inputs
+	bash flow/platform.sh $(PLATFORM)
+
+$(BUILD)/platform.inputs: flow/platform.sh $(KIT_FILES) FORCE
+	$(stamp)
+
+# Synthesis, one run per level; the top sees the hardened engine as a black box
+synth-engine: $(SYNTH)/tgen_engine.v
+synth-top: $(SYNTH)/tgen_top.v
+
+$(SYNTH)/%.inputs: flow/synth.tcl $(RTL) $(PLATFORM)/manifest.sha256 FORCE
+	$(stamp)
+
+$(SYNTH)/tgen_engine.v: $(SYNTH)/tgen_engine.inputs
+	TOP=tgen_engine SOURCES="$(RTL)" NETLIST=$@ \
+	  $(YOSYS) -c flow/synth.tcl -l $(SYNTH)/tgen_engine.log
+
+$(SYNTH)/tgen_top.v: $(SYNTH)/tgen_top.inputs
+	TOP=tgen_top SOURCES="$(RTL)" BLACKBOXES=tgen_engine NETLIST=$@ \
+	  $(YOSYS) -c flow/synth.tcl -l $(SYNTH)/tgen_top.log
+
+# Engine stages, each reading the database of the one before. The scan
+# chains are stitched by location after global placement: their stage goes
+# between place and repair in this list.
+ENGINE_STAGES := floorplan scan power place repair detail
+ENGINE_SCRIPTS := flow/common.tcl flow/engine_settings.tcl $(wildcard constraints/tgen_engine.*.sdc) \
+  $(PLATFORM)/manifest.sha256
+
+define engine_stage
+$(ENGINE)/$(1).inputs: flow/engine_$(1).tcl $(2) $(ENGINE_SCRIPTS) FORCE
+	$$(stamp)
+
+$(ENGINE)/$(1).odb: $(ENGINE)/$(1).inputs
+	@echo "engine: $(1)"
+	@INPUT=$(2) OUTPUT=$$@ $(OPENROAD) flow/engine_$(1).tcl > $(ENGINE)/$(1).log 2>&1 \
+	  || { grep -v STA-1212 $(ENGINE)/$(1).log | tail -20; exit 1; }
+
+engine-$(1): $(ENGINE)/$(1).odb
+endef
+
+ENGINE_INPUTS := $(SYNTH)/tgen_engine.v $(ENGINE_STAGES:%=$(ENGINE)/%.odb)
+$(foreach pair,$(filter-out =%,$(join $(ENGINE_STAGES),$(addprefix =,$(ENGINE_INPUTS)))),\
+  $(eval $(call engine_stage,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
+
+# Views for the top: abstract LEF, and a timing model at each corner, each in
+# a session of its own
+engine-views: $(ENGINE)/views/tgen_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/tgen_engine_$(corner).lib)
+
+$(ENGINE)/views/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/detail.odb $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE)/views/tgen_engine.lef: $(ENGINE)/views/abstract.inputs
+	INPUT=$(ENGINE)/detail.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
+
+$(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/detail.odb $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE)/views/tgen_engine_%.lib: $(ENGINE)/views/timing_%.inputs
+	CORNER=$* INPUT=$(ENGINE)/detail.odb OUTPUT=$@ $(OPENROAD) flow/engine_timing_model.tcl > $(@:.lib=.log) 2>&1
+
+# Checks. The withdrawn SRAM must stop synthesis and the floorplan; each part
+# passes only when that step fails on it, for that reason.
+withdrawn-macro-check: $(PLATFORM)/manifest.sha256
+	@mkdir -p $(CI)/withdrawn
+	@if TOP=withdrawn_macro SOURCES=tests/cases/withdrawn_macro.sv NETLIST=$(CI)/withdrawn/synth.v \
+	  $(YOSYS) -c flow/synth.tcl -l $(CI)/withdrawn/synth.log > /dev/null 2>&1; then \
+	  echo "withdrawn-macro-check: synthesis accepted fakeram_256x128"; exit 1; fi
+	@grep -q "fakeram_256x128, which is withdrawn" $(CI)/withdrawn/synth.log
+	@echo "withdrawn-macro-check: synthesis stops on fakeram_256x128"
+	@yosys -q -p "read_verilog -sv tests/cases/withdrawn_macro.sv; hierarchy -top withdrawn_macro; \
+	  write_verilog -noattr $(CI)/withdrawn/netlist.v" > /dev/null
+	@if INPUT=$(CI)/withdrawn/netlist.v OUTPUT=$(CI)/withdrawn/floorplan.odb \
+	  $(OPENROAD) flow/engine_floorplan.tcl > $(CI)/withdrawn/floorplan.log 2>&1; then \
+	  echo "withdrawn-macro-check: the floorplan accepted fakeram_256x128"; exit 1; fi
+	@grep -q "fakeram_256x128, which is withdrawn" $(CI)/withdrawn/floorplan.log
+	@echo "withdrawn-macro-check: the floorplan stops on fakeram_256x128"
+
+floorplan-check: $(ENGINE)/scan.odb $(ENGINE)/place.odb
+	START=$(ENGINE)/scan.odb PLACED=$(ENGINE)/place.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(ENGINE)/check_floorplan.log | grep -v STA-1212
+
+# The check must fail on a copy of the placed DEF with one TX pin moved to
+# the north edge
+floorplan-check-fails: $(ENGINE)/scan.odb $(ENGINE)/place.odb
+	@mkdir -p $(CI)/bad_pin
+	@INPUT=$(ENGINE)/place.odb OUTPUT=$(CI)/bad_pin/place.def \
+	  $(OPENROAD) tests/cases/tx_pin_on_north.tcl > $(CI)/bad_pin/move_pin.log 2>&1
+	@if START=$(ENGINE)/scan.odb PLACED=$(CI)/bad_pin/place.def \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(CI)/bad_pin/check.log 2>&1; then \
+	  echo "floorplan-check-fails: the check passed a TX pin on the north edge"; exit 1; fi
+	@grep "FAIL" $(CI)/bad_pin/check.log
+	@echo "floorplan-check-fails: the check fails on a TX pin on the north edge, as it must"
+
+# CI: the engine through global placement, held to its constraints, macros,
+# supplies and floorplan targets
+ci-flow: $(ENGINE)/place.odb
+	@for mode in flow func shift; do \
+	  SDC=constraints/tgen_engine.$$mode.sdc INPUT=$(ENGINE)/place.odb $(OPENROAD) flow/check_flow.tcl \
+	    > $(ENGINE)/check_flow_$$mode.log 2>&1 || { grep -v STA-1212 $(ENGINE)/check_flow_$$mode.log; exit 1; }; \
+	  grep "^check_flow" $(ENGINE)/check_flow_$$mode.log; \
+	done
+	$(MAKE) floorplan-check floorplan-check-fails
+
+test: withdrawn-macro-check ci-flow
+
+clean:
+	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

@@ -1,0 +1,10 @@
+# tgen_top, constraints of the place-and-route flow: the functional mode with
+# scan_en and test_mode left free, so that repair sees shift paths and the
+# clock gates' test enable as well. Sign-off holds both by case analysis.
+source constraints/tgen_top.func.sdc
+
+# Scan enable and test mode free
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
