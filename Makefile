@@ -51,7 +51,7 @@ $(BUILD)/platform.inputs: flow/platform.sh $(KIT_FILES) FORCE
 synth-engine: $(SYNTH)/tgen_engine.v
 synth-top: $(SYNTH)/tgen_top.v
 
-$(SYNTH)/%.inputs: flow/synth.tcl $(RTL) $(PLATFORM)/manifest.sha256 FORCE
+$(SYNTH)/%.inputs: flow/synth.tcl $(RTL) $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(PLATFORM)/manifest.sha256 FORCE
 	$(stamp)
 
 $(SYNTH)/tgen_engine.v: $(SYNTH)/tgen_engine.inputs

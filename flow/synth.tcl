@@ -52,7 +52,10 @@ hierarchy -check -top $top
 synth -top $top -flatten -nofsm -run :fine
 opt -purge
 tee -o $reports.memories.txt select -list t:\$mem_v2
-synth -top $top -nofsm -noabc -run fine:check
+# Carry chains as Kogge-Stone prefix trees: the default ripple carry put 30
+# levels into the 32-bit field-editor counters
+synth -top $top -nofsm -noabc -run fine:check \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Flop names: one net per bit, then each flop named after its output
 splitnets
@@ -82,6 +85,15 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert -mapped
+
+# Hardened blocks keep their default parameters, and OpenSTA reads no
+# parameter on a cell, so the netlist names none
+foreach module $blackboxes {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {- name} [regexp -all -inline -line {^\s+parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
 
 # Netlist and counts
 write_verilog -noexpr -noattr -nohex -nodec $netlist

@@ -1,0 +1,207 @@
+Implementation flow
+===================
+
+The engine and the top are built by our own Yosys and OpenROAD scripts in
+``flow/``, one script per stage, each writing a database that the next one
+reads. ``make`` runs them in order. A stage reruns when the content of one of
+its inputs changes (script, settings, constraints, previous database,
+platform or tool version), not when a file is only touched: each stage keeps
+a stamp with a hash of its inputs under ``build/``. Every tool runs on four
+pinned cores (``CPUS``, default ``0-3``).
+
+Platform
+--------
+
+``make platform`` runs ``flow/platform.sh``, which copies the installed ASAP7
+platform into ``build/platform/``: the technology LEF, the LVT and SLVT cell
+LEFs, GDS and Liberty (slow, typical and fast), the LEF and Liberty of the
+three SRAMs that the design uses, the KLayout set-up and the extraction rules.
+The 256x128 SRAM is withdrawn from the memory release, so none of its views
+is copied, and the script fails if its name appears anywhere in the copy.
+Synthesis and the floorplan also stop with an error on any instance of it.
+``make withdrawn-macro-check`` shows this on ``tests/cases/withdrawn_macro.sv``
+and passes only when both steps refuse it for that reason.
+
+The SRAM Liberty files are characterized at the typical corner only (0.7 V,
+25 C), which the script checks and records in ``build/platform/macros.txt``.
+The flow reads the same view at every corner, and the SDCs put a 10% derate on
+the SRAM cells. Every figure that depends on SRAM timing is therefore an
+estimate.
+
+Synthesis
+---------
+
+``flow/synth.tcl`` runs once per level. ``make synth-engine`` synthesizes the
+engine alone, and ``make synth-top`` the top with ``tgen_engine`` as a black
+box, since the engine is hardened. The main settings are:
+
+- ``read_slang`` elaborates all of ``rtl/``, flat, with state encodings kept
+  as written (``-nofsm``).
+- Nets are split to bits and each flop is renamed after its output
+  (``splitnets``, ``rename -wire``) before ``dfflibmap``, so that flops keep
+  their RTL names (``count[3]_reg``) through the flow and into scan.
+- Flops map to ``DFFHQNx*``, whose scan twin is ``SDFH``. ``DFFHQx4`` has no
+  scan twin and is barred.
+- Carry chains map to Kogge-Stone prefix trees. With the default ripple carry
+  the 32-bit field-editor counters had 30 logic levels.
+- Logic maps to LVT only. SLVT is brought in later by the placer's repair, on
+  the paths that need it, which keeps it far below the specification's 28% of
+  cells.
+- ABC maps for delay with ``map -D 1000``. ABC's library timing commands
+  (``stime``, ``&nf``, ``upsize``) abort on the ASAP7 Liberty in this build,
+  so buffering and sizing are left to OpenROAD.
+- SRAMs and clock gates are instantiated through their wrappers and read as
+  Liberty black boxes; nothing is inferred.
+
+The netlist goes to ``build/synth/``, and the log ends with the cell count.
+
+Constraints
+-----------
+
+``constraints/`` has one SDC per level and mode, arranged by clock and
+interface, with times in ps and capacitances in fF:
+
+=========================  ==================================================
+File                       Use
+=========================  ==================================================
+``tgen_engine.func.sdc``   functional mode, ``scan_en`` = 0
+``tgen_engine.shift.sdc``  scan shift, ``scan_en`` = 1, 10 ns clock
+``tgen_engine.flow.sdc``   the flow: functional mode with ``scan_en`` free
+``tgen_engine.views.sdc``  the engine's timing views: the clock alone
+``tgen_top.func.sdc``      functional mode, ``scan_en`` = ``test_mode`` = 0
+``tgen_top.shift.sdc``     scan shift, both clocks at 10 ns
+``tgen_top.flow.sdc``      the flow: ``scan_en`` and ``test_mode`` free
+=========================  ==================================================
+
+The flow SDCs leave the test inputs free so that repair sees the shift paths
+and the clock gates' test enable too. Sign-off holds them by case analysis in
+each mode. Port budgets count from the mean clock arrival
+(``at_mean_arrival``). Inputs are driven by ``BUFx2_ASAP7_75t_L``. The
+engine's outputs are loaded as the longest route at the top, about 210 um,
+taken at M6's 0.176 fF/um (the larger of M6 and M7 in the platform's RC
+values) plus the top's 5 fF port load, which gives 42 fF. The views SDC has
+no driving cell, since ``write_timing_model`` would count the clock port's
+driver into every arc. ``flow/signoff_snippets.toml.txt`` repeats the drivers,
+loads and budgets as ``[[timing.port]]`` entries for the sign-off
+configuration.
+
+Engine stages
+-------------
+
+===============  ===================  =========================================
+Target           Script               Work
+===============  ===================  =========================================
+engine-floorplan ``engine_floorplan``  outline, SRAMs, keep-outs, pins, taps
+engine-scan      ``engine_scan``       ``DFFHQN`` to ``SDFH``, SE on ``scan_en``
+engine-power     ``engine_power``      M1/M2 rails, M5/M6 straps, SRAM vias
+engine-place     ``engine_place``      port buffers, fanout trees, placement
+engine-repair    ``engine_repair``     slew and capacitance, then setup at SS
+engine-detail    ``engine_detail``     legalization and the figures
+engine-views     ``engine_abstract``,  abstract LEF, and Liberty at SS, TT
+                 ``engine_timing_      and FF, each corner in its own session
+                 model``
+===============  ===================  =========================================
+
+Settings are in ``flow/engine_settings.tcl``, by stage. Signals and clocks
+route on M2 to M5, and nothing of the engine's routing goes above M5. The
+placer runs timing- and routability-driven at a target density of 0.65.
+
+The scan stage replaces each ``DFFHQN`` by the ``SDFH`` of the same drive
+through ``odb``, keeps its name and nets, and ties SE to ``scan_en``. SI stays
+open. The chains are stitched by location after global placement, as a stage
+of its own between ``place`` and ``repair`` in ``ENGINE_STAGES`` of the
+Makefile. Until then the CI checks let open scan inputs through as
+unconstrained, and nothing else.
+
+Every port gets a buffer before placement (``BUFx2`` at inputs, ``BUFx6f``
+at outputs), so that each TX bit leaves its output register through one
+strong driver. Fanout trees are built before placement
+(``repair_design -pre_placement``). Without them, the placer's own repair
+turned the 5,300 scan enables into a chain of about 40 buffers.
+
+Engine floorplan
+----------------
+
+The outline follows from the starting utilization of 54%. The cell area is
+the synthesized area with every flop counted at the size of its scan flop,
+and the SRAM area is 4 x 702 um2 + 1 x 1,556 um2 = 4,365 um2. The core area is
+their sum divided by 0.54.
+
+The width is set by the replay store. Its four 16.72 x 42 um slices sit side
+by side across the south half as two mirrored pairs. In each pair the west
+slice is mirrored (MY) so that its pins face east, and the east slice is
+upright so that its pins face west, which puts both pin edges on one shared
+channel of 12 um. Inside the 12 um, 2 um halos on both sides leave 8 um of
+rows for the read registers and the hold buffers that the SRAM inputs need.
+The two pairs meet back to back with 4 um between them, which their halos
+fill. The core is therefore 4 x 16.72 + 2 x 12 + 4 = 94.9 um wide (after
+rounding to the 0.054 um site), and the height follows from the area. The
+SRAMs carry no pins on their backs, so the outer slices sit on the core's
+west and east edges.
+
+The replay store starts 15.1 um above the south edge of the core. That band
+holds the output stage and its skid buffer under the replay store, next to
+the TX pins, and is tall enough for rows with their own taps. The template
+store (33.25 x 46.8 um) sits in the north-west corner, mirrored so that its
+pins face east toward I0 and the credit inputs, with the feeds arriving on the
+north edge above it. Its 256 read and 256 write pins fill the M4 tracks in
+front of its pin edge, so a placement keep-out covers that band, 2 um of halo
+and 4 um beyond, over the full height of the SRAM. The rows beside it start
+after the keep-out.
+
+Each SRAM origin lies on a 2.16 um grid, which is 8 rows of 0.27 um and 45 M4
+tracks of 0.048 um, so every SRAM pin is centred on an M4 track. The die is
+the core plus 1.08 um (4 rows) on each side for the pins.
+
+Pins are placed in order by script, centred on M5 tracks on the north and
+south edges and on M4 tracks on the east edge. TX is on the south edge, with
+``tx_data[0]`` in the west as in the replay slices, and the sideband and
+``tx_ready`` in the middle. On the east edge, ACK and NAK enter low, just
+above the replay store and its control, and credits enter high, beside I0.
+The top feeds, ``core_clk``, ``core_rst_n`` and the scan ports are on the
+north edge. Taps stand 25 um apart, and the halos cut the rows around the
+SRAMs.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows, and straps run on M5 (0.12 um, vertical)
+and M6 (0.288 um, horizontal), each pair of VDD and VSS on a 5.4 um pitch. The
+M6 straps are the engine's supply pins, which the top joins with M7 straps.
+The SRAMs' supply pins are M4 stripes, which the M5 straps cross and join
+with vias. M7 and above are left to the top, apart from nothing: the engine
+has no shape there. ``check_power_grid`` runs on both nets at the end of the
+stage.
+
+Views for the top
+-----------------
+
+``make engine-views`` writes ``build/tgen_engine/views/``. The abstract LEF
+has the pins as placed, the M6 straps as supply pins, and one obstruction a
+layer over the whole block on M1 to M5. M6 between the straps and all of M7
+stay open, so that the top can route the TX buses of engines 1 and 3 over
+engines 0 and 2. The Liberty models come from the placed database with ideal
+clocks and estimated parasitics, one corner per session, since a session with
+several corners gives the fast model the slow clock-to-output. They are
+estimates until the engine is routed.
+
+Checks
+------
+
+``make ci-flow`` takes the engine through global placement and then runs
+``flow/check_flow.tcl`` in each of the flow, functional and shift modes. It
+fails on a constraint that matches nothing, on any endpoint that
+``check_setup`` finds unconstrained, on a clock or loop fault, on a macro that
+is loose, outside the core, off the grid or overlapping another, and on a
+supply pin or grid that is not connected. Two kinds of endpoint are let
+through and counted: scan inputs that are open until the chains are stitched,
+and, in shift mode only, registers behind a clock gate whose SE is held at 1,
+through which OpenSTA passes no clock edge (sign-off times them).
+
+``flow/check_floorplan.tcl`` holds the engine and the flow's settings to the
+floorplan and scan targets: the starting utilization, the outline, pin sides
+and layers, the SRAM pairs and their channels, the template store's place and
+keep-out, the halos, the routing layers against the specification's top
+layer, all flops scanned with their enables on ``scan_en``, and the SLVT
+share. ``make floorplan-check-fails`` moves one TX pin to the north edge in a
+copy of the placed DEF and passes only if the check fails on it.
