@@ -18,24 +18,29 @@ on ``core_clk``.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
 through a two-flop synchronizer on its own clock, so the logic enters and
-leaves reset two of its own edges after the pin changes. A reset must be held
-for at least 8 core cycles, with both clocks running.
+leaves reset on the third edge of its own clock after the pin changes, and
+the engines one core edge later. A reset must be held for at least 8 core
+cycles, with both clocks running.
 
 Core reset alone
   Every engine stops at once. Flits in flight are lost, the replay store and
   window are emptied, credits, VC slots, prefetch FIFOs, the sequencers, the
   statistics, the timestamp and the event-log pointers are cleared, and all
   registers of the core domain return to their reset values. ``tx{L}_valid``
-  is low from the second core edge after ``core_rst_n`` falls until software
+  is low from the fifth core edge after ``core_rst_n`` falls until software
   enables the engine again. Returns that arrive while the core domain is in
   reset are discarded. The AXI slave stays up. It holds ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low while the core domain is in
-  reset, and every access that is outstanding, or arrives, while the slave
-  sees the core reset completes with SLVERR (read data 0).
+  reset, and every access that is outstanding when the slave sees the core
+  reset completes with SLVERR (read data 0). An access presented during the
+  core reset is taken after it ends and served normally.
 AXI reset alone
   The AXI slave returns to idle and drops any response in flight. A request
-  already passed to the core domain is completed there, but its response is
-  discarded, and no response from before the reset is ever returned after it.
+  that the core domain has already captured is completed there, but its
+  response is discarded. A request that the slave has taken but the core
+  domain has not yet captured is dropped and not performed. Whether an access
+  taken a few cycles before the reset is performed is therefore not defined,
+  and no response from before the reset is ever returned after it.
   The ready outputs are low during the reset and until the core side is idle.
   The core domain, its registers included, is unaffected, and traffic goes on.
 
@@ -245,11 +250,13 @@ Line rate on all four links therefore needs bursts of at least four flits on
 average.
 
 Every stored word carries seven check bits (Hsiao SEC-DED, computed on the
-write). A read with one flipped bit is corrected, counted in
-``ECC_CORRECTED`` and logged (source 4, code 2). A read with two flipped bits
-stops that link's fetch, sets its ``STATUS`` bit, records the address in
-``ECC_ADDRESS`` and is logged (source 4, code 1); the word is not passed on,
-and the words already queued finish.
+write). When the sequencer executes a word with one flipped bit, the word is
+corrected, counted in ``ECC_CORRECTED`` and logged (source 4, code 2). When it
+executes a word with two flipped bits (or any syndrome that matches no single
+bit), it stops that link's fetch, sets its ``STATUS`` bit, records the address
+in ``ECC_ADDRESS`` and logs it (source 4, code 1). That word is not passed on,
+and the words already queued finish. AXI reads of the store are neither
+counted nor logged.
 
 AXI4-Lite register port
 -----------------------
@@ -321,10 +328,17 @@ Offset  Name             Type  Fields
                                read: bit 0 fetching, 26:16 fetch address
 ======  ===============  ====  =====================================================
 
-Start begins a fetch from ``SEQ_START``, stop ends it after the word in
-flight. Abort stops the fetch, and clears the engine's VC slots and prefetch
-FIFO and the sequencer's own state for that link. Flits already issued are
-still sent. The write response of an abort comes after all of that is done.
+Start begins a fetch from ``SEQ_START`` (and restarts a running link),
+stop ends it, and abort stops it and clears the link. When several bits are
+written together, abort wins over stop and stop over start. ``SEQ_LOOPS`` is
+read when the link starts, and ``SEQ_START`` and ``SEQ_END`` are read as the
+fetch reaches them. The sequencer reads the store ahead of execution, so a
+stop can still deliver up to five words whose reads were already issued.
+Words read ahead of a jump, a stop, a double error or the last pass are
+discarded. Abort clears the engine's VC slots and prefetch FIFO and the
+sequencer's state for that link (the ``STATUS`` double-error bit stays until
+it is cleared). Flits already issued are still sent. The write response of an
+abort comes after all of that is done.
 
 Statistics
 ~~~~~~~~~~
@@ -333,7 +347,12 @@ At ``0x0200 + 0x40 L``, counter ``c`` has its low word at ``8c`` and its high
 word at ``8c + 4``. All are 64 bits wide, read-only and cleared by a core
 reset. Reading a low word returns the low 32 bits and snapshots the high 32
 bits of the same counter, which a later read of the high word returns, so a
-low-then-high read pair is never torn.
+low-then-high read pair is never torn. One snapshot register serves all the
+statistics counters, tagged with the counter it came from: a high-word read
+returns the snapshot when the last low-word read was of the same counter,
+and the live high word otherwise. The timestamp has a snapshot register of
+its own, which reads 0 before the first ``TIMESTAMP_LO`` read. Offsets 0x38
+and 0x3C of each link's block are not listed.
 
 ===  ==========================================================================
 c    Counts
@@ -358,7 +377,8 @@ Script store window
 A read returns the corrected 32 data bits (OKAY), or SLVERR with the raw data
 bits where the word holds a double error. A write stores the 32 data bits and
 their check bits, with ``ECC_INJECT`` applied. A write whose strobe is not
-0xF returns SLVERR and writes nothing. An AXI access to the store takes the
+0xF (0 included) returns SLVERR, writes nothing and leaves ``ECC_INJECT`` as
+it is. An AXI access to the store takes the
 next store cycle, ahead of the sequencers.
 
 Event log
@@ -377,14 +397,16 @@ Word   Contents
 =====  =================================================
 
 A read of word 0x0 of any entry reads all 128 bits of it and keeps them, and
-reads of words 0x4, 0x8 and 0xC return what the last read of a word 0x0 kept.
+reads of words 0x4, 0x8 and 0xC return what the last read of a word 0x0 kept
+(0 before the first). Writes to the log are ignored and return OKAY.
 The record holds the event data in bits 43:0, the code in bits 51:48 and the
 source in bits 58:56, and zeros elsewhere. The timestamp is the value at the
 cycle in which the top took the event into its queue.
 
 Each source has a four-entry queue in the top, and the queues drain round
 robin at one entry per cycle into the log. An event that finds its queue full
-is dropped and counted in ``EVENT_DROPS``. An AXI read of word 0x0 takes the
+is dropped and counted in ``EVENT_DROPS``, even if the queue drains an entry
+in the same cycle. An AXI read of word 0x0 takes the
 next log cycle and the drain pauses for it, so a log read completes in the
 same number of cycles whatever the event rate.
 
@@ -413,7 +435,9 @@ Engine registers
 Engine ``L``'s window starts at ``0x4000 + 0x1000 L``. The offsets below are
 byte offsets within it. Registers marked D can be written only while
 ``CTRL.enable`` is 0. A write to them while the engine is enabled is ignored
-and returns OKAY.
+and returns OKAY. Writes to read-only engine registers return OKAY, reads of
+``TPL_CMD`` return 0, and byte offset 0xFFC, which the top uses for its own
+abort, returns SLVERR.
 
 ==========================  ==========  ====  ==================================================
 Offset                      Name        Type  Fields
