@@ -1,0 +1,83 @@
+{
+  "top": "tgen_engine",
+  "files": [
+    "rtl/tgen_clock_gate.sv",
+    "rtl/tgen_ram_256x64.sv",
+    "rtl/tgen_ram_64x256.sv",
+    "rtl/tgen_prbs31.sv",
+    "rtl/tgen_crc32_partial.sv",
+    "rtl/tgen_engine_regs.sv",
+    "rtl/tgen_engine_issue.sv",
+    "rtl/tgen_engine_datapath.sv",
+    "rtl/tgen_engine_replay.sv",
+    "rtl/tgen_engine_output.sv",
+    "rtl/tgen_engine_returns.sv",
+    "rtl/tgen_engine_events.sv",
+    "rtl/tgen_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tgen_tb",
+    "files": [
+      "rtl/tgen_secded_pkg.sv",
+      "rtl/tgen_secded_encode.sv",
+      "rtl/tgen_secded_decode.sv",
+      "rtl/tgen_sync.sv",
+      "rtl/tgen_counter.sv",
+      "rtl/tgen_round_robin.sv",
+      "rtl/tgen_event_queue.sv",
+      "rtl/tgen_ram_2048x39.sv",
+      "rtl/tgen_axi_slave.sv",
+      "rtl/tgen_regfile.sv",
+      "rtl/tgen_cfg_access.sv",
+      "rtl/tgen_sequencer.sv",
+      "rtl/tgen_statistics.sv",
+      "rtl/tgen_event_log.sv",
+      "rtl/tgen_top.sv",
+      "model/tgen_reference_pkg.sv",
+      "tb/tgen_tb_axi.sv",
+      "tb/tgen_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_engine_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tgen_reference_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tgen_engine.func.sdc",
+      "constraints/tgen_engine.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

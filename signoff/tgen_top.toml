@@ -1,0 +1,104 @@
+# Sign-off of the top level, with the four hardened engines
+include = "signoff/tgen_top.limits.toml"
+design = "designs/tgen_top.json"
+
+[files]
+synth = "build/synth/tgen_top.v"
+odb = "build/tgen_top/place.odb"
+
+[platform]
+lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/platform/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tgen_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tgen_top.shift.sdc"]
+
+# Corners of the flavours used; the SRAM views are typical only
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# The hardened engine, by its views
+[[macro]]
+name = "tgen_engine"
+lef = "build/tgen_engine/views/tgen_engine.lef"
+lib = { slow = "build/tgen_engine/views/tgen_engine_SS.lib", typical = "build/tgen_engine/views/tgen_engine_TT.lib", fast = "build/tgen_engine/views/tgen_engine_FF.lib" }
+
+# SRAMs, with our own models of the release's read rules
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/lef/fakeram_256x64.lef"
+lib = "build/platform/lib/fakeram_256x64.lib"
+model = ["model/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "build/platform/lef/fakeram7_64x256.lef"
+lib = "build/platform/lib/fakeram7_64x256.lib"
+model = ["model/macro/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "build/platform/lef/fakeram7_2048x39.lef"
+lib = "build/platform/lib/fakeram7_2048x39.lib"
+model = ["model/macro/fakeram7_2048x39.sv"]
+
+# Drivers and loads; the budgets are the specification's
+[[timing.port]]
+name = ["core_clk", "axi_clk"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["tx*_valid", "tx*_data*", "tx*_vc*", "tx*_seq*", "tx*_replay"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+load_ff = 5
+
+[[timing.port]]
+name = ["tx*_ready", "rx*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["s_axi_awvalid", "s_axi_awaddr*", "s_axi_wvalid", "s_axi_wdata*", "s_axi_wstrb*", "s_axi_bready", "s_axi_arvalid", "s_axi_araddr*", "s_axi_rready"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp*", "s_axi_arready", "s_axi_rvalid", "s_axi_rdata*", "s_axi_rresp*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+load_ff = 5
+
+# Asynchronous resets into the two-flop synchronizers
+[timing]
+max_delay_ns = 1.0
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer on its own clock"
+
+# Scan is inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after floorplanning and global placement"
