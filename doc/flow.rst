@@ -47,9 +47,11 @@ box, since the engine is hardened. The main settings are:
 - Logic maps to LVT only. SLVT is brought in later by the placer's repair, on
   the paths that need it, which keeps it far below the specification's 28% of
   cells.
-- ABC maps for delay with ``map -D 1000``. ABC's library timing commands
-  (``stime``, ``&nf``, ``upsize``) abort on the ASAP7 Liberty in this build,
-  so buffering and sizing are left to OpenROAD.
+- ABC maps for delay with ``map -D 500``, half the period. ABC sees no wire,
+  load or derate, and at a target of the full period it rebuilt the 32-bit
+  field-editor adders 38 gates deep to save area. ABC's library timing
+  commands (``stime``, ``&nf``, ``upsize``) abort on the ASAP7 Liberty in this
+  build, so buffering and sizing are left to OpenROAD.
 - SRAMs and clock gates are instantiated through their wrappers and read as
   Liberty black boxes; nothing is inferred.
 

@@ -63,20 +63,23 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt -purge
 
-# Mapping for delay at 1.0 GHz. ABC's library timing commands (stime, &nf,
-# upsize) abort on the ASAP7 Liberty here, so map -D maps for delay and
-# the placer's repair does the sizing and buffering.
+# Mapping for delay. ABC's library timing commands (stime, &nf, upsize)
+# abort on the ASAP7 Liberty here, so map -D maps for delay and the placer's
+# repair does the sizing and buffering. ABC sees no wire, load or derate: at a
+# target of the full 1000 ps it recovered area by rebuilding the 32-bit
+# field-editor adders 38 gates deep, so the target is half the period.
+set abc_delay 500
 set constraints [file rootname $netlist].abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;strash;&get,-n;&dch,-f;&put;map,-D,1000;topo"
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;strash;&get,-n;&dch,-f;&put;map,-D,$abc_delay;topo"
 set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D 1000 -script $abc_script -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $abc_delay -script $abc_script -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Constants and feed-throughs
