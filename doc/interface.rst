@@ -184,13 +184,25 @@ not yet taken stays on the port until it is taken. It is then followed by
 the replay, even if it lies inside the replayed range.
 
 A NAK during a replay is checked against the current range and, if it is
-inside it, restarts the replay from its own number. An ACK during a replay
-frees entries but does not shorten the replay.
+inside it, restarts the replay from its own number. A NAK of the next
+unassigned number during a replay acknowledges everything and ends the
+replay. An ACK during a replay frees entries but does not shorten the
+replay, so the partner receives the freed entries again and must drop them
+as duplicates.
 
-The replay latency is the number of core cycles from the edge that takes a
-NAK at the ``rx{L}_nak`` port to the edge after which the first replayed flit
-is presented, with ``tx{L}_ready`` high and no flit held on the port. It is
-4 cycles, and the specification's bound is 7.
+The link partner must keep to two rules that no window check can enforce.
+Every flit that leaves the TX port reaches the partner, possibly corrupted,
+and the partner NAKs the number it expects for every flit that fails its
+check, also while an earlier NAK is outstanding, since the engine has no
+replay timer. The partner never sends an ACK that lies 3840 or more numbers
+behind the newest flit it has taken, since such an ACK cannot be told from a
+new one modulo 4096.
+
+The replay latency is counted from the cycle in which ``rx{L}_nak_valid`` is
+high at the pin to the first cycle in which the first replayed flit is valid
+on the TX port, with ``tx{L}_ready`` high and no flit held on the port. It is
+5 cycles (the first replayed flit is loaded on the fourth edge after the edge
+that captures the NAK), and the specification's bound is 7.
 
 Issue and line rate
 ~~~~~~~~~~~~~~~~~~~
