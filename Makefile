@@ -18,6 +18,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -exit
 YOSYS := TMPDIR=/tmp taskset -c $(CPUS) yosys -q
 
 RTL := $(sort $(wildcard rtl/*.sv))
+export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_FILES := $(sort $(wildcard $(KIT)/lef/* $(KIT)/lib/NLDM/* $(KIT)/gds/* $(KIT)/KLayout/* \
   $(KIT)/drc/* $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl))

@@ -5,7 +5,7 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# Scan off
+# Scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

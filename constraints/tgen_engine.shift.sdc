@@ -5,7 +5,7 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# Scan shift
+# Scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

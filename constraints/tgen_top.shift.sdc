@@ -11,8 +11,10 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 10 [get_clocks axi_clk]
 
-# Scan shift, with the reset synchronizers held released by test_mode
+# Scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
+
+# Test mode held high, which holds the reset synchronizers released
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -58,6 +60,8 @@ set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
 # Resets are asynchronous at the pins and enter two-flop synchronizers that
 # assert and release on their own clock. The path to the first stage keeps a
-# bound of one core cycle, and has no hold check since the input has no clock.
+# bound of one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+
+# No hold check on the resets, since they have no clock at the pins
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
