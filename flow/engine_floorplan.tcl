@@ -160,36 +160,38 @@ proc place_pins_along {pins edge from to} {
   }
 }
 
-proc bits {name width} {
+# Ports by name pattern, buses in bit order
+proc ports {args} {
   set names {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend names "$name\[$bit\]"
+  foreach pattern $args {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
   }
-  return $names
+  return [lsort -dictionary -unique $names]
 }
 
 # TX on the south edge, bit 0 in the west as in the replay slices, with the
 # sideband and tx_ready in the middle
-set south [concat [lrange [bits tx_data 256] 0 127] \
-  tx_valid tx_ready tx_replay [bits tx_vc 3] [bits tx_seq 12] \
-  [lrange [bits tx_data 256] 128 255]]
+set tx_data [ports tx_data*]
+set south [concat [lrange $tx_data 0 127] [ports tx_valid tx_ready tx_replay tx_vc* tx_seq*] \
+  [lrange $tx_data 128 end]]
 place_pins_along $south south $x0 $x1
 
 # Returns on the east edge: ACK and NAK low, just above the replay store and
 # its control, credits high beside I0
 set replay_top [expr {$replay_y + $replay_height + $macro_halo}]
-set returns_low [concat rx_ack_valid [bits rx_ack 32] rx_nak_valid [bits rx_nak 32]]
+set returns_low [concat [ports rx_ack*] [ports rx_nak*]]
 place_pins_along $returns_low east $replay_top [expr {$replay_top + 0.48 * [llength $returns_low]}]
-set returns_high [concat rx_credit_valid [bits rx_credit 32]]
+set returns_high [ports rx_credit*]
 place_pins_along $returns_high east [expr {$y1 - 0.48 * [llength $returns_high]}] $y1
 
-# Top feeds, clock, reset and scan on the north edge
-set north [concat cfg_valid cfg_write [bits cfg_addr 10] [bits cfg_wdata 32] \
-  cfg_rvalid [bits cfg_rdata 32] \
-  script_valid [bits script_word 32] script_taken \
-  core_rst_n core_clk scan_en [bits scan_in 8] [bits scan_out 8] \
-  stat_new stat_replayed stat_ack stat_nak stat_credit_stall stat_shaper_stall stat_proto_error \
-  evt_valid [bits evt_code 4] [bits evt_data 44]]
+# Top feeds, clock, reset and scan on the north edge, the register access
+# above the template store
+set north {}
+foreach group {cfg_* script_* core_rst_n core_clk scan_* stat_* evt_*} {
+  set north [concat $north [ports $group]]
+}
 place_pins_along $north north $x0 $x1
 
 # Every port has its place
