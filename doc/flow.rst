@@ -139,7 +139,9 @@ The two pairs meet back to back with 4 um between them, which their halos
 fill. The core is therefore 4 x 16.72 + 2 x 12 + 4 = 94.9 um wide (after
 rounding to the 0.054 um site), and the height follows from the area. The
 SRAMs carry no pins on their backs, so the outer slices sit on the core's
-west and east edges.
+west and east edges. At the first full-size synthesis the cells came to
+about 4,040 um2 with scan flops, so the core is (4,040 + 4,365) / 0.54 =
+15,560 um2, or 94.9 x 164.2 um, and the die 97.1 x 166.3 um.
 
 The replay store starts 15.1 um above the south edge of the core. That band
 holds the output stage and its skid buffer under the replay store, next to
