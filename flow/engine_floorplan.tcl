@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     fakeram7_64x256 { lappend template $inst }
   }
 }
-set replay [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $replay]
+set replay [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $replay]
 if {[llength $replay] != 4 || [llength $template] != 1} {
   error "floorplan: expected 4 fakeram_256x64 and 1 fakeram7_64x256, found [llength $replay] and [llength $template]"
 }
