@@ -90,19 +90,18 @@ configuration.
 Engine stages
 -------------
 
-===============  ===================  =========================================
-Target           Script               Work
-===============  ===================  =========================================
-engine-floorplan ``engine_floorplan``  outline, SRAMs, keep-outs, pins, taps
-engine-scan      ``engine_scan``       ``DFFHQN`` to ``SDFH``, SE on ``scan_en``
-engine-power     ``engine_power``      M1/M2 rails, M5/M6 straps, SRAM vias
-engine-place     ``engine_place``      port buffers, fanout trees, placement
-engine-repair    ``engine_repair``     slew and capacitance, then setup at SS
-engine-detail    ``engine_detail``     legalization and the figures
-engine-views     ``engine_abstract``,  abstract LEF, and Liberty at SS, TT
-                 ``engine_timing_      and FF, each corner in its own session
-                 model``
-===============  ===================  =========================================
+=================  =============================  ========================================
+Target             Script                         Work
+=================  =============================  ========================================
+engine-floorplan   ``engine_floorplan.tcl``       outline, SRAMs, keep-outs, pins, taps
+engine-scan        ``engine_scan.tcl``            ``DFFHQN`` to ``SDFH``, SE on ``scan_en``
+engine-power       ``engine_power.tcl``           M1/M2 rails, M5/M6 straps, SRAM vias
+engine-place       ``engine_place.tcl``           port buffers, fanout trees, placement
+engine-repair      ``engine_repair.tcl``          slew and capacitance, then setup at SS
+engine-detail      ``engine_detail.tcl``          legalization and the figures
+engine-views       ``engine_abstract.tcl``,       abstract LEF, and Liberty at SS, TT and
+                   ``engine_timing_model.tcl``    FF, each corner in its own session
+=================  =============================  ========================================
 
 Settings are in ``flow/engine_settings.tcl``, by stage. Signals and clocks
 route on M2 to M5, and nothing of the engine's routing goes above M5. The

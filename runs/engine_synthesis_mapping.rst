@@ -25,17 +25,17 @@ area. With the target at half the period (``map -D 500``) the adders stayed
 shallow, and a timing check of the netlists without placement put the counter
 path at 321 ps of slack, against -193 ps at the full period.
 
-=====================  ===========  ===========  ===========
-Run                    Ripple,      Kogge-Stone, Kogge-Stone,
-                       ABC 1000 ps  ABC 1000 ps  ABC 500 ps
-=====================  ===========  ===========  ===========
-Cells after synthesis  26,341       26,538       26,754
-Cells placed           28,081       28,362       28,159
-Cell area placed       4,331 um2    4,356 um2    4,353 um2
-WNS                    -65.0 ps     -28.1 ps     +35.8 ps
-TNS                    -598 ps      -142 ps      0
-SLVT share             1.2%         1.3%         0%
-=====================  ===========  ===========  ===========
+=====================  ============  ============  ============
+Run                    Ripple,       Kogge-Stone,  Kogge-Stone,
+                       ABC 1000 ps   ABC 1000 ps   ABC 500 ps
+=====================  ============  ============  ============
+Cells after synthesis  26,341        26,538        26,754
+Cells placed           28,081        28,362        28,159
+Cell area placed       4,331 um2     4,356 um2     4,353 um2
+WNS                    -65.0 ps      -28.1 ps      +35.8 ps
+TNS                    -598 ps       -142 ps       0
+SLVT share             1.2%          1.3%          0%
+=====================  ============  ============  ============
 
 The RTL was still being completed between the runs, and lost one flop
 (5,307 to 5,306), which does not move these figures. The core is
