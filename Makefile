@@ -147,5 +147,8 @@ ci-flow: $(ENGINE)/place.odb
 
 test: withdrawn-macro-check ci-flow
 
+include flow/top.mk
+include flow/model.mk
+
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

@@ -52,25 +52,32 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["tx_valid", "tx_data*", "tx_vc*", "tx_seq*", "tx_replay"]
-modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 42
 
 [[timing.port]]
 name = ["tx_ready", "rx_*"]
-modes = ["func"]
 input_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["core_rst_n", "script_valid", "script_word*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
-modes = ["func"]
 input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["script_taken", "cfg_rvalid", "cfg_rdata*", "stat_*", "evt_*"]
-modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 42
+
+# Scan ports, timed in both modes
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
 output_ns = [0.0, 0.5]
 load_ff = 42
 

@@ -64,27 +64,40 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["tx*_valid", "tx*_data*", "tx*_vc*", "tx*_seq*", "tx*_replay"]
-modes = ["func"]
 output_ns = [0.0, 0.45]
 load_ff = 5
 
 [[timing.port]]
 name = ["tx*_ready", "rx*"]
-modes = ["func"]
 input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["s_axi_awvalid", "s_axi_awaddr*", "s_axi_wvalid", "s_axi_wdata*", "s_axi_wstrb*", "s_axi_bready", "s_axi_arvalid", "s_axi_araddr*", "s_axi_rready"]
-modes = ["func"]
 input_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp*", "s_axi_arready", "s_axi_rvalid", "s_axi_rdata*", "s_axi_rresp*"]
-modes = ["func"]
 output_ns = [0.0, 0.9]
 load_ff = 5
+
+
+# Scan ports, timed in both modes
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.5]
+load_ff = 5
+
+# Asynchronous resets: a driver, and no budget (set_max_delay bounds them)
+[[timing.port]]
+name = ["core_rst_n", "axi_rst_n"]
+driver = "BUFx2_ASAP7_75t_L"
 
 # Asynchronous resets into the two-flop synchronizers
 [timing]
