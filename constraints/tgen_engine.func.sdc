@@ -19,10 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # Port drivers and loads. Every output is loaded as the longest top route,
-# 210 um at M6's 0.176 fF/um (the larger of M6 and M7 in the platform's RC)
+# about 255 um for link 1's TX bus on the top floorplan (182 um down and 73 um
+# across), at M6's 0.176 fF/um (the larger of M6 and M7 in the platform's RC)
 # plus the 5 fF port load of the top.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 42 [all_outputs]
+set_load 50 [all_outputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -79,9 +79,10 @@ The flow SDCs leave the test inputs free so that repair sees the shift paths
 and the clock gates' test enable too. Sign-off holds them by case analysis in
 each mode. Port budgets count from the mean clock arrival
 (``at_mean_arrival``). Inputs are driven by ``BUFx2_ASAP7_75t_L``. The
-engine's outputs are loaded as the longest route at the top, about 210 um,
-taken at M6's 0.176 fF/um (the larger of M6 and M7 in the platform's RC
-values) plus the top's 5 fF port load, which gives 42 fF. The views SDC has
+engine's outputs are loaded as the longest route at the top, about 255 um
+for link 1's TX bus on the top floorplan (182 um down past engine 0 and 73 um
+across to its pins), taken at M6's 0.176 fF/um (the larger of M6 and M7 in
+the platform's RC values) plus the top's 5 fF port load, which gives 50 fF. The views SDC has
 no driving cell, since ``write_timing_model`` would count the clock port's
 driver into every arc. ``flow/signoff_snippets.toml.txt`` repeats the drivers,
 loads and budgets as ``[[timing.port]]`` entries for the sign-off

@@ -391,7 +391,7 @@ compilation included.
 With the fixes the skid buffer never holds more than one flit. The gates
 close one cycle after ``tx_ready`` falls, so only one flit can enter O while
 the output register holds, and once a replay ends in the output register
-the first held flit no longer meets a replayed word there. The second entry
-is kept as planned, as margin. The progress bound of 4 cycles is the
+the first held flit no longer meets a replayed word there. The RTL
+therefore builds the skid buffer with one entry. The progress bound of 4 cycles is the
 model's figure with two issue stages. In the design, new flits behind an
 empty pipeline take up to three cycles longer to reach the port.

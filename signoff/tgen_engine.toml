@@ -53,7 +53,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = ["tx_valid", "tx_data*", "tx_vc*", "tx_seq*", "tx_replay"]
 output_ns = [0.0, 0.6]
-load_ff = 42
+load_ff = 50
 
 [[timing.port]]
 name = ["tx_ready", "rx_*"]
@@ -68,7 +68,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = ["script_taken", "cfg_rvalid", "cfg_rdata*", "stat_*", "evt_*"]
 output_ns = [0.0, 0.5]
-load_ff = 42
+load_ff = 50
 
 # Scan ports, timed in both modes
 [[timing.port]]
@@ -79,7 +79,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.5]
-load_ff = 42
+load_ff = 50
 
 # Scan is inserted after synthesis
 [[inserted]]
