@@ -12,8 +12,9 @@ SYNTH := $(BUILD)/synth
 ENGINE := $(BUILD)/tgen_engine
 CI := $(BUILD)/ci
 
-# Four pinned cores for every tool
-CPUS ?= 0-3
+# Every tool runs four threads (set_thread_count in flow/common.tcl, which
+# makes runs repeat exactly); runs side by side share the machine's cores
+CPUS ?= 0-14
 OPENROAD := taskset -c $(CPUS) openroad -no_init -exit
 YOSYS := TMPDIR=/tmp taskset -c $(CPUS) yosys -q
 

@@ -9,8 +9,8 @@ module tgen_event_log (
 
   // engine events
   input  logic [3:0]        engine_event_valid,
-  input  logic [3:0][3:0]   engine_event_code,
-  input  logic [3:0][43:0]  engine_event_data,
+  input  logic [3:0][2:0]   engine_event_code,
+  input  logic [3:0][15:0]  engine_event_data,
 
   // sequencer events
   input  logic              sequencer_event_valid,
@@ -29,13 +29,13 @@ module tgen_event_log (
 );
 
   localparam int SOURCES = 5;
-  localparam int ENGINE_WIDTH = 56;
+  localparam int ENGINE_WIDTH = 27;
   localparam int SEQUENCER_WIDTH = 26;
 
   // engine event feeds
   logic [3:0]                      event_valid;
-  logic [3:0][3:0]                 event_code;
-  logic [3:0][43:0]                event_data;
+  logic [3:0][2:0]                 event_code;
+  logic [3:0][15:0]                event_data;
 
   // queues
   logic [SOURCES-1:0]              not_empty;
@@ -59,7 +59,7 @@ module tgen_event_log (
   logic                            drain_read;
   logic [2:0]                      drain_source;
   logic [3:0]                      drain_code;
-  logic [43:0]                     drain_data;
+  logic [15:0]                     drain_data;
   logic [7:0]                      drain_stamp;
   logic                            borrow;
   logic [63:8]                     upper_before_wrap;
@@ -162,7 +162,7 @@ module tgen_event_log (
   // popped entry of the picked source
   always_comb begin
     pick_source = 3'd4;
-    pick_entry = {sequencer_popped[25:22], 30'd0, sequencer_popped[21:0]};
+    pick_entry = {sequencer_popped[24:22], 2'd0, sequencer_popped[21:0]};
     for (int source = 0; source < 4; source++) begin
       if (pick[source]) begin
         pick_source = 3'(source);
@@ -183,8 +183,8 @@ module tgen_event_log (
 
   always_ff @(posedge clk) begin
     drain_source <= pick_source;
-    drain_code <= pick_entry[55:52];
-    drain_data <= pick_entry[51:8];
+    drain_code <= {1'b0, pick_entry[26:24]};
+    drain_data <= pick_entry[23:8];
     drain_stamp <= pick_entry[7:0];
   end
 
@@ -222,7 +222,7 @@ module tgen_event_log (
   always_ff @(posedge clk) begin
     log_address <= drain_read ? read_entry : event_count[7:0];
     log_time <= {borrow ? upper_before_wrap : timestamp[63:8], drain_stamp};
-    log_record <= {5'd0, drain_source, 4'd0, drain_code, 4'd0, drain_data};
+    log_record <= {5'd0, drain_source, 4'd0, drain_code, 32'd0, drain_data};
   end
 
   tgen_ram_256x64 u_log_time (

@@ -146,6 +146,7 @@ module tgen_top (
   logic [3:0][31:0]  cfg_rdata;
   logic [3:0][6:0]   stat_pulse;
   logic [3:0]        evt_valid;
+  // Engine events use codes 1 to 4 and 16 data bits; the rest of the port is reserved
   logic [3:0][3:0]   evt_code;
   logic [3:0][43:0]  evt_data;
   logic [7:0]        scan_chain_0;
@@ -308,8 +309,8 @@ module tgen_top (
     .clk                   (core_clk),
     .reset_n               (core_reset_n),
     .engine_event_valid    (evt_valid),
-    .engine_event_code     (evt_code),
-    .engine_event_data     (evt_data),
+    .engine_event_code     ({evt_code[3][2:0], evt_code[2][2:0], evt_code[1][2:0], evt_code[0][2:0]}),
+    .engine_event_data     ({evt_data[3][15:0], evt_data[2][15:0], evt_data[1][15:0], evt_data[0][15:0]}),
     .sequencer_event_valid (sequencer_event_valid),
     .sequencer_event_code  (sequencer_event_code),
     .sequencer_event_data  (sequencer_event_data),

@@ -87,3 +87,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after floorplanning and global placement"
+
+# Reserved fields of the return words, and the opcode bit that only jump and
+# stop words set, which the sequencer keeps for itself
+[[allow]]
+what = "unread_input"
+names = ["rx_credit[3]", "rx_credit[4]", "rx_credit[5]", "rx_credit[6]", "rx_credit[7]",
+  "rx_credit[16]", "rx_credit[17]", "rx_credit[18]", "rx_credit[19]", "rx_credit[20]",
+  "rx_credit[21]", "rx_credit[22]", "rx_credit[23]", "rx_credit[24]", "rx_credit[25]",
+  "rx_credit[26]", "rx_credit[27]", "rx_credit[28]", "rx_credit[29]", "rx_credit[30]",
+  "rx_credit[31]", "rx_ack[12]", "rx_ack[13]", "rx_ack[14]", "rx_ack[15]", "rx_ack[16]",
+  "rx_ack[17]", "rx_ack[18]", "rx_ack[19]", "rx_ack[20]", "rx_ack[21]", "rx_ack[22]", "rx_ack[23]",
+  "rx_ack[24]", "rx_ack[25]", "rx_ack[26]", "rx_ack[27]", "rx_ack[28]", "rx_ack[29]", "rx_ack[30]",
+  "rx_ack[31]", "rx_nak[12]", "rx_nak[13]", "rx_nak[14]", "rx_nak[15]", "rx_nak[16]", "rx_nak[17]",
+  "rx_nak[18]", "rx_nak[19]", "rx_nak[20]", "rx_nak[21]", "rx_nak[22]", "rx_nak[23]", "rx_nak[24]",
+  "rx_nak[25]", "rx_nak[26]", "rx_nak[27]", "rx_nak[28]", "rx_nak[29]", "rx_nak[30]", "rx_nak[31]",
+  "script_word[31]"]
+reason = "reserved bits of the credit, ACK and NAK words, and script bit 31, which is 1 only in jump and stop words that never reach the engine"
+
+# Engine events use codes 1 to 4 and 16 data bits
+[[allow]]
+what = "constant_output"
+names = ["evt_code[3]", "evt_data[16]", "evt_data[17]", "evt_data[18]", "evt_data[19]",
+  "evt_data[20]", "evt_data[21]", "evt_data[22]", "evt_data[23]", "evt_data[24]", "evt_data[25]",
+  "evt_data[26]", "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]",
+  "evt_data[32]", "evt_data[33]", "evt_data[34]", "evt_data[35]", "evt_data[36]", "evt_data[37]",
+  "evt_data[38]", "evt_data[39]", "evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]"]
+reason = "the event port's upper code bit and data bits 43:16 are reserved and driven 0"
