@@ -171,12 +171,14 @@ proc ports {args} {
   return [lsort -dictionary -unique $names]
 }
 
-# TX on the south edge, bit 0 in the west as in the replay slices, with the
-# sideband and tx_ready in the middle
+# TX on the west 60% of the south edge, bit 0 in the west as in the replay
+# slices, with the sideband and tx_ready in the middle. The rest of the edge
+# is left to the bus of the engine above, which comes down over this one and
+# reaches the top's south edge beside this engine's own bus.
 set tx_data [ports tx_data*]
 set south [concat [lrange $tx_data 0 127] [ports tx_valid tx_ready tx_replay tx_vc* tx_seq*] \
   [lrange $tx_data 128 end]]
-place_pins_along $south south $x0 $x1
+place_pins_along $south south $x0 [expr {$x0 + 0.6 * ($x1 - $x0)}]
 
 # Returns on the east edge: ACK and NAK low, just above the replay store and
 # its control, credits high beside I0
