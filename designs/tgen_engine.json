@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_engine_0",
     "plusargs": [
-      "+test=workload"
+      "+test=registers,script",
+      "+test=workload",
+      "+test=line_rate",
+      "+test=stalls",
+      "+test=replay",
+      "+test=window",
+      "+test=events",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

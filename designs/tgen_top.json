@@ -66,7 +66,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=registers,script",
+      "+test=workload",
+      "+test=line_rate",
+      "+test=stalls",
+      "+test=replay",
+      "+test=window",
+      "+test=events",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,6 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+engine mapping ripple,2026-12-22,tgen_engine,detail_place,-0.0650,-0.598,,,,4331,89e9acf
+engine mapping kogge-stone 1000 ps,2026-12-22,tgen_engine,detail_place,-0.0281,-0.142,,,,4356,f0cf72d
+engine mapping kogge-stone 500 ps,2026-12-22,tgen_engine,detail_place,0.0358,0,,,,4353,9e16de3
+engine final floorplan,2026-12-22,tgen_engine,detail_place,-0.0214,-2.437,,,,4350.5,
+top run 4,2026-12-22,tgen_top,detail_place,0.0130,0,,,,4133,

@@ -1,0 +1,82 @@
+# Brunig-TGEN
+
+Brunig-TGEN is the line-rate flit traffic generator of a four-link
+accelerator-link exerciser, in ASAP7 at 1.0 GHz. Each link has its own engine
+(`tgen_engine`, placed four times as `u_engine_0` to `u_engine_3`), which
+builds 256-bit flits from templates, field editors, PRBS31 payload and a
+CRC-32, sends one flit per cycle (256 Gb/s) under per-VC credits and a token
+bucket, and replays from a 256-entry store on a NAK. The L-shaped top
+(`tgen_top`) holds the AXI4-Lite register port, the sequencer with its
+SEC-DED script store, the statistics, a timestamp and the event log. The
+design has 23 SRAM macros and is built on a memory release without the
+256x128 macro: the replay store and the event log are rebanked onto
+`fakeram_256x64`.
+
+<img src="runs/tgen_top_place.png" width="300" alt="placed top level"> <img src="runs/tgen_engine_place.png" width="130" alt="placed engine">
+
+The top after placement (engines as hatched blocks, the notch in the
+north-east corner) and one engine after placement, from the runs in
+`runs/top_floorplan_placement.rst` and `runs/engine_placement.rst`.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size
+and placed on their designed floorplans. The engine's clock tree and routing
+are being brought up, and no level has a GDS yet, so no full `signoff run`
+has been made. What is open stands in `signoff/pending`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Line rate, every link | 256 Gb/s | see `runs/bench.rst` | bench `+test=workload` |
+| Replay latency, NAK to first replayed flit | at most 7 cycles | see `runs/bench.rst` | bench `+test=replay`, `+test=protocol` |
+| Engine setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | -21.4 ps | engine placement, `runs/engine_placement.rst` |
+| Top setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +13.0 ps | top run 4, `runs/top_floorplan_placement.rst` |
+| Engine instances | about 23,000 planned, 46,000 ceiling | 26,531 synthesized, 28,039 placed | engine placement |
+| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized | top synthesis |
+| SLVT share | at most 28% of cells | 1.1% (engine), 1.0% (top) | placement runs |
+| Engine starting utilization | 54% | 54.4% after the scan swap, 56% placed | engine placement |
+| Channels between engines | at most 12 um | 9.97 to 10.00 um | top run 4 |
+| Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it | `make withdrawn-macro-check` |
+| Setup at SS, hold at SS and FF, both modes, extracted | no violation | not run (no routed level yet) | |
+| Static IR drop | 0.5% engine, 2.5% top | not run | |
+| DRC and LVS | clean | not run | |
+
+The commit of each figure is the one that adds its run record under `runs/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
+| `model/` | the reference model, the Murphi models of the replay protocol, our models of the SRAM macros |
+| `tb/` | the self-checking top-level testbench |
+| `constraints/` | SDC for each level and mode, and the flow's own SDC |
+| `flow/` | one Yosys or OpenROAD script per stage, the run-time platform script and the own checks |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | the design descriptions that sign-off reads |
+| `doc/` | the plan, the interface specification, the review table, the flow and floorplan notes |
+| `runs/` | the table of runs, a record of each run that decided something, and pictures |
+| `tests/cases/` | inputs that the own checks must reject |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off of record:
+only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA,
+Verilator 5, Icarus Verilog, KLayout, and the installed ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur` (Debian).
+
+## Use
+
+    make test          # the CI checks: see below
+    make engine-views  # the engine to routed views
+    make top-place     # the top through placement, on the engine's views
+    make model         # the replay protocol models (outside CI, about 2 minutes)
+
+The test command, which `.ci/run` calls, is `make test`. It builds the
+run-time platform, checks that the withdrawn macro stops synthesis and the
+floorplan, takes the engine through global placement and holds it to its
+constraints and floorplan targets, runs `signoff run --early` on both levels,
+and runs `signoff run --only lock,design,bench,mutants` on both levels.
+
+The build folder is `build/`. Every result is rebuilt from the committed
+files, and a stage reruns when the content of its inputs changes.
