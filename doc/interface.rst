@@ -19,7 +19,7 @@ on ``core_clk``.
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
 through a two-flop synchronizer on its own clock, so the logic enters and
 leaves reset on the third edge of its own clock after the pin changes, and
-the engines two core edges later. A reset must be held for at least 8 core
+the engines one core edge later. A reset must be held for at least 8 core
 cycles, with both clocks running.
 
 Core reset alone
@@ -27,7 +27,7 @@ Core reset alone
   window are emptied, credits, VC slots, prefetch FIFOs, the sequencers, the
   statistics, the timestamp and the event-log pointers are cleared, and all
   registers of the core domain return to their reset values. ``tx{L}_valid``
-  is low from the sixth core edge after ``core_rst_n`` falls until software
+  is low from the fourth core edge after ``core_rst_n`` falls until software
   enables the engine again. Returns that arrive while the core domain is in
   reset are discarded. The AXI slave stays up. It holds ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low while the core domain is in

@@ -1,0 +1,331 @@
+Verification
+============
+
+The testbench ``tgen_tb`` (``tb/tgen_tb.sv``) drives ``tgen_top``, instanced
+as ``dut``, through its ports alone: an AXI4-Lite master
+(``tb/tgen_tb_axi.sv``), a link partner on each of the four links, and the
+reset and clock pins. A reference model, the package ``tgen_reference_pkg``
+(``model/tgen_reference_pkg.sv``), was written from the Brunig-TGEN interface
+specification alone and predicts every TX flit and every register read. The bench never looks inside the design, uses no DPI and writes no
+files. Verilator builds it with ``--binary --timing``.
+
+Clocks and sampling
+-------------------
+
+``core_clk`` has the period given by ``+period_ns`` (1 ns in every run), and
+``axi_clk`` rises on every second core edge, as the divider outside the block
+would make it. Within each core cycle the bench changes inputs at 0.1 and
+0.3 of the period and samples every port at 0.75, so nothing it does meets a
+clock edge, whether the design is RTL or a zero-delay netlist. Each sample
+describes the coming edge: a flit moves at that edge if ``tx{L}_valid`` and
+``tx{L}_ready`` are both high in the sample, and a return word is taken at it
+if its valid is high.
+
+Reference model
+---------------
+
+The model follows the ports in issue order rather than cycle by cycle,
+because the specification gives no pipeline depth. Its parts are:
+
+==============  ============================================================
+Class           Work
+==============  ============================================================
+``ChipModel``   register map, global registers, script store with its
+                injected check-bit flips, expected events, timestamp zero
+``LinkModel``   one engine: registers, template store, bursts by VC,
+                PRBS31 and editors, credits, window, replay expectation,
+                statistics
+``StreamIter``  the sequencer of one link, run ahead of the hardware: start,
+                end, loops, jumps, stops and SEC-DED on each word read
+``Prbs31``      the bit stream ``p(n) = p(n-31) xor p(n-28)``, 256 bits per
+                new flit
+==============  ============================================================
+
+For each new flit taken at a TX port the model checks that its sequence
+number follows the last, that it lies within 256 of ``LAST_ACK``, that its VC
+had a credit (the counter is bounded above by the written value plus the
+returns seen before the flit was presented), and that its VC holds a burst in
+the script. It then builds the flit from that burst's template, editors and
+byte mask, advancing the editor counters and the PRBS stream in issue order,
+and compares all 256 bits including the CRC. The round-robin rule is checked
+after the fact: when a VC sends two flits of one burst, no flit issued between
+them may have skipped that VC while it also had a credit. This check is made
+only where the port saw no ``tx_ready`` low, replay or enable change in the
+64 cycles before the flit, so that the credits counted are those the engine
+had when it issued the flit.
+
+A NAK inside the window opens a replay expectation. Only a flit loaded on
+the NAK's own edge may appear before the replay, and the next flit presented
+must be the replayed flit with the NAK'd number. The replay must then run in
+order, carry the data and VC first sent, and reach at least the newest flit
+presented before it, and new flits resume with the next number. A replayed
+flit that was never presented as new (a flit dropped from the skid buffer) is
+predicted like a new one. A NAK during a replay restarts the expectation.
+
+Where timing decides the outcome, the model bounds it instead of guessing:
+
+- A template committed during traffic may reach flits issued up to 32 flits
+  after the write response, and once a flit shows the new contents no later
+  one may show the old.
+- Credit counters, statistics, ``SEQ``, ``ENG_STATUS`` and editor counters
+  are compared exactly once the engine is idle and its script has finished,
+  and are masked before that.
+- Events are checked by conservation (``EVENT_COUNT`` plus every drop counter
+  equals the events raised), and each log entry read must match a raised
+  event of its source, in order, with a timestamp inside the cause's window.
+- ``TIMESTAMP_LO`` reads narrow the edge at which the timestamp was zero, and
+  an empty interval, or a zero that is not within six cycles of the core
+  reset's release, fails.
+
+Link partner
+------------
+
+Each link partner drives ``tx{L}_ready`` with a pattern (high, low, random,
+toggling, a dip every N cycles, or random drops of one to three cycles),
+returns one credit for each new flit after a set delay, and ACKs the newest
+new flit at a set interval. Scenarios queue further ACK, NAK and credit words
+for a given edge, let storms of stale ACKs or credit returns run every cycle,
+and arm triggers that send a NAK, or drop ``tx_ready`` for a cycle, when a
+chosen flit is taken or presented.
+
+Runs
+----
+
+Every run ends with ``BENCH PASS`` only when no check failed. A failed check
+prints ``BENCH FAIL`` with the edge and the reason, and the run goes on. A
+watchdog ends a run after 400,000 core cycles, and every AXI access, drain
+and replay wait has its own time-out. Findings refer to the design review,
+and CE1 to CE5 to the counterexamples in Replay protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Plusargs
+     - What it does
+     - Covers
+   * - ``+test=registers,script``
+     - Reset values, every register of the map, holes (SLVERR, read 0),
+       read-only and locked (D) writes, write strobes, a read and a write
+       taken in one cycle, template and script store read-back, 160 random
+       accesses with gaps and response back-pressure. Then the sequencer:
+       jump, waits of 30 and 100 cycles (on every link, with and without a
+       TX stall inside the wait), end address and loops, a stop word
+       and a restart, ``SEQ_CTRL`` stop, an abort of a VC stuck without credit
+       (idle as soon as it is answered), an abort in a stream of short bursts
+       followed by the whole script, a single and a double check-bit error
+       in running scripts, two editors on one word, an editor on word 7, PRBS
+       over an editor and enables past ``FIELD_EDITORS``.
+     - findings 11, 16, 18, 20, 21
+   * - ``+test=workload``
+     - All four links at line rate with 200 to 300 flit bursts over all VCs,
+       credits and ACKs returned by the partners, and 3,000 measured cycles
+       with no register access and no NAK. The power workload.
+     - line rate
+   * - ``+test=line_rate``
+     - Single-VC bursts of 1 (one link alone), of 4 (all links), and 4,096
+       followed by 64 on one VC. Script-store reads while all four
+       sequencers fetch. Depth 1 at full rate, the exact issue
+       pattern and shaper-stall count of four rate and depth settings, a
+       bucket that must be full again after ``CTRL.enable`` on every link, the
+       credit-stall count, and five template-store accesses in a line-rate
+       burst, each of which must cost exactly one idle cycle.
+     - findings 14, 15, 22
+   * - ``+test=stalls``
+     - Templates 3 and 9 on two VCs with random ready, ready toggling every
+       cycle, a dip every 16 cycles and random drops, with NAKs in the
+       traffic. Then a 300-cycle TX stall with a credit returned every cycle
+       and script words still arriving.
+     - findings 1, 3, 4
+   * - ``+test=replay``
+     - On every link at once, NAKs 0 to 5 cycles after ready drops of 0 to
+       3 cycles, NAKs in each of a replay's last cycles and just after it,
+       replays with ready toggling and random, NAKs while a refused flit is
+       held, and NAKs with the pipeline empty and while it fills.
+     - findings 5, 6, 19
+   * - ``+test=window``
+     - On all four links at once, ACKs withheld until issue stops at 256, a
+       NAK of the oldest entry with a credit returned every cycle through the
+       256-flit replay, and a 200-flit replay in the store's second lap with
+       other VCs. Then, again on every link, duplicate, inside and outside
+       ACKs and NAKs, an ACK
+       and a NAK in one cycle (near and far apart), a NAK of the next number
+       in a running replay and with none, a credit return with an issue at
+       255, and a full window across the sequence-number wrap.
+     - findings 2, 3, 16, 23
+   * - ``+test=events``
+     - Stale ACKs every cycle on all four links while the log, the drop
+       counters and the statistics are read (the four sources must lose equal
+       shares), duplicate ACKs every cycle, and on every engine a NAK with an
+       outside ACK and a credit overflow in one cycle and three events every
+       cycle for 24 cycles. Then 64 corrected errors fetched while three
+       engines flood the log.
+     - findings 9, 17
+   * - ``+test=core_reset``
+     - A core reset alone at four phases in full traffic, with ``tx_ready``
+       held low on link 0, an AXI write to the script store pending, a read
+       raised during the reset and credit returns sent during it. Then an
+       access in the first AXI cycle after the release, the reset values,
+       and each engine restarted in step with its partner.
+     - findings 7, 8, 12
+   * - ``+test=axi_reset``
+     - An AXI reset alone at four phases in full traffic, once with an
+       event-log read pending and once with a write pending. A timestamp read
+       in the first AXI cycle after the release, then a write.
+     - findings 10, 12
+   * - ``+test=protocol``
+     - CE1: an ACK 3,839 behind ``LAST_ACK`` with the window full. CE2: the
+       first replayed flit NAKed again. CE3: NAKs at ten alignments against a
+       running replay, each bound measured. CE4: replays of 8 with ready
+       high, high, low and with ready toggling. CE5: three flits outstanding,
+       a NAK of the oldest, and ready low for one cycle at each of the first
+       and last three replayed flits.
+     - CE1 to CE5
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - All links with random scripts, ready patterns, return delays, NAKs,
+       template rewrites and read-backs and rate changes.
+     - all of the above, mixed
+
+Figures
+-------
+
+Each run prints the figures it measured as ``FIGURE name value`` lines.
+Access latencies are in core cycles, from the edge that takes the request
+(``AR``, or ``AW`` with ``W``) to the edge after which ``RVALID`` or
+``BVALID`` is first high, and each is the largest seen in the run. The
+replay latency follows the specification: from the cycle in which the NAK is
+at ``rx{L}_nak`` to the first cycle in which the first replayed flit is
+presented, counted only where ``tx_ready`` stayed high and no flit was held.
+
+=================================  ==========================================
+Figure                             Meaning
+=================================  ==========================================
+``link_gbps``                      lowest of the four links over the
+                                   workload's window, 256 per flit and cycle
+``replay_latency_cycles``          worst measured replay latency, which must
+                                   be 5 (the specification's bound is 7)
+``single_flit_bursts_gbps``        one link alone with one-flit bursts
+``template_write_cycles``          ``TPL_CMD`` commit, to its response
+``template_read_cycles``           ``TPL_CMD`` read into ``TPL_READ``
+``template_data_read_cycles``      a ``TPL_READ`` word
+``script_read_cycles``             script-store read (must not vary)
+``script_write_cycles``            script-store write
+``event_log_read_cycles``          word 0 of a log entry (must not vary)
+``event_log_word_read_cycles``     words 0x4 to 0xC of a log entry
+``register_read_cycles`` and       global, sequencer, statistics and engine
+similar                            registers
+=================================  ==========================================
+
+Results
+-------
+
+The twelve runs take 5.0 s together on this machine with the current RTL
+(Verilator 5.046, one thread), and the build takes about 80 s. All twelve
+pass under ``signoff run signoff/tgen_top.toml --only lock,design,bench``.
+An earlier bench expected ``tx{L}_valid`` low from the second core edge after
+``core_rst_n`` falls and a replay latency of 4 edges from the capture edge.
+The specification now gives the fourth edge, since the reset passes the
+top's synchronizer and the engine's pin register, and counts the latency pin
+to pin, which gives 5.
+
+Before that change, the sign-off mutant check was run once with
+``+test=core_reset`` left out. It caught 28 of 30 mutants
+over all modules and 18 of 20 in control logic. The survivors were a full
+flag of the sequencer's event queue that lets a new event overwrite the
+newest queued one (the drop count stays right, so only the choice of the
+lost event changes), the reset value of ``s_axi_rdata`` while ``RVALID`` is
+low, which the specification leaves open, the completion flag of an abort,
+and one bit of an engine's wait counter in its hold path.
+
+=================================  =========
+Figure                             Value
+=================================  =========
+``link_gbps``                      256
+``replay_latency_cycles``          5
+``single_flit_bursts_gbps``        186.98
+``template_write_cycles``          15
+``template_read_cycles``           17
+``template_data_read_cycles``      15
+``script_read_cycles``             15
+``script_write_cycles``            15
+``event_log_read_cycles``          13
+``event_log_word_read_cycles``     9
+``statistics_read_cycles``         11
+=================================  =========
+
+Readings of the specification
+-----------------------------
+
+Where the interface specification leaves a choice, the bench takes these
+readings:
+
+- A flit loaded on the NAK's own edge may be presented before the replay,
+  since the engine can only see the NAK one edge later. Any other flit
+  presented before the first replayed one fails.
+- A replay latency other than 5 fails, since the specification states 5.
+- A NAK of the next unassigned number during a replay ends it, since
+  nothing is replayed after such a NAK (the reading of Replay protocol
+  models, section Decisions). Only a flit loaded on the NAK's edge may still
+  be presented.
+- Round robin among the event queues means that equal floods from four
+  engines lose shares within 8 events plus a tenth of each other.
+- The template and script stores keep their contents across a core reset,
+  because the list of what a core reset clears does not name them.
+- An access raised while the core domain is in reset may end with OKAY and
+  correct data or with SLVERR and 0. An access raised after the reset pin
+  has risen must end with OKAY.
+- A write cut by an AXI reset may or may not have landed, and the model takes
+  the value read back.
+- A single check-bit error read over AXI may or may not count in
+  ``ECC_CORRECTED``. Reads by the sequencer always count.
+- The count field of a credit-overflow event holds the returned count.
+- Reserved register bits, the read value of ``TPL_CMD``, the fetch address
+  after a script ends, and ``PRBS_SEED`` after writing 0 are not checked.
+- The round-robin pointer after a reset or an abort is not specified, so the
+  first flit after either is not checked against the rule.
+- ``SEQ_START``, ``SEQ_END`` and ``SEQ_LOOPS`` are not written while their
+  link fetches, since the specification does not say whether a running
+  sequencer reads them again at the end address.
+- One running link with one-flit bursts is measured but not held to 256
+  Gb/s. The specification requires line rate for bursts of four or more on
+  all links, and the prefetch feed gives one link about eight words per
+  eleven cycles.
+
+Not covered
+-----------
+
+- Finding 13 (IR drop) is a sign-off check, not a bench test.
+- The pipeline depth is not given, so the model assumes fewer than 32 flits
+  between issue and the TX port, and the round-robin check skips flits within
+  64 cycles of a stall or a replay. Round robin is therefore not checked
+  under random ready or during replays.
+- Credit counters that saturate while flits may be in flight are not compared,
+  and the bench keeps credits away from 255 except in the tests made for it.
+- The high words of the 64-bit counters and timestamp stay 0 in runs this
+  short, so torn 64-bit reads cannot show.
+- Credit-stall cycles are checked only within a window, and the drop counters
+  only through the conservation of events, not one by one.
+- A core reset and an AXI reset together, and scan, are not run.
+- ``RATE`` changes during a burst take effect at an unknown cycle, so the
+  random runs check only flit contents across them.
+
+Build notes
+-----------
+
+Verilator 5.046 loses elements pushed onto an array of queues inside a task
+or function, so every per-link queue sits in an object of its own. It also
+copies a task's body into every caller, so all register accesses go through
+one process, and each test runs in a process of its own, which keeps the
+generated C++ small enough to build in about a minute. For a build outside
+sign-off, the ASAP7 clock-gate cell needs a behavioural model, for example:
+
+.. code-block:: verilog
+
+   module ICGx2_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+     reg enable_latched;
+     always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;
+     assign GCLK = CLK & enable_latched;
+   endmodule
+
+``+trace=L`` prints every flit and return of link ``L`` with the model's
+window and replay state, which is how failures are read.

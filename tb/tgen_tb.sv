@@ -1,0 +1,2781 @@
+// Brunig-TGEN self-checking top-level testbench
+`timescale 1ns/1ps
+
+module tgen_tb;
+
+  import tgen_reference_pkg::*;
+
+  // Clocks and the bench's phases within each core cycle
+  real period_ns;
+  logic core_clk;
+  logic axi_clk;
+  logic scenario_strobe;
+  logic drive_strobe;
+  logic sample_strobe;
+  int unsigned edge_count;
+
+  logic core_rst_n;
+  logic axi_rst_n;
+
+  // AXI4-Lite
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  // Links
+  logic         tx_valid [LINKS];
+  logic         tx_ready [LINKS];
+  logic [255:0] tx_data [LINKS];
+  logic [2:0]   tx_vc [LINKS];
+  logic [11:0]  tx_seq [LINKS];
+  logic         tx_replay [LINKS];
+  logic         rx_credit_valid [LINKS];
+  logic [31:0]  rx_credit [LINKS];
+  logic         rx_ack_valid [LINKS];
+  logic [31:0]  rx_ack [LINKS];
+  logic         rx_nak_valid [LINKS];
+  logic [31:0]  rx_nak [LINKS];
+
+  logic       scan_en;
+  logic       test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  tgen_top dut (
+    .core_clk         (core_clk),
+    .axi_clk          (axi_clk),
+    .core_rst_n       (core_rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .tx0_valid        (tx_valid[0]),
+    .tx0_ready        (tx_ready[0]),
+    .tx0_data         (tx_data[0]),
+    .tx0_vc           (tx_vc[0]),
+    .tx0_seq          (tx_seq[0]),
+    .tx0_replay       (tx_replay[0]),
+    .rx0_credit_valid (rx_credit_valid[0]),
+    .rx0_credit       (rx_credit[0]),
+    .rx0_ack_valid    (rx_ack_valid[0]),
+    .rx0_ack          (rx_ack[0]),
+    .rx0_nak_valid    (rx_nak_valid[0]),
+    .rx0_nak          (rx_nak[0]),
+    .tx1_valid        (tx_valid[1]),
+    .tx1_ready        (tx_ready[1]),
+    .tx1_data         (tx_data[1]),
+    .tx1_vc           (tx_vc[1]),
+    .tx1_seq          (tx_seq[1]),
+    .tx1_replay       (tx_replay[1]),
+    .rx1_credit_valid (rx_credit_valid[1]),
+    .rx1_credit       (rx_credit[1]),
+    .rx1_ack_valid    (rx_ack_valid[1]),
+    .rx1_ack          (rx_ack[1]),
+    .rx1_nak_valid    (rx_nak_valid[1]),
+    .rx1_nak          (rx_nak[1]),
+    .tx2_valid        (tx_valid[2]),
+    .tx2_ready        (tx_ready[2]),
+    .tx2_data         (tx_data[2]),
+    .tx2_vc           (tx_vc[2]),
+    .tx2_seq          (tx_seq[2]),
+    .tx2_replay       (tx_replay[2]),
+    .rx2_credit_valid (rx_credit_valid[2]),
+    .rx2_credit       (rx_credit[2]),
+    .rx2_ack_valid    (rx_ack_valid[2]),
+    .rx2_ack          (rx_ack[2]),
+    .rx2_nak_valid    (rx_nak_valid[2]),
+    .rx2_nak          (rx_nak[2]),
+    .tx3_valid        (tx_valid[3]),
+    .tx3_ready        (tx_ready[3]),
+    .tx3_data         (tx_data[3]),
+    .tx3_vc           (tx_vc[3]),
+    .tx3_seq          (tx_seq[3]),
+    .tx3_replay       (tx_replay[3]),
+    .rx3_credit_valid (rx_credit_valid[3]),
+    .rx3_credit       (rx_credit[3]),
+    .rx3_ack_valid    (rx_ack_valid[3]),
+    .rx3_ack          (rx_ack[3]),
+    .rx3_nak_valid    (rx_nak_valid[3]),
+    .rx3_nak          (rx_nak[3]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  tgen_tb_axi u_axi (
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .drive_strobe  (drive_strobe),
+    .sample_strobe (sample_strobe),
+    .edge_count    (edge_count),
+    .awvalid       (s_axi_awvalid),
+    .awready       (s_axi_awready),
+    .awaddr        (s_axi_awaddr),
+    .wvalid        (s_axi_wvalid),
+    .wready        (s_axi_wready),
+    .wdata         (s_axi_wdata),
+    .wstrb         (s_axi_wstrb),
+    .bvalid        (s_axi_bvalid),
+    .bready        (s_axi_bready),
+    .bresp         (s_axi_bresp),
+    .arvalid       (s_axi_arvalid),
+    .arready       (s_axi_arready),
+    .araddr        (s_axi_araddr),
+    .rvalid        (s_axi_rvalid),
+    .rready        (s_axi_rready),
+    .rdata         (s_axi_rdata),
+    .rresp         (s_axi_rresp)
+  );
+
+  // Clock generation. The AXI clock rises on every second core edge, and the
+  // bench drives at 0.1 and 0.3 of a cycle and samples at 0.75, so nothing
+  // it does races an edge, in RTL or in a zero-delay netlist.
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 0;
+    axi_clk = 0;
+    scenario_strobe = 0;
+    drive_strobe = 0;
+    sample_strobe = 0;
+    edge_count = 0;
+    #(period_ns);
+    forever begin
+      core_clk = 1;
+      axi_clk = !axi_clk;
+      edge_count = edge_count + 1;
+      edge_now = edge_count;
+      #(period_ns * 0.1);
+      scenario_strobe = 1;
+      #(period_ns * 0.2);
+      drive_strobe = 1;
+      #(period_ns * 0.2);
+      core_clk = 0;
+      scenario_strobe = 0;
+      drive_strobe = 0;
+      #(period_ns * 0.25);
+      sample_strobe = 1;
+      #(period_ns * 0.25);
+      sample_strobe = 0;
+    end
+  end
+
+  // Link partner knobs
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_DIPS = 4;
+  localparam int READY_DROPS = 5;
+
+  // What a queued ACK or NAK carries, resolved when it is sent
+  localparam int K_LITERAL = 0;
+  localparam int K_BACK = 1;
+  localparam int K_OLDEST = 2;
+  localparam int K_TARGET = 3;
+  localparam int K_NEWEST = 4;
+  localparam int K_DUPLICATE = 5;
+  localparam int K_OUTSIDE = 6;
+  localparam int K_NEXT = 7;
+
+  typedef struct {
+    longint due;
+    int kind;
+    int value;
+  } request_t;
+
+  typedef struct {
+    longint due;
+    int vc;
+  } pending_credit_t;
+
+  typedef struct {
+    longint when;
+    bit [11:0] seq;
+    bit replay;
+    int vc;
+  } take_t;
+
+  // Where a trigger's sequence number is counted from
+  localparam int FROM_ZERO = 0;
+  localparam int FROM_COVER = 1;
+  localparam int FROM_TARGET = 2;
+
+  typedef struct {
+    bit active;
+    bit on_replay;
+    int relative;
+    int offset;
+    int delay;
+    int kind;
+    int value;
+  } trigger_t;
+
+  // Queues of each link. Verilator 5.046 loses pushes to arrays of queues
+  // indexed in a task, so every queue sits in an object of its own.
+  class LinkQueues;
+    bit ready [$];
+    request_t acks [$];
+    request_t naks [$];
+    request_t credits [$];
+    pending_credit_t pending [$];
+    take_t takes [$];   // new flits only
+    longint edges [$];
+  endclass
+
+  LinkQueues queue [LINKS];
+
+  int ready_mode [LINKS];
+  int ready_percent [LINKS];
+  int drop_left [LINKS];
+  bit auto_credit [LINKS];
+  int credit_delay [LINKS];
+  bit auto_ack [LINKS];
+  int ack_interval [LINKS];
+  int ack_delay [LINKS];
+  longint last_auto_ack [LINKS];
+  int storm_ack [LINKS];
+  bit storm_credit [LINKS];
+  bit [31:0] storm_credit_word [LINKS];
+  int storm_credit_vcs [LINKS];
+  int storm_credit_next [LINKS];
+  int storm_count [LINKS];
+  trigger_t trigger [LINKS];
+  trigger_t ready_trigger [LINKS];
+  longint new_takes [LINKS];
+  longint replay_takes [LINKS];
+  bit record_takes [LINKS];
+  bit returns_during_reset;
+
+  // Reset bookkeeping, in core edges
+  bit core_pin_low;
+  longint core_fall_edge;
+  longint core_rise_edge;
+  bit core_model_reset_done;
+  bit axi_pin_low;
+  longint axi_fall_edge;
+  longint axi_rise_edge;
+
+  // Results
+  int latency_min [string];
+  int latency_max [string];
+  int log_checked;
+  string test_list;
+  int unsigned run_seed;
+  longint watchdog_limit;
+
+  function automatic void partner_defaults(int l);
+    ready_mode[l] = READY_HIGH;
+    ready_percent[l] = 100;
+    queue[l].ready.delete();
+    drop_left[l] = 0;
+    queue[l].acks.delete();
+    queue[l].naks.delete();
+    queue[l].credits.delete();
+    auto_credit[l] = 0;
+    credit_delay[l] = 6;
+    queue[l].pending.delete();
+    auto_ack[l] = 0;
+    ack_interval[l] = 16;
+    ack_delay[l] = 4;
+    last_auto_ack[l] = 0;
+    storm_ack[l] = 0;
+    storm_credit[l] = 0;
+    storm_credit_word[l] = 0;
+    storm_credit_vcs[l] = 0;
+    storm_credit_next[l] = 0;
+    storm_count[l] = 0;
+    trigger[l].active = 0;
+    ready_trigger[l].active = 0;
+    queue[l].takes.delete();
+    record_takes[l] = 0;
+    queue[l].edges.delete();
+  endfunction
+
+  initial begin
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    core_pin_low = 1;
+    core_fall_edge = 2;
+    core_rise_edge = -100;
+    core_model_reset_done = 1;
+    axi_pin_low = 1;
+    axi_fall_edge = 2;
+    axi_rise_edge = -100;
+    returns_during_reset = 0;
+    log_checked = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      queue[l] = new();
+      tx_ready[l] = 1;
+      rx_credit_valid[l] = 0;
+      rx_credit[l] = 0;
+      rx_ack_valid[l] = 0;
+      rx_ack[l] = 0;
+      rx_nak_valid[l] = 0;
+      rx_nak[l] = 0;
+      new_takes[l] = 0;
+      replay_takes[l] = 0;
+      partner_defaults(l);
+    end
+  end
+
+  // Newest new flit taken at least some cycles ago
+  function automatic int newest_taken(int l, int age);
+    for (int i = queue[l].takes.size() - 1; i >= 0; i--) begin
+      if (!queue[l].takes[i].replay && queue[l].takes[i].when <= longint'(edge_count) + 1 - age) return int'(queue[l].takes[i].seq);
+    end
+    return -1;
+  endfunction
+
+  function automatic bit inside_window(int l, bit [11:0] number);
+    LinkModel m = chip.link[l];
+    int distance = seq_distance(m.last_ack, number);
+    return m.seq_known && distance >= 1 && distance <= m.outstanding();
+  endfunction
+
+  function automatic int resolve(int l, request_t request, bit is_nak);
+    LinkModel m = chip.link[l];
+    int newest = newest_taken(l, 0);
+    case (request.kind)
+      K_LITERAL: return request.value;
+      K_BACK: begin
+        int back;
+        if (newest < 0) return -1;
+        back = request.value;
+        if (back >= m.outstanding()) back = m.outstanding() - 1;
+        if (back < 0) return -1;
+        return int'(seq_add(12'(newest), -back));
+      end
+      K_OLDEST: return m.outstanding() > 0 ? int'(seq_add(m.last_ack, 1)) : -1;
+      K_TARGET: return m.replay_active ? int'(m.replay_target) : -1;
+      K_NEWEST: return newest;
+      K_DUPLICATE: return int'(m.last_ack);
+      K_OUTSIDE: return int'(seq_add(m.last_ack, 2048 + request.value));
+      K_NEXT: return int'(m.next_seq);
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit [11:0] trigger_seq(int l, trigger_t t);
+    LinkModel m = chip.link[l];
+    case (t.relative)
+      FROM_COVER: return seq_add(m.replay_cover, t.offset);
+      FROM_TARGET: return seq_add(m.replay_target, t.offset);
+      default: return 12'(t.offset);
+    endcase
+  endfunction
+
+  // Link partner, driving the inputs for the coming edge
+  always @(posedge drive_strobe) begin
+    for (int l = 0; l < LINKS; l++) drive_link(l);
+  end
+
+  task automatic drive_link(int l);
+    bit ready;
+    longint next_edge = longint'(edge_count) + 1;
+    bit in_reset = core_pin_low || (longint'(edge_count) - core_rise_edge < 4);
+
+    // Ready
+    if (queue[l].ready.size() > 0) ready = queue[l].ready.pop_front();
+    else begin
+      case (ready_mode[l])
+        READY_LOW: ready = 0;
+        READY_RANDOM: ready = random_range(0, 99) < ready_percent[l];
+        READY_TOGGLE: ready = !tx_ready[l];
+        READY_DIPS: ready = (next_edge % ready_percent[l]) != 0;
+        READY_DROPS: begin
+          if (drop_left[l] > 0) begin
+            drop_left[l]--;
+            ready = 0;
+          end else if (random_range(0, 99) < ready_percent[l]) begin
+            drop_left[l] = random_range(0, 2);
+            ready = 0;
+          end else ready = 1;
+        end
+        default: ready = 1;
+      endcase
+    end
+    if (ready_trigger[l].active && tx_valid[l] && tx_replay[l] && chip.link[l].replay_active
+        && tx_seq[l] == trigger_seq(l, ready_trigger[l])) begin
+      ready = 0;
+      ready_trigger[l].active = 0;
+    end
+    tx_ready[l] = ready;
+
+    rx_credit_valid[l] = 0;
+    rx_ack_valid[l] = 0;
+    rx_nak_valid[l] = 0;
+    if (in_reset && !returns_during_reset) return;
+
+    // Credit
+    if (queue[l].credits.size() > 0 && queue[l].credits[0].due <= next_edge) begin
+      rx_credit_valid[l] = 1;
+      rx_credit[l] = 32'(queue[l].credits.pop_front().value);
+    end else if (storm_credit[l]) begin
+      rx_credit_valid[l] = 1;
+      rx_credit[l] = storm_credit_word[l];
+      if (storm_credit_vcs[l] > 0) begin
+        rx_credit[l][2:0] = 3'(storm_credit_next[l]);
+        storm_credit_next[l] = (storm_credit_next[l] + 1) % storm_credit_vcs[l];
+      end
+      rx_credit[l][31:16] = 16'(random32());
+      rx_credit[l][7:3] = 5'(random32());
+      storm_count[l]++;
+    end else if (auto_credit[l] && queue[l].pending.size() > 0 && queue[l].pending[0].due <= next_edge) begin
+      int vc = queue[l].pending.pop_front().vc;
+      rx_credit_valid[l] = 1;
+      rx_credit[l] = {16'(random32()), 8'd1, 5'(random32()), 3'(vc)};
+      while (queue[l].pending.size() > 0 && queue[l].pending[0].due <= next_edge && queue[l].pending[0].vc == vc
+             && rx_credit[l][15:8] < 8'd200) begin
+        void'(queue[l].pending.pop_front());
+        rx_credit[l][15:8] = rx_credit[l][15:8] + 8'd1;
+      end
+    end
+
+    // ACK
+    if (queue[l].acks.size() > 0 && queue[l].acks[0].due <= next_edge) begin
+      int number = resolve(l, queue[l].acks.pop_front(), 0);
+      if (number >= 0) begin
+        rx_ack_valid[l] = 1;
+        rx_ack[l] = {20'(random32()), 12'(number)};
+      end
+    end else if (storm_ack[l] != 0) begin
+      request_t request;
+      request.kind = (storm_ack[l] == 1) ? K_OUTSIDE : K_DUPLICATE;
+      request.value = random_range(0, 1023);
+      rx_ack_valid[l] = 1;
+      rx_ack[l] = {20'(random32()), 12'(resolve(l, request, 0))};
+      storm_count[l]++;
+    end else if (auto_ack[l] && next_edge - last_auto_ack[l] >= ack_interval[l]) begin
+      int number = newest_taken(l, ack_delay[l]);
+      if (number >= 0 && inside_window(l, 12'(number))) begin
+        rx_ack_valid[l] = 1;
+        rx_ack[l] = {20'(random32()), 12'(number)};
+        last_auto_ack[l] = next_edge;
+      end
+    end
+
+    // NAK
+    if (queue[l].naks.size() > 0 && queue[l].naks[0].due <= next_edge) begin
+      int number = resolve(l, queue[l].naks.pop_front(), 1);
+      if (number >= 0) begin
+        rx_nak_valid[l] = 1;
+        rx_nak[l] = {20'(random32()), 12'(number)};
+      end
+    end
+  endtask
+
+  // Core reset as the bench sees it at the engines: in reset from the fourth
+  // core edge after the pin falls until the fourth edge after it rises,
+  // blurred for the edges before and two edges after.
+  localparam int RESET_EDGES = 4;
+
+  function automatic bit core_in_reset();
+    if (core_pin_low) return longint'(edge_count) - core_fall_edge >= RESET_EDGES;
+    return longint'(edge_count) - core_rise_edge < RESET_EDGES;
+  endfunction
+
+  function automatic bit core_reset_blur();
+    if (core_pin_low) return longint'(edge_count) - core_fall_edge < RESET_EDGES;
+    return longint'(edge_count) - core_rise_edge >= RESET_EDGES && longint'(edge_count) - core_rise_edge < RESET_EDGES + 2;
+  endfunction
+
+  // Monitor: one sample before every core edge
+  always @(posedge sample_strobe) begin
+    bit in_reset;
+    bit blur;
+    edge_now = edge_count + 1;
+    in_reset = core_in_reset();
+    blur = core_reset_blur();
+    if (in_reset && !core_model_reset_done) begin
+      chip.reset_core();
+      log_checked = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        queue[l].pending.delete();
+        queue[l].takes.delete();
+      end
+      core_model_reset_done = 1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      port_sample_t s;
+      s.valid = tx_valid[l];
+      s.ready = tx_ready[l];
+      s.data = tx_data[l];
+      s.vc = tx_vc[l];
+      s.seq = tx_seq[l];
+      s.replay = tx_replay[l];
+      s.credit_valid = rx_credit_valid[l];
+      s.credit = rx_credit[l];
+      s.ack_valid = rx_ack_valid[l];
+      s.ack = rx_ack[l];
+      s.nak_valid = rx_nak_valid[l];
+      s.nak = rx_nak[l];
+      chip.link[l].sample(s, in_reset, blur);
+      if (!in_reset && !blur && s.valid && s.ready) note_take(l, s);
+    end
+
+    // Ready outputs of the AXI slave while the logic behind it is in reset
+    if (!axi_clk) begin
+      bit core_solid;
+      bit axi_solid;
+      core_solid = core_pin_low ? (longint'(edge_count) - core_fall_edge >= 6) : (longint'(edge_count) - core_rise_edge < 1);
+      axi_solid = axi_pin_low ? (longint'(edge_count) - axi_fall_edge >= 6) : (longint'(edge_count) - axi_rise_edge < 1);
+      if ((core_solid || axi_solid) && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high while the %0s reset is in force", axi_solid ? "AXI" : "core"));
+    end
+
+    if (edge_count > watchdog_limit && watchdog_limit > 0) begin
+      fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_limit));
+      finish_run();
+    end
+  end
+
+  function automatic void note_take(int l, port_sample_t s);
+    take_t item;
+    LinkModel m = chip.link[l];
+    item.when = edge_now;
+    item.seq = s.seq;
+    item.replay = s.replay;
+    item.vc = int'(s.vc);
+    if (!s.replay) begin
+      queue[l].takes.push_back(item);
+      if (queue[l].takes.size() > 64) void'(queue[l].takes.pop_front());
+    end
+    if (s.replay) replay_takes[l]++;
+    else begin
+      new_takes[l]++;
+      if (record_takes[l]) queue[l].edges.push_back(edge_now);
+      if (auto_credit[l]) begin
+        pending_credit_t pending;
+        pending.due = edge_now + credit_delay[l];
+        pending.vc = int'(s.vc);
+        queue[l].pending.push_back(pending);
+      end
+    end
+    if (trigger[l].active && trigger[l].on_replay == s.replay) begin
+      if (s.seq == trigger_seq(l, trigger[l])) begin
+        request_t request;
+        request.due = edge_now + 1 + trigger[l].delay;
+        request.kind = trigger[l].kind;
+        request.value = trigger[l].value;
+        queue[l].naks.push_back(request);
+        trigger[l].active = 0;
+      end
+    end
+  endfunction
+
+  // Scenario timing
+  task automatic cycles(int count);
+    repeat (count) @(posedge scenario_strobe);
+  endtask
+
+  function automatic bit [15:0] engine(int l, int offset);
+    return A_ENGINE + 16'(l * 'h1000 + offset);
+  endfunction
+
+  function automatic bit [15:0] statistic(int l, int counter);
+    return A_STATISTICS + 16'(l * 'h40 + counter * 8);
+  endfunction
+
+  function automatic bit [15:0] sequencer(int l, int offset);
+    return A_SEQUENCER + 16'(l * 'h10 + offset);
+  endfunction
+
+  function automatic bit [15:0] script(int index);
+    return A_SCRIPT + 16'(index * 4);
+  endfunction
+
+  // Latency bookkeeping by class of access
+  function automatic void note_latency(string name, int value);
+    if (value < 0) return;
+    if (!latency_max.exists(name)) begin
+      latency_min[name] = value;
+      latency_max[name] = value;
+    end
+    if (value < latency_min[name]) latency_min[name] = value;
+    if (value > latency_max[name]) latency_max[name] = value;
+  endfunction
+
+  function automatic string access_class(bit [15:0] address, bit write, bit [31:0] data);
+    bit [15:0] a = {address[15:2], 2'b00};
+    if (a < A_SEQUENCER) return write ? "register_write" : "register_read";
+    if (a < A_STATISTICS) return write ? "sequencer_write" : "sequencer_read";
+    if (a < A_SCRIPT) return write ? "statistics_write" : "statistics_read";
+    if (a < A_ENGINE) return write ? "script_write" : "script_read";
+    if (a < A_LOG) begin
+      int offset = int'(a[11:0]);
+      if (offset == E_TPL_CMD && write) return data[31] ? "template_write" : "template_read";
+      if (offset >= E_TPL_READ && offset < E_TPL_READ + 32 && !write) return "template_data_read";
+      return write ? "engine_write" : "engine_read";
+    end
+    if (a < 16'h9000) return write ? "event_log_write" : (a[3:0] == 0 ? "event_log_read" : "event_log_word_read");
+    return "unmapped";
+  endfunction
+
+  // Register access with the model
+  function automatic void write_begin(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit [15:0] a = {address[15:2], 2'b00};
+    if (strobe == 0) return;
+    if (a >= A_ENGINE && a < A_LOG) begin
+      int l = int'((a - A_ENGINE) >> 12);
+      int offset = int'(a[11:0]);
+      if (offset == E_TPL_CMD && data[31]) chip.link[l].commit_begin(int'(data[5:0]));
+      if (offset == E_CTRL) chip.apply_write(a, data, strobe);
+    end
+    if (a >= A_SEQUENCER && a < 16'h0140 && a[3:0] == 4'(SEQ_CTRL) && data[0]) begin
+      int l = int'((a - A_SEQUENCER) >> 4);
+      chip.link[l].start_stream(int'(chip.seq_start[l]), int'(chip.seq_end[l]), int'(chip.seq_loops[l]));
+    end
+  endfunction
+
+  function automatic void write_end(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit [15:0] a = {address[15:2], 2'b00};
+    if (a >= A_ENGINE && a < A_LOG && int'(a[11:0]) == E_CTRL) return;
+    chip.apply_write(a, data, strobe);
+    if (strobe != 0 && a >= A_ENGINE && a < A_LOG && int'(a[11:0]) == E_TPL_CMD && data[31])
+      chip.link[int'((a - A_ENGINE) >> 12)].commit_end(int'(data[5:0]));
+  endfunction
+
+  function automatic void write_checked(bit [15:0] address, bit [31:0] data, bit [3:0] strobe, bit [1:0] expected, bit [1:0] resp, bit aborted);
+    checks++;
+    if (aborted) fail($sformatf("write %04h aborted by an AXI reset", address));
+    else if (resp != expected) fail($sformatf("write %04h = %08h strobe %h: response %0d, expected %0d", address, data, strobe, resp, expected));
+  endfunction
+
+  function automatic void read_checked(bit [15:0] address, bit [31:0] data, bit [1:0] resp, int latency, bit aborted,
+                                       bit [31:0] value, bit [31:0] care, bit [1:0] expected);
+    bit [15:0] a = {address[15:2], 2'b00};
+    checks++;
+    if (aborted) begin
+      fail($sformatf("read %04h aborted by an AXI reset", address));
+      return;
+    end
+    if (resp != expected && expected != RESP_ANY) fail($sformatf("read %04h: response %0d, expected %0d", address, resp, expected));
+    else if (a == A_ECC_CORRECTED && chip.all_quiet()) begin
+      if (data != 32'(chip.ecc_corrected) && data != 32'(chip.ecc_corrected + chip.axi_single_reads))
+        fail($sformatf("ECC_CORRECTED reads %0d, expected %0d (or %0d counting AXI reads)", data, chip.ecc_corrected, chip.ecc_corrected + chip.axi_single_reads));
+    end else if ((data & care) != (value & care)) begin
+      fail($sformatf("read %04h: %08h, expected %08h under mask %08h", address, data, value, care));
+    end
+    if (a == A_TIMESTAMP_LO && resp == RESP_OKAY) chip.timestamp_read(data, u_axi.ar_edge, longint'(u_axi.ar_edge) + latency);
+    if (a >= A_SCRIPT && a < A_ENGINE && popcount7(chip.store.flips[int'((a - A_SCRIPT) >> 2)]) == 1) chip.axi_single_reads++;
+  endfunction
+
+  // One process makes every scenario access, so that Verilator builds the
+  // AXI master once instead of at each of several hundred call sites.
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_RAW_WRITE = 2;
+  localparam int OP_RAW_READ = 3;
+  localparam int OP_EXPECT = 4;
+
+  int op_kind;
+  bit [15:0] op_address;
+  bit [31:0] op_data;
+  bit [3:0] op_strobe;
+  string op_text;
+  bit [31:0] op_result;
+  bit [1:0] op_resp;
+  int op_latency;
+  bit op_aborted;
+  event op_start;
+  event op_done;
+  bit op_busy;
+
+  initial begin : access_server
+    op_busy = 0;
+    forever begin
+      bit [31:0] value;
+      bit [31:0] care;
+      bit [1:0] expected;
+      @(op_start);
+      if (op_kind == OP_WRITE || op_kind == OP_RAW_WRITE) begin
+        expected = chip.write_response(op_address, op_strobe);
+        if (op_kind == OP_WRITE) write_begin(op_address, op_data, op_strobe);
+        u_axi.write(op_address, op_data, op_strobe, op_resp, op_latency, op_aborted);
+        if (op_kind == OP_WRITE) begin
+          write_checked(op_address, op_data, op_strobe, expected, op_resp, op_aborted);
+          write_end(op_address, op_data, op_strobe);
+        end
+        note_latency(access_class(op_address, 1, op_data), op_latency);
+      end else begin
+        chip.predict_read(op_address, value, care, expected);
+        u_axi.read(op_address, op_result, op_resp, op_latency, op_aborted);
+        if (op_kind == OP_READ) read_checked(op_address, op_result, op_resp, op_latency, op_aborted, value, care, expected);
+        if (op_kind == OP_EXPECT) begin
+          checks++;
+          if (op_aborted || op_resp != RESP_OKAY || op_result != op_data)
+            fail($sformatf("%s: read %04h gave %08h response %0d, expected %08h", op_text, op_address, op_result, op_resp, op_data));
+        end
+        note_latency(access_class(op_address, 0, 0), op_latency);
+      end
+      -> op_done;
+    end
+  end
+
+  task automatic access(int kind, bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    while (op_busy) @(posedge scenario_strobe);
+    op_busy = 1;
+    op_kind = kind;
+    op_address = address;
+    op_data = data;
+    op_strobe = strobe;
+    -> op_start;
+    @(op_done);
+    op_busy = 0;
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    access(OP_WRITE, address, data, 4'hF);
+  endtask
+
+  task automatic reg_write_strobe(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    access(OP_WRITE, address, data, strobe);
+  endtask
+
+  task automatic reg_check(bit [15:0] address);
+    access(OP_READ, address, 0, 0);
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data);
+    access(OP_READ, address, 0, 0);
+    data = op_result;
+  endtask
+
+  task automatic expect_read(bit [15:0] address, bit [31:0] value, string what);
+    op_text = what;
+    access(OP_EXPECT, address, value, 0);
+  endtask
+
+  task automatic raw_read(bit [15:0] address, output bit [31:0] data, output bit [1:0] resp);
+    access(OP_RAW_READ, address, 0, 0);
+    data = op_result;
+    resp = op_resp;
+  endtask
+
+  task automatic raw_write(bit [15:0] address, bit [31:0] data, output bit [1:0] resp);
+    access(OP_RAW_WRITE, address, data, 4'hF);
+    resp = op_resp;
+  endtask
+
+  // Finishing
+  task automatic print_figures();
+    int worst = -1;
+    foreach (latency_max[name]) $display("FIGURE %s_cycles %0d", name, latency_max[name]);
+    for (int l = 0; l < LINKS; l++) if (chip.link[l].latency_max > worst) worst = chip.link[l].latency_max;
+    if (worst >= 0) $display("FIGURE replay_latency_cycles %0d", worst);
+  endtask
+
+  task automatic finish_run();
+    print_figures();
+    if (latency_max.exists("event_log_read") && latency_min["event_log_read"] != latency_max["event_log_read"])
+      fail($sformatf("event-log reads took %0d to %0d cycles, the interface makes them fixed", latency_min["event_log_read"], latency_max["event_log_read"]));
+    if (latency_max.exists("script_read") && latency_min["script_read"] != latency_max["script_read"])
+      fail($sformatf("script-store reads took %0d to %0d cycles, the interface makes them fixed", latency_min["script_read"], latency_max["script_read"]));
+    for (int l = 0; l < LINKS; l++)
+      $display("BENCH NOTE link %0d: %0d new and %0d replayed flits taken, %0d replays, replay latency measured %0d times",
+               l, new_takes[l], replay_takes[l], chip.link[l].replays_started, chip.link[l].latency_count);
+    $display("BENCH NOTE %0d round-robin comparisons", round_robin_checks);
+    $display("BENCH NOTE %0d checks, %0d failures, %0d core cycles", checks, failures, edge_count);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  endtask
+
+  // Set-up tasks
+  // The number of field editors is a parameter of the design, read back here
+  task automatic discover_editors();
+    bit [31:0] data;
+    bit [1:0] resp;
+    int found = 0;
+    bit gap = 0;
+    for (int e = 0; e < 8; e++) begin
+      raw_write(engine(0, E_EDITOR + 16 * e + 8), 32'hFFFF_FFFF, resp);
+      raw_read(engine(0, E_EDITOR + 16 * e + 8), data, resp);
+      checks++;
+      if (resp != RESP_OKAY) fail($sformatf("MASK[%0d] read gives response %0d", e, resp));
+      if (data == 32'hFFFF_FFFF && !gap) found++;
+      else if (data == 0) gap = 1;
+      else fail($sformatf("MASK[%0d] reads %08h after writing all ones", e, data));
+    end
+    if (found < 2 || found > 6) fail($sformatf("%0d field editors read back, the accepted range is 2 to 6", found));
+    chip.field_editors = found;
+    $display("BENCH NOTE %0d field editors", found);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    cycles(12);
+    core_rst_n = 1;
+    core_pin_low = 0;
+    core_rise_edge = edge_count;
+    if (trace_link >= 0) $display("TRACE core_rst_n rises after edge %0d", edge_count);
+    chip.release_core(edge_count + 1);
+    axi_rst_n = 1;
+    axi_pin_low = 0;
+    axi_rise_edge = edge_count;
+    cycles(8);
+  endtask
+
+  // A reset pin falls at a chosen point after an AXI edge (0 to 2 core periods)
+  task automatic at_phase(real fraction);
+    do @(posedge scenario_strobe); while (!axi_clk);
+    #(period_ns * fraction);
+  endtask
+
+  task automatic core_reset_assert(real fraction);
+    at_phase(fraction);
+    core_rst_n = 0;
+    core_pin_low = 1;
+    core_fall_edge = edge_count;
+    if (trace_link >= 0) $display("TRACE core_rst_n falls after edge %0d", edge_count);
+    core_model_reset_done = 0;
+  endtask
+
+  task automatic core_reset_release(real fraction);
+    at_phase(fraction);
+    core_rst_n = 1;
+    core_pin_low = 0;
+    core_rise_edge = edge_count;
+    if (trace_link >= 0) $display("TRACE core_rst_n rises after edge %0d", edge_count);
+    chip.release_core(edge_count + 1);
+  endtask
+
+  task automatic axi_reset_assert(real fraction);
+    at_phase(fraction);
+    axi_rst_n = 0;
+    axi_pin_low = 1;
+    axi_fall_edge = edge_count;
+  endtask
+
+  task automatic axi_reset_release(real fraction);
+    at_phase(fraction);
+    axi_rst_n = 1;
+    axi_pin_low = 0;
+    axi_rise_edge = edge_count;
+  endtask
+
+  function automatic bit [255:0] random_template();
+    bit [255:0] value;
+    for (int w = 0; w < 8; w++) value[32*w +: 32] = random32();
+    return value;
+  endfunction
+
+  task automatic load_template(int l, int t, bit [255:0] content);
+    for (int i = 0; i < 8; i++) reg_write(engine(l, E_TPL_DATA + 4 * i), content[32*i +: 32]);
+    reg_write(engine(l, E_TPL_CMD), 32'h8000_0000 | 32'(t));
+  endtask
+
+  task automatic read_template(int l, int t);
+    reg_write(engine(l, E_TPL_CMD), 32'(t));
+    for (int i = 0; i < 8; i++) reg_check(engine(l, E_TPL_READ + 4 * i));
+  endtask
+
+  task automatic configure_link(int l, bit [11:0] first, int credits, int template_count);
+    reg_write(engine(l, E_CTRL), 0);
+    reg_write(engine(l, E_SEQ), 32'(first));
+    reg_write(engine(l, E_PRBS_SEED), random32());
+    reg_write(engine(l, E_RATE), 32'h0001_0000);
+    reg_write(engine(l, E_DEPTH), 8);
+    for (int v = 0; v < VCS; v++) reg_write(engine(l, E_CREDIT + 4 * v), 32'(credits));
+    reg_write(engine(l, E_BYTE_MASK + 0), 0);
+    reg_write(engine(l, E_BYTE_MASK + 4), 32'h0FFF_FFFF);
+    reg_write(engine(l, E_BYTE_MASK + 8), random32() & 32'h0FFF_FFFF);
+    reg_write(engine(l, E_BYTE_MASK + 12), random32() & random32() & 32'h0F0F_0F0F);
+    for (int e = 0; e < chip.field_editors; e++) begin
+      reg_write(engine(l, E_EDITOR + 16 * e), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 4), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 8), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 12), 32'(random_range(0, 7)));
+    end
+    for (int t = 0; t < template_count; t++) load_template(l, t, random_template());
+  endtask
+
+  task automatic write_script(int base, bit [31:0] words [$]);
+    for (int i = 0; i < words.size(); i++) reg_write(script(base + i), words[i]);
+  endtask
+
+  task automatic seq_run(int l, int first, int last, int loops);
+    reg_write(sequencer(l, SEQ_START), 32'(first));
+    reg_write(sequencer(l, SEQ_END), 32'(last));
+    reg_write(sequencer(l, SEQ_LOOPS), 32'(loops));
+    reg_write(sequencer(l, SEQ_CTRL), 1);
+  endtask
+
+  task automatic enable_link(int l, bit on);
+    reg_write(engine(l, E_CTRL), 32'(on));
+  endtask
+
+  // Polls until the sequencer has stopped and the engine is idle
+  task automatic wait_idle(int l, int timeout);
+    bit [31:0] control;
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint start = edge_count;
+    while (1) begin
+      raw_read(sequencer(l, SEQ_CTRL), control, resp);
+      raw_read(engine(l, E_STATUS), status, resp);
+      if (!control[0] && status[24] && !tx_valid[l]) break;
+      if (longint'(edge_count) - start > timeout) begin
+        fail($sformatf("link %0d not idle %0d cycles on (SEQ_CTRL %08h ENG_STATUS %08h)", l, timeout, control, status));
+        break;
+      end
+      cycles(12);
+    end
+    while (queue[l].pending.size() > 0 || queue[l].credits.size() > 0 || queue[l].naks.size() > 0 || queue[l].acks.size() > 0) cycles(1);
+    cycles(6);
+  endtask
+
+  task automatic check_link_registers(int l);
+    reg_check(engine(l, E_CTRL));
+    reg_check(engine(l, E_STATUS));
+    reg_check(engine(l, E_SEQ));
+    for (int v = 0; v < VCS; v++) reg_check(engine(l, E_CREDIT + 4 * v));
+    for (int e = 0; e < chip.field_editors; e++) reg_check(engine(l, E_EDITOR + 16 * e));
+    for (int c = 0; c <= C_PROTOCOL; c++) begin
+      reg_check(statistic(l, c));
+      reg_check(statistic(l, c) + 4);
+    end
+  endtask
+
+  // Drains a finished script, acknowledges everything and checks the registers
+  task automatic quiesce(int l, int timeout);
+    bit saved = auto_ack[l];
+    wait_idle(l, timeout);
+    auto_ack[l] = 0;
+    if (chip.link[l].outstanding() > 0 && !chip.link[l].replay_active) begin
+      request_t request;
+      request.due = 0;
+      request.kind = K_NEWEST;
+      request.value = 0;
+      queue[l].acks.push_back(request);
+      cycles(4);
+    end
+    chip.link[l].finish_check();
+    cycles(4);
+    check_link_registers(l);
+    auto_ack[l] = saved;
+  endtask
+
+  task automatic quiesce_all(int timeout);
+    for (int l = 0; l < LINKS; l++) quiesce(l, timeout);
+  endtask
+
+  // Event count, drop counters and the newest log entries
+  task automatic check_events(int newest);
+    bit [31:0] count;
+    bit [31:0] data;
+    bit [1:0] resp;
+    int lost = 0;
+    int first;
+    int latency;
+    cycles(80);
+    raw_read(A_EVENT_COUNT, count, resp);
+    for (int s = 0; s < SOURCES; s++) begin
+      raw_read(A_EVENT_DROPS + 16'(4 * s), data, resp);
+      lost += int'(data);
+      if (int'(data) > chip.generated[s]) fail($sformatf("EVENT_DROPS[%0d] is %0d with %0d events raised", s, data, chip.generated[s]));
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      raw_read(engine(l, E_DROPS), data, resp);
+      lost += int'(data[15:0]);
+    end
+    checks++;
+    if (!chip.events_uncertain && int'(count) + lost != chip.total_generated())
+      fail($sformatf("event log holds %0d and %0d were dropped, but %0d events were raised", count, lost, chip.total_generated()));
+    first = int'(count) - newest;
+    if (first < log_checked) first = log_checked;
+    if (first < int'(count) - LOG_ENTRIES) first = int'(count) - LOG_ENTRIES;
+    for (int n = first; n < int'(count); n++) begin
+      bit [31:0] words [4];
+      int entry = n % LOG_ENTRIES;
+      for (int w = 0; w < 4; w++) begin
+        raw_read(A_LOG + 16'(16 * entry + 4 * w), words[w], resp);
+        if (resp != RESP_OKAY) fail($sformatf("log entry %0d word %0d: response %0d", entry, w, resp));
+      end
+      chip.check_log_entry(entry, words[0], words[1], words[2], words[3]);
+    end
+    log_checked = int'(count);
+  endtask
+
+  // Takes of new flits between two edges, and the rate they give
+  function automatic real rate_gbps(int l, int skip_first, int skip_last);
+    int n = queue[l].edges.size() - skip_first - skip_last;
+    longint span;
+    if (n < 2) return 0.0;
+    span = queue[l].edges[skip_first + n - 1] - queue[l].edges[skip_first];
+    return 256.0 * real'(n - 1) / real'(span);
+  endfunction
+
+  function automatic int take_gaps(int l);
+    int gaps = 0;
+    for (int i = 1; i < queue[l].edges.size(); i++) gaps += int'(queue[l].edges[i] - queue[l].edges[i - 1] - 1);
+    return gaps;
+  endfunction
+
+  task automatic expect_rate(int l, string what, int skip_first, int skip_last);
+    real gbps = rate_gbps(l, skip_first, skip_last);
+    checks++;
+    $display("BENCH NOTE link %0d %s: %0.3f Gb/s over %0d flits", l, what, gbps, queue[l].edges.size() - skip_first - skip_last);
+    if (gbps < 256.0) fail($sformatf("link %0d %s: %0.3f Gb/s, below 256", l, what, gbps));
+  endtask
+
+  function automatic void push_nak(int l, int delay, int kind, int value);
+    request_t request;
+    request.due = longint'(edge_count) + 1 + delay;
+    request.kind = kind;
+    request.value = value;
+    queue[l].naks.push_back(request);
+  endfunction
+
+  function automatic void push_ack(int l, int delay, int kind, int value);
+    request_t request;
+    request.due = longint'(edge_count) + 1 + delay;
+    request.kind = kind;
+    request.value = value;
+    queue[l].acks.push_back(request);
+  endfunction
+
+  function automatic void push_credit(int l, int delay, int vc, int amount);
+    request_t request;
+    request.due = longint'(edge_count) + 1 + delay;
+    request.kind = K_LITERAL;
+    request.value = int'({16'd0, 8'(amount), 5'd0, 3'(vc)});
+    queue[l].credits.push_back(request);
+  endfunction
+
+  task automatic wait_takes(int l, longint count, int timeout);
+    longint start = edge_count;
+    longint target = new_takes[l] + count;
+    while (new_takes[l] < target) begin
+      if (longint'(edge_count) - start > timeout) begin
+        fail($sformatf("link %0d: %0d new flits not taken within %0d cycles", l, count, timeout));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_replay_done(int l, int timeout);
+    longint start = edge_count;
+    while (!chip.link[l].replay_settled() || queue[l].naks.size() > 0 || chip.link[l].latency_wait) begin
+      if (longint'(edge_count) - start > timeout) begin
+        fail($sformatf("link %0d: replay not finished within %0d cycles", l, timeout));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // A script of bursts over the given VCs and templates
+  function automatic void burst_script(ref bit [31:0] words [$], input int count, int vc_low, int vc_high, int templates, int length_low, int length_high);
+    for (int i = 0; i < count; i++)
+      words.push_back(burst_word(random_range(vc_low, vc_high), random_range(0, templates - 1), 6'(random32()),
+                                 random_range(0, 3), random_range(length_low, length_high)));
+  endfunction
+
+  // Standard traffic partner
+  function automatic void partner_traffic(int l);
+    auto_credit[l] = 1;
+    credit_delay[l] = 6;
+    auto_ack[l] = 1;
+    ack_interval[l] = 16;
+    ack_delay[l] = 4;
+  endfunction
+
+  // Registers, address map and access rules (finding 11 and 20)
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [1:0] resp;
+    int latency;
+    bit [15:0] holes [$] = '{16'h0034, 16'h0038, 16'h00FC, 16'h0140, 16'h01FC, 16'h0238, 16'h023C, 16'h02FC,
+                             16'h0300, 16'h1000, 16'h1FFC, 16'h401C, 16'h4050, 16'h407C, 16'h4124, 16'h413C,
+                             16'h4160, 16'h4FFC, 16'h501C, 16'h6200, 16'h7FFC, 16'h9000, 16'hC000, 16'hFFFC};
+    bit [15:0] read_only [6] = '{A_ID, A_ECC_ADDRESS, A_ECC_CORRECTED, A_TIMESTAMP_HI, A_EVENT_COUNT, A_EVENT_DROPS};
+    bit [3:0] strobes [6] = '{4'h1, 4'h3, 4'h7, 4'hE, 4'h8, 4'h0};
+    $display("BENCH NOTE test registers");
+
+    // Reset values
+    expect_read(A_ID, ID_VALUE, "ID");
+    expect_read(16'h0003, ID_VALUE, "ID with low address bits set");
+    reg_check(A_STATUS);
+    reg_check(A_ECC_INJECT);
+    expect_read(A_ECC_CORRECTED, 0, "ECC_CORRECTED after reset");
+    reg_check(A_TIMESTAMP_LO);
+    reg_check(A_TIMESTAMP_HI);
+    expect_read(A_EVENT_COUNT, 0, "EVENT_COUNT after reset");
+    for (int s = 0; s < SOURCES; s++) expect_read(A_EVENT_DROPS + 16'(4 * s), 0, "EVENT_DROPS after reset");
+    for (int l = 0; l < LINKS; l++) begin
+      reg_check(engine(l, E_CTRL));
+      reg_check(engine(l, E_STATUS));
+      reg_check(engine(l, E_RATE));
+      reg_check(engine(l, E_DEPTH));
+      reg_check(engine(l, E_PRBS_SEED));
+      expect_read(engine(l, E_DROPS), 0, "engine EVENT_DROPS after reset");
+      for (int v = 0; v < VCS; v++) reg_check(engine(l, E_CREDIT + 4 * v));
+      for (int c = 0; c <= C_PROTOCOL; c++) begin
+        reg_check(statistic(l, c));
+        reg_check(statistic(l, c) + 4);
+      end
+      reg_check(sequencer(l, SEQ_CTRL));
+    end
+
+    // Addresses outside the map
+    foreach (holes[i]) begin
+      reg_check(holes[i]);
+      reg_write(holes[i], random32());
+    end
+    expect_read(A_ID, ID_VALUE, "ID after writes outside the map");
+
+    // Read-write registers
+    for (int l = 0; l < LINKS; l++) begin
+      reg_write(sequencer(l, SEQ_START), random32());
+      reg_write(sequencer(l, SEQ_END), random32());
+      reg_write(sequencer(l, SEQ_LOOPS), random32());
+      reg_write(engine(l, E_RATE), random32());
+      reg_write(engine(l, E_DEPTH), random32());
+      reg_write(engine(l, E_SEQ), random32());
+      reg_write(engine(l, E_PRBS_SEED), random32());
+      for (int v = 0; v < VCS; v++) reg_write(engine(l, E_CREDIT + 4 * v), random32());
+      for (int m = 0; m < 4; m++) reg_write(engine(l, E_BYTE_MASK + 4 * m), random32());
+      for (int e = 0; e < 8; e++)
+        for (int f = 0; f < 4; f++) reg_write(engine(l, E_EDITOR + 16 * e + 4 * f), random32());
+      for (int i = 0; i < 8; i++) reg_write(engine(l, E_TPL_DATA + 4 * i), random32());
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      reg_check(sequencer(l, SEQ_START));
+      reg_check(sequencer(l, SEQ_END));
+      reg_check(sequencer(l, SEQ_LOOPS));
+      reg_check(engine(l, E_RATE));
+      reg_check(engine(l, E_DEPTH));
+      reg_check(engine(l, E_SEQ));
+      reg_check(engine(l, E_PRBS_SEED));
+      for (int v = 0; v < VCS; v++) reg_check(engine(l, E_CREDIT + 4 * v));
+      for (int m = 0; m < 4; m++) reg_check(engine(l, E_BYTE_MASK + 4 * m));
+      for (int e = 0; e < 8; e++)
+        for (int f = 0; f < 4; f++) reg_check(engine(l, E_EDITOR + 16 * e + 4 * f));
+      for (int i = 0; i < 8; i++) reg_check(engine(l, E_TPL_DATA + 4 * i));
+    end
+
+    // Writes to read-only registers are ignored
+    foreach (read_only[i]) reg_write(read_only[i], random32());
+    reg_write(engine(2, E_STATUS), 32'hFFFF_FFFF);
+    reg_write(engine(2, E_DROPS), 32'hFFFF_FFFF);
+    reg_write(engine(2, E_TPL_READ + 8), 32'hFFFF_FFFF);
+    reg_write(statistic(1, C_NEW), 32'hFFFF_FFFF);
+    reg_write(statistic(1, C_NEW) + 4, 32'hFFFF_FFFF);
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    expect_read(A_ID, ID_VALUE, "ID after a write to it");
+    expect_read(A_ECC_CORRECTED, 0, "ECC_CORRECTED after a write to it");
+    expect_read(A_EVENT_COUNT, 0, "EVENT_COUNT after a write to it");
+    reg_check(A_STATUS);
+    reg_check(engine(2, E_STATUS));
+    reg_check(statistic(1, C_NEW));
+    reg_check(statistic(1, C_NEW) + 4);
+
+    // Write strobes: the script store takes whole words only (finding 20)
+    reg_write(script(5), 32'hA5C3_0F96);
+    foreach (strobes[i]) begin
+      reg_write_strobe(script(5), random32(), strobes[i]);
+      reg_check(script(5));
+    end
+    reg_write_strobe(engine(1, E_TPL_DATA), 32'h1234_5678, 4'h0);
+    reg_check(engine(1, E_TPL_DATA));
+    reg_write_strobe(engine(1, E_TPL_DATA), 32'h8765_4321, 4'h1);
+    reg_check(engine(1, E_TPL_DATA));
+    reg_write_strobe(engine(1, E_RATE), 32'h0000_1234, 4'h4);
+    reg_check(engine(1, E_RATE));
+
+    // Registers marked D are locked while the engine is enabled
+    reg_write(engine(3, E_SEQ), 32'h0000_0123);
+    enable_link(3, 1);
+    reg_write(engine(3, E_SEQ), 32'h0000_0456);
+    reg_write(engine(3, E_CREDIT + 4), 32'h0000_0077);
+    reg_write(engine(3, E_PRBS_SEED), 32'h0000_1111);
+    reg_write(engine(3, E_BYTE_MASK + 4), 32'h0000_2222);
+    reg_write(engine(3, E_EDITOR + 4), 32'h0000_3333);
+    reg_write(engine(3, E_RATE), 32'h0000_8000);
+    reg_write(engine(3, E_DEPTH), 32'h0000_0003);
+    reg_write(engine(3, E_TPL_DATA + 12), 32'h0000_4444);
+    reg_check(engine(3, E_SEQ));
+    reg_check(engine(3, E_CREDIT + 4));
+    reg_check(engine(3, E_PRBS_SEED));
+    reg_check(engine(3, E_BYTE_MASK + 4));
+    reg_check(engine(3, E_EDITOR + 4));
+    reg_check(engine(3, E_RATE));
+    reg_check(engine(3, E_DEPTH));
+    reg_check(engine(3, E_TPL_DATA + 12));
+    enable_link(3, 0);
+
+    // A read and a write taken in one cycle: the read returns the new value
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] value = random32() & 32'h7FF;
+      bit [31:0] seen;
+      bit [1:0] read_resp;
+      bit [1:0] write_resp;
+      int read_latency;
+      int write_latency;
+      bit read_aborted;
+      bit write_aborted;
+      fork
+        u_axi.write(sequencer(k, SEQ_START), value, 4'hF, write_resp, write_latency, write_aborted);
+        u_axi.read(sequencer(k, SEQ_START), seen, read_resp, read_latency, read_aborted);
+      join
+      chip.apply_write(sequencer(k, SEQ_START), value, 4'hF);
+      checks++;
+      if (u_axi.aw_edge != u_axi.ar_edge) fail($sformatf("write and read issued together were taken at edges %0d and %0d", u_axi.aw_edge, u_axi.ar_edge));
+      else if (seen[10:0] != value[10:0]) fail($sformatf("read taken with a write returned %08h, not the written %08h", seen, value));
+    end
+
+    // Template store, including a rewrite with fewer ones (finding 16)
+    load_template(0, 0, {256{1'b1}});
+    read_template(0, 0);
+    load_template(0, 0, {8{32'h0100_0080}});
+    read_template(0, 0);
+    load_template(2, 63, random_template());
+    load_template(2, 62, random_template());
+    read_template(2, 63);
+    read_template(2, 62);
+
+    // Script store and its check bits
+    reg_write(script(100), 32'h1357_9BDF);
+    reg_write(A_ECC_INJECT, 32'h0000_0004);
+    reg_check(A_ECC_INJECT);
+    reg_write(script(101), 32'h2468_ACE0);
+    reg_check(A_ECC_INJECT);
+    reg_write(A_ECC_INJECT, 32'h0000_0021);
+    reg_write(script(102), 32'hFEDC_BA98);
+    reg_check(script(100));
+    reg_check(script(101));
+    reg_check(script(102));
+    reg_check(script(2047));
+
+    // Random accesses over every window, with gaps and response back-pressure (finding 11)
+    u_axi.response_delay_max = 3;
+    for (int n = 0; n < 160; n++) begin
+      int pick = random_range(0, 11);
+      int l = random_range(0, 3);
+      u_axi.cycles(random_range(0, 3));
+      case (pick)
+        0: reg_check(A_ID);
+        1: reg_check(A_TIMESTAMP_LO);
+        2: reg_check(statistic(l, random_range(0, 6)) + 16'(4 * random_range(0, 1)));
+        3: reg_check(script(random_range(100, 102)));
+        4: reg_write(sequencer(l, SEQ_LOOPS), random32());
+        5: reg_check(sequencer(l, random_range(0, 3) * 4));
+        6: reg_write(engine(l, E_TPL_DATA + 4 * random_range(0, 7)), random32());
+        7: reg_check(engine(l, E_TPL_DATA + 4 * random_range(0, 7)));
+        8: reg_check(engine(l, random_range(0, 7) * 4));
+        9: reg_check(engine(l, E_CREDIT + 4 * random_range(0, 7)));
+        10: reg_check(A_LOG + 16'(16 * random_range(0, 255) + 4 * random_range(1, 3)));
+        default: reg_check(holes[random_range(0, holes.size() - 1)]);
+      endcase
+    end
+    u_axi.response_delay_max = 0;
+    reg_check(A_TIMESTAMP_LO);
+    cycles(100);
+    reg_check(A_TIMESTAMP_LO);
+  endtask
+
+  // Line rate on all four links, the power workload
+  task automatic test_workload();
+    bit [31:0] words [$];
+    longint window_start;
+    longint counts [LINKS];
+    real lowest = 1.0e9;
+    $display("BENCH NOTE test workload");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 64, 6);
+      words.delete();
+      for (int i = 0; i < 16; i++)
+        words.push_back(burst_word((3 * i + l) % 8, i % 6, 6'(random32()), i % 4, random_range(200, 300)));
+      write_script(512 * l, words);
+      partner_traffic(l);
+    end
+    for (int l = 0; l < LINKS; l++) enable_link(l, 1);
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 15, 1);
+    for (int l = 0; l < LINKS; l++) wait_takes(l, 1, 2000);
+    cycles(300);
+
+    // Measured window, with no register traffic
+    window_start = edge_count;
+    for (int l = 0; l < LINKS; l++) counts[l] = new_takes[l];
+    cycles(3000);
+    for (int l = 0; l < LINKS; l++) begin
+      real gbps = 256.0 * real'(new_takes[l] - counts[l]) / real'(longint'(edge_count) - window_start);
+      $display("BENCH NOTE link %0d carried %0d flits in %0d cycles", l, new_takes[l] - counts[l], longint'(edge_count) - window_start);
+      if (gbps < lowest) lowest = gbps;
+    end
+    if (lowest == 256.0) $display("FIGURE link_gbps 256");
+    else $display("FIGURE link_gbps %0.3f", lowest);
+    checks++;
+    if (lowest < 256.0) fail($sformatf("workload: lowest link carried %0.3f Gb/s, the target is 256", lowest));
+
+    quiesce_all(4000);
+    check_events(8);
+  endtask
+
+  // Issue gaps of a full bucket that drains at one token per flit
+  function automatic void bucket_gaps(input int rate, input int depth, input int flits, ref int gaps [$]);
+    longint cap = longint'(depth == 0 ? 1 : depth) * 65536;
+    longint tokens = cap;
+    int issued = 0;
+    int last = -1;
+    for (int t = 0; issued < flits && t < 1000000; t++) begin
+      bit issue = tokens >= 65536;
+      if (issue) begin
+        if (last >= 0) gaps.push_back(t - last - 1);
+        last = t;
+        issued++;
+      end
+      tokens = tokens + rate - (issue ? 65536 : 0);
+      if (tokens > cap) tokens = cap;
+    end
+  endfunction
+
+  task automatic read_statistic(int l, int c, output longint value);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [1:0] resp;
+    raw_read(statistic(l, c), low, resp);
+    raw_read(statistic(l, c) + 4, high, resp);
+    value = {high, low};
+  endtask
+
+  // The token bucket refills when CTRL.enable is set
+  task automatic bucket_refill(int l);
+    bit [31:0] words [$];
+    int gaps [$];
+    reg_write(engine(l, E_RATE), 32'h0400);
+    reg_write(engine(l, E_DEPTH), 4);
+    words.push_back(burst_word(6, 0, 6'h0, 1, 8));
+    words.push_back(burst_word(7, 1, 6'h0, 1, 6));
+    write_script(512 * l + 240, words);
+    seq_run(l, 512 * l + 240, 512 * l + 240, 1);
+    quiesce(l, 2000);
+    enable_link(l, 0);
+    enable_link(l, 1);
+    queue[l].edges.delete();
+    record_takes[l] = 1;
+    seq_run(l, 512 * l + 241, 512 * l + 241, 1);
+    quiesce(l, 2000);
+    record_takes[l] = 0;
+    bucket_gaps(32'h0400, 4, 6, gaps);
+    checks++;
+    for (int i = 1; i < queue[l].edges.size() && i <= gaps.size(); i++) begin
+      if (int'(queue[l].edges[i] - queue[l].edges[i - 1] - 1) != gaps[i - 1]) begin
+        fail($sformatf("link %0d: after CTRL.enable the bucket gave gap %0d after flit %0d, a full bucket gives %0d",
+                       l, queue[l].edges[i] - queue[l].edges[i - 1] - 1, i - 1, gaps[i - 1]));
+        break;
+      end
+    end
+    reg_write(engine(l, E_RATE), 32'h0001_0000);
+    reg_write(engine(l, E_DEPTH), 8);
+  endtask
+
+  // Bursts of 1, 4 and 4096 flits, the token bucket and template accesses at line rate (findings 14, 15, 22)
+  task automatic test_line_rate();
+    bit [31:0] words [$];
+    int rates [4] = '{32'h8000, 32'h5555, 32'h3000, 32'hC000};
+    int depths [4] = '{1, 3, 0, 2};
+    $display("BENCH NOTE test line_rate");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 255, 2);
+      partner_traffic(l);
+      credit_delay[l] = 4;
+    end
+    for (int l = 0; l < LINKS; l++) enable_link(l, 1);
+
+    // Bursts of one flit on one VC, one link alone
+    words.delete();
+    for (int i = 0; i < 64; i++) words.push_back(burst_word(3, i % 2, 6'h0, 1, 1));
+    write_script(0, words);
+    queue[0].edges.delete();
+    record_takes[0] = 1;
+    seq_run(0, 0, 63, 8);
+    quiesce(0, 3000);
+    record_takes[0] = 0;
+    begin
+      real gbps = rate_gbps(0, 32, 32);
+      $display("BENCH NOTE link 0 alone, bursts of 1 on one VC: %0.3f Gb/s", gbps);
+      $display("FIGURE single_flit_bursts_gbps %0.3f", gbps);
+    end
+
+    // Bursts of four on one VC per link, all links together
+    for (int l = 0; l < LINKS; l++) begin
+      words.delete();
+      for (int i = 0; i < 32; i++) words.push_back(burst_word(l + 1, i % 2, 6'(random32()), 2, 4));
+      write_script(512 * l + 64, words);
+      queue[l].edges.delete();
+      record_takes[l] = 1;
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l + 64, 512 * l + 95, 8);
+    begin
+      bit [31:0] data;
+      bit [1:0] resp;
+      raw_read(A_STATUS, data, resp);
+      checks++;
+      if (data[3:0] != 4'hF) fail($sformatf("STATUS reads %08h while all four links fetch", data));
+      for (int l = 0; l < LINKS; l++) begin
+        raw_read(sequencer(l, SEQ_CTRL), data, resp);
+        checks++;
+        if (!data[0] || data[26:16] < 11'(512 * l + 64) || data[26:16] > 11'(512 * l + 95))
+          fail($sformatf("link %0d fetching reads SEQ_CTRL %08h", l, data));
+      end
+    end
+    quiesce_all(4000);
+    for (int l = 0; l < LINKS; l++) begin
+      record_takes[l] = 0;
+      expect_rate(l, "bursts of 4 on one VC, four links", 96, 96);
+    end
+
+    // A 4096-flit burst followed by another on the same VC
+    for (int l = 0; l < LINKS; l++) begin
+      words.delete();
+      words.push_back(burst_word(5, 0, 6'h0F, 1, 4096));
+      words.push_back(burst_word(5, 1, 6'h03, 2, 64));
+      write_script(512 * l + 100, words);
+      queue[l].edges.delete();
+      record_takes[l] = 1;
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l + 100, 512 * l + 101, 1);
+    quiesce_all(12000);
+    for (int l = 0; l < LINKS; l++) begin
+      record_takes[l] = 0;
+      expect_rate(l, "4096 and 64 flits on one VC", 0, 0);
+    end
+
+    // Script-store reads while all four sequencers fetch, at the same latency as when idle
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l + 64, 512 * l + 95, 2);
+    for (int l = 0; l < LINKS; l++) reg_check(script(512 * l + 64 + l));
+    quiesce_all(4000);
+
+    // Depth 1 at full rate
+    reg_write(engine(1, E_DEPTH), 1);
+    words.delete();
+    words.push_back(burst_word(2, 0, 6'h0, 1, 256));
+    write_script(512 + 200, words);
+    queue[1].edges.delete();
+    record_takes[1] = 1;
+    seq_run(1, 512 + 200, 512 + 200, 1);
+    quiesce(1, 2000);
+    record_takes[1] = 0;
+    expect_rate(1, "depth 1 at full rate", 0, 0);
+
+    // Token bucket pattern and the shaper-stall count
+    for (int k = 0; k < 4; k++) begin
+      int gaps [$];
+      longint count_before;
+      longint count_after;
+      int total = 0;
+      reg_write(engine(1, E_RATE), 32'(rates[k]));
+      reg_write(engine(1, E_DEPTH), 32'(depths[k]));
+      cycles(64);
+      read_statistic(1, C_SHAPER_STALL, count_before);
+      words.delete();
+      words.push_back(burst_word(k, 1, 6'h5, 3, 40));
+      write_script(512 + 210 + k, words);
+      queue[1].edges.delete();
+      record_takes[1] = 1;
+      seq_run(1, 512 + 210 + k, 512 + 210 + k, 1);
+      quiesce(1, 2000);
+      record_takes[1] = 0;
+      bucket_gaps(rates[k], depths[k], 40, gaps);
+      checks++;
+      for (int i = 1; i < queue[1].edges.size() && i <= gaps.size(); i++) begin
+        int seen = int'(queue[1].edges[i] - queue[1].edges[i - 1] - 1);
+        total += gaps[i - 1];
+        if (seen != gaps[i - 1]) begin
+          fail($sformatf("token bucket rate %05h depth %0d: gap %0d after flit %0d, expected %0d", rates[k], depths[k], seen, i - 1, gaps[i - 1]));
+          break;
+        end
+      end
+      read_statistic(1, C_SHAPER_STALL, count_after);
+      checks++;
+      if (count_after - count_before != longint'(total))
+        fail($sformatf("token bucket rate %05h depth %0d: %0d shaper-stall cycles counted, %0d expected", rates[k], depths[k], count_after - count_before, total));
+    end
+
+    // The bucket starts full when the engine is enabled, on every link
+    fork
+      bucket_refill(0);
+      bucket_refill(1);
+      bucket_refill(2);
+      bucket_refill(3);
+    join
+    reg_write(engine(1, E_RATE), 32'h0001_0000);
+    reg_write(engine(1, E_DEPTH), 8);
+
+    // Template commits and reads in a line-rate burst: one idle cycle each
+    begin
+      longint accesses_done;
+      words.delete();
+      words.push_back(burst_word(4, 0, 6'h0, 1, 1500));
+      write_script(1024 + 220, words);
+      seq_run(2, 1024 + 220, 1024 + 220, 1);
+      wait_takes(2, 100, 1000);
+      queue[2].edges.delete();
+      record_takes[2] = 1;
+      load_template(2, 0, random_template());
+      read_template(2, 0);
+      load_template(2, 0, random_template());
+      load_template(2, 1, random_template());
+      read_template(2, 1);
+      accesses_done = edge_count;
+      quiesce(2, 2000);
+      record_takes[2] = 0;
+      checks++;
+      if (queue[2].edges.size() == 0 || queue[2].edges[queue[2].edges.size() - 1] < accesses_done + 8)
+        fail("template access test: the burst ended before the accesses did");
+      else if (take_gaps(2) != 5)
+        fail($sformatf("five template-store accesses in a line-rate burst left %0d idle cycles, expected 5", take_gaps(2)));
+    end
+
+    // Credit-stall count
+    begin
+      longint count_before;
+      longint count_after;
+      longint start;
+      int lower;
+      int upper;
+      enable_link(3, 0);
+      reg_write(engine(3, E_CREDIT + 24), 0);
+      enable_link(3, 1);
+      auto_credit[3] = 0;
+      read_statistic(3, C_CREDIT_STALL, count_before);
+      words.delete();
+      words.push_back(burst_word(6, 0, 6'h0, 1, 20));
+      write_script(1536 + 230, words);
+      queue[3].edges.delete();
+      record_takes[3] = 1;
+      start = edge_count;
+      seq_run(3, 1536 + 230, 1536 + 230, 1);
+      cycles(100);
+      for (int i = 0; i < 20; i++) push_credit(3, 5 * i, 6, 1);
+      quiesce(3, 2000);
+      record_takes[3] = 0;
+      auto_credit[3] = 1;
+      read_statistic(3, C_CREDIT_STALL, count_after);
+      lower = take_gaps(3);
+      upper = lower + int'(queue[3].edges[0] - start);
+      checks++;
+      if (count_after - count_before < longint'(lower) || count_after - count_before > longint'(upper))
+        fail($sformatf("%0d credit-stall cycles counted, expected %0d to %0d", count_after - count_before, lower, upper));
+    end
+    check_events(8);
+  endtask
+
+  // Throttled TX ports with two templates on two VCs, in new traffic and in replays (findings 1, 3, 4)
+  task automatic test_stalls();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test stalls");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 32, 10);
+      partner_traffic(l);
+      words.delete();
+      for (int i = 0; i < 2; i++) begin
+        words.push_back(burst_word(2, 3, 6'(random32()), random_range(0, 3), 150));
+        words.push_back(burst_word(5, 9, 6'(random32()), random_range(0, 3), 150));
+      end
+      write_script(512 * l, words);
+    end
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 70;
+    ready_mode[1] = READY_TOGGLE;
+    ready_mode[2] = READY_DIPS;
+    ready_percent[2] = 16;
+    ready_mode[3] = READY_DROPS;
+    ready_percent[3] = 12;
+    for (int l = 0; l < LINKS; l++) enable_link(l, 1);
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 3, 1);
+    for (int k = 0; k < 5; k++) begin
+      cycles(150);
+      for (int l = 0; l < LINKS; l++) push_nak(l, random_range(0, 7), K_BACK, random_range(2, 40));
+    end
+    quiesce_all(8000);
+    for (int l = 0; l < LINKS; l++) ready_mode[l] = READY_HIGH;
+
+    // A long TX stall with credits returned every cycle and the script still feeding (finding 3)
+    enable_link(0, 0);
+    for (int v = 0; v < VCS; v++) reg_write(engine(0, E_CREDIT + 4 * v), 2);
+    enable_link(0, 1);
+    auto_credit[0] = 0;
+    words.delete();
+    for (int i = 0; i < 8; i++) words.push_back(burst_word(i % 4, 3 + 6 * (i % 2), 6'(random32()), i % 4, 25));
+    write_script(100, words);
+    seq_run(0, 100, 107, 1);
+    wait_takes(0, 1, 1000);
+    ready_mode[0] = READY_LOW;
+    cycles(20);
+    storm_credit_word[0] = 32'h0000_0100;
+    storm_credit_vcs[0] = 4;
+    storm_credit_next[0] = 0;
+    storm_credit[0] = 1;
+    cycles(192);
+    storm_credit[0] = 0;
+    cycles(100);
+    ready_mode[0] = READY_HIGH;
+    quiesce(0, 3000);
+    auto_credit[0] = 1;
+    check_events(8);
+  endtask
+
+  // NAKs at every alignment against the pipeline, the skid buffer and a replay (findings 5, 6, 19)
+  task automatic replay_sweep(int l);
+    wait_takes(l, 20, 2000);
+
+    // After ready drops of 0 to 3 cycles, a NAK 0 to 5 cycles later
+    for (int drop = 0; drop < 4; drop++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        repeat (drop) queue[l].ready.push_back(0);
+        push_nak(l, drop + offset, K_BACK, 1 + (drop * 6 + offset + l) % 12);
+        cycles(drop + offset + 2);
+        wait_replay_done(l, 600);
+        cycles(random_range(1, 9));
+      end
+    end
+
+    // A NAK in each of the last cycles of a replay, and just after it
+    for (int offset = -3; offset <= 1; offset++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        trigger[l].on_replay = 1;
+        trigger[l].relative = FROM_COVER;
+        trigger[l].offset = offset;
+        trigger[l].delay = delay;
+        trigger[l].kind = delay == 0 ? K_TARGET : K_BACK;
+        trigger[l].value = 6;
+        trigger[l].active = 1;
+        push_nak(l, 0, K_BACK, 10);
+        cycles(4);
+        wait_replay_done(l, 800);
+        cycles(4);
+        wait_replay_done(l, 800);
+        trigger[l].active = 0;
+        cycles(random_range(2, 6));
+      end
+    end
+
+    // Ready toggling, then random, through a replay with a restart in it
+    ready_mode[l] = READY_TOGGLE;
+    trigger[l].on_replay = 1;
+    trigger[l].relative = FROM_COVER;
+    trigger[l].offset = -20;
+    trigger[l].delay = 1;
+    trigger[l].kind = K_BACK;
+    trigger[l].value = 30;
+    trigger[l].active = 1;
+    push_nak(l, 3, K_BACK, 40);
+    cycles(6);
+    wait_replay_done(l, 1000);
+    trigger[l].active = 0;
+    ready_mode[l] = READY_RANDOM;
+    ready_percent[l] = 55;
+    push_nak(l, 2, K_BACK, 50);
+    cycles(6);
+    wait_replay_done(l, 1000);
+    ready_mode[l] = READY_HIGH;
+
+    // A NAK while the port holds a flit with ready low
+    for (int k = 0; k < 3; k++) begin
+      cycles(10);
+      repeat (6) queue[l].ready.push_back(0);
+      push_nak(l, 1 + k, k == 0 ? K_NEWEST : K_BACK, 3 + k);
+      cycles(8);
+      wait_replay_done(l, 600);
+    end
+  endtask
+
+  // A NAK with the pipeline empty, and as a burst starts to fill it
+  task automatic replay_edges(int l);
+    bit [31:0] words [$];
+    auto_ack[l] = 0;
+    for (int d = 0; d < 4; d++) begin
+      words.delete();
+      words.push_back(burst_word(1 + d, 0, 6'h3, 1, 12));
+      write_script(512 * l + 300 + d, words);
+      trigger[l].on_replay = 0;
+      trigger[l].relative = FROM_ZERO;
+      trigger[l].offset = int'(chip.link[l].next_seq);
+      trigger[l].delay = d;
+      trigger[l].kind = K_OLDEST;
+      trigger[l].value = 0;
+      trigger[l].active = 1;
+      seq_run(l, 512 * l + 300 + d, 512 * l + 300 + d, 1);
+      wait_idle(l, 800);
+      trigger[l].active = 0;
+      push_nak(l, 0, K_OLDEST, 0);
+      cycles(3);
+      wait_replay_done(l, 400);
+      push_ack(l, 0, K_NEWEST, 0);
+      cycles(4);
+    end
+    auto_ack[l] = 1;
+  endtask
+
+  task automatic test_replay();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test replay");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 128, 4);
+      partner_traffic(l);
+      ack_interval[l] = 24;
+      words.delete();
+      burst_script(words, 8, 0, 7, 4, 300, 400);
+      write_script(512 * l, words);
+    end
+    for (int l = 0; l < LINKS; l++) enable_link(l, 1);
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 7, 1);
+    fork
+      replay_sweep(0);
+      replay_sweep(1);
+      replay_sweep(2);
+      replay_sweep(3);
+    join
+    quiesce_all(6000);
+    for (int l = 0; l < LINKS; l++) replay_edges(l);
+    quiesce_all(2000);
+    for (int l = 0; l < LINKS; l++) begin
+      checks++;
+      $display("BENCH NOTE link %0d: %0d replays, latency measured %0d times, worst %0d", l, chip.link[l].replays_started, chip.link[l].latency_count, chip.link[l].latency_max);
+      if (chip.link[l].latency_count < 20) fail($sformatf("link %0d: replay latency measured only %0d times", l, chip.link[l].latency_count));
+    end
+    check_events(32);
+  endtask
+
+  task automatic wait_stalled(int l, int quiet_cycles, int timeout);
+    longint start = edge_count;
+    while (chip.link[l].last_take_edge <= start || longint'(edge_count) - chip.link[l].last_take_edge < quiet_cycles) begin
+      if (longint'(edge_count) - start > timeout) begin
+        fail($sformatf("link %0d still sending after %0d cycles", l, timeout));
+        return;
+      end
+      cycles(4);
+    end
+  endtask
+
+  task automatic expect_full_window(int l);
+    bit [31:0] status;
+    bit [1:0] resp;
+    raw_read(engine(l, E_STATUS), status, resp);
+    checks++;
+    if (chip.link[l].outstanding() != WINDOW)
+      fail($sformatf("link %0d stopped with %0d flits outstanding, the window is %0d", l, chip.link[l].outstanding(), WINDOW));
+    if (status[8:0] != 9'd256 || status[24])
+      fail($sformatf("link %0d with a full window reads ENG_STATUS %08h", l, status));
+  endtask
+
+  // Issue stops at 256 outstanding, and the whole window and then a second lap of
+  // the store are replayed, with a credit returned in every cycle of the first
+  // replay (findings 2, 3, 16)
+  task automatic full_window(int l);
+    bit [31:0] words [$];
+    bit [31:0] status;
+    bit [1:0] resp;
+    auto_ack[l] = 0;
+    words.push_back(burst_word(0, 0, 6'(random32()), 1, 130));
+    words.push_back(burst_word(5, 1, 6'(random32()), 2, 130));
+    words.push_back(burst_word(2, 2, 6'(random32()), 3, 200));
+    words.push_back(burst_word(7, 3, 6'(random32()), 0, 200));
+    write_script(512 * l + 400, words);
+    seq_run(l, 512 * l + 400, 512 * l + 403, 1);
+    wait_stalled(l, 60, 3000);
+    expect_full_window(l);
+    auto_credit[l] = 0;
+    cycles(10);
+    storm_credit_word[l] = 32'h0000_0100;
+    storm_credit_vcs[l] = 8;
+    storm_credit_next[l] = 0;
+    storm_credit[l] = 1;
+    push_nak(l, 0, K_OLDEST, 0);
+    cycles(20);
+    raw_read(engine(l, E_STATUS), status, resp);
+    checks++;
+    if (!status[16] || status[24]) fail($sformatf("link %0d in a 256-flit replay reads ENG_STATUS %08h", l, status));
+    wait_replay_done(l, 2000);
+    storm_credit[l] = 0;
+    auto_credit[l] = 1;
+    auto_ack[l] = 1;
+    wait_takes(l, 300, 3000);
+    push_nak(l, 0, K_BACK, 200);
+    cycles(4);
+    wait_replay_done(l, 2000);
+    quiesce(l, 3000);
+  endtask
+
+  // Duplicate, inside and outside ACKs and NAKs, both in one cycle near and
+  // far apart, and NAKs of the next number (finding 23)
+  task automatic ack_nak_rules(int l);
+    bit [31:0] words [$];
+    auto_ack[l] = 0;
+    words.delete();
+    words.push_back(burst_word(3, 0, 6'h0, 1, 200));
+    write_script(512 * l + 410, words);
+    seq_run(l, 512 * l + 410, 512 * l + 410, 1);
+    wait_idle(l, 1000);
+    chip.link[l].finish_check();
+    begin
+      bit [11:0] base = chip.link[l].last_ack;
+      push_ack(l, 0, K_DUPLICATE, 0);
+      push_ack(l, 2, K_LITERAL, int'(seq_add(base, 5)));
+      push_ack(l, 4, K_OUTSIDE, 5);
+      push_nak(l, 6, K_OUTSIDE, 7);
+      push_nak(l, 8, K_DUPLICATE, 0);
+      push_ack(l, 10, K_LITERAL, int'(seq_add(base, 20)));
+      push_nak(l, 10, K_LITERAL, int'(seq_add(base, 15)));
+      push_ack(l, 12, K_LITERAL, int'(seq_add(base, 100)));
+      push_nak(l, 12, K_LITERAL, int'(seq_add(base, 30)));
+      cycles(16);
+      check_link_registers(l);
+      begin
+        int offset = 105;
+        while (seq_add(base, offset) & 12'h040) offset++;
+        push_ack(l, 0, K_LITERAL, int'(seq_add(base, offset)));
+        push_nak(l, 0, K_LITERAL, int'(seq_add(base, offset + 10)));
+        cycles(4);
+        wait_replay_done(l, 400);
+      end
+
+      // A NAK of the next number ends a running replay
+      push_nak(l, 0, K_LITERAL, int'(seq_add(base, 190)));
+      push_nak(l, 8, K_NEXT, 0);
+      cycles(40);
+      check_link_registers(l);
+      push_nak(l, 0, K_OUTSIDE, 1);
+      cycles(4);
+    end
+
+    // A NAK of the next number acknowledges everything and replays nothing
+    begin
+      longint replays = replay_takes[l];
+      push_nak(l, 0, K_NEXT, 0);
+      cycles(20);
+      checks++;
+      if (replay_takes[l] != replays) fail("a NAK of the next number started a replay");
+      check_link_registers(l);
+    end
+    auto_ack[l] = 1;
+  endtask
+
+  // The replay window, ACK and NAK rules, credits at 255 (findings 2, 3, 16, 23)
+  task automatic test_window();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test window");
+    configure_link(0, 12'(random32()), 64, 4);
+    configure_link(1, 12'(random32()), 64, 2);
+    configure_link(2, 12'(random32()), 64, 2);
+    configure_link(3, 12'd4000, 64, 2);
+    for (int l = 0; l < LINKS; l++) begin
+      partner_traffic(l);
+      enable_link(l, 1);
+    end
+
+    // ACKs withheld until issue stops, then the oldest entry NAKed, on every link
+    fork
+      full_window(0);
+      full_window(1);
+      full_window(2);
+      full_window(3);
+    join
+
+    // ACK and NAK rules on every link
+    fork
+      ack_nak_rules(0);
+      ack_nak_rules(1);
+      ack_nak_rules(2);
+      ack_nak_rules(3);
+    join
+
+    // A credit return and an issue in one cycle at 255 credits
+    begin
+      longint count_before;
+      longint count_after;
+      longint start;
+      int returns;
+      enable_link(2, 0);
+      reg_write(engine(2, E_CREDIT + 16), 255);
+      enable_link(2, 1);
+      auto_credit[2] = 0;
+      chip.link[2].manual_overflow = 1;
+      read_statistic(2, C_PROTOCOL, count_before);
+      words.delete();
+      words.push_back(burst_word(4, 0, 6'h0, 1, 1));
+      write_script(700, words);
+      storm_credit_word[2] = 32'h0000_0104;
+      storm_credit_vcs[2] = 0;
+      storm_count[2] = 0;
+      start = edge_count;
+      storm_credit[2] = 1;
+      cycles(8);
+      seq_run(2, 700, 700, 1);
+      wait_takes(2, 1, 400);
+      cycles(8);
+      storm_credit[2] = 0;
+      returns = storm_count[2];
+      cycles(12);
+      read_statistic(2, C_PROTOCOL, count_after);
+      checks++;
+      if (count_after - count_before != longint'(returns - 1))
+        fail($sformatf("%0d returns at 255 credits around one issue counted %0d protocol errors, expected %0d", returns, count_after - count_before, returns - 1));
+      for (int i = 0; i < returns - 1; i++) chip.add_event(2, EV_CREDIT_OVERFLOW, 44'h0104, start, edge_count);
+      chip.link[2].stat[C_PROTOCOL] += returns - 1;
+      chip.link[2].manual_overflow = 0;
+      auto_credit[2] = 1;
+      quiesce(2, 1000);
+    end
+
+    // A full window across the sequence wrap, then a NAK of the newest entry
+    enable_link(3, 0);
+    reg_write(engine(3, E_SEQ), 4000);
+    enable_link(3, 1);
+    auto_ack[3] = 0;
+    words.delete();
+    words.push_back(burst_word(6, 1, 6'h0, 2, 300));
+    write_script(800, words);
+    seq_run(3, 800, 800, 1);
+    wait_stalled(3, 60, 3000);
+    expect_full_window(3);
+    push_nak(3, 0, K_NEWEST, 0);
+    cycles(4);
+    wait_replay_done(3, 400);
+    push_ack(3, 4, K_NEWEST, 0);
+    auto_ack[3] = 1;
+    quiesce(3, 2000);
+    check_events(16);
+  endtask
+
+  // A NAK, an outside ACK and a credit overflow in one cycle (finding 17)
+  task automatic three_events(int l);
+    bit [31:0] words [$];
+    auto_ack[l] = 0;
+    words.push_back(burst_word(2, 1, 6'h0, 1, 30));
+    write_script(512 * l + 420, words);
+    seq_run(l, 512 * l + 420, 512 * l + 420, 1);
+    wait_idle(l, 1000);
+    chip.link[l].finish_check();
+    enable_link(l, 0);
+    reg_write(engine(l, E_CREDIT + 20), 255);
+    enable_link(l, 1);
+    push_nak(l, 2, K_OLDEST, 0);
+    push_ack(l, 2, K_OUTSIDE, 9 + 4 * l);
+    push_credit(l, 2, 5, 7);
+    cycles(6);
+    wait_replay_done(l, 400);
+    push_ack(l, 2, K_NEWEST, 0);
+    cycles(8);
+    check_link_registers(l);
+    auto_ack[l] = 1;
+  endtask
+
+  // Three events every cycle overflow the engine's own queue
+  task automatic engine_flood(int l);
+    bit [31:0] data;
+    bit [1:0] resp;
+    enable_link(l, 0);
+    reg_write(engine(l, E_CREDIT + 20), 255);
+    enable_link(l, 1);
+    storm_credit_word[l] = 32'h0000_0105;
+    storm_credit_vcs[l] = 0;
+    for (int i = 0; i < 24; i++) push_nak(l, 2 + i, K_OUTSIDE, i);
+    cycles(1);
+    storm_ack[l] = 1;
+    storm_credit[l] = 1;
+    cycles(24);
+    storm_ack[l] = 0;
+    storm_credit[l] = 0;
+    cycles(10);
+    raw_read(engine(l, E_DROPS), data, resp);
+    checks++;
+    if (data[15:0] == 0) fail($sformatf("link %0d: three events every cycle for 24 cycles dropped none in the engine's queue", l));
+    check_link_registers(l);
+  endtask
+
+  // Event log under load, several events in one cycle, queue drops (findings 9, 17)
+  task automatic test_events();
+    bit [31:0] words [$];
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit [31:0] drops_before [LINKS];
+    $display("BENCH NOTE test events");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 32, 2);
+      partner_traffic(l);
+      words.delete();
+      burst_script(words, 4, 0, 7, 2, 100, 150);
+      write_script(512 * l, words);
+      enable_link(l, 1);
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 3, 1);
+    raw_read(A_LOG + 16'h40, data, resp);
+
+    // Stale ACKs every cycle on every link while software reads the log
+    for (int l = 0; l < LINKS; l++) raw_read(A_EVENT_DROPS + 16'(4 * l), drops_before[l], resp);
+    for (int l = 0; l < LINKS; l++) storm_ack[l] = 1;
+    for (int n = 0; n < 24; n++) begin
+      raw_read(A_LOG + 16'(16 * random_range(0, 40)), data, resp);
+      if (resp != RESP_OKAY) fail($sformatf("log read under load: response %0d", resp));
+      raw_read(A_EVENT_DROPS + 16'(4 * random_range(0, 4)), data, resp);
+      reg_check(statistic(random_range(0, 3), random_range(0, 6)));
+      reg_check(A_EVENT_COUNT);
+    end
+    for (int l = 0; l < LINKS; l++) storm_ack[l] = 0;
+    cycles(20);
+
+    // The drain is round robin, so four equal floods lose equal shares
+    begin
+      int low = 1 << 30;
+      int high = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        int lost;
+        raw_read(A_EVENT_DROPS + 16'(4 * l), data, resp);
+        lost = int'(data - drops_before[l]);
+        if (lost < low) low = lost;
+        if (lost > high) high = lost;
+      end
+      checks++;
+      $display("BENCH NOTE four equal floods dropped %0d to %0d events per source", low, high);
+      if (high - low > 8 + high / 10) fail($sformatf("four equal floods dropped %0d to %0d events per source", low, high));
+    end
+
+    // Duplicates every cycle raise nothing
+    for (int l = 0; l < LINKS; l++) storm_ack[l] = 2;
+    cycles(100);
+    for (int l = 0; l < LINKS; l++) storm_ack[l] = 0;
+    quiesce_all(4000);
+    check_events(32);
+
+    // Several events in one cycle, on every engine
+    for (int l = 0; l < LINKS; l++) three_events(l);
+    for (int l = 0; l < LINKS; l++) begin
+      engine_flood(l);
+      check_events(80);
+    end
+
+    // Corrected errors fetched while three engines flood the log overflow the sequencer's queue
+    for (int i = 0; i < 16; i++) begin
+      reg_write(A_ECC_INJECT, 32'(1 << (i % 7)));
+      reg_write(script(1800 + i), burst_word(i % 8, i % 2, 6'h0, 1, 1));
+    end
+    for (int l = 0; l < 3; l++) storm_ack[l] = 1;
+    seq_run(3, 1800, 1815, 4);
+    wait_idle(3, 2000);
+    for (int l = 0; l < 3; l++) storm_ack[l] = 0;
+    quiesce(3, 1000);
+    raw_read(A_EVENT_DROPS + 16, data, resp);
+    $display("BENCH NOTE the sequencer's queue dropped %0d of %0d events", data, chip.generated[4]);
+    reg_check(A_ECC_CORRECTED);
+    check_events(64);
+  endtask
+
+  // A wait of 100 cycles holds back the next burst for that long, and a TX
+  // stall inside the wait does not stretch it
+  task automatic long_wait(int l);
+    bit [31:0] words [$];
+    longint gaps [2];
+    words.push_back(burst_word(0, 0, 6'h0, 1, 1));
+    words.push_back(wait_word(100));
+    words.push_back(burst_word(1, 1, 6'h0, 1, 1));
+    write_script(1020 + 4 * l, words);
+    for (int k = 0; k < 2; k++) begin
+      queue[l].edges.delete();
+      record_takes[l] = 1;
+      seq_run(l, 1020 + 4 * l, 1022 + 4 * l, 1);
+      if (k == 1) begin
+        while (queue[l].edges.size() == 0) cycles(1);
+        cycles(69);
+        repeat (20) queue[l].ready.push_back(0);
+      end
+      quiesce(l, 2000);
+      record_takes[l] = 0;
+      gaps[k] = queue[l].edges.size() == 2 ? queue[l].edges[1] - queue[l].edges[0] : -1;
+    end
+    $display("BENCH NOTE link %0d: a wait of 100 separated two flits by %0d cycles, and by %0d with a stall in it", l, gaps[0], gaps[1]);
+    checks++;
+    if (gaps[0] < 100 || gaps[0] > 100 + RR_MARGIN)
+      fail($sformatf("link %0d: a wait of 100 cycles between two flits left %0d cycles", l, gaps[0]));
+    else if (gaps[1] != gaps[0])
+      fail($sformatf("link %0d: a TX stall inside a wait of 100 moved the next flit from %0d to %0d cycles", l, gaps[0], gaps[1]));
+  endtask
+
+  // An abort while one-flit bursts stream, then the same script again in full.
+  // The sequencer must count its prefetch room afresh from the abort's response.
+  task automatic fast_abort(int l);
+    bit [31:0] words [$];
+    for (int i = 0; i < 16; i++) words.push_back(burst_word(i % 8, i % 4, 6'(i), i % 4, 1 + i % 3));
+    write_script(1700 + 16 * l, words);
+    seq_run(l, 1700 + 16 * l, 1715 + 16 * l, 0);
+    wait_takes(l, 40 + 7 * l, 2000);
+    reg_write(sequencer(l, SEQ_CTRL), 4);
+    wait_idle(l, 2000);
+    chip.link[l].resync_after_abort();
+    check_link_registers(l);
+    seq_run(l, 1700 + 16 * l, 1715 + 16 * l, 3);
+    quiesce(l, 2000);
+  endtask
+
+  // Sequencer, stop, abort, SEC-DED and editors (findings 18, 21)
+  task automatic test_script();
+    bit [31:0] words [$];
+    bit [31:0] data;
+    bit [1:0] resp;
+    $display("BENCH NOTE test script");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 64, 4);
+      partner_traffic(l);
+      enable_link(l, 1);
+    end
+
+    // Jump, wait, end address and loop count
+    write_script(1000, '{burst_word(0, 0, 6'h1, 0, 5), wait_word(30), jump_word(1010), burst_word(7, 3, 6'h0, 0, 9)});
+    write_script(1010, '{burst_word(1, 1, 6'h2, 1, 7), wait_word(5), burst_word(2, 2, 6'h4, 2, 6)});
+    seq_run(0, 1000, 1012, 3);
+    quiesce(0, 3000);
+
+    // A long wait on every link, and an abort in a fast script with a restart
+    fork
+      long_wait(0);
+      long_wait(1);
+      long_wait(2);
+      long_wait(3);
+    join
+    fork
+      fast_abort(0);
+      fast_abort(1);
+      fast_abort(2);
+      fast_abort(3);
+    join
+
+    // A stop word mid-script, and a restart
+    write_script(1100, '{burst_word(2, 0, 6'h0, 1, 20), burst_word(3, 1, 6'h0, 1, 20), stop_word(), burst_word(4, 2, 6'h0, 1, 20)});
+    seq_run(0, 1100, 1103, 0);
+    quiesce(0, 2000);
+    reg_check(sequencer(0, SEQ_CTRL));
+    seq_run(0, 1100, 1103, 0);
+    quiesce(0, 2000);
+
+    // SEQ_CTRL stop in a running script, and a restart
+    words.delete();
+    burst_script(words, 16, 0, 7, 4, 30, 50);
+    write_script(1200, words);
+    seq_run(0, 1200, 1215, 0);
+    wait_takes(0, 100, 2000);
+    reg_write(sequencer(0, SEQ_CTRL), 2);
+    wait_idle(0, 4000);
+    chip.link[0].resync_after_stop();
+    check_link_registers(0);
+    reg_check(sequencer(0, SEQ_CTRL));
+    reg_check(A_STATUS);
+    seq_run(0, 1200, 1203, 1);
+    quiesce(0, 3000);
+
+    // Abort clears a VC stuck without credit
+    enable_link(1, 0);
+    reg_write(engine(1, E_CREDIT + 28), 0);
+    enable_link(1, 1);
+    write_script(1300, '{burst_word(7, 0, 6'h0, 0, 50), burst_word(6, 1, 6'h1, 1, 30)});
+    seq_run(1, 1300, 1301, 1);
+    wait_takes(1, 30, 1000);
+    cycles(20);
+    begin
+      longint taken = new_takes[1];
+      reg_write(sequencer(1, SEQ_CTRL), 4);
+
+      // The abort's response comes once the slots and the FIFO are clear, and
+      // with no credit on VC 7 nothing is left in the pipeline
+      raw_read(engine(1, E_STATUS), data, resp);
+      checks++;
+      if (!data[24]) fail($sformatf("ENG_STATUS reads %08h right after an abort answered", data));
+      cycles(PIPE_BOUND + 8);
+      checks++;
+      if (new_takes[1] - taken > 0) fail($sformatf("abort of a link stuck without credit let %0d flits through", new_takes[1] - taken));
+    end
+    wait_idle(1, 1000);
+    chip.link[1].resync_after_abort();
+    check_link_registers(1);
+    enable_link(1, 0);
+    reg_write(engine(1, E_CREDIT + 28), 12);
+    enable_link(1, 1);
+    write_script(1310, '{burst_word(7, 2, 6'h3, 3, 10)});
+    seq_run(1, 1310, 1310, 1);
+    quiesce(1, 1000);
+
+    // A single error in a running script, read twice (finding 18)
+    reg_write(script(1400), burst_word(0, 0, 6'h0, 1, 10));
+    reg_write(A_ECC_INJECT, 32'h0000_0008);
+    reg_write(script(1401), burst_word(1, 1, 6'h1, 2, 10));
+    reg_write(script(1402), burst_word(2, 2, 6'h2, 3, 10));
+    seq_run(0, 1400, 1402, 2);
+    quiesce(0, 2000);
+    reg_check(A_ECC_CORRECTED);
+    reg_check(script(1401));
+
+    // A double error stops that link's fetch, and the queued words finish
+    reg_write(script(1500), burst_word(3, 0, 6'h0, 1, 10));
+    reg_write(script(1501), burst_word(4, 1, 6'h0, 1, 10));
+    reg_write(A_ECC_INJECT, 32'h0000_0003);
+    reg_write(script(1502), burst_word(5, 2, 6'h0, 1, 10));
+    reg_write(script(1503), burst_word(6, 3, 6'h0, 1, 10));
+    seq_run(1, 1500, 1503, 1);
+    quiesce(1, 2000);
+    reg_check(A_STATUS);
+    reg_check(A_ECC_ADDRESS);
+    reg_check(script(1502));
+    reg_write(A_STATUS, 32'h0000_0200);
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 32'h0000_0F00);
+    reg_check(A_STATUS);
+    reg_check(A_ECC_CORRECTED);
+
+    // Two editors on one word, one on word 7, PRBS bytes over an editor, enables past FIELD_EDITORS
+    enable_link(0, 0);
+    reg_write(engine(0, E_PRBS_SEED), 0);
+    reg_write(engine(0, E_EDITOR + 8), 32'h00FF_00FF);
+    reg_write(engine(0, E_EDITOR + 12), 2);
+    reg_write(engine(0, E_EDITOR + 16 + 8), 32'h0F0F_0F0F);
+    reg_write(engine(0, E_EDITOR + 16 + 12), 2);
+    reg_write(engine(0, E_EDITOR + 32 + 8), 32'hFFFF_FFFF);
+    reg_write(engine(0, E_EDITOR + 32 + 12), 7);
+    if (chip.field_editors > 3) begin
+      reg_write(engine(0, E_EDITOR + 48 + 8), 32'hFFFF_FFFF);
+      reg_write(engine(0, E_EDITOR + 48 + 12), 3);
+    end
+    reg_write(engine(0, E_BYTE_MASK + 12), 32'h0000_C000);
+    enable_link(0, 1);
+    write_script(1600, '{burst_word(0, 1, 6'h3F, 3, 16), burst_word(1, 2, 6'h30, 0, 8), burst_word(2, 3, 6'h0F, 3, 8)});
+    seq_run(0, 1600, 1602, 1);
+    quiesce(0, 2000);
+    check_events(16);
+  endtask
+
+  // Re-enables a link after a core reset, in step with its partner
+  task automatic restart_link(int l, bit [11:0] next, int credits [VCS], int base, int words_count);
+    reg_write(engine(l, E_SEQ), 32'(next));
+    reg_write(engine(l, E_PRBS_SEED), random32());
+    for (int v = 0; v < VCS; v++) reg_write(engine(l, E_CREDIT + 4 * v), 32'(credits[v]));
+    reg_write(engine(l, E_BYTE_MASK + 0), 32'h00F0_000F);
+    reg_write(engine(l, E_BYTE_MASK + 4), 32'h0FFF_FFFF);
+    reg_write(engine(l, E_BYTE_MASK + 8), random32() & 32'h0FFF_FFFF);
+    reg_write(engine(l, E_BYTE_MASK + 12), 0);
+    for (int e = 0; e < chip.field_editors; e++) begin
+      reg_write(engine(l, E_EDITOR + 16 * e), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 4), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 8), random32());
+      reg_write(engine(l, E_EDITOR + 16 * e + 12), 32'(random_range(0, 7)));
+    end
+    enable_link(l, 1);
+    seq_run(l, base, base + words_count - 1, 0);
+  endtask
+
+  task automatic stop_all_links();
+    for (int l = 0; l < LINKS; l++) reg_write(sequencer(l, SEQ_CTRL), 4);
+    for (int l = 0; l < LINKS; l++) begin
+      wait_idle(l, 2000);
+      chip.link[l].resync_after_abort();
+      push_ack(l, 0, K_NEWEST, 0);
+    end
+    cycles(8);
+    for (int l = 0; l < LINKS; l++) check_link_registers(l);
+  endtask
+
+  // Core reset alone in mid-traffic, at several phases (findings 7, 8, 12)
+  task automatic test_core_reset();
+    bit [31:0] words [$];
+    real phases [4] = '{0.3, 0.75, 1.2, 1.65};
+    int saved_credit [LINKS][VCS];
+    bit [11:0] saved_next [LINKS];
+    $display("BENCH NOTE test core_reset");
+    reg_write(script(0), 32'h0BAD_F00D);
+    for (int k = 0; k < 4; k++) reg_write(script(1900 + k), random32());
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 40, 3);
+      partner_traffic(l);
+      words.delete();
+      burst_script(words, 6, 0, 7, 3, 20, 60);
+      write_script(512 * l + 8, words);
+      enable_link(l, 1);
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l + 8, 512 * l + 13, 0);
+
+    for (int k = 0; k < 4; k++) begin
+      bit [1:0] write_resp;
+      bit [1:0] read_resp;
+      int latency;
+      bit aborted;
+      bit [31:0] data;
+      bit [31:0] old_word = chip.store.data[1900 + k];
+      bit [31:0] new_word = random32();
+      bit [31:0] id_seen;
+      cycles(200);
+
+      // The PHY holds ready low through the reset on link 0
+      ready_mode[0] = READY_LOW;
+      cycles(6);
+      for (int l = 0; l < LINKS; l++) begin
+        saved_next[l] = chip.link[l].next_seq;
+        for (int v = 0; v < VCS; v++) saved_credit[l][v] = chip.link[l].credit[v] > 200 ? 200 : chip.link[l].credit[v];
+        if (tx_valid[l] && !tx_replay[l]) saved_credit[l][tx_vc[l]]++;
+      end
+
+      // A script-store write is pending when the pin falls
+      fork
+        u_axi.write(script(1900 + k), new_word, 4'hF, write_resp, latency, aborted);
+        core_reset_assert(phases[k]);
+      join
+      returns_during_reset = 1;
+      for (int l = 0; l < LINKS; l++) push_credit(l, 4, l, 50);
+      fork
+        u_axi.read(A_ID, id_seen, read_resp, latency, aborted);
+        begin
+          cycles(12);
+          core_reset_release(phases[(k + 1) % 4]);
+        end
+      join
+      returns_during_reset = 0;
+      checks++;
+      if (!(read_resp == RESP_OKAY && id_seen == ID_VALUE || read_resp == RESP_SLVERR && id_seen == 0))
+        fail($sformatf("ID read raised during the core reset gave %08h response %0d", id_seen, read_resp));
+
+      // An access in the first cycle after the reset, then the reset values
+      expect_read(A_ID, ID_VALUE, "first access after a core reset");
+      reg_check(engine(1, E_CTRL));
+      for (int v = 0; v < VCS; v++) reg_check(engine(k, E_CREDIT + 4 * v));
+      reg_check(engine(k, E_STATUS));
+      reg_check(statistic(k, C_NEW));
+      reg_check(A_STATUS);
+      expect_read(A_EVENT_COUNT, 0, "EVENT_COUNT after a core reset");
+      reg_check(A_TIMESTAMP_LO);
+      reg_check(script(0));
+      raw_read(script(1900 + k), data, read_resp);
+      checks++;
+      if (data != old_word && data != new_word) fail($sformatf("script word %0d holds %08h after a write cut by a core reset", 1900 + k, data));
+      if (write_resp == RESP_OKAY && data != new_word) fail($sformatf("write to script word %0d answered OKAY but was lost in a core reset", 1900 + k));
+      chip.store.write(1900 + k, data, 0);
+
+      // Ready stays low on link 0 after the reset, and the engine presents nothing until enabled
+      cycles(20);
+      for (int l = 0; l < LINKS; l++) restart_link(l, saved_next[l], saved_credit[l], 512 * l + 8, 6);
+      cycles(30);
+      ready_mode[0] = READY_HIGH;
+    end
+    cycles(300);
+    stop_all_links();
+    check_events(16);
+  endtask
+
+  // AXI reset alone in mid-traffic (findings 10, 12)
+  task automatic test_axi_reset();
+    bit [31:0] words [$];
+    real phases [4] = '{0.3, 0.75, 1.2, 1.65};
+    $display("BENCH NOTE test axi_reset");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 40, 3);
+      partner_traffic(l);
+      words.delete();
+      burst_script(words, 6, 0, 7, 3, 20, 60);
+      write_script(512 * l, words);
+      enable_link(l, 1);
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 5, 0);
+    cycles(100);
+    reg_check(A_TIMESTAMP_LO);
+
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] data;
+      bit [1:0] resp;
+      int latency;
+      bit aborted;
+      longint taken [LINKS];
+      bit [31:0] staging_before = chip.link[2].staging[2];
+      bit [31:0] staging_new = random32();
+      for (int l = 0; l < LINKS; l++) taken[l] = new_takes[l];
+
+      // A log read is pending on the core side when the pin falls
+      fork
+        u_axi.read(A_LOG + 16'(16 * k), data, resp, latency, aborted);
+        begin
+          while (!(u_axi.read_busy && !s_axi_arvalid)) cycles(1);
+          axi_reset_assert(phases[k]);
+        end
+      join
+      cycles(10);
+      axi_reset_release(phases[(k + 2) % 4]);
+
+      // The first access after it: a timestamp, then the ID
+      reg_check(A_TIMESTAMP_LO);
+      expect_read(A_ID, ID_VALUE, "read after an AXI reset");
+
+      // A write pending at the reset lands or not, and the next write lands
+      fork
+        u_axi.write(engine(2, E_TPL_DATA + 8), staging_new, 4'hF, resp, latency, aborted);
+        begin
+          cycles(1);
+          axi_reset_assert(phases[(k + 1) % 4]);
+        end
+      join
+      cycles(10);
+      axi_reset_release(phases[(k + 3) % 4]);
+      reg_write(engine(3, E_TPL_DATA + 12), random32());
+      raw_read(engine(2, E_TPL_DATA + 8), data, resp);
+      checks++;
+      if (data != staging_before && data != staging_new)
+        fail($sformatf("TPL_DATA[2] reads %08h after a write cut by an AXI reset", data));
+      chip.link[2].staging[2] = data;
+      reg_check(engine(3, E_TPL_DATA + 12));
+      for (int l = 0; l < LINKS; l++) begin
+        checks++;
+        if (new_takes[l] == taken[l]) fail($sformatf("link %0d sent nothing across an AXI reset", l));
+      end
+      cycles(50);
+    end
+    stop_all_links();
+    check_events(16);
+  endtask
+
+  // Random traffic, ready, returns, NAKs and template rewrites
+  task automatic test_random();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test random");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), random_range(8, 64), 8);
+      partner_traffic(l);
+      credit_delay[l] = random_range(2, 30);
+      ack_interval[l] = random_range(4, 60);
+      ready_mode[l] = random_range(0, 5);
+      if (ready_mode[l] == READY_LOW) ready_mode[l] = READY_HIGH;
+      ready_percent[l] = ready_mode[l] == READY_DIPS ? random_range(3, 20) : random_range(40, 95);
+      if (ready_mode[l] == READY_DROPS) ready_percent[l] = random_range(5, 30);
+      words.delete();
+      for (int i = 0; i < 12; i++) begin
+        if (random_range(0, 5) == 0) words.push_back(wait_word(random_range(1, 40)));
+        else words.push_back(burst_word(random_range(0, 7), random_range(0, 7), 6'(random32()), random_range(0, 3), random_range(1, 120)));
+      end
+      write_script(512 * l, words);
+      enable_link(l, 1);
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 512 * l, 512 * l + 11, 2);
+    for (int n = 0; n < 30; n++) begin
+      int l = random_range(0, 3);
+      cycles(random_range(20, 120));
+      case (random_range(0, 5))
+        0: load_template(l, random_range(0, 7), random_template());
+        1: read_template(l, random_range(0, 7));
+        2: reg_write(engine(l, E_RATE), random_range(0, 3) == 0 ? 32'(random_range(16'h4000, 17'h10000)) : 32'h0001_0000);
+        default: push_nak(l, random_range(0, 5), K_BACK, random_range(0, 60));
+      endcase
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      ready_mode[l] = READY_HIGH;
+      reg_write(engine(l, E_RATE), 32'h0001_0000);
+    end
+    quiesce_all(12000);
+    check_events(32);
+  endtask
+
+
+  // Each test runs in its own process, so that the simulator builds each
+  // one as a separate function
+  string test_request;
+  event test_go;
+  event test_finished;
+
+  function automatic bit known_test(string name);
+    return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol"};
+  endfunction
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "registers") begin
+      test_registers();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "workload") begin
+      test_workload();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "line_rate") begin
+      test_line_rate();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "stalls") begin
+      test_stalls();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "replay") begin
+      test_replay();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "window") begin
+      test_window();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "events") begin
+      test_events();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "script") begin
+      test_script();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "core_reset") begin
+      test_core_reset();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "axi_reset") begin
+      test_axi_reset();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "random") begin
+      test_random();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "protocol") begin
+      test_protocol();
+      -> test_finished;
+    end
+  end
+
+  // Run
+  initial begin : main
+    string name;
+    int position;
+    failures = 0;
+    checks = 0;
+    round_robin_checks = 0;
+    chip = new();
+    run_seed = 1;
+    void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("trace=%d", trace_link));
+    random_seed(run_seed);
+    if (!$value$plusargs("test=%s", test_list)) test_list = "registers";
+    watchdog_limit = 400000;
+
+    check(crc32_string("123456789") == 32'hFC89_1918, "CRC-32 check value of the model");
+    check(crc32_flit(256'd0) == 32'h97EE_0E01, "CRC-32 of an all-zero flit in the model");
+
+    power_up();
+    discover_editors();
+    test_list = {test_list, ","};
+    while (test_list.len() > 0) begin
+      position = 0;
+      while (test_list[position] != ",") position++;
+      name = test_list.substr(0, position - 1);
+      test_list = test_list.substr(position + 1, test_list.len() - 1);
+      if (!known_test(name)) fail($sformatf("unknown test %s", name));
+      else begin
+        test_request = name;
+        -> test_go;
+        @(test_finished);
+      end
+    end
+    finish_run();
+  end
+
+  function automatic void arm_trigger(int l, bit on_replay, int relative, int offset, int delay, int kind, int value);
+    trigger[l].on_replay = on_replay;
+    trigger[l].relative = relative;
+    trigger[l].offset = offset;
+    trigger[l].delay = delay;
+    trigger[l].kind = kind;
+    trigger[l].value = value;
+    trigger[l].active = 1;
+  endfunction
+
+  function automatic void arm_ready_dip(int l, int relative, int offset);
+    ready_trigger[l].relative = relative;
+    ready_trigger[l].offset = offset;
+    ready_trigger[l].active = 1;
+  endfunction
+
+  // Counterexamples CE1 to CE5 of the replay protocol models
+  task automatic test_protocol();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test protocol");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 128, 4);
+      partner_traffic(l);
+      enable_link(l, 1);
+    end
+
+    // CE1: with the window full, an ACK 3839 numbers behind LAST_ACK is dropped
+    begin
+      longint count_before;
+      longint count_after;
+      auto_ack[0] = 0;
+      words.delete();
+      words.push_back(burst_word(2, 1, 6'h3, 1, 300));
+      write_script(0, words);
+      seq_run(0, 0, 0, 1);
+      wait_stalled(0, 60, 3000);
+      expect_full_window(0);
+      read_statistic(0, C_PROTOCOL, count_before);
+      push_ack(0, 0, K_LITERAL, int'(seq_add(chip.link[0].last_ack, -3839)));
+      cycles(12);
+      read_statistic(0, C_PROTOCOL, count_after);
+      checks++;
+      if (count_after != count_before + 1) fail($sformatf("an ACK 3839 behind LAST_ACK counted %0d protocol errors", count_after - count_before));
+      expect_full_window(0);
+      auto_ack[0] = 1;
+      quiesce(0, 2000);
+    end
+
+    // Traffic on links 1 to 3 for the other counterexamples
+    for (int l = 1; l < LINKS; l++) begin
+      words.delete();
+      burst_script(words, 6, 0, 7, 4, 150, 250);
+      write_script(512 * l, words);
+      seq_run(l, 512 * l, 512 * l + 5, 1);
+    end
+    fork
+      // CE2: the first replayed flit fails its check and is NAKed again
+      begin
+        wait_takes(1, 20, 1000);
+        for (int k = 0; k < 6; k++) begin
+          arm_trigger(1, 1, FROM_TARGET, k % 2, k / 2, K_TARGET, 0);
+          push_nak(1, 0, K_BACK, 8 + k);
+          cycles(4);
+          wait_replay_done(1, 600);
+          cycles(6);
+          wait_replay_done(1, 600);
+          trigger[1].active = 0;
+          cycles(random_range(3, 9));
+        end
+      end
+
+      // CE4: a replay of 8 with ready high, high, low repeating, then toggling
+      begin
+        wait_takes(2, 20, 1000);
+        for (int k = 0; k < 3; k++) begin
+          ready_mode[2] = READY_DIPS;
+          ready_percent[2] = 3;
+          cycles(k);
+          push_nak(2, 0, K_BACK, 7);
+          cycles(4);
+          wait_replay_done(2, 400);
+          ready_mode[2] = READY_TOGGLE;
+          push_nak(2, k, K_BACK, 7);
+          cycles(4);
+          wait_replay_done(2, 400);
+          ready_mode[2] = READY_HIGH;
+          cycles(10);
+        end
+      end
+
+      // CE3: a NAK at every alignment against a running replay, the bound measured each time
+      begin
+        wait_takes(3, 20, 1000);
+        for (int k = 0; k < 10; k++) begin
+          arm_trigger(3, 1, FROM_TARGET, k, k % 3, K_BACK, 5);
+          push_nak(3, 0, K_BACK, 14);
+          cycles(4);
+          wait_replay_done(3, 600);
+          cycles(6);
+          wait_replay_done(3, 600);
+          trigger[3].active = 0;
+          cycles(random_range(2, 7));
+        end
+      end
+    join
+    quiesce_all(6000);
+
+    // CE5: three entries outstanding, a NAK of the oldest, and ready low for one
+    // cycle as each of the first and last three replayed flits is presented
+    auto_ack[3] = 0;
+    for (int k = 0; k < 6; k++) begin
+      bit [11:0] first = chip.link[3].next_seq;
+      words.delete();
+      words.push_back(burst_word(k, k % 4, 6'h1, 1, 24));
+      write_script(512 * 3 + 100 + k, words);
+      arm_trigger(3, 0, FROM_ZERO, int'(seq_add(first, 2)), 0, K_LITERAL, int'(first));
+      if (k < 3) arm_ready_dip(3, FROM_TARGET, k);
+      else arm_ready_dip(3, FROM_COVER, k - 5);
+      seq_run(3, 512 * 3 + 100 + k, 512 * 3 + 100 + k, 1);
+      wait_idle(3, 1000);
+      checks++;
+      if (ready_trigger[3].active) fail($sformatf("CE5 case %0d: no replayed flit met the ready dip", k));
+      trigger[3].active = 0;
+      ready_trigger[3].active = 0;
+      push_ack(3, 0, K_NEWEST, 0);
+      cycles(4);
+    end
+    auto_ack[3] = 1;
+    quiesce(3, 1000);
+    check_events(32);
+  endtask
+
+endmodule
