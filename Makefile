@@ -150,6 +150,7 @@ test: withdrawn-macro-check ci-flow
 
 include flow/top.mk
 include flow/model.mk
+include flow/signoff.mk
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

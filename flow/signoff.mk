@@ -18,3 +18,6 @@ signoff-early: $(ENGINE)/place.odb $(SYNTH)/tgen_top.v
 	  --out $(SIGNOFF_OUT)/early_engine -j 4
 	signoff run signoff/tgen_top.toml --early $(SYNTH)/tgen_top.v \
 	  --out $(SIGNOFF_OUT)/early_top -j 4
+
+# Part of the CI test command
+test: signoff-early signoff-function
