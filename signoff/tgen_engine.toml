@@ -45,6 +45,13 @@ lef = "build/platform/lef/fakeram7_64x256.lef"
 lib = "build/platform/lib/fakeram7_64x256.lib"
 model = ["model/macro/fakeram7_64x256.sv"]
 
+# The script store stands in the top, which the bench around the engine holds
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "build/platform/lef/fakeram7_2048x39.lef"
+lib = "build/platform/lib/fakeram7_2048x39.lib"
+model = ["model/macro/fakeram7_2048x39.sv"]
+
 # Port budgets of the engine, derived from the top's in the plan
 [[timing.port]]
 name = ["core_clk"]
