@@ -121,3 +121,10 @@ names = ["evt_code[3]", "evt_data[16]", "evt_data[17]", "evt_data[18]", "evt_dat
   "evt_data[32]", "evt_data[33]", "evt_data[34]", "evt_data[35]", "evt_data[36]", "evt_data[37]",
   "evt_data[38]", "evt_data[39]", "evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]"]
 reason = "the event port's upper code bit and data bits 43:16 are reserved and driven 0"
+
+# The withdrawn macro must stop the build
+[[fault]]
+name = "withdrawn_macro"
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make synth-engine"
+says = "fakeram_256x128, which is withdrawn"
