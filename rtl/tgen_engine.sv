@@ -1,6 +1,6 @@
 // One link's engine: pin registers, the issue pipeline I0 to I5, the replay store and the output stage
 module tgen_engine #(
-  parameter int FIELD_EDITORS = 4
+  parameter int FIELD_EDITORS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
