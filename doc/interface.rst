@@ -280,7 +280,10 @@ high and no write is outstanding, and ``s_axi_arready`` when
 ``s_axi_arvalid`` is high and no read is outstanding. The response latency
 varies with the register. A read and a write that are taken in the same
 cycle are served write first, so the read returns the value after the write.
-``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2). From an AXI
+reset until the first read response after it, ``s_axi_rdata`` and
+``s_axi_rresp`` are 0, and until the first write response after it,
+``s_axi_bresp`` is 0.
 
 Addresses must be word aligned; the two low address bits are ignored. Writes
 use ``s_axi_wstrb`` only in the script store (all four bits must be set).

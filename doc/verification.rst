@@ -115,7 +115,10 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        (idle as soon as it is answered), an abort in a stream of short bursts
        followed by the whole script, a single and a double check-bit error
        in running scripts, two editors on one word, an editor on word 7, PRBS
-       over an editor and enables past ``FIELD_EDITORS``.
+       over an editor and enables past ``FIELD_EDITORS``. Last, on every
+       link, an abort while two-flit bursts on one VC keep the prefetch FIFO
+       full, followed by a script whose wait of 300 at the head fills the FIFO
+       to eight words, so the gap and all 11 flits are checked.
      - findings 11, 16, 18, 20, 21
    * - ``+test=workload``
      - All four links at line rate with 200 to 300 flit bursts over all VCs,
@@ -159,7 +162,8 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        shares), duplicate ACKs every cycle, and on every engine a NAK with an
        outside ACK and a credit overflow in one cycle and three events every
        cycle for 24 cycles. Then 64 corrected errors fetched while three
-       engines flood the log.
+       engines flood the log, and two bursts of 12 corrected errors against
+       a 40-cycle flood, with every log entry written since read back.
      - findings 9, 17
    * - ``+test=core_reset``
      - A core reset alone at four phases in full traffic, with ``tx_ready``
@@ -171,7 +175,10 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
    * - ``+test=axi_reset``
      - An AXI reset alone at four phases in full traffic, once with an
        event-log read pending and once with a write pending. A timestamp read
-       in the first AXI cycle after the release, then a write.
+       in the first AXI cycle after the release, then a write. In this and
+       every other run, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp``
+       must be 0 from each AXI reset until the first response on their
+       channel.
      - findings 10, 12
    * - ``+test=protocol``
      - CE1: an ACK 3,839 behind ``LAST_ACK`` with the window full. CE2: the
@@ -219,7 +226,7 @@ similar                            registers
 Results
 -------
 
-The twelve runs take 5.0 s together on this machine with the current RTL
+The twelve runs take 7.9 s together on this machine with the current RTL
 (Verilator 5.046, one thread), and the build takes about 80 s. All twelve
 pass under ``signoff run signoff/tgen_top.toml --only lock,design,bench``.
 An earlier bench expected ``tx{L}_valid`` low from the second core edge after
@@ -228,14 +235,37 @@ The specification now gives the fourth edge, since the reset passes the
 top's synchronizer and the engine's pin register, and counts the latency pin
 to pin, which gives 5.
 
-Before that change, the sign-off mutant check was run once with
-``+test=core_reset`` left out. It caught 28 of 30 mutants
-over all modules and 18 of 20 in control logic. The survivors were a full
-flag of the sequencer's event queue that lets a new event overwrite the
-newest queued one (the drop count stays right, so only the choice of the
-lost event changes), the reset value of ``s_axi_rdata`` while ``RVALID`` is
-low, which the specification leaves open, the completion flag of an abort,
-and one bit of an engine's wait counter in its hold path.
+An earlier mutant check, run with ``+test=core_reset`` left out, left four
+survivors, and each now has a check of its own:
+
+- A full flag of the sequencer's event queue that lets a new event overwrite
+  a queued one. The drop count stays right, and the old test read only the
+  newest 64 entries, long after the flood had written over the sequencer's
+  ones. The events run now raises
+  two bursts of 12 corrected errors at distinct addresses during a short
+  flood and reads back every entry written since. The sequencer's entries
+  must appear in raise order, the first four of each burst must be among
+  them, and entries plus drops must make 12.
+- The reset value of ``s_axi_rdata`` while ``RVALID`` is low. A monitor in
+  every run requires ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to
+  be 0 from each AXI reset until the first response on their channel.
+- The completion flag of an abort, which with the mutant answers before the
+  engine has taken its last words and leaves the sequencer counting more
+  prefetch room than the FIFO has. The abort is now made while two-flit
+  bursts keep the FIFO full, and the next script parks a wait of 300 at the
+  head. With the mutant, link 3 sent 12 flits for the 11 bursts, one of them
+  on a VC with no burst left.
+- One bit of the wait counter of engine 1 in its hold path. Waits of 100 and
+  300 now run on every link and hold to within ``RR_MARGIN`` of their length,
+  and the mutant still survives. The hold path is taken only while no wait
+  word is at the head, and every wait ends by loading 1 into the counter, so
+  bit 6 is 0 whenever the hold path is used. We take the mutant as
+  equivalent at the ports, although the sign-off proof gave no result for
+  it.
+
+The current check catches all 30 non-equivalent mutants over all modules
+(3 more are proved equivalent) and 19 of 20 in control logic, four of them
+by hanging a run. The one survivor is the wait-counter bit above.
 
 =================================  =========
 Figure                             Value

@@ -46,5 +46,30 @@ WNS / TNS                      +1.7 ps / 0          -21.4 ps / -2,437 ps
 SLVT                           0.2%                 1.1% (301 cells)
 =============================  ===================  ===================
 
+Field editors
+-------------
+
+Trial synthesis with 2, 3 and 4 field editors gave 24,044, 25,292 and 26,531
+cells, so ``FIELD_EDITORS`` is now 2, nearest the planned 23,000. The engine
+was then taken again from synthesis to detailed placement in a clean
+checkout of that commit. The ``tx_ready`` path now meets, because the two
+editors fewer leave the output stage less crowded::
+
+    Startpoint: tx_ready (input port clocked by core_clk)
+    Endpoint: u_replay.output_next[4]_reg
+                               1.8   slack (MET)
+
+=============================  ===================
+Figure                         Two field editors
+=============================  ===================
+Cells after synthesis          24,044 (5,067 flops)
+Cells placed                   25,326
+Cell area placed               4,010.2 um2
+Utilization after placement    56%
+WNS / TNS                      +1.8 ps / 0
+SLVT                           0.1% (15 cells)
+Die                            97.092 x 160.11 um
+=============================  ===================
+
 Not checked here: the clock tree, hold, routing, and the typical and fast
 corners.

@@ -4,3 +4,5 @@ engine mapping kogge-stone 1000 ps,2026-12-22,tgen_engine,detail_place,-0.0281,-
 engine mapping kogge-stone 500 ps,2026-12-22,tgen_engine,detail_place,0.0358,0,,,,4353,9e16de3
 engine final floorplan,2026-12-22,tgen_engine,detail_place,-0.0214,-2.437,,,,4350.5,
 top run 4,2026-12-22,tgen_top,detail_place,0.0130,0,,,,4133,
+engine two field editors,2026-12-22,tgen_engine,detail_place,0.0018,0,,,,4010.2,
+top run 5,2026-12-22,tgen_top,detail_place,0.0225,0,,,,3739,

@@ -76,3 +76,27 @@ routing, the static drop, sign-off's tap rule, and the fast and typical
 corners. One run between runs 2 and 3 is left out, because the engine's views
 were rebuilt while it ran, and its floorplan and its placement read different
 engines. Run 4 read one copy of the views throughout.
+
+Run 5: on the two-editor engine
+-------------------------------
+
+With ``FIELD_EDITORS`` at 2 the engine's abstract is 97.092 x 160.11 um, so
+the lower leg, which must hold the script store, now sets the height. The top
+was taken from a clean checkout through synthesis, floorplan, power grid and
+placement (``make top-place top-floorplan-check``), on the engine's views
+from its placed database. All 31 floorplan checks pass.
+
+=================================  ===========================
+Figure                             Run 5
+=================================  ===========================
+Die                                292.248 x 346.68 um
+Lower leg inside the core          171.18 um (at least 171)
+Channels                           9.966 to 10.002 um
+Top cells placed                   25,913
+Cells and taps in the rows         3,739 um2 of 14,743 um2, 25.4%
+WNS / TNS at SS, functional        +22.5 ps / 0
+SLVT                               0.0%
+=================================  ===========================
+
+The figures use ideal clocks, estimated parasitics and an unrouted engine's
+timing model, so they are estimates.

@@ -284,6 +284,8 @@ module tgen_tb;
   bit axi_pin_low;
   longint axi_fall_edge;
   longint axi_rise_edge;
+  bit read_unanswered;
+  bit write_unanswered;
 
   // Results
   int latency_min [string];
@@ -334,6 +336,8 @@ module tgen_tb;
     axi_pin_low = 1;
     axi_fall_edge = 2;
     axi_rise_edge = -100;
+    read_unanswered = 0;
+    write_unanswered = 0;
     returns_during_reset = 0;
     log_checked = 0;
     for (int l = 0; l < LINKS; l++) begin
@@ -554,6 +558,22 @@ module tgen_tb;
       axi_solid = axi_pin_low ? (longint'(edge_count) - axi_fall_edge >= 6) : (longint'(edge_count) - axi_rise_edge < 1);
       if ((core_solid || axi_solid) && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("AXI ready high while the %0s reset is in force", axi_solid ? "AXI" : "core"));
+
+      // Response outputs from an AXI reset until the first response of each channel
+      if (axi_solid) begin
+        read_unanswered = 1;
+        write_unanswered = 1;
+      end
+      if (s_axi_rvalid) read_unanswered = 0;
+      if (s_axi_bvalid) write_unanswered = 0;
+      if (read_unanswered && (s_axi_rdata != 0 || s_axi_rresp != 0)) begin
+        fail($sformatf("s_axi_rdata %08h and s_axi_rresp %0d before the first read response after an AXI reset", s_axi_rdata, s_axi_rresp));
+        read_unanswered = 0;
+      end
+      if (write_unanswered && s_axi_bresp != 0) begin
+        fail($sformatf("s_axi_bresp %0d before the first write response after an AXI reset", s_axi_bresp));
+        write_unanswered = 0;
+      end
     end
 
     if (edge_count > watchdog_limit && watchdog_limit > 0) begin
@@ -2097,6 +2117,76 @@ module tgen_tb;
     $display("BENCH NOTE the sequencer's queue dropped %0d of %0d events", data, chip.generated[4]);
     reg_check(A_ECC_CORRECTED);
     check_events(64);
+    sequencer_burst(1840);
+    sequencer_burst(1860);
+  endtask
+
+  // Twelve corrected errors in a row against a slow drain. The log must keep
+  // the events that found room in the sequencer's queue, in order and with the
+  // first four of the burst among them, and nothing that was dropped.
+  task automatic sequencer_burst(int base);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    int first_expected = chip.expected.size();
+    int raised [$];
+    int kept [$];
+    int position = 0;
+
+    for (int i = 0; i < 12; i++) begin
+      reg_write(A_ECC_INJECT, 32'(1 << ((i + base) % 7)));
+      reg_write(script(base + i), burst_word(i % 8, i % 2, 6'h0, 1, 1));
+    end
+    raw_read(A_EVENT_COUNT, count_before, resp);
+    raw_read(A_EVENT_DROPS + 16, drops_before, resp);
+
+    // Three engines flood the log only while the burst is fetched
+    for (int l = 0; l < 3; l++) storm_ack[l] = 1;
+    seq_run(3, base, base + 11, 1);
+    cycles(40);
+    for (int l = 0; l < 3; l++) storm_ack[l] = 0;
+    quiesce(3, 1000);
+    raw_read(A_EVENT_COUNT, count_after, resp);
+    raw_read(A_EVENT_DROPS + 16, drops_after, resp);
+
+    for (int i = first_expected; i < chip.expected.size(); i++)
+      if (chip.expected[i].source == 4) raised.push_back(int'(chip.expected[i].data[10:0]));
+    checks++;
+    if (raised.size() != 12 || count_after - count_before > LOG_ENTRIES - 16) begin
+      fail($sformatf("sequencer burst at %0d: %0d events raised and %0d logged, the log cannot be read back", base, raised.size(), count_after - count_before));
+      return;
+    end
+
+    // Every entry written since the burst began, oldest first
+    for (int n = int'(count_before); n < int'(count_after); n++) begin
+      bit [31:0] words [4];
+      int entry = n % LOG_ENTRIES;
+      for (int w = 0; w < 4; w++) raw_read(A_LOG + 16'(16 * entry + 4 * w), words[w], resp);
+      chip.check_log_entry(entry, words[0], words[1], words[2], words[3]);
+      if (words[3][26:24] == 3'd4) kept.push_back(int'(words[2][10:0]));
+    end
+    log_checked = int'(count_after);
+
+    $display("BENCH NOTE sequencer burst at %0d: %0d of 12 corrected errors logged, %0d dropped", base, kept.size(), drops_after - drops_before);
+    checks++;
+    if (kept.size() + int'(drops_after - drops_before) != 12 || drops_after == drops_before)
+      fail($sformatf("sequencer burst at %0d: %0d logged and %0d dropped of 12", base, kept.size(), drops_after - drops_before));
+    foreach (kept[k]) begin
+      while (position < 12 && raised[position] != kept[k]) position++;
+      if (position == 12) begin
+        fail($sformatf("sequencer burst at %0d: logged address %0d is out of order or was never raised", base, kept[k]));
+        break;
+      end
+      position++;
+    end
+    for (int i = 0; i < 4; i++) begin
+      checks++;
+      if (!(raised[i] inside {kept}))
+        fail($sformatf("sequencer burst at %0d: event %0d of the burst (address %0d) found room but is not in the log", base, i, raised[i]));
+    end
   endtask
 
   // A wait of 100 cycles holds back the next burst for that long, and a TX
@@ -2143,6 +2233,46 @@ module tgen_tb;
     check_link_registers(l);
     seq_run(l, 1700 + 16 * l, 1715 + 16 * l, 3);
     quiesce(l, 2000);
+    abort_then_fill(l);
+  endtask
+
+  // An abort while the engine still takes words from a full prefetch FIFO,
+  // then a script that parks a wait of 300 at the head, so the FIFO fills to
+  // exactly eight words. Two-flit bursts on one VC keep the FIFO full and let
+  // the engine take a word every other cycle until the abort reaches it. Any
+  // prefetch room counted before the abort had finished would push a ninth
+  // word over the wait.
+  task automatic abort_then_fill(int l);
+    bit [31:0] words [$];
+    int base = 1820 + 12 * l;
+    int stream = 1870 + 8 * l;
+    longint gap;
+    for (int i = 0; i < 8; i++) words.push_back(burst_word(l, i % 4, 6'h0, i % 4, 2));
+    write_script(stream, words);
+    words.delete();
+    words.push_back(burst_word(0, 0, 6'h0, 0, 1));
+    words.push_back(wait_word(300));
+    for (int i = 1; i <= 10; i++) words.push_back(burst_word(i % 8, i % 4, 6'h0, 1, 1));
+    write_script(base, words);
+
+    seq_run(l, stream, stream + 7, 0);
+    wait_takes(l, 30 + 5 * l, 2000);
+    reg_write(sequencer(l, SEQ_CTRL), 4);
+    wait_idle(l, 2000);
+    chip.link[l].resync_after_abort();
+
+    queue[l].edges.delete();
+    record_takes[l] = 1;
+    seq_run(l, base, base + 11, 1);
+    quiesce(l, 3000);
+    record_takes[l] = 0;
+    gap = queue[l].edges.size() == 11 ? queue[l].edges[1] - queue[l].edges[0] : -1;
+    $display("BENCH NOTE link %0d: after an abort, a wait of 300 separated the first two flits by %0d cycles", l, gap);
+    checks++;
+    if (queue[l].edges.size() != 11)
+      fail($sformatf("link %0d: a script of 11 one-flit bursts after an abort sent %0d flits", l, queue[l].edges.size()));
+    else if (gap < 300 || gap > 300 + RR_MARGIN)
+      fail($sformatf("link %0d: a wait of 300 at the head of a full FIFO after an abort left %0d cycles", l, gap));
   endtask
 
   // Sequencer, stop, abort, SEC-DED and editors (findings 18, 21)

@@ -27,15 +27,18 @@ has been made. What is open stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, every link | 256 Gb/s | see `runs/bench.rst` | bench `+test=workload` |
-| Replay latency, NAK to first replayed flit | at most 7 cycles | see `runs/bench.rst` | bench `+test=replay`, `+test=protocol` |
-| Engine setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | -21.4 ps | engine placement, `runs/engine_placement.rst` |
-| Top setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +13.0 ps | top run 4, `runs/top_floorplan_placement.rst` |
-| Engine instances | about 23,000 planned, 46,000 ceiling | 26,531 synthesized, 28,039 placed | engine placement |
-| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized | top synthesis |
-| SLVT share | at most 28% of cells | 1.1% (engine), 1.0% (top) | placement runs |
-| Engine starting utilization | 54% | 54.4% after the scan swap, 56% placed | engine placement |
-| Channels between engines | at most 12 um | 9.97 to 10.00 um | top run 4 |
+| Line rate, every link | 256 Gb/s | 256 Gb/s | bench `+test=workload`, `runs/bench.rst` |
+| Replay latency, NAK to first replayed flit | at most 7 cycles | 5 cycles | bench `+test=replay`, `+test=protocol`, `runs/bench.rst` |
+| Bench at both levels | every run passes | 12 of 12 | `runs/bench.rst` |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `doc/verification.rst` |
+| Engine setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +1.8 ps | two-editor engine, `runs/engine_placement.rst` |
+| Top setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +22.5 ps | top run 5, `runs/top_floorplan_placement.rst` |
+| Engine instances | about 23,000 planned, 46,000 ceiling | 24,044 synthesized, 25,326 placed (2 field editors) | `runs/engine_placement.rst` |
+| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 25,913 placed | top run 5 |
+| SLVT share | at most 28% of cells | 0.1% (engine), 0.0% (top) | placement runs |
+| Engine starting utilization | 54% | 54% at the floorplan, 56% placed | engine placement |
+| Channels between engines | at most 12 um | 9.97 to 10.00 um | top run 5 |
+| Top outline | L, notch a quarter wide and half high | 292.248 x 346.68 um, lower leg 171.18 um inside the core | top run 5 |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it | `make withdrawn-macro-check` |
 | Setup at SS, hold at SS and FF, both modes, extracted | no violation | not run (no routed level yet) | |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
