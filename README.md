@@ -20,10 +20,19 @@ north-east corner) and one engine after placement, from the runs in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans. The engine's clock tree and routing
-are being brought up, and no level has a GDS yet, so no full `signoff run`
-has been made. What is open stands in `signoff/pending`.
+The design is **not signed off**.
+
+Closed: the RTL of both levels at full size, the testbench and reference
+model (all twelve runs pass at both levels, with the mutant bars met), the
+replay protocol models, the constraints of both modes, and both levels
+through placement on their designed floorplans with setup met at SS before
+the clock tree. The sign-off command's early run passes at both levels.
+
+Open: scan stitching of the top, the clock trees, routing, GDS, hand-off
+views from routed databases, and every check that needs them (timing with
+extracted parasitics, power, IR drop, DRC, LVS, equivalence, gate-level
+simulation, coverage). No full `signoff run` has been made, and each check
+not yet run stands in `signoff/pending`. RTL freeze has not been declared.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
