@@ -26,10 +26,11 @@ KIT_FILES := $(sort $(wildcard $(KIT)/lef/* $(KIT)/lib/NLDM/* $(KIT)/gds/* $(KIT
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
 .PHONY: all platform synth-engine synth-top engine-floorplan engine-scan engine-power \
-  engine-place engine-repair engine-detail engine-views withdrawn-macro-check \
+  engine-place engine-stitch engine-repair engine-detail engine-cts engine-global_route \
+  engine-route engine-final engine-gds engine-image engine-views withdrawn-macro-check \
   floorplan-check floorplan-check-fails ci-flow test clean FORCE
 
-all: engine-views synth-top
+all: engine-views engine-gds engine-image synth-top
 
 # A step reruns when the content of its inputs changes, not their dates: its
 # stamp holds a hash of the inputs and the tools, and is rewritten only when
@@ -65,14 +66,19 @@ $(SYNTH)/tgen_top.v: $(SYNTH)/tgen_top.inputs
 	  $(YOSYS) -c flow/synth.tcl -l $(SYNTH)/tgen_top.log
 
 # Engine stages, each reading the database of the one before. The scan
-# chains are stitched by location after global placement: their stage goes
-# between place and repair in this list.
-ENGINE_STAGES := floorplan scan power place repair detail
+# chains are stitched by location after global placement, between place and
+# repair.
+ENGINE_STAGES := floorplan scan power place stitch repair detail cts global_route route final
 ENGINE_SCRIPTS := flow/common.tcl flow/engine_settings.tcl $(wildcard constraints/tgen_engine.*.sdc) \
   $(PLATFORM)/manifest.sha256
 
+# Procedures shared by the stages with several corners
+ENGINE_READS_cts := flow/engine_backend.tcl
+ENGINE_READS_global_route := flow/engine_backend.tcl
+ENGINE_READS_final := flow/engine_backend.tcl
+
 define engine_stage
-$(ENGINE)/$(1).inputs: flow/engine_$(1).tcl $(2) $(ENGINE_SCRIPTS) FORCE
+$(ENGINE)/$(1).inputs: flow/engine_$(1).tcl $(2) $(ENGINE_SCRIPTS) $(ENGINE_READS_$(1)) FORCE
 	$$(stamp)
 
 $(ENGINE)/$(1).odb: $(ENGINE)/$(1).inputs
@@ -87,21 +93,54 @@ ENGINE_INPUTS := $(SYNTH)/tgen_engine.v $(ENGINE_STAGES:%=$(ENGINE)/%.odb)
 $(foreach pair,$(filter-out =%,$(join $(ENGINE_STAGES),$(addprefix =,$(ENGINE_INPUTS)))),\
   $(eval $(call engine_stage,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
 
-# Views for the top: abstract LEF, and a timing model at each corner, each in
-# a session of its own
-engine-views: $(ENGINE)/views/tgen_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/tgen_engine_$(corner).lib)
+# GDS of the routed engine. KLayout finds the LEFs of a .lyt relative to the
+# DEF's folder, and a GDS streamed without them loses its vias with no more
+# than a warning: the copy of the platform's .lyt names them in full. The
+# SRAMs have no GDS and stay empty cells.
+engine-gds: $(ENGINE)/final.gds
 
-$(ENGINE)/views/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/detail.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE)/klayout.lyt: $(PLATFORM)/manifest.sha256
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(sort $(wildcard $(PLATFORM)/lef/*.lef)),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM)/klayout/asap7.lyt > $@
+
+$(ENGINE)/gds.inputs: $(ENGINE)/final.odb $(ENGINE)/klayout.lyt $(FLOW_HOME)/util/def2stream.py FORCE
+	$(stamp)
+
+$(ENGINE)/final.gds: $(ENGINE)/gds.inputs
+	GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(CPUS) klayout -zz -rd design_name=tgen_engine \
+	  -rd in_def=$(ENGINE)/final.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds))" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1
+
+# Picture of the routed engine
+engine-image: $(ENGINE)/final.png
+
+$(ENGINE)/final.png: flow/engine_image.tcl $(ENGINE)/final.odb
+	INPUT=$(ENGINE)/final.odb OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/engine_image.tcl \
+	  > $(ENGINE)/image.log 2>&1
+
+# Views for the top, from the routed engine: abstract LEF, netlist and SDC,
+# and a timing model and parasitics at each corner, each corner in a session
+# of its own
+engine-views: $(ENGINE)/views/tgen_engine.lef $(ENGINE)/views/tgen_engine.v $(ENGINE)/views/tgen_engine.sdc \
+  $(foreach corner,SS TT FF,$(ENGINE)/views/tgen_engine_$(corner).lib $(ENGINE)/views/tgen_engine_$(corner).spef)
+
+$(ENGINE)/views/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/final.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE)/views/tgen_engine.lef: $(ENGINE)/views/abstract.inputs
-	INPUT=$(ENGINE)/detail.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
+	INPUT=$(ENGINE)/final.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
 
-$(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/detail.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/final.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
-$(ENGINE)/views/tgen_engine_%.lib: $(ENGINE)/views/timing_%.inputs
-	CORNER=$* INPUT=$(ENGINE)/detail.odb OUTPUT=$@ $(OPENROAD) flow/engine_timing_model.tcl > $(@:.lib=.log) 2>&1
+$(ENGINE)/views/tgen_engine_%.lib $(ENGINE)/views/tgen_engine_%.spef: $(ENGINE)/views/timing_%.inputs
+	CORNER=$* INPUT=$(ENGINE)/final.odb OUTPUT=$(ENGINE)/views/tgen_engine_$*.lib SPEF=$(ENGINE)/views/tgen_engine_$*.spef \
+	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE)/views/tgen_engine_$*.log 2>&1
+
+$(ENGINE)/views/tgen_engine.v $(ENGINE)/views/tgen_engine.sdc: $(ENGINE)/views/tgen_engine.%: $(ENGINE)/final.odb
+	@mkdir -p $(@D)
+	cp $(ENGINE)/final.$* $@
 
 # Checks. The withdrawn SRAM must stop synthesis and the floorplan; each part
 # passes only when that step fails on it, for that reason.

@@ -91,18 +91,27 @@ configuration.
 Engine stages
 -------------
 
-=================  =============================  ========================================
-Target             Script                         Work
-=================  =============================  ========================================
-engine-floorplan   ``engine_floorplan.tcl``       outline, SRAMs, keep-outs, pins, taps
-engine-scan        ``engine_scan.tcl``            ``DFFHQN`` to ``SDFH``, SE on ``scan_en``
-engine-power       ``engine_power.tcl``           M1/M2 rails, M5/M6 straps, SRAM vias
-engine-place       ``engine_place.tcl``           port buffers, fanout trees, placement
-engine-repair      ``engine_repair.tcl``          slew and capacitance, then setup at SS
-engine-detail      ``engine_detail.tcl``          legalization and the figures
-engine-views       ``engine_abstract.tcl``,       abstract LEF, and Liberty at SS, TT and
-                   ``engine_timing_model.tcl``    FF, each corner in its own session
-=================  =============================  ========================================
+====================  ==============================  ==========================================
+Target                Script                          Work
+====================  ==============================  ==========================================
+engine-floorplan      ``engine_floorplan.tcl``        outline, SRAMs, keep-outs, pins, taps
+engine-scan           ``engine_scan.tcl``             ``DFFHQN`` to ``SDFH``, SE on ``scan_en``
+engine-power          ``engine_power.tcl``            M1/M2 rails, M5/M6 straps, SRAM vias
+engine-place          ``engine_place.tcl``            port buffers, fanout trees, placement
+engine-stitch         ``engine_stitch.tcl``           eight scan chains by location
+engine-repair         ``engine_repair.tcl``           slew and capacitance, then setup at SS
+engine-detail         ``engine_detail.tcl``           legalization and the figures
+engine-cts            ``engine_cts.tcl``              clock tree, SRAM clocks, setup and hold
+                                                      repair at SS and FF
+engine-global_route   ``engine_global_route.tcl``     global routing, repair on its parasitics
+engine-route          ``engine_route.tcl``            detailed routing
+engine-final          ``engine_final.tcl``            fill, final database, timing on
+                                                      extracted parasitics
+engine-gds            KLayout, ``def2stream.py``      GDS of the final DEF
+engine-image          ``engine_image.tcl``            picture of the routed engine
+engine-views          ``engine_abstract.tcl``,        abstract LEF, netlist, SDC, and Liberty
+                      ``engine_timing_model.tcl``     and SPEF at SS, TT and FF
+====================  ==============================  ==========================================
 
 Settings are in ``flow/engine_settings.tcl``, by stage. Signals and clocks
 route on M2 to M5, and nothing of the engine's routing goes above M5. The
@@ -110,10 +119,10 @@ placer runs timing- and routability-driven at a target density of 0.65.
 
 The scan stage replaces each ``DFFHQN`` by the ``SDFH`` of the same drive
 through ``odb``, keeps its name and nets, and ties SE to ``scan_en``. SI stays
-open. The chains are stitched by location after global placement, as a stage
-of its own between ``place`` and ``repair`` in ``ENGINE_STAGES`` of the
-Makefile. Until then the CI checks let open scan inputs through as
-unconstrained, and nothing else.
+open. The chains are stitched by location after global placement, by the
+stitch stage between ``place`` and ``repair`` (see Engine back end). The CI
+checks run on the placed database, before stitching, and let the open scan
+inputs through as unconstrained, and nothing else.
 
 Every port gets a buffer before placement (``BUFx2`` at inputs, ``BUFx6f``
 at outputs), so that each TX bit leaves its output register through one
@@ -177,17 +186,132 @@ with vias. M7 and above are left to the top, apart from nothing: the engine
 has no shape there. ``check_power_grid`` runs on both nets at the end of the
 stage.
 
+Engine back end
+---------------
+
+The stages after detailed placement take the engine to a routed, filled
+database and its GDS. They repair at SS and FF in one session (setup at SS,
+hold at both), with the port budgets counted from the built tree's mean
+arrival. The figures below are those of back-end run 2 (see
+``runs/engine_first_route.rst``).
+
+Scan chains
+~~~~~~~~~~~
+
+The stitch stage runs after global placement and joins every scan flop into
+eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The flops are sorted
+by x and cut into eight columns of equal count, chain 0 in the west. Each
+chain runs south through the west half of its column and back north through
+the east half, as a snake through bands of 10 rows, so that both of its ends
+lie near the scan ports on the north edge. ``scan_in[n]`` enters through a
+``BUFx2`` of its own, each QN drives the next SI, and the last QN takes the
+place of the constant that the RTL ties to ``scan_out[n]``, at the input of
+the port's output buffer. No lockup latch is needed, since the engine has one
+clock, and the top chains the engines.
+
+The SDFH flops have only QN, so every flop inverts. A bit shifted in at
+``scan_in[n]`` reaches ``scan_out[n]`` after as many clocks as the chain has
+flops, inverted if that count is odd. The stage writes the order to
+``build/tgen_engine/scan_chains.txt`` for the scan shift simulation, one flop
+a line with its chain and its position (0 next to ``scan_in``), under its
+name in the database.
+
+========================  ===============================
+Figure                    Back-end run 2
+========================  ===============================
+Scan flops                5,067
+Flops per chain           633 (chains 0, 1, 3, 4, 6) or
+                          634 (chains 2, 5, 7)
+Chain length              0.96 to 1.20 mm, about 1.8 um
+                          between flops
+Longest step              62 um, across the replay store
+========================  ===============================
+
+Clock tree
+~~~~~~~~~~
+
+``clock_tree_synthesis`` builds the tree of ``BUFx12`` alone, with its wires
+estimated at the RC of M5 (``set_wire_rc -clock -layer M5``), on which it is
+routed. The platform's own estimate for clock wires is 51 ohm/um, where M5 has
+19.
+
+The SRAM clocks are set by hand. The template store shares its clock gate
+(I1) with eight registers, and on that net the tree builder would give it a
+macro tree of its own, well ahead of the registers. Its clock pin is
+therefore taken off before the tree and given a copy of its gate
+(``sram_clock_gate_0``, on the same ENA and SE) afterwards. The replay
+store's gate clocks the four slices and nothing else, so they stay on it.
+Each of the two gates is then moved to the net of the ungated tree that
+brings its SRAMs nearest 50 ps ahead of the registers' mean arrival at SS.
+The SRAM inputs need 50 ps of hold, and with that lead most of them meet it
+without buffers. The read data comes 218 ps after the SRAM clock (196 ps with
+the early derate), so the lead costs no hold at the registers that take it.
+The SRAM inputs lose the same 50 ps of setup.
+
+Port budgets follow the tree. Once the tree is built, the stage sets
+``::clock_tree_built`` and reads the flow SDC again, so that every port
+budget counts from the register nearest the mean arrival. It then repairs
+setup, and hold at SS and FF with a margin of 6 ps. That margin covers the
+4 to 6 ps by which hold inside a block reads worse in flat timing at the top.
+Hold repair uses LVT buffers only, and runs twice with a legalization after
+each, since legalization also moves the tree's cells.
+
+=================================  ======================================
+Figure                             Back-end run 2
+=================================  ======================================
+Insertion at the registers, SS     @@
+Insertion at the registers, FF     @@
+SRAM clock pins, SS                @@
+Hold buffers                       @@, of which @@ before SRAM inputs
+=================================  ======================================
+
+Routing and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks are routed on M2 to M5, with M1 used only for pin access
+and the tree on M4 and M5. Global routing runs with a 25% resource
+reduction on every layer. It fails on any overflow, which stops the flow
+there. The stage then repairs slew, setup and hold on the routes' parasitics,
+rerouting only the nets that moved, and repairs slew once more at the end,
+since the nets rerouted around hold buffers left some ``scan_en`` branches
+over their limit. ASAP7 has no antenna rules, so there is no antenna repair.
+
+Detailed routing runs on four threads, and the stage fails if any violation
+remains, keeping the database under ``route_violations.odb`` for a look. The
+final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5``
+cells of both flavours (the rows of the SLVT cells need their own), and
+writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc`` before it
+extracts parasitics, since extraction drops the router's patches. It then
+reports timing on the extracted parasitics, read once for each corner, in
+the flow mode and in the functional mode.
+
+``make engine-gds`` streams ``final.def`` with KLayout through the flow's
+``def2stream.py``, merging the cells' GDS. KLayout finds the LEF files that a
+``.lyt`` names relative to the DEF's folder, and a stream without them
+loses its vias with only a warning, so ``build/tgen_engine/klayout.lyt`` is
+a copy of the platform's file with the LEF paths written in full. The
+platform has no GDS of the SRAMs, which stay empty cells.
+
+=================================  ======================================
+Figure                             Back-end run 2
+=================================  ======================================
+@@
+=================================  ======================================
+
 Views for the top
 -----------------
 
-``make engine-views`` writes ``build/tgen_engine/views/``. The abstract LEF
-has the pins as placed, the M6 straps as supply pins, and one obstruction a
-layer over the whole block on M1 to M5. M6 between the straps and all of M7
-stay open, so that the top can route the TX buses of engines 1 and 3 over
-engines 0 and 2. The Liberty models come from the placed database with ideal
-clocks and estimated parasitics, one corner per session, since a session with
-several corners gives the fast model the slow clock-to-output. They are
-estimates until the engine is routed.
+``make engine-views`` writes ``build/tgen_engine/views/`` from the routed
+database. The abstract LEF has the pins as placed, the M6 straps as supply
+pins, and one obstruction a layer over the whole block on M1 to M5. M6
+between the straps and all of M7 stay open, so that the top can route the TX
+buses of engines 1 and 3 over engines 0 and 2. The Liberty models and the
+SPEF are written one corner per session, since a session with several
+corners gives the fast model the slow clock-to-output. Each session reads
+the views SDC, which has no driving cell, propagates the clock, and extracts
+the parasitics. ASAP7 has a single set of extraction rules, so the three
+SPEF files agree. The netlist and SDC are copies of ``final.v`` and
+``final.sdc``.
 
 Checks
 ------

@@ -34,3 +34,27 @@ set placement_density 0.65
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
 }
+
+# Scan chains, each a snake through bands of 10 rows
+set scan_chains 8
+set scan_band 2.7
+
+# Clock tree: BUFx12 throughout, its wires estimated at the RC of M5, on
+# which it is routed
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+
+# SRAM clocks, in ps. The SRAMs are clocked ahead of the registers' mean,
+# so that their inputs' 50 ps of hold takes few buffers. Their read data
+# comes 218 ps after the clock, which leaves that lead no hold risk.
+set sram_clock_lead 50
+set clock_tap_tries 6
+
+# Repair after the tree, in ps. The hold margin covers the 4 to 6 ps by
+# which hold inside the block reads worse in flat timing at the top.
+set setup_margin 0
+set hold_margin 6
+
+# Routing
+set global_route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

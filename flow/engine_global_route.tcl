@@ -1,0 +1,60 @@
+# tgen_engine global routing, and repair at SS and FF with its parasitics
+source flow/common.tcl
+source flow/engine_settings.tcl
+source flow/engine_backend.tcl
+
+set corners {SS FF}
+read_corner_views $corners
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+read_parasitics_model
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use $dont_use
+
+set report [file rootname $::env(OUTPUT)].rpt
+set congestion [file rootname $::env(OUTPUT)]_congestion.rpt
+file delete $report
+
+# ASAP7 has no antenna rules, so there is nothing to repair for them
+set_global_routing_layer_adjustment $routing_layers $global_route_adjustment
+global_route -congestion_report_file $congestion -verbose
+
+estimate_parasitics -global_routing
+report_corners $corners $report "global route"
+
+# Repair on the routes' parasitics; only the nets that moved are rerouted
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Slew once more: the nets rerouted around the hold buffers left some scan
+# enable branches over their limit
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_arrival $corners $report
+report_corners $corners $report "repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_cells global_route
+
+# Supply pins of the cells added here
+global_connect
+
+write_db $::env(OUTPUT)
