@@ -28,7 +28,12 @@ replay protocol models, the constraints of both modes, and both levels
 through placement on their designed floorplans with setup met at SS before
 the clock tree. The sign-off command's early run passes at both levels.
 
-Open: scan stitching of the top, the clock trees, routing, GDS, hand-off
+In progress: the engine's back end. Its chains are stitched and its clock
+tree built, hold is closed at SS and FF, and global routing has no overflow
+with setup at -16.4 ps on one path (`runs/engine_first_route.rst`). Its
+detailed routing had not converged when this was written.
+
+Open: scan stitching of the top, the top's clock tree, routing, GDS, hand-off
 views from routed databases, and every check that needs them (timing with
 extracted parasitics, power, IR drop, DRC, LVS, equivalence, gate-level
 simulation, coverage). No full `signoff run` has been made, and each check
