@@ -17,7 +17,7 @@ check_placement -verbose
 set final [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 write_def $final.def
-write_verilog $final.v
+write_verilog -remove_cells $fill_cells $final.v
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 report_corners $corners $report "global route"
 
 # Repair on the routes' parasitics; only the nets that moved are rerouted
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -32,7 +32,7 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 global_route -start_incremental
@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file $congestion
 # Slew once more: the nets rerouted around the hold buffers left some scan
 # enable branches over their limit
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

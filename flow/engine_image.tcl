@@ -2,4 +2,4 @@
 source flow/common.tcl
 
 read_db $::env(INPUT)
-save_image -width 800 $::env(OUTPUT)
+save_image -width 500 $::env(OUTPUT)

@@ -2,6 +2,10 @@
 source flow/common.tcl
 source flow/engine_settings.tcl
 
+# Detailed routing is most of the run: it takes eight threads, the other
+# stages four
+set_thread_count 8
+
 read_db $::env(INPUT)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 

@@ -55,6 +55,10 @@ set clock_tap_tries 6
 set setup_margin 0
 set hold_margin 6
 
-# Routing
+# Routing. Repair at global routing keeps margins for what detailed
+# routing takes: extracted slew came out up to 10% above the routes'
+# estimate, and hold 2 ps below it.
 set global_route_adjustment 0.25
+set route_slew_margin 20
+set route_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
