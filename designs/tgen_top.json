@@ -75,7 +75,7 @@
       "+test=events",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=protocol",
+      "+test=protocol,tx_ready_wait,replay_tail,template_stall,abort_credits,window_unsent",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -54,6 +54,11 @@ only where the port saw no ``tx_ready`` low, replay or enable change in the
 64 cycles before the flit, so that the credits counted are those the engine
 had when it issued the flit.
 
+A number counts as assigned once its flit has been presented at the port.
+An ACK or NAK past the newest presented flit is predicted as outside the
+window (counted, a protocol error and logged), even while later flits wait
+in the pipeline, and a NAK of the number after it is the next unassigned one.
+
 A NAK inside the window opens a replay expectation. Only a flit loaded on
 the NAK's own edge may appear before the replay, and the next flit presented
 must be the replayed flit with the NAK'd number. The replay must then run in
@@ -81,7 +86,8 @@ Link partner
 ------------
 
 Each link partner drives ``tx{L}_ready`` with a pattern (high, low, random,
-toggling, a dip every N cycles, or random drops of one to three cycles),
+toggling, a dip every N cycles, random drops of one to three cycles, or
+high only once a flit has been presented for a set number of cycles),
 returns one credit for each new flit after a set delay, and ACKs the newest
 new flit at a set interval. Scenarios queue further ACK, NAK and credit words
 for a given edge, let storms of stale ACKs or credit returns run every cycle,
@@ -192,6 +198,37 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
      - All links with random scripts, ready patterns, return delays, NAKs,
        template rewrites and read-backs and rate changes.
      - all of the above, mixed
+   * - ``tx_ready_wait``, ``replay_tail``, ``template_stall``,
+       ``abort_credits``, ``window_unsent``
+     - Five directed tests, run after ``protocol`` in the same bench run
+       (the sign-off command allows twelve runs). Each also runs alone.
+       ``tx_ready_wait``: on every link a PHY that raises ``tx_ready`` only
+       while a flit is presented (after two cycles of it on link 2), from
+       idle and across gaps made by a template access, the token bucket,
+       credits and a wait word. Every flit must arrive within 3,000 cycles,
+       and a burst may take at most 1, 2 and 4 cycles per flit (plus 16)
+       on links 0, 1 and 2.
+       ``replay_tail``: on every link, a NAK of the last one or two flits
+       taken, with ``tx_ready`` low for one and then two cycles at each
+       offset from 0 to 12 cycles after the NAK, at the line rate (links 0
+       and 1) and a quarter of it (links 2 and 3).
+       ``template_stall``: with ``tx_ready`` held low and a flit on the port,
+       commits and read-backs of the template the held flit uses and of
+       another. Each must be answered within 40 cycles and before the stall
+       ends, and exactly the flits issued before the commit (``ENG_STATUS``
+       less the flits taken and not acknowledged) may carry the old
+       template. Then a commit and read-back inside a 200-flit replay.
+       ``abort_credits``: the sequencer's fetch depth behind a wait of 300
+       is measured on fresh links. Then a FIFO filled by a VC without credit
+       is aborted, and traffic of two-flit bursts at offsets 0 to 7, and
+       each time the same script must fetch to the same depth and send its
+       11 flits with the gap intact.
+       ``window_unsent``: with a flit held on the port, ACKs and NAKs of
+       numbers still in the pipeline, then an ACK of the next number and a
+       NAK of the one after. Each must be dropped, counted and logged with
+       ``LAST_ACK`` unchanged, and a later NAK inside the window is served.
+     - PHY handshake, end of a replay, template store in a stall, abort
+       and prefetch credits, window check
 
 Figures
 -------
@@ -229,6 +266,12 @@ Results
 The twelve runs take 7.9 s together on this machine with the current RTL
 (Verilator 5.046, one thread), and the build takes about 80 s. All twelve
 pass under ``signoff run signoff/tgen_top.toml --only lock,design,bench``.
+The five directed tests take 1.4 s and, on the RTL before the fixes in the
+Design review's second reading, failed at both levels. A link behind a PHY that waits for ``tx_valid``
+never sends its first flit, a template access waits for the end of a PHY
+stall (427 cycles in the test), and an ACK of the flit in the skid entry or
+a NAK of the number after it is taken as inside the window. The replay end
+and the abort tests pass.
 An earlier bench expected ``tx{L}_valid`` low from the second core edge after
 ``core_rst_n`` falls and a replay latency of 4 edges from the capture edge.
 The specification now gives the fourth edge, since the reset passes the
@@ -311,6 +354,17 @@ readings:
 - The count field of a credit-overflow event holds the returned count.
 - Reserved register bits, the read value of ``TPL_CMD``, the fetch address
   after a script ends, and ``PRBS_SEED`` after writing 0 are not checked.
+- A PHY may hold ``tx_ready`` low until it sees ``tx_valid``, so an empty
+  output stage must take the next flit outside a replay whatever
+  ``tx_ready`` is. This goes against the sentence of Issue and line rate
+  that stops issue after a cycle with ``tx_ready`` low, which would hang
+  such a link, and the ``tx_ready_wait`` test takes the handshake rule.
+- A flit is issued when it enters the pipeline, so a template commit
+  reaches every flit that ``ENG_STATUS`` did not count at the commit, and
+  none that it did. A template access waits for no PHY stall or replay.
+- A number is assigned when its flit is presented at the port, so an ACK or
+  NAK for a flit in the skid entry or the issue stages is outside the
+  window.
 - The round-robin pointer after a reset or an abort is not specified, so the
   first flit after either is not checked against the rule.
 - ``SEQ_START``, ``SEQ_END`` and ``SEQ_LOOPS`` are not written while their
@@ -323,6 +377,11 @@ readings:
 
 Not covered
 -----------
+
+- The bench does not look inside the design, so the prefetch FIFO and the
+  sequencer's credit count are checked only through the fetch depth behind
+  a wait and the flits that follow an abort, not by an assertion on the
+  FIFO itself.
 
 - Finding 13 (IR drop) is a sign-off check, not a bench test.
 - The pipeline depth is not given, so the model assumes fewer than 32 flits

@@ -365,6 +365,7 @@ package tgen_reference_pkg;
     bit [255:0] tpl_old [TEMPLATES];
     int tpl_state [TEMPLATES];
     int tpl_budget [TEMPLATES];
+    int old_contents;
 
     Prbs31 prbs;
     StreamIter stream;
@@ -703,6 +704,7 @@ package tgen_reference_pkg;
         if (tpl_state[burst.template_index] != 0) tpl_state[burst.template_index] = 0;
       end else if (has_old && s.data == candidate_old) begin
         // the commit has not reached this flit yet
+        old_contents++;
       end else begin
         fail($sformatf("%s: new flit %0d VC %0d (template %0d, burst %0d flit %0d) differs:%s",
                        name(), s.seq, v, burst.template_index, burst.serial, burst.sent, flit_difference(s.data, candidate_new)));
@@ -790,7 +792,9 @@ package tgen_reference_pkg;
       replay_next = seq_add(s.seq, 1);
     endfunction
 
-    // Returns
+    // Returns. A number is assigned once its flit has been presented at the
+    // port, so ACKs and NAKs past the newest presented flit are outside the
+    // window even while later flits wait in the pipeline.
     function void on_ack(bit [11:0] number, int on_port);
       int distance = seq_distance(last_ack, number);
       int outstanding = seq_distance(last_ack, seq_add(next_seq, -1)) + on_port;
@@ -804,8 +808,6 @@ package tgen_reference_pkg;
         last_ack = number;
       end else if (distance == 0) begin
         // duplicate
-      end else if (distance <= outstanding + PIPE_BOUND + 1 && !quiet && outstanding < WINDOW) begin
-        fail($sformatf("%s: bench sent ACK %0d that may or may not be assigned", name(), number));
       end else begin
         stat[C_PROTOCOL]++;
         chip.link_event(index, EV_ACK_OUTSIDE, {32'd0, number});
@@ -838,7 +840,7 @@ package tgen_reference_pkg;
         latency_wait = 1;
         latency_measurable = ready;
         nak_edge = edge_now;
-      end else if (distance == outstanding + 1 && quiet) begin
+      end else if (distance == outstanding + 1) begin
         last_ack = seq_add(number, -1);
         if (replay_active) begin
           // nothing more is replayed, apart from a flit already on its way to the port
@@ -849,8 +851,6 @@ package tgen_reference_pkg;
           restart_pending = 0;
           latency_wait = 0;
         end
-      end else if (distance > outstanding && distance <= outstanding + PIPE_BOUND + 1 && !quiet && outstanding < WINDOW) begin
-        fail($sformatf("%s: bench sent NAK %0d that may or may not be assigned", name(), number));
       end else begin
         stat[C_PROTOCOL]++;
         chip.link_event(index, EV_NAK_OUTSIDE, {32'd0, number});

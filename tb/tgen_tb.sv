@@ -196,6 +196,8 @@ module tgen_tb;
   localparam int READY_TOGGLE = 3;
   localparam int READY_DIPS = 4;
   localparam int READY_DROPS = 5;
+  // Raised only after the flit has been presented for follow_lag cycles
+  localparam int READY_FOLLOW = 6;
 
   // What a queued ACK or NAK carries, resolved when it is sent
   localparam int K_LITERAL = 0;
@@ -257,6 +259,9 @@ module tgen_tb;
   int ready_mode [LINKS];
   int ready_percent [LINKS];
   int drop_left [LINKS];
+  int follow_lag [LINKS];
+  int presented_for [LINKS];
+  bit follow_valid [LINKS];
   bit auto_credit [LINKS];
   int credit_delay [LINKS];
   bit auto_ack [LINKS];
@@ -300,6 +305,8 @@ module tgen_tb;
     ready_percent[l] = 100;
     queue[l].ready.delete();
     drop_left[l] = 0;
+    follow_lag[l] = 0;
+    presented_for[l] = 0;
     queue[l].acks.delete();
     queue[l].naks.delete();
     queue[l].credits.delete();
@@ -428,9 +435,15 @@ module tgen_tb;
             ready = 0;
           end else ready = 1;
         end
+        READY_FOLLOW: begin
+          if (!tx_valid[l] || (follow_valid[l] && tx_ready[l])) presented_for[l] = 0;
+          else presented_for[l]++;
+          ready = tx_valid[l] && presented_for[l] >= follow_lag[l];
+        end
         default: ready = 1;
       endcase
     end
+    follow_valid[l] = tx_valid[l];
     if (ready_trigger[l].active && tx_valid[l] && tx_replay[l] && chip.link[l].replay_active
         && tx_seq[l] == trigger_seq(l, ready_trigger[l])) begin
       ready = 0;
@@ -2641,7 +2654,8 @@ module tgen_tb;
   event test_finished;
 
   function automatic bit known_test(string name);
-    return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol"};
+    return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol",
+                        "tx_ready_wait", "replay_tail", "template_stall", "abort_credits", "window_unsent"};
   endfunction
 
   initial forever begin
@@ -2736,6 +2750,46 @@ module tgen_tb;
     @(test_go);
     if (test_request == "protocol") begin
       test_protocol();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "tx_ready_wait") begin
+      test_tx_ready_wait();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "replay_tail") begin
+      test_replay_tail();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "template_stall") begin
+      test_template_stall();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "abort_credits") begin
+      test_abort_credits();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "window_unsent") begin
+      test_window_unsent();
       -> test_finished;
     end
   end
@@ -2906,6 +2960,394 @@ module tgen_tb;
     auto_ack[3] = 1;
     quiesce(3, 1000);
     check_events(32);
+  endtask
+
+  // A PHY that raises tx_ready only once it sees tx_valid. Each link starts
+  // from idle, and gaps in the traffic come from a template access (link 0),
+  // the token bucket (link 1), a lag of two cycles in the PHY (link 2) and
+  // credits (link 3). Every link must send all its flits, at the rate the PHY
+  // allows, and never wait for a tx_ready that waits for it.
+  task automatic test_tx_ready_wait();
+    bit [31:0] words [$];
+    int lengths [LINKS] = '{48, 48, 24, 48};
+    int per_flit [LINKS] = '{1, 2, 4, 0};
+    $display("BENCH NOTE test tx_ready_wait");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), l == 3 ? 3 : 64, 4);
+      partner_traffic(l);
+      ready_mode[l] = READY_FOLLOW;
+      follow_lag[l] = l == 2 ? 2 : 0;
+      words.delete();
+      words.push_back(burst_word(l, 0, 6'h1, 1, lengths[l]));
+      words.push_back(wait_word(40));
+      words.push_back(burst_word((l + 3) % 8, 1, 6'h2, 2, lengths[l]));
+      words.push_back(burst_word((l + 5) % 8, 2, 6'h0, 3, 8));
+      write_script(600 + 8 * l, words);
+    end
+    reg_write(engine(1, E_RATE), 32'h0000_C000);
+    for (int l = 0; l < LINKS; l++) begin
+      enable_link(l, 1);
+      queue[l].edges.delete();
+      record_takes[l] = 1;
+    end
+    for (int l = 0; l < LINKS; l++) seq_run(l, 600 + 8 * l, 603 + 8 * l, 1);
+
+    for (int i = 0; i < 400 && queue[0].edges.size() < 10; i++) cycles(1);
+    load_template(0, 3, random_template());
+    for (int l = 0; l < LINKS; l++) begin
+      int total = 2 * lengths[l] + 8;
+      longint start = edge_count;
+      while (queue[l].edges.size() < total && longint'(edge_count) - start < 3000) cycles(4);
+      checks++;
+      if (queue[l].edges.size() < total) begin
+        fail($sformatf("link %0d hangs with a PHY that waits for tx_valid: %0d of %0d flits sent, tx_valid %0d",
+                       l, queue[l].edges.size(), total, tx_valid[l]));
+      end else if (per_flit[l] > 0) begin
+        longint span = queue[l].edges[lengths[l] - 1] - queue[l].edges[0];
+        $display("BENCH NOTE link %0d: %0d flits in %0d cycles behind a PHY with a lag of %0d", l, lengths[l], span, follow_lag[l]);
+        if (span > per_flit[l] * (lengths[l] - 1) + 16)
+          fail($sformatf("link %0d: %0d flits took %0d cycles behind a PHY with a lag of %0d", l, lengths[l], span, follow_lag[l]));
+      end
+      record_takes[l] = 0;
+    end
+    for (int l = 0; l < LINKS; l++) ready_mode[l] = READY_HIGH;
+    quiesce_all(3000);
+    check_events(16);
+  endtask
+
+  // A one- or two-cycle drop of tx_ready at every offset from 0 to 12 cycles
+  // after a NAK of the last two flits taken, so that the drop meets every
+  // step of the replay's end. Links 2 and 3 run at a quarter of the line rate,
+  // where the replay is two or three flits long and a new flit waits in the
+  // pipeline behind it.
+  task automatic replay_tail_sweep(int l);
+    bit [31:0] words [$];
+    for (int i = 0; i < 4; i++) words.push_back(burst_word((l + i) % 8, i, 6'(i), i, 500));
+    write_script(700 + 8 * l, words);
+    if (l >= 2) reg_write(engine(l, E_RATE), 32'h0000_4000);
+    seq_run(l, 700 + 8 * l, 703 + 8 * l, 1);
+    wait_takes(l, 20, 1000);
+    for (int drop = 1; drop <= 2; drop++) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        cycles(random_range(3, 9));
+        push_nak(l, 0, K_BACK, 1);
+        for (int i = 0; i < offset; i++) queue[l].ready.push_back(1);
+        for (int i = 0; i < drop; i++) queue[l].ready.push_back(0);
+        cycles(offset + drop + 2);
+        wait_replay_done(l, 400);
+        cycles(4);
+      end
+    end
+    reg_write(engine(l, E_RATE), 32'h0001_0000);
+  endtask
+
+  task automatic test_replay_tail();
+    $display("BENCH NOTE test replay_tail");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 64, 4);
+      partner_traffic(l);
+      enable_link(l, 1);
+    end
+    fork
+      replay_tail_sweep(0);
+      replay_tail_sweep(1);
+      replay_tail_sweep(2);
+      replay_tail_sweep(3);
+    join
+    quiesce_all(6000);
+    check_events(32);
+  endtask
+
+  // Template commits and reads while the PHY stalls with a flit on the port,
+  // and while a long replay runs. Each access must be answered in about its
+  // usual time, the read must return what was committed, and exactly the
+  // flits issued before the commit may carry the old template.
+  localparam int TEMPLATE_ACCESS_BOUND = 40;
+
+  task automatic stage_template(int l, bit [255:0] content);
+    for (int i = 0; i < 8; i++) reg_write(engine(l, E_TPL_DATA + 4 * i), content[32*i +: 32]);
+  endtask
+
+  task automatic stalled_template_access(int l, int t, ref int worst);
+    reg_write(engine(l, E_TPL_CMD), 32'h8000_0000 | 32'(t));
+    if (op_latency > worst || op_latency < 0) worst = op_latency < 0 ? 99999 : op_latency;
+    reg_write(engine(l, E_TPL_CMD), 32'(t));
+    if (op_latency > worst || op_latency < 0) worst = op_latency < 0 ? 99999 : op_latency;
+    for (int i = 0; i < 8; i++) reg_check(engine(l, E_TPL_READ + 4 * i));
+  endtask
+
+  task automatic test_template_stall();
+    bit [31:0] words [$];
+    bit [31:0] status;
+    bit [1:0] resp;
+    int in_pipeline;
+    int worst = 0;
+    bit answered = 0;
+    bit released = 0;
+    longint taken;
+    $display("BENCH NOTE test template_stall");
+    configure_link(0, 12'(random32()), 100, 4);
+    partner_traffic(0);
+    enable_link(0, 1);
+
+    // A stall with a flit of template 1 on the port
+    words.push_back(burst_word(0, 1, 6'h3, 0, 120));
+    words.push_back(burst_word(1, 2, 6'h1, 0, 40));
+    write_script(760, words);
+    seq_run(0, 760, 761, 1);
+    wait_takes(0, 20, 1000);
+    auto_ack[0] = 0;
+    ready_mode[0] = READY_LOW;
+    cycles(24);
+    raw_read(engine(0, E_STATUS), status, resp);
+    in_pipeline = int'(status[8:0]) - chip.link[0].outstanding();
+    checks++;
+    if (!tx_valid[0] || tx_replay[0]) fail("template_stall: no new flit held on the port of link 0");
+    $display("BENCH NOTE link 0: %0d flits issued and not taken at the commit", in_pipeline);
+    chip.link[0].old_contents = 0;
+    taken = new_takes[0];
+    fork
+      begin
+        stage_template(0, random_template());
+        stalled_template_access(0, 1, worst);
+        stage_template(0, random_template());
+        stalled_template_access(0, 2, worst);
+        answered = !released;
+      end
+      begin
+        for (int i = 0; i < 600 && !answered; i++) cycles(1);
+        released = 1;
+        taken = new_takes[0] - taken;
+        ready_mode[0] = READY_HIGH;
+      end
+    join
+    checks++;
+    if (!answered) fail("template accesses on link 0 were answered only after the PHY stall ended");
+    if (worst > TEMPLATE_ACCESS_BOUND)
+      fail($sformatf("a template access on link 0 took %0d cycles during a PHY stall, the bound is %0d", worst, TEMPLATE_ACCESS_BOUND));
+    if (taken != 0) fail("link 0 sent flits with tx_ready low");
+    $display("BENCH NOTE link 0: template accesses during a stall took up to %0d cycles", worst);
+    auto_ack[0] = 1;
+    quiesce(0, 3000);
+    checks++;
+    if (chip.link[0].old_contents != in_pipeline)
+      fail($sformatf("after a commit during a stall %0d flits carried the old template, but %0d were issued before it",
+                     chip.link[0].old_contents, in_pipeline));
+
+    // A replay of about 200 flits, with template 1 committed and read in it
+    auto_ack[0] = 0;
+    words.delete();
+    words.push_back(burst_word(2, 1, 6'h2, 0, 230));
+    write_script(764, words);
+    seq_run(0, 764, 764, 1);
+    wait_takes(0, 200, 2000);
+    stage_template(0, random_template());
+    push_nak(0, 0, K_OLDEST, 0);
+    cycles(10);
+    worst = 0;
+    reg_write(engine(0, E_TPL_CMD), 32'h8000_0001);
+    worst = op_latency;
+    checks++;
+    if (chip.link[0].replay_settled()) fail("template_stall: the replay on link 0 ended before the template commit was answered");
+    stalled_template_access(0, 1, worst);
+    if (worst > TEMPLATE_ACCESS_BOUND)
+      fail($sformatf("a template access on link 0 took %0d cycles during a replay, the bound is %0d", worst, TEMPLATE_ACCESS_BOUND));
+    $display("BENCH NOTE link 0: template accesses during a replay took up to %0d cycles", worst);
+    wait_replay_done(0, 1000);
+    auto_ack[0] = 1;
+    quiesce(0, 3000);
+    check_events(16);
+  endtask
+
+  // Fills a link's FIFO behind a wait of 300 at its head, reads the fetch
+  // address while the wait holds, and checks the 11 flits and the gap
+  task automatic fill_behind_wait(int l, output int fetched);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int base = 880 + 12 * l;
+    longint gap;
+    queue[l].edges.delete();
+    record_takes[l] = 1;
+    seq_run(l, base, base + 11, 1);
+    cycles(120);
+    raw_read(sequencer(l, SEQ_CTRL), data, resp);
+    fetched = int'(data[26:16]) - base;
+    quiesce(l, 3000);
+    record_takes[l] = 0;
+    gap = queue[l].edges.size() == 11 ? queue[l].edges[1] - queue[l].edges[0] : -1;
+    checks++;
+    if (queue[l].edges.size() != 11)
+      fail($sformatf("link %0d: a script of 11 one-flit bursts after an abort sent %0d flits", l, queue[l].edges.size()));
+    else if (gap < 300 || gap > 300 + RR_MARGIN)
+      fail($sformatf("link %0d: a wait of 300 at the head of a full FIFO after an abort left %0d cycles", l, gap));
+  endtask
+
+  // An abort while two-flit bursts keep the FIFO full, at a given offset
+  // from a take, then the script behind a wait
+  task automatic abort_at_offset(int l, int offset, int reference);
+    bit [31:0] words [$];
+    int fetched;
+    for (int i = 0; i < 8; i++) words.push_back(burst_word(l, i % 4, 6'h0, i % 4, 2));
+    write_script(940 + 8 * l, words);
+    seq_run(l, 940 + 8 * l, 947 + 8 * l, 0);
+    wait_takes(l, 30 + offset, 2000);
+    cycles(offset);
+    reg_write(sequencer(l, SEQ_CTRL), 4);
+    wait_idle(l, 2000);
+    chip.link[l].resync_after_abort();
+    fill_behind_wait(l, fetched);
+    checks++;
+    if (fetched != reference)
+      fail($sformatf("link %0d: after an abort %0d cycles into traffic the sequencer fetched %0d words behind a wait, %0d before any abort",
+                     l, offset, fetched, reference));
+  endtask
+
+  // Abort against the prefetch credits: a FIFO full behind a VC without credit,
+  // and aborts at eight offsets in traffic. The sequencer must fetch exactly
+  // as far behind a wait as it did on a fresh link, and no word from before
+  // the abort may run.
+  task automatic test_abort_credits();
+    bit [31:0] words [$];
+    int reference [LINKS];
+    int fetched;
+    longint taken;
+    $display("BENCH NOTE test abort_credits");
+    words.push_back(burst_word(0, 0, 6'h0, 0, 1));
+    words.push_back(wait_word(300));
+    for (int i = 1; i <= 10; i++) words.push_back(burst_word(i % 8 == 5 ? 6 : i % 8, i % 4, 6'h0, 1, 1));
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 64, 4);
+      partner_traffic(l);
+      enable_link(l, 1);
+      write_script(880 + 12 * l, words);
+    end
+
+    // Fetch depth behind a wait on fresh links
+    fork
+      fill_behind_wait(0, reference[0]);
+      fill_behind_wait(1, reference[1]);
+      fill_behind_wait(2, reference[2]);
+      fill_behind_wait(3, reference[3]);
+    join
+    $display("BENCH NOTE fetch depth behind a wait before any abort: %0d %0d %0d %0d", reference[0], reference[1], reference[2], reference[3]);
+
+    // VC 5 without credit and its bursts filling the slot and the FIFO
+    enable_link(0, 0);
+    reg_write(engine(0, E_CREDIT + 4 * 5), 0);
+    enable_link(0, 1);
+    words.delete();
+    for (int i = 0; i < 14; i++) words.push_back(burst_word(5, i % 4, 6'h1, i % 4, 3));
+    write_script(1000 - 16, words);
+    taken = new_takes[0];
+    seq_run(0, 1000 - 16, 1000 - 3, 1);
+    cycles(100);
+    checks++;
+    if (new_takes[0] != taken) fail("link 0 sent flits on VC 5 without credit");
+    reg_write(sequencer(0, SEQ_CTRL), 4);
+    wait_idle(0, 2000);
+    chip.link[0].resync_after_abort();
+    enable_link(0, 0);
+    reg_write(engine(0, E_CREDIT + 4 * 5), 64);
+    enable_link(0, 1);
+    fill_behind_wait(0, fetched);
+    checks++;
+    if (fetched != reference[0])
+      fail($sformatf("link 0: after an abort of a full FIFO the sequencer fetched %0d words behind a wait, %0d before", fetched, reference[0]));
+
+    // Aborts in traffic at offsets 0 to 7
+    fork
+      begin
+        abort_at_offset(0, 0, reference[0]);
+        abort_at_offset(0, 4, reference[0]);
+      end
+      begin
+        abort_at_offset(1, 1, reference[1]);
+        abort_at_offset(1, 5, reference[1]);
+      end
+      begin
+        abort_at_offset(2, 2, reference[2]);
+        abort_at_offset(2, 6, reference[2]);
+      end
+      begin
+        abort_at_offset(3, 3, reference[3]);
+        abort_at_offset(3, 7, reference[3]);
+      end
+    join
+    check_events(16);
+  endtask
+
+  // ACKs and NAKs of numbers that wait in the pipeline behind a flit held on
+  // the port. Each must be dropped, counted as a protocol error and logged,
+  // LAST_ACK must stay, and a NAK inside the window must still be served.
+  task automatic expect_dropped(int l, int acks, int naks, bit [11:0] last_ack, string what, longint counted [3]);
+    longint now [3];
+    bit [31:0] data;
+    bit [1:0] resp;
+    read_statistic(l, C_ACK, now[0]);
+    read_statistic(l, C_NAK, now[1]);
+    read_statistic(l, C_PROTOCOL, now[2]);
+    raw_read(engine(l, E_SEQ), data, resp);
+    checks++;
+    if (now[0] - counted[0] != acks || now[1] - counted[1] != naks || now[2] - counted[2] != acks + naks)
+      fail($sformatf("link %0d, %s: %0d ACKs, %0d NAKs and %0d protocol errors counted, expected %0d, %0d and %0d",
+                     l, what, now[0] - counted[0], now[1] - counted[1], now[2] - counted[2], acks, naks, acks + naks));
+    if (data[27:16] != last_ack)
+      fail($sformatf("link %0d, %s: LAST_ACK moved from %0d to %0d", l, what, last_ack, data[27:16]));
+  endtask
+
+  task automatic test_window_unsent();
+    bit [31:0] words [$];
+    bit [11:0] newest;
+    bit [11:0] last_ack;
+    longint counted [3];
+    $display("BENCH NOTE test window_unsent");
+    configure_link(0, 12'(random32()), 100, 2);
+    partner_traffic(0);
+    auto_ack[0] = 0;
+    enable_link(0, 1);
+    words.push_back(burst_word(0, 0, 6'h1, 1, 60));
+    words.push_back(burst_word(3, 1, 6'h0, 2, 20));
+    write_script(780, words);
+    seq_run(0, 780, 781, 1);
+    wait_takes(0, 12, 1000);
+    ready_mode[0] = READY_LOW;
+    cycles(30);
+    newest = tx_seq[0];
+    last_ack = chip.link[0].last_ack;
+    checks++;
+    if (!tx_valid[0] || tx_replay[0]) fail("window_unsent: no new flit held on the port of link 0");
+
+    // Numbers of flits still in I1 to I5
+    read_statistic(0, C_ACK, counted[0]);
+    read_statistic(0, C_NAK, counted[1]);
+    read_statistic(0, C_PROTOCOL, counted[2]);
+    push_ack(0, 0, K_LITERAL, int'(seq_add(newest, 3)));
+    push_nak(0, 2, K_LITERAL, int'(seq_add(newest, 4)));
+    push_ack(0, 4, K_LITERAL, int'(seq_add(newest, 2)));
+    push_nak(0, 6, K_LITERAL, int'(seq_add(newest, 3)));
+    push_nak(0, 8, K_LITERAL, int'(seq_add(newest, 6)));
+    cycles(16);
+    expect_dropped(0, 2, 3, last_ack, "returns for flits in the pipeline", counted);
+
+    // The number after the newest presented flit is unassigned, so an ACK
+    // of it is outside, and a NAK of the one after that too
+    read_statistic(0, C_ACK, counted[0]);
+    read_statistic(0, C_NAK, counted[1]);
+    read_statistic(0, C_PROTOCOL, counted[2]);
+    push_ack(0, 0, K_LITERAL, int'(seq_add(newest, 1)));
+    push_nak(0, 2, K_LITERAL, int'(seq_add(newest, 2)));
+    cycles(10);
+    expect_dropped(0, 1, 1, last_ack, "returns just past the newest presented flit", counted);
+
+    // A NAK inside the window is served, with the held flit first
+    push_nak(0, 0, K_LITERAL, int'(seq_add(newest, -3)));
+    cycles(4);
+    ready_mode[0] = READY_HIGH;
+    cycles(4);
+    wait_replay_done(0, 600);
+    auto_ack[0] = 1;
+    quiesce(0, 2000);
+    check_events(24);
   endtask
 
 endmodule
