@@ -217,7 +217,11 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        another. Each must be answered within 40 cycles and before the stall
        ends, and exactly the flits issued before the commit (``ENG_STATUS``
        less the flits taken and not acknowledged) may carry the old
-       template. Then a commit and read-back inside a 200-flit replay.
+       template. The stall lasts 1,728 cycles (48 for each of the 36
+       accesses), and the accesses take about 800 cycles at their usual
+       latency. Then a commit and read-back inside a replay of about 230
+       flits, which must still be running when the last read is answered.
+       The PHY takes a flit every other cycle in the replay.
        ``abort_credits``: the sequencer's fetch depth behind a wait of 300
        is measured on fresh links. Then a FIFO filled by a VC without credit
        is aborted, and traffic of two-flit bursts at offsets 0 to 7, and
@@ -269,7 +273,7 @@ pass under ``signoff run signoff/tgen_top.toml --only lock,design,bench``.
 The five directed tests take 1.4 s and, on the RTL before the fixes in the
 Design review's second reading, failed at both levels. A link behind a PHY that waits for ``tx_valid``
 never sends its first flit, a template access waits for the end of a PHY
-stall (427 cycles in the test), and an ACK of the flit in the skid entry or
+stall (1,555 cycles for the first commit in the test), and an ACK of the flit in the skid entry or
 a NAK of the number after it is taken as inside the window. The replay end
 and the abort tests pass.
 An earlier bench expected ``tx{L}_valid`` low from the second core edge after

@@ -3064,6 +3064,13 @@ module tgen_tb;
   // flits issued before the commit may carry the old template.
   localparam int TEMPLATE_ACCESS_BOUND = 40;
 
+  // The stall is sized for the 36 accesses of two templates, each at the
+  // bound plus the AXI handshakes between two accesses (about 7 cycles). At
+  // the usual latency the whole sequence takes about 800 cycles.
+  localparam int TEMPLATE_STALL_ACCESSES = 36;
+  localparam int TEMPLATE_ACCESS_GAP = 8;
+  localparam int TEMPLATE_STALL_CYCLES = TEMPLATE_STALL_ACCESSES * (TEMPLATE_ACCESS_BOUND + TEMPLATE_ACCESS_GAP);
+
   task automatic stage_template(int l, bit [255:0] content);
     for (int i = 0; i < 8; i++) reg_write(engine(l, E_TPL_DATA + 4 * i), content[32*i +: 32]);
   endtask
@@ -3085,6 +3092,7 @@ module tgen_tb;
     bit answered = 0;
     bit released = 0;
     longint taken;
+    longint start;
     $display("BENCH NOTE test template_stall");
     configure_link(0, 12'(random32()), 100, 4);
     partner_traffic(0);
@@ -3106,6 +3114,7 @@ module tgen_tb;
     $display("BENCH NOTE link 0: %0d flits issued and not taken at the commit", in_pipeline);
     chip.link[0].old_contents = 0;
     taken = new_takes[0];
+    start = edge_count;
     fork
       begin
         stage_template(0, random_template());
@@ -3113,16 +3122,18 @@ module tgen_tb;
         stage_template(0, random_template());
         stalled_template_access(0, 2, worst);
         answered = !released;
+        $display("BENCH NOTE link 0: %0d template accesses during a stall took %0d cycles",
+                 TEMPLATE_STALL_ACCESSES, longint'(edge_count) - start);
       end
       begin
-        for (int i = 0; i < 600 && !answered; i++) cycles(1);
+        for (int i = 0; i < TEMPLATE_STALL_CYCLES && !answered; i++) cycles(1);
         released = 1;
         taken = new_takes[0] - taken;
         ready_mode[0] = READY_HIGH;
       end
     join
     checks++;
-    if (!answered) fail("template accesses on link 0 were answered only after the PHY stall ended");
+    if (!answered) fail($sformatf("template accesses on link 0 were answered only after the PHY stall ended (%0d cycles)", TEMPLATE_STALL_CYCLES));
     if (worst > TEMPLATE_ACCESS_BOUND)
       fail($sformatf("a template access on link 0 took %0d cycles during a PHY stall, the bound is %0d", worst, TEMPLATE_ACCESS_BOUND));
     if (taken != 0) fail("link 0 sent flits with tx_ready low");
@@ -3134,7 +3145,9 @@ module tgen_tb;
       fail($sformatf("after a commit during a stall %0d flits carried the old template, but %0d were issued before it",
                      chip.link[0].old_contents, in_pipeline));
 
-    // A replay of about 200 flits, with template 1 committed and read in it
+    // A replay of about 230 flits, with template 1 committed and read in it.
+    // The PHY takes every other cycle, because at the line rate the replay
+    // ends before the ten accesses after the first commit are answered.
     auto_ack[0] = 0;
     words.delete();
     words.push_back(burst_word(2, 1, 6'h2, 0, 230));
@@ -3142,18 +3155,22 @@ module tgen_tb;
     seq_run(0, 764, 764, 1);
     wait_takes(0, 200, 2000);
     stage_template(0, random_template());
+    ready_mode[0] = READY_TOGGLE;
     push_nak(0, 0, K_OLDEST, 0);
     cycles(10);
     worst = 0;
+    start = edge_count;
     reg_write(engine(0, E_TPL_CMD), 32'h8000_0001);
     worst = op_latency;
-    checks++;
-    if (chip.link[0].replay_settled()) fail("template_stall: the replay on link 0 ended before the template commit was answered");
     stalled_template_access(0, 1, worst);
+    $display("BENCH NOTE link 0: 11 template accesses during a replay took %0d cycles", longint'(edge_count) - start);
+    checks++;
+    if (chip.link[0].replay_settled()) fail("template_stall: the replay on link 0 ended before the template accesses were answered");
     if (worst > TEMPLATE_ACCESS_BOUND)
       fail($sformatf("a template access on link 0 took %0d cycles during a replay, the bound is %0d", worst, TEMPLATE_ACCESS_BOUND));
     $display("BENCH NOTE link 0: template accesses during a replay took up to %0d cycles", worst);
     wait_replay_done(0, 1000);
+    ready_mode[0] = READY_HIGH;
     auto_ack[0] = 1;
     quiesce(0, 3000);
     check_events(16);
