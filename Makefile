@@ -190,6 +190,7 @@ test: withdrawn-macro-check ci-flow
 include flow/top.mk
 include flow/model.mk
 include flow/signoff.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

@@ -1,4 +1,4 @@
-# The sign-off command's checks that CI runs: lock, design, bench and mutants
+# The sign-off command's checks that CI runs: lock, design, bench, coverage and mutants
 # at both levels, and the early run of each level on what CI builds. Each run
 # has its own folder, since a run empties it first.
 
@@ -8,9 +8,9 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	signoff run signoff/tgen_engine.toml --only lock,design,bench,mutants \
+	signoff run signoff/tgen_engine.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function_engine -j $(SIGNOFF_JOBS)
-	signoff run signoff/tgen_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/tgen_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function_top -j $(SIGNOFF_JOBS)
 
 signoff-early: $(ENGINE)/place.odb $(SYNTH)/tgen_top.v

@@ -4,7 +4,8 @@ design = "designs/tgen_engine.json"
 
 [files]
 synth = "build/synth/tgen_engine.v"
-odb = "build/tgen_engine/detail.odb"
+odb = "build/tgen_engine/final.odb"
+gds = "build/tgen_engine/final.gds"
 
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -111,6 +112,12 @@ names = ["rx_credit[3]", "rx_credit[4]", "rx_credit[5]", "rx_credit[6]", "rx_cre
   "rx_nak[25]", "rx_nak[26]", "rx_nak[27]", "rx_nak[28]", "rx_nak[29]", "rx_nak[30]", "rx_nak[31]",
   "script_word[31]"]
 reason = "reserved bits of the credit, ACK and NAK words, and script bit 31, which is 1 only in jump and stop words that never reach the engine"
+
+# Editor enables of the editors that FIELD_EDITORS = 2 leaves out
+[[allow]]
+what = "unread_input"
+names = ["script_word[17]", "script_word[18]", "script_word[19]", "script_word[20]"]
+reason = "burst-word enables of field editors 2 to 5, which the engine does not have with FIELD_EDITORS = 2"
 
 # Engine events use codes 1 to 4 and 16 data bits
 [[allow]]

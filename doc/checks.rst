@@ -1,0 +1,236 @@
+Own checks on the final layouts
+===============================
+
+The sign-off command judges most of what the final databases must meet.
+A few figures of the plan it does not measure: the SLVT share, the growth of
+utilization, the routing layers of each level, the withdrawn macro and the
+SRAM count over the whole design, the notch and channels of the top, and
+timing with the engines read flat into the top. We check those ourselves on
+each level's final database. Every check prints one line per item, starting
+with PASS or FAIL and giving the figure, and exits non-zero on any FAIL or on
+an input it cannot read.
+
+==========================  ===============================  ==================================================
+Target                      Script                           Input (make variable, default)
+==========================  ===============================  ==================================================
+``check-engine-layout``     ``flow/check_layout.tcl``        ``CHECK_ENGINE_ODB``, ``CHECK_ENGINE_NETLIST``
+                                                             (``build/tgen_engine/final.odb``, ``final.v``)
+``check-top-layout``        ``flow/check_layout.tcl``        ``CHECK_TOP_ODB``, ``CHECK_TOP_NETLIST``
+                                                             (``build/tgen_top/final.odb``, ``final.v``), and
+                                                             the engine's database and netlist
+``check-top-notch``         ``flow/check_top_notch.tcl``     ``CHECK_TOP_ODB``
+``flat-timing``             ``flow/flat_timing.tcl``         both netlists, ``CHECK_TOP_SPEF`` and
+                                                             ``CHECK_ENGINE_SPEF``
+``checks``                  all four
+``checks-fail``             the bad inputs below
+==========================  ===============================  ==================================================
+
+The logs go to ``build/checks/``. A SPEF path may contain ``{corner}``, which
+is replaced by ``SS`` or ``FF``. The top's final stage writes one SPEF per
+corner, so ``CHECK_TOP_SPEF`` defaults to
+``build/tgen_top/final.{corner}.spef``, and the engine's single
+``build/tgen_engine/final.spef`` serves both corners.
+
+Cell mix
+--------
+
+SLVT may be at most 28% of the cells (Brunig-TGEN plan, section Clocks and
+modes). We count the standard cells of the level's own database, tie cells
+included, and leave out fill and tap cells, since they carry no logic. The
+line also gives the share with fill and taps, for the record. At the top
+only the top's own cells are counted, and each engine is judged on its own
+database.
+
+Utilization
+-----------
+
+The engine starts at the specification's 54%, which counts the standard
+cells, with every flop at the size of its scan flop, and the SRAMs over the
+core (Brunig-TGEN plan, section Floorplan, Engine outline). After
+that only the standard cells grow, through buffering, repair, the clock
+tree and hold buffers. The plan gives no figure for that growth. We allow
+24%, the top of the range of 8 to 24% that the sign-off command's notes on
+closing report for ASAP7 blocks of 20,000 cells and more, from the scan
+netlist to routing.
+
+With ``U0`` = 54%, SRAM area ``M`` and core area ``A``, the cells start at
+``U0 - M/A`` of the core, so the final utilization may be at most
+
+    ``U0 + 0.24 x (U0 - M/A)``
+
+The check measures the final utilization as cells, taps and SRAMs over
+the core, fill not counted, and computes the bound from the database's own
+SRAM area and core. The taps thus count as cells that may grow, which makes
+the bound about 0.1 point more generous than the rule. With the plan's figures (4,365.1 um2 of
+SRAMs in 15,571 um2) the bound is 54 + 0.24 x 26.0 = 60.2%. The routed
+engine of back-end run 2 has a core of 94.932 x 157.95 um (14,994.5 um2),
+which gives 60.0%.
+
+The top has no starting figure in the specification, and nearly all of its
+core is taken by the engines and SRAMs, so its utilization over the L moves
+little with its own logic. The check therefore holds the top's own cells and
+taps to 60% of the area of its rows, which is the placement density the top
+is placed at (Top floorplan, section Placement). That bound is loose. It
+catches gross growth only, since the placed top fills 29.7% of its rows. The
+line also gives the utilization of the L with engines and SRAMs, whose area
+is computed from the core outline.
+
+Routing layers
+--------------
+
+Every wire, special wire and via of a signal or clock net is sorted by
+layer, and the line gives the wire length on each.
+
+- Engine: signal wires on M2 to M5 only (Implementation flow, section
+  Routing and the final database). M1 may appear only as the lower layer of
+  a V1 via, for pin access. The plan's section Power says M1 to M5, and we
+  follow the stricter flow.
+- Top: signal wires on M2 to M7 only, with the same rule for M1.
+- Top: M8 and M9 carry power only. Each must hold special wires of both
+  VDD and VSS, and no signal wire, via or pin may touch either.
+
+A database without any signal wire fails, because the rule cannot be judged
+on it. The sign-off routing check also stops signal nets above the level's
+``top_layer``, so the upper limits above repeat that part of it. The lower
+limit, the supply-only layers and the lengths by layer are our own.
+
+The withdrawn macro and the SRAM count
+--------------------------------------
+
+No library of the database may hold a ``fakeram_256x128`` master, no
+instance may use one, and the level's final netlist may not mention the
+name. Each level's SRAMs are counted by master in the database and in the
+netlist, and both must equal the split in the plan's section Memories.
+
+==========  ====================================================
+Level       SRAMs
+==========  ====================================================
+engine      1 ``fakeram7_64x256``, 4 ``fakeram_256x64``
+top         1 ``fakeram7_2048x39``, 2 ``fakeram_256x64``
+design      the top's 3 and 4 engines of 5, 23 in all
+==========  ====================================================
+
+The top's run reads the engine's final database and netlist as well, counts
+the engine instances in the top, and checks the total of 23 in the databases
+and in the netlists.
+
+Notch and channels
+------------------
+
+``flow/check_top_notch.tcl`` measures the five channels between the engines
+and between engine 3 and the notch, each at most 12 um, from the engines'
+outlines. The notch (a quarter of the die wide and half of it high, in the
+north-east corner) must hold no cell of the top, fill included, no row, no
+pin, and no wire or via of any net, signal or supply, on any layer. The
+blockages and obstructions that keep it clear are expected there. The
+floorplan check of the placed top covers the same ground, but it stops on a
+routed database, so the final top has a check of its own.
+
+Flat timing
+-----------
+
+``flow/flat_timing.tcl`` runs in OpenSTA, one session for each mode and
+corner, since sign-off also times one corner at a time. Each session reads
+the corner's Liberty (the SRAMs have a typical view only), the top's final
+netlist and the engine's final netlist, links ``tgen_top``, reads the
+engine's SPEF once for each instance with ``read_spef -path``, and the top's
+own SPEF. It then reads ``constraints/tgen_top.func.sdc`` or
+``tgen_top.shift.sdc`` with the clocks propagated through the built trees.
+
+=======  ==================  ==========
+Mode     SS                  FF
+=======  ==================  ==========
+func     setup and hold      hold
+shift    setup and hold      hold
+=======  ==================  ==========
+
+Each session fails on:
+
+- a cell or module that does not link, other than fill and tap cells,
+  which have no Liberty and stay empty, and any engine instance that is not
+  the engine's netlist
+- any driver without parasitics, or with only part of its net annotated,
+  and a missing top SPEF
+- a name in the SDC that matches nothing
+- negative setup or hold slack (WNS below 0)
+
+In the functional mode at SS it also gives the worst setup slack to the TX
+outputs of links 1 and 3, which have the longest routes at the top
+(Brunig-TGEN plan, section Timing budgets). Each line gives WNS, TNS and
+the worst path, and ``build/checks/flat_MODE-CORNER.rpt`` holds the ten
+worst paths of each check in full.
+
+The top's SDCs derate only its own SRAMs for their typical-only view. Read
+flat, the engines' ``fakeram7_64x256`` and ``fakeram_256x64`` have the same
+view, so the session puts the same 10% derate on every SRAM.
+
+A session of the placed top with the routed engines read flat takes about
+2.3 GB and three minutes, reading the four engine SPEF files included, so
+``make -j3 flat-timing`` runs three of the four at once.
+
+Bad inputs
+----------
+
+Each check is seen to fail on inputs derived at run time from a good
+database, by the scripts in ``tests/cases/``. Each target passes only when
+the check fails with the FAIL line of the planted fault.
+
+==============================  ======================================  ============================================
+Target                          Bad input                               Expected FAIL
+==============================  ======================================  ============================================
+``check-engine-layout-fails``   ``engine_slvt_swap.tcl`` swaps every    SLVT share
+                                third logic cell to its SLVT twin
+                                ``engine_withdrawn_sram.tcl`` places a  withdrawn macro in the database and in the
+                                ``fakeram_256x128`` in the core and     netlist, SRAM count, utilization
+                                adds it to the netlist
+                                ``engine_signal_on_m6.tcl`` routes a    signal layers (M6)
+                                signal on M6 with a via to M5
+``check-top-layout-fails``      ``top_planted_faults.tcl`` adds a       row fill, M8 and M9 power only, 23 SRAMs
+                                signal wire on M8 into the notch and
+                                16,000 flops, and removes one event-
+                                log SRAM
+``check-top-notch-fails``       the same, and ``top_engine_moved.tcl``  notch, channel from engine 0 to engine 1
+                                moves engine 1 10 um north
+``flat-timing-fails``           the engine's netlist with its module    the netlists do not link
+                                renamed
+                                ``heavy_spef.sh`` multiplies every      setup in the functional mode at SS
+                                capacitance of the engine's SPEF by 20
+==============================  ======================================  ============================================
+
+First runs
+----------
+
+Until the top is routed, the checks have run on the routed engine of
+back-end run 2 and on the placed top (top run 5), with these results.
+
+============================  ===================================  =====================================
+Item                          Engine, back-end run 2               Top, placed
+============================  ===================================  =====================================
+SLVT                          341 of 28,457 cells, 1.2%            295 of 28,849 cells, 1.0%
+Utilization                   58.4%, bound 60.0%                   rows 29.7%, bound 60%; L 82.7%
+Signal layers (um)            M2 51,896, M3 101,247, M4 38,818,    not routed, so FAIL
+                              M5 20,237
+M8 and M9                                                          VDD and VSS only
+SRAMs                         1 + 4, no ``fakeram_256x128``        1 + 2, and 23 in the design
+Channels                                                           9.966 to 9.996 um
+Notch                                                              empty
+============================  ===================================  =====================================
+
+Flat timing has run on the placed top's netlist, without top parasitics and
+without a clock tree, with the engine of back-end run 2 read flat. Every
+session links all four engines and matches every SDC name. Each fails, as it
+must, on the missing top SPEF (30,867 drivers without parasitics, 1,836 in
+part) and on the slack of an unbuilt tree, where ``core_clk`` alone drives
+5,395 clock pins (WNS -7,048 ps for setup at SS). These figures say nothing
+about the final top.
+
+The bad inputs of ``check-engine-layout-fails``, ``check-top-layout-fails``
+and ``check-top-notch-fails`` have been run on the same inputs, and each
+check failed with the FAIL line of its planted fault. In
+``flat-timing-fails`` the unlinked engine fails as it must. The heavy
+parasitics case fails too, but on the placed top a flat session fails
+anyway, so it shows its point only in part. The worst setup path moved into
+engine 0 (``u_datapath.valid1_reg`` to ``u_events.raised[2]_reg``, WNS
+-7,183 ps), and TNS grew from -44,867,309 ps to -82,753,555 ps. It still
+needs a flat run of the final top that passes before it proves the slack
+check alone.

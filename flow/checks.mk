@@ -1,0 +1,133 @@
+# Own checks on the final layouts of both levels, and flat timing of the top
+# with its four engines. Included by the Makefile, whose variables it uses.
+
+CHECKS := $(BUILD)/checks
+CHECK_ENGINE_ODB ?= $(ENGINE)/final.odb
+CHECK_ENGINE_NETLIST ?= $(ENGINE)/final.v
+CHECK_ENGINE_SPEF ?= $(ENGINE)/final.spef
+CHECK_TOP_ODB ?= $(BUILD)/tgen_top/final.odb
+CHECK_TOP_NETLIST ?= $(BUILD)/tgen_top/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/tgen_top/final.{corner}.spef
+STA := taskset -c $(CPUS) sta -no_init -exit
+
+.PHONY: checks check-engine-layout check-top-layout check-top-notch flat-timing checks-fail \
+  check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails
+
+checks: check-engine-layout check-top-layout check-top-notch flat-timing
+
+# SLVT share, utilization, routing layers and SRAMs of each level
+check-engine-layout:
+	@mkdir -p $(CHECKS)
+	LEVEL=tgen_engine INPUT=$(CHECK_ENGINE_ODB) NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  $(OPENROAD) flow/check_layout.tcl 2>&1 | tee $(CHECKS)/engine_layout.log | grep "^PASS\|^FAIL\|^check_\|rror"
+
+check-top-layout:
+	@mkdir -p $(CHECKS)
+	LEVEL=tgen_top INPUT=$(CHECK_TOP_ODB) NETLIST=$(CHECK_TOP_NETLIST) \
+	  ENGINE_INPUT=$(CHECK_ENGINE_ODB) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  $(OPENROAD) flow/check_layout.tcl 2>&1 | tee $(CHECKS)/top_layout.log | grep "^PASS\|^FAIL\|^check_\|rror"
+
+# Channels and the notch of the final top
+check-top-notch:
+	@mkdir -p $(CHECKS)
+	INPUT=$(CHECK_TOP_ODB) $(OPENROAD) flow/check_top_notch.tcl 2>&1 \
+	  | tee $(CHECKS)/top_notch.log | grep "^PASS\|^FAIL\|^check_\|rror"
+
+# Flat timing, one session for each mode and corner: setup at SS, hold at
+# SS and FF. Each session takes about 2.3 GB, so run them with -j3 at most.
+# A per-corner SPEF is named with {corner} in its path.
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+.PHONY: $(FLAT_SESSIONS:%=flat-timing-%)
+
+$(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/flat_$*.log $(CHECKS)/flat_$*.rc
+	@status=0; MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) REPORT=$(CHECKS)/flat_$*.rpt \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/flat_$*.log 2>&1 || status=$$?; echo $$status > $(CHECKS)/flat_$*.rc
+
+# Every session must end with its summary line and exit 0
+flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  log=$(CHECKS)/flat_$$session.log; \
+	  grep "^PASS\|^FAIL" $$log || true; \
+	  if ! grep -q "^flat_timing .* 0 failed$$" $$log || [ "$$(cat $(CHECKS)/flat_$$session.rc)" != 0 ]; then \
+	    echo "FAIL flat timing $$session: see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Bad inputs, each derived from a good final database. A target passes only
+# when the check fails on its input, for the planted reason.
+checks-fail: check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails
+
+check-engine-layout-fails:
+	@mkdir -p $(CHECKS)/cases
+	@for case in engine_slvt_swap engine_withdrawn_sram engine_signal_on_m6; do \
+	  INPUT=$(CHECK_ENGINE_ODB) NETLIST=$(CHECK_ENGINE_NETLIST) OUTPUT=$(CHECKS)/cases/$$case.odb \
+	    $(OPENROAD) tests/cases/$$case.tcl > $(CHECKS)/cases/$$case.log 2>&1; \
+	done
+	@if LEVEL=tgen_engine INPUT=$(CHECKS)/cases/engine_slvt_swap.odb NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  $(OPENROAD) flow/check_layout.tcl > $(CHECKS)/cases/engine_slvt_swap.check.log 2>&1; then \
+	  echo "check-engine-layout-fails: the check passed a third of the cells in SLVT"; exit 1; fi
+	@grep "^FAIL SLVT" $(CHECKS)/cases/engine_slvt_swap.check.log
+	@if LEVEL=tgen_engine INPUT=$(CHECKS)/cases/engine_withdrawn_sram.odb NETLIST=$(CHECKS)/cases/engine_withdrawn_sram.v \
+	  $(OPENROAD) flow/check_layout.tcl > $(CHECKS)/cases/engine_withdrawn_sram.check.log 2>&1; then \
+	  echo "check-engine-layout-fails: the check passed a fakeram_256x128"; exit 1; fi
+	@grep "^FAIL utilization" $(CHECKS)/cases/engine_withdrawn_sram.check.log
+	@grep "^FAIL no fakeram_256x128 in the database" $(CHECKS)/cases/engine_withdrawn_sram.check.log
+	@grep "^FAIL no fakeram_256x128 in $(CHECKS)/cases/engine_withdrawn_sram.v" $(CHECKS)/cases/engine_withdrawn_sram.check.log
+	@grep "^FAIL SRAMs of tgen_engine" $(CHECKS)/cases/engine_withdrawn_sram.check.log
+	@if LEVEL=tgen_engine INPUT=$(CHECKS)/cases/engine_signal_on_m6.odb NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  $(OPENROAD) flow/check_layout.tcl > $(CHECKS)/cases/engine_signal_on_m6.check.log 2>&1; then \
+	  echo "check-engine-layout-fails: the check passed a signal wire on M6"; exit 1; fi
+	@grep "^FAIL signal wires on M2 to M5 only.*outside: M6" $(CHECKS)/cases/engine_signal_on_m6.check.log
+	@echo "check-engine-layout-fails: the engine check fails on each planted fault, as it must"
+
+check-top-layout-fails:
+	@mkdir -p $(CHECKS)/cases
+	@INPUT=$(CHECK_TOP_ODB) OUTPUT=$(CHECKS)/cases/top_planted_faults.odb \
+	  $(OPENROAD) tests/cases/top_planted_faults.tcl > $(CHECKS)/cases/top_planted_faults.log 2>&1
+	@if LEVEL=tgen_top INPUT=$(CHECKS)/cases/top_planted_faults.odb NETLIST=$(CHECK_TOP_NETLIST) \
+	  ENGINE_INPUT=$(CHECK_ENGINE_ODB) ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  $(OPENROAD) flow/check_layout.tcl > $(CHECKS)/cases/top_planted_faults.check.log 2>&1; then \
+	  echo "check-top-layout-fails: the check passed the planted faults"; exit 1; fi
+	@grep "^FAIL top cells and taps" $(CHECKS)/cases/top_planted_faults.check.log
+	@grep "^FAIL M8 and M9 carry power only.*signal shapes on: M8" $(CHECKS)/cases/top_planted_faults.check.log
+	@grep "^FAIL 23 SRAMs in the design: 2 in the top" $(CHECKS)/cases/top_planted_faults.check.log
+	@echo "check-top-layout-fails: the top check fails on each planted fault, as it must"
+
+# The notch case above, and engine 1 moved 10 um north (a 20 um channel)
+check-top-notch-fails: check-top-layout-fails
+	@INPUT=$(CHECK_TOP_ODB) OUTPUT=$(CHECKS)/cases/top_engine_moved.odb \
+	  $(OPENROAD) tests/cases/top_engine_moved.tcl > $(CHECKS)/cases/top_engine_moved.log 2>&1
+	@if INPUT=$(CHECKS)/cases/top_planted_faults.odb $(OPENROAD) flow/check_top_notch.tcl \
+	  > $(CHECKS)/cases/top_planted_faults.notch.log 2>&1; then \
+	  echo "check-top-notch-fails: the check passed a wire in the notch"; exit 1; fi
+	@grep "^FAIL notch .*wire planted_m8_net" $(CHECKS)/cases/top_planted_faults.notch.log
+	@if INPUT=$(CHECKS)/cases/top_engine_moved.odb $(OPENROAD) flow/check_top_notch.tcl \
+	  > $(CHECKS)/cases/top_engine_moved.notch.log 2>&1; then \
+	  echo "check-top-notch-fails: the check passed a 20 um channel"; exit 1; fi
+	@grep "^FAIL channel engine 0 to engine 1" $(CHECKS)/cases/top_engine_moved.notch.log
+	@echo "check-top-notch-fails: the check fails on a wire in the notch and on a 20 um channel, as it must"
+
+# Flat timing must fail on an engine netlist that does not link, and on the
+# engines' parasitics with every capacitance twenty times larger (functional
+# mode at SS only, since the heavier nets fail setup there first)
+flat-timing-fails:
+	@mkdir -p $(CHECKS)/cases
+	@sed 's/^module tgen_engine\b/module tgen_engine_renamed/' $(CHECK_ENGINE_NETLIST) > $(CHECKS)/cases/engine_renamed.v
+	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_unlinked.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF='$(CHECK_TOP_SPEF)' ENGINE_NETLIST=$(CHECKS)/cases/engine_renamed.v ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_unlinked.log 2>&1; then \
+	  echo "flat-timing-fails: flat timing passed without the engines' netlist"; exit 1; fi
+	@grep "^FAIL netlists link: 0 of 4 engines" $(CHECKS)/cases/flat_unlinked.log
+	@bash tests/cases/heavy_spef.sh $(subst {corner},SS,$(CHECK_ENGINE_SPEF)) 20 > $(CHECKS)/cases/engine_heavy.spef
+	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_heavy.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF='$(CHECK_TOP_SPEF)' ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF=$(CHECKS)/cases/engine_heavy.spef \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_heavy.log 2>&1; then \
+	  echo "flat-timing-fails: flat timing passed with the heavy parasitics"; exit 1; fi
+	@grep "^FAIL func SS setup: WNS -" $(CHECKS)/cases/flat_heavy.log
+	@echo "flat-timing-fails: flat timing fails on an unlinked engine and on heavy parasitics, as it must"
