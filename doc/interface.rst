@@ -72,6 +72,11 @@ A flit moves on every rising edge at which ``tx{L}_valid`` and
 changed: once ``tx{L}_valid`` is high, it and the other TX outputs hold until
 the flit is taken. ``tx{L}_ready`` may change in any cycle.
 
+The engine never waits for ``tx{L}_ready`` before it presents a flit, so a
+PHY may hold ``tx{L}_ready`` low until it sees ``tx{L}_valid``. While no flit
+is presented, the next flit (new or replayed) moves towards the port whatever
+``tx{L}_ready`` does, and it is presented as soon as it is ready.
+
 New flits carry consecutive sequence numbers modulo 4096, starting from the
 number loaded in ``SEQ``. A replayed flit carries the sequence number, VC and
 data with which it was first sent, and has ``tx{L}_replay`` set.
@@ -176,7 +181,8 @@ Replay
 ~~~~~~
 
 During a replay the engine sends the entries from ``N`` to the newest one
-written, in order, one per cycle while ``tx{L}_ready`` is high, with
+written, in order, one per cycle while ``tx{L}_ready`` is high (or while
+no flit is presented), with
 ``tx{L}_replay`` set and the data, VC and sequence number first sent. No new
 flit is sent until the last replayed flit has been taken. Replayed flits
 take no credit and no token. A flit that was presented before the NAK and
@@ -212,9 +218,9 @@ it picks a VC among those whose slot holds a burst and whose credit counter
 is at least 1, round robin: the first such VC at or after one above the VC
 picked last, counting modulo 8. Nothing is issued in a cycle in which the
 token bucket holds less than one token, 256 flits are outstanding, a replay
-is in progress, ``tx{L}_ready`` was low in the cycle before, or the template
-store serves a register access. With enough credit, tokens and script words
-an engine sends one flit per cycle, 256 Gb/s.
+is in progress, a flit is presented and ``tx{L}_ready`` was low in the cycle
+before, or the template store serves a register access. With enough credit,
+tokens and script words an engine sends one flit per cycle, 256 Gb/s.
 
 Script
 ------
@@ -492,8 +498,10 @@ is enabled. Each cycle it adds ``RATE``, and a new flit costs one token, and
 the sum of both is capped at ``DEPTH``. Setting ``RATE`` takes effect at
 once.
 
-Template writes and reads can be made at any time. Each takes the template
-store for one cycle and inserts one idle cycle into issue. A burst whose
+Template writes and reads can be made at any time, also while the PHY stalls
+the port or a replay runs. Each takes the template store for one cycle, in
+the cycle after the ``TPL_CMD`` write reaches the engine, and inserts one
+idle cycle into issue. A burst whose
 flits are issued after the commit sees the new template, and one issued
 before it sees the old one. The write response of ``TPL_CMD`` comes after the
 store access, so a read of ``TPL_READ`` after it returns the new data.

@@ -140,10 +140,17 @@ enable, and a credit or a script word that arrives during a stall or a
 replay is kept.
 
 Each macro is clocked through the gate of the stage that consumes its read
-data. The template store runs on the I1 gate, and the replay store on a gate
-that opens for a write or a replay read. Read data therefore holds for exactly
-as long as the stage that uses it waits. The engine has eight clock gates in
-all: five for I1 to I5, one for the skid entry, and two on the replay path.
+data. The template store runs on a gate that opens with I1's and for a
+register access, and the replay store on a gate that opens for a write or a
+replay read. Read data therefore holds for as long as the stage that uses it
+waits. A register access to the template store is served in the cycle after
+its command arrives, also during a stall. When it finds a flit held in I1,
+the 224 bits of that flit's template word are first copied into a hold
+register, which I2 then takes in place of the store's output. The flit
+therefore keeps the template it was issued with, as the interface requires,
+and software never waits for the PHY. The engine has ten clock gates in all:
+five for I1 to I5, the template store's, the hold register's, one for the
+skid entry, and two on the replay path.
 
 The TX port follows the usual valid/ready rule. O is an output register with
 one skid entry behind it. The output register's hold, the skid entry's valid
@@ -154,6 +161,12 @@ inside the 320 ps that the 650 ps input budget leaves (1000 - 650 - 30). New
 flits enter O from I5 on the registered copy. Since that copy lags the pin by
 one cycle, at most one new flit enters O after the port stalls, and the skid
 entry takes it. A presented flit is never withdrawn or changed.
+
+The stages also advance, and a replay reads on, whenever the output register
+is empty, whatever the registered copy says. A PHY that raises ``tx_ready``
+only after it sees ``tx_valid`` would otherwise never get a flit. With the
+port empty the next flit goes straight into the output register, so this
+adds nothing to the skid entry's load.
 
 Replay
 ~~~~~~
@@ -168,8 +181,10 @@ and no flit enters O from them.
 The replay window is counted at I0, up by one for every flit issued and down
 for every entry that an ACK or a NAK frees, and I0 stops issuing at 256. Every
 flit in I1 to O therefore already owns a free entry, and no unacknowledged
-entry is ever overwritten. Window checks compare sequence numbers modulo 4096
-against a 9-bit count.
+entry is ever overwritten. The count only limits issue. ACK and NAK numbers
+are checked modulo 4096 against the numbers actually assigned at O, from
+``LAST_ACK + 1`` to the newest, so a number still in I1 to I5 is outside the
+window, and only entries that an accepted ACK or NAK frees come off the count.
 
 A NAK names the first sequence number to send again, ``N``, and acknowledges
 everything before it. The replay then runs as follows, counting from the edge

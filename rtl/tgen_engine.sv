@@ -120,7 +120,6 @@ module tgen_engine #(
   logic [7:0][7:0]                 credit;
   logic                            sequence_write;
   logic                            link_abort;
-  logic                            template_free;
   logic                            template_go;
   logic                            template_write;
   logic [5:0]                      template_index;
@@ -154,7 +153,6 @@ module tgen_engine #(
     .credit_write    (credit_write),
     .sequence_write  (sequence_write),
     .link_abort        (link_abort),
-    .template_free   (template_free),
     .template_go     (template_go),
     .template_write  (template_write),
     .template_index  (template_index),
@@ -171,15 +169,17 @@ module tgen_engine #(
   );
 
   // Stage control. The issue stages and O advance on the registered tx_ready and hold during
-  // a replay. A template access takes an I1 edge that carries no flit.
+  // a replay. An empty TX port takes the next flit whatever tx_ready is, because a PHY may
+  // wait for tx_valid before it raises tx_ready. A template access takes the issue slot.
+  logic       port_open;
   logic       advance;
   logic       issue_slot;
   logic [5:1] stage_valid;
   logic       new_valid;
   logic [2:0] in_flight;
 
-  assign advance = ready_q && !replaying;
-  assign template_free = advance || !stage_valid[1];
+  assign port_open = ready_q || !tx_valid;
+  assign advance = port_open && !replaying;
   assign issue_slot = advance && !template_go;
   assign new_valid = advance && stage_valid[5];
 
@@ -310,7 +310,7 @@ module tgen_engine #(
     .clk            (core_clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
-    .ready_q        (ready_q),
+    .port_open      (port_open),
     .write          (new_valid),
     .write_sequence (next_sequence),
     .write_flit     (flit5),

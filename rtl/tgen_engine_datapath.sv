@@ -1,7 +1,9 @@
 // Issue datapath, stages I1 to I5, from the template read to the finished flit with its CRC.
 // The stage registers move together on advance, each stage behind its own clock gate, and the
 // template store is clocked with I1 so that its read data holds while the flit waits there.
-// A register access to the template store borrows an I1 edge that carries no flit.
+// A register access takes the store at once, also during a stall. When it finds a flit held in
+// I1, the template word of that flit is kept in a register first, since the access overwrites
+// the store's read data.
 module tgen_engine_datapath #(
   parameter int FIELD_EDITORS = 4
 ) (
@@ -43,7 +45,8 @@ module tgen_engine_datapath #(
 );
 
   logic stage_enable;
-  logic i1_enable;
+  logic store_enable;
+  logic store_clk;
   logic i1_clk;
   logic i2_clk;
   logic i3_clk;
@@ -52,9 +55,10 @@ module tgen_engine_datapath #(
 
   // A synchronous reset needs edges, so it opens every gate
   assign stage_enable = advance || !rst_n;
-  assign i1_enable = stage_enable || template_go;
+  assign store_enable = stage_enable || template_go;
 
-  tgen_clock_gate u_gate_i1 (.clk(clk), .enable(i1_enable),    .test_enable(scan_en), .gated_clk(i1_clk));
+  tgen_clock_gate u_gate_store (.clk(clk), .enable(store_enable), .test_enable(scan_en), .gated_clk(store_clk));
+  tgen_clock_gate u_gate_i1 (.clk(clk), .enable(stage_enable), .test_enable(scan_en), .gated_clk(i1_clk));
   tgen_clock_gate u_gate_i2 (.clk(clk), .enable(stage_enable), .test_enable(scan_en), .gated_clk(i2_clk));
   tgen_clock_gate u_gate_i3 (.clk(clk), .enable(stage_enable), .test_enable(scan_en), .gated_clk(i3_clk));
   tgen_clock_gate u_gate_i4 (.clk(clk), .enable(stage_enable), .test_enable(scan_en), .gated_clk(i4_clk));
@@ -68,7 +72,7 @@ module tgen_engine_datapath #(
   logic [255:0]             template_word;
 
   tgen_ram_64x256 u_template (
-    .clk        (i1_clk),
+    .clk        (store_clk),
     .enable     (issue || template_go),
     .write      (template_go && template_write),
     .address    (template_go ? template_index : issue_template),
@@ -77,6 +81,28 @@ module tgen_engine_datapath #(
   );
 
   assign template_rdata = template_word;
+
+  // Template word of a flit held in I1 across a register access
+  logic         held;
+  logic         hold_capture;
+  logic         hold_clk;
+  logic [223:0] held_word;
+
+  assign hold_capture = template_go && !advance && valid1 && !held;
+
+  tgen_clock_gate u_gate_hold (.clk(clk), .enable(hold_capture), .test_enable(scan_en), .gated_clk(hold_clk));
+
+  always_ff @(posedge hold_clk) begin
+    held_word <= template_word[223:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || advance) begin
+      held <= 1'b0;
+    end else if (hold_capture) begin
+      held <= 1'b1;
+    end
+  end
 
   always_ff @(posedge i1_clk) begin
     if (!rst_n) begin
@@ -125,7 +151,7 @@ module tgen_engine_datapath #(
     vc2 <= vc1;
     editors2 <= editors1;
     mask2 <= mask1;
-    words2 <= template_word[223:0];
+    words2 <= held ? held_word : template_word[223:0];
     prbs_window2 <= prbs_state;
   end
 

@@ -1,7 +1,7 @@
 // Engine register window: set-up registers, the template staging and command, and the read mux.
 // An access from the top's feed is answered one cycle after it is decoded, except a template
-// command, which waits for a template store cycle and answers after the store access (a commit)
-// or after TPL_READ has captured the row (a read).
+// command, which takes the template store in the next cycle and answers after the store access
+// (a commit) or after TPL_READ has captured the row (a read).
 module tgen_engine_regs #(
   parameter int FIELD_EDITORS = 4
 ) (
@@ -31,7 +31,6 @@ module tgen_engine_regs #(
   output logic                            link_abort,
 
   // template store
-  input  logic                            template_free,
   output logic                            template_go,
   output logic                            template_write,
   output logic [5:0]                      template_index,
@@ -135,10 +134,7 @@ module tgen_engine_regs #(
   end
 
   // Template staging and command
-  logic template_pending;
   logic template_capture;
-
-  assign template_go = template_pending && template_free;
 
   for (genvar i = 0; i < 8; i++) begin : g_staging
     always_ff @(posedge clk) begin
@@ -152,10 +148,10 @@ module tgen_engine_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      template_pending <= 1'b0;
+      template_go <= 1'b0;
       template_capture <= 1'b0;
     end else begin
-      template_pending <= template_command || (template_pending && !template_free);
+      template_go <= template_command;
       template_capture <= template_go && !template_write;
     end
   end

@@ -1,6 +1,6 @@
 // Replay store and replay control. Each new flit is written into entry seq mod 256 of four
 // 256 x 64 macros as it enters O, with its VC in a flop array beside them. A replay reads one
-// entry per replay advance (the registered tx_ready) into a read register, which the output
+// entry per replay advance (the registered tx_ready, or an empty TX port) into a read register, which the output
 // register takes whenever it is free. A word that the read register overwrites before the output
 // register took it is recovered by a rewind to the oldest entry not yet in the output register.
 module tgen_engine_replay (
@@ -8,7 +8,7 @@ module tgen_engine_replay (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         ready_q,
+  input  logic         port_open,
 
   // new flit entering O
   input  logic         write,
@@ -44,7 +44,7 @@ module tgen_engine_replay (
   logic [255:0] macro_flit;
 
   // The range runs from replay_first to the newest entry written, one below write_sequence
-  assign read_advance = replaying && ready_q;
+  assign read_advance = replaying && port_open;
   assign rewind = replaying && lost;
   assign read_issue = read_advance && !rewind && (read_pointer != write_sequence);
   assign restart = replay_start || replay_stop;
