@@ -146,9 +146,10 @@ credit-overflow event.
 ACK, NAK and the replay window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every new flit is kept until the partner acknowledges it. The outstanding
-entries are those with sequence numbers from ``LAST_ACK + 1`` up to the last
-number assigned, at most 256 of them. Their count is ``n``, and all
+Every new flit is kept until the partner acknowledges it. A new flit's
+number counts as sent once the flit is presented on the TX port, and the
+outstanding entries are those with sequence numbers from ``LAST_ACK + 1`` up
+to the newest number sent, at most 256 of them. Their count is ``n``, and all
 comparisons below are modulo 4096 against ``n``.
 
 ``ACK S`` acknowledges every entry up to and including ``S``.
@@ -164,10 +165,10 @@ comparisons below are modulo 4096 against ``n``.
 acknowledges everything before ``N``.
 
 - ``N`` inside the outstanding range: the entries before ``N`` are freed,
-  ``LAST_ACK`` becomes ``N - 1``, and a replay of ``N`` to the last assigned
-  number starts (logged, code 4).
-- ``N`` = the next unassigned number: everything outstanding is acknowledged
-  and nothing is replayed.
+  ``LAST_ACK`` becomes ``N - 1``, and a replay of ``N`` to the newest entry
+  written starts (logged, code 4).
+- ``N`` = the number after the newest sent: everything outstanding is
+  acknowledged and nothing is replayed.
 - any other ``N``: dropped, counted as a NAK and as a protocol error, and
   logged (code 2).
 
@@ -190,8 +191,8 @@ not yet taken stays on the port until it is taken. It is then followed by
 the replay, even if it lies inside the replayed range.
 
 A NAK during a replay is checked against the current range and, if it is
-inside it, restarts the replay from its own number. A NAK of the next
-unassigned number during a replay acknowledges everything and ends the
+inside it, restarts the replay from its own number. A NAK of the number
+after the newest sent during a replay acknowledges everything and ends the
 replay. An ACK during a replay frees entries but does not shorten the
 replay, so the partner receives the freed entries again and must drop them
 as duplicates.

@@ -236,7 +236,7 @@ in the next cycle, and with ``tx_ready`` high the first held flit reaches O
 one cycle after the last replayed flit.
 
 A NAK inside the window during a replay restarts it from its own number and
-discards the reads in flight. A NAK of the next unassigned number
+discards the reads in flight. A NAK of the number after the newest presented
 acknowledges everything, replays nothing, and ends a replay in progress. An
 ACK during a replay frees entries but does not shorten it. An ACK equal to
 the last acknowledged number is a duplicate, counted but not logged. Any

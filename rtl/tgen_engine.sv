@@ -268,6 +268,7 @@ module tgen_engine #(
   );
 
   // ACK and NAK
+  logic skid_full;
   logic replay_start;
   logic replay_cancel;
   logic ack_error;
@@ -281,6 +282,7 @@ module tgen_engine #(
     .nak_valid      (nak_valid_q),
     .nak            (nak_q),
     .written        (new_valid),
+    .unpresented    (skid_full),
     .next_sequence  (next_sequence),
     .last_ack       (last_ack),
     .sequence_write (sequence_write),
@@ -355,6 +357,7 @@ module tgen_engine #(
     .tx_seq          (tx_seq),
     .tx_replay       (tx_replay),
     .busy            (output_busy),
+    .skid_full       (skid_full),
     .stat_new        (stat_new),
     .stat_replayed   (stat_replayed)
   );

@@ -35,6 +35,7 @@ module tgen_engine_output (
   output logic         tx_replay,
 
   output logic         busy,
+  output logic         skid_full,
   output logic         stat_new,
   output logic         stat_replayed
 );
@@ -121,5 +122,6 @@ module tgen_engine_output (
   end
 
   assign busy = tx_valid || skid_valid;
+  assign skid_full = skid_valid;
 
 endmodule
