@@ -73,9 +73,10 @@ changed: once ``tx{L}_valid`` is high, it and the other TX outputs hold until
 the flit is taken. ``tx{L}_ready`` may change in any cycle.
 
 The engine never waits for ``tx{L}_ready`` before it presents a flit, so a
-PHY may hold ``tx{L}_ready`` low until it sees ``tx{L}_valid``. While no flit
-is presented, the next flit (new or replayed) moves towards the port whatever
-``tx{L}_ready`` does, and it is presented as soon as it is ready.
+PHY may hold ``tx{L}_ready`` low until it sees ``tx{L}_valid``. The engine
+slows down only after the port has refused a flit (``tx{L}_valid`` high and
+``tx{L}_ready`` low), so a PHY that raises ``tx{L}_ready`` in every cycle in
+which a flit is presented gets a flit in every cycle.
 
 New flits carry consecutive sequence numbers modulo 4096, starting from the
 number loaded in ``SEQ``. A replayed flit carries the sequence number, VC and
@@ -182,8 +183,7 @@ Replay
 ~~~~~~
 
 During a replay the engine sends the entries from ``N`` to the newest one
-written, in order, one per cycle while ``tx{L}_ready`` is high (or while
-no flit is presented), with
+written, in order, one per cycle while the port refuses none, with
 ``tx{L}_replay`` set and the data, VC and sequence number first sent. No new
 flit is sent until the last replayed flit has been taken. Replayed flits
 take no credit and no token. A flit that was presented before the NAK and
@@ -219,8 +219,8 @@ it picks a VC among those whose slot holds a burst and whose credit counter
 is at least 1, round robin: the first such VC at or after one above the VC
 picked last, counting modulo 8. Nothing is issued in a cycle in which the
 token bucket holds less than one token, 256 flits are outstanding, a replay
-is in progress, a flit is presented and ``tx{L}_ready`` was low in the cycle
-before, or the template store serves a register access. With enough credit,
+is in progress, the port refused a flit in the cycle before, or the template
+store serves a register access. With enough credit,
 tokens and script words an engine sends one flit per cycle, 256 Gb/s.
 
 Script

@@ -162,11 +162,13 @@ flits enter O from I5 on the registered copy. Since that copy lags the pin by
 one cycle, at most one new flit enters O after the port stalls, and the skid
 entry takes it. A presented flit is never withdrawn or changed.
 
-The stages also advance, and a replay reads on, whenever the output register
-is empty, whatever the registered copy says. A PHY that raises ``tx_ready``
-only after it sees ``tx_valid`` would otherwise never get a flit. With the
-port empty the next flit goes straight into the output register, so this
-adds nothing to the skid entry's load.
+The registered copy is not of ``tx_ready`` itself but of a refusal:
+``tx_valid`` high and ``tx_ready`` low. The stage gates and the replay reads
+stop only in the cycle after a refusal. A PHY that raises ``tx_ready`` only
+once it sees ``tx_valid`` would otherwise never get a first flit, and one
+that raises it with every presented flit would get one flit every second
+cycle. The skid entry still takes the one flit that can arrive after a
+refusal, since it is full only in a cycle that follows one.
 
 Replay
 ~~~~~~

@@ -58,6 +58,7 @@ module tgen_engine #(
 
   // Pin registers. tx_ready also goes straight to the output stage.
   logic        ready_q;
+  logic        refused_q;
   logic        credit_valid_q;
   logic [2:0]  credit_vc_q;
   logic [7:0]  credit_count_q;
@@ -82,6 +83,7 @@ module tgen_engine #(
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
+      refused_q <= 1'b0;
       credit_valid_q <= 1'b0;
       ack_valid_q <= 1'b0;
       nak_valid_q <= 1'b0;
@@ -89,6 +91,7 @@ module tgen_engine #(
       cfg_valid_q <= 1'b0;
     end else begin
       ready_q <= tx_ready;
+      refused_q <= tx_valid && !tx_ready;
       credit_valid_q <= rx_credit_valid;
       ack_valid_q <= rx_ack_valid;
       nak_valid_q <= rx_nak_valid;
@@ -168,9 +171,9 @@ module tgen_engine #(
     .editor_count    (editor_count)
   );
 
-  // Stage control. The issue stages and O advance on the registered tx_ready and hold during
-  // a replay. An empty TX port takes the next flit whatever tx_ready is, because a PHY may
-  // wait for tx_valid before it raises tx_ready. A template access takes the issue slot.
+  // Stage control. The issue stages and O advance unless the port refused a flit in the cycle
+  // before, and hold during a replay. They don't wait for tx_ready itself, because a PHY may
+  // raise it only once it sees tx_valid. A template access takes the issue slot.
   logic       port_open;
   logic       advance;
   logic       issue_slot;
@@ -178,7 +181,7 @@ module tgen_engine #(
   logic       new_valid;
   logic [2:0] in_flight;
 
-  assign port_open = ready_q || !tx_valid;
+  assign port_open = !refused_q;
   assign advance = port_open && !replaying;
   assign issue_slot = advance && !template_go;
   assign new_valid = advance && stage_valid[5];

@@ -1,6 +1,6 @@
 // Replay store and replay control. Each new flit is written into entry seq mod 256 of four
 // 256 x 64 macros as it enters O, with its VC in a flop array beside them. A replay reads one
-// entry per replay advance (the registered tx_ready, or an empty TX port) into a read register, which the output
+// entry per replay advance (unless the port refused a flit in the cycle before) into a read register, which the output
 // register takes whenever it is free. A word that the read register overwrites before the output
 // register took it is recovered by a rewind to the oldest entry not yet in the output register.
 module tgen_engine_replay (
