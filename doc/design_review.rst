@@ -243,3 +243,56 @@ still missing.
        tree, and the planned size is corrected from them.
      - synthesis and placement counts in the plan, the count after clock
        tree synthesis not yet covered
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements gave five more cases,
+again without a run. Each was turned into a directed test of the bench and
+run on the RTL of the time. Three held and are listed below. The other two
+did not hold for this design. The replay state already stays set until the
+last replayed flit is in the output register, so a stall at the end of a
+replay loses nothing (``replay_tail``). The sequencer already lets the words
+in flight drain before it sends an abort, and sets its count to 8 only on the
+abort's response, which comes after the last ``script_taken``
+(``abort_credits``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A PHY that raises ``tx_ready`` only once it sees ``tx_valid`` never
+       gets a flit, since the stage gates wait for the registered
+       ``tx_ready``. The link hangs from idle, or after the last presented
+       flit is taken with ``tx_ready`` then low.
+     - serious
+     - The stages and the replay reads stop only in the cycle after the port
+       refused a flit (``tx_valid`` high, ``tx_ready`` low). Such a PHY then
+       also gets a flit every cycle, not every second one.
+     - ``tx_ready_wait``
+   * - 31
+     - During a PHY stall or a replay the template store gets no clock, so a
+       template access waits until the stall ends, and the single AXI
+       access blocks with it.
+     - serious
+     - The store is clocked for a register access in the cycle after the
+       command. A flit held in I1 keeps its template word in a hold
+       register, which I2 takes in place of the store's output, so it keeps
+       the template it was issued with.
+     - ``template_stall``
+   * - 32
+     - The plan checks ACK and NAK numbers against the window count, which
+       rises at I0, so numbers still in I1 to I5 would pass. The RTL already
+       checked against the numbers assigned at O, but the flit in the skid
+       entry has its number before it is presented, so an ACK of it, or a
+       NAK of the number after it, passed.
+     - medium
+     - The window ends at the newest number presented on the port, and the
+       count only limits issue.
+     - ``window_unsent``

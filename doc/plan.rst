@@ -328,8 +328,8 @@ that has run out), and the sequencer increments the count for each pulse.
 
 Register access. ``cfg_valid`` starts one access, and the top starts no other
 until ``cfg_rvalid`` has answered it. Every access, read or write, gets
-exactly one ``cfg_rvalid``. The latency varies, since template accesses wait
-for a store cycle. The top decodes the engine window and sends only the
+exactly one ``cfg_rvalid``. The latency varies, since a template access is
+answered after its store cycle. The top decodes the engine window and sends only the
 listed offsets. Word address 0x3FF is the abort, which only the sequencer
 sends: a write there clears the VC slots and the prefetch FIFO, and its
 ``cfg_rvalid`` comes no earlier than the last ``script_taken`` of a word taken
