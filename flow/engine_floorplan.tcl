@@ -188,13 +188,14 @@ place_pins_along $returns_low east $replay_top [expr {$replay_top + 0.48 * [llen
 set returns_high [ports rx_credit*]
 place_pins_along $returns_high east [expr {$y1 - 0.48 * [llength $returns_high]}] $y1
 
-# Top feeds, clock, reset and scan on the north edge, the register access
-# above the template store
+# Top feeds, clock, reset and scan on the north edge east of the template
+# store and its keep-out. Over the store only a strip of about 1 um is left
+# for the nets to turn east, and pins above it overflowed there.
 set north {}
 foreach group {cfg_* script_* core_rst_n core_clk scan_* stat_* evt_*} {
   set north [concat $north [ports $group]]
 }
-place_pins_along $north north $x0 $x1
+place_pins_along $north north $keepout_end $x1
 
 # Every port has its place
 foreach bterm [$block getBTerms] {

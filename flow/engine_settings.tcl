@@ -21,9 +21,12 @@ set macro_grid 2.16
 set vertical_pin_layer M5
 set horizontal_pin_layer M4
 
-# Power grid
+# Power grid. The M5 straps stand twice as close as the M6 ones, since the
+# rails between them dropped most under the output stage and in the SRAM
+# channels.
 set rail_pitch 0.54
 set strap_pitch 5.4
+set m5_strap_pitch 2.7
 set supply_pin_layer M6
 
 # Placement and repair
