@@ -21,3 +21,20 @@ signoff-early: $(ENGINE)/place.odb $(SYNTH)/tgen_top.v
 
 # Part of the CI test command
 test: signoff-early signoff-function
+
+# Sign-off of record. Both levels are built from the committed files to GDS,
+# the engine is signed off first (the top's levels check reads its run in
+# build/signoff/tgen_engine), then the top, and then our own checks. Use
+# make -k to get every result when one of them fails.
+.PHONY: signoff signoff-engine signoff-top own-checks
+
+signoff: signoff-engine signoff-top own-checks
+
+signoff-engine: engine-gds engine-views engine-image
+	signoff run signoff/tgen_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-gds top-image signoff-engine
+	signoff run signoff/tgen_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks: engine-gds top-gds
+	$(MAKE) checks checks-fail

@@ -134,4 +134,5 @@ reason = "the event port's upper code bit and data bits 43:16 are reserved and d
 name = "withdrawn_macro"
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make synth-engine"
+needs = ["build/platform/lib/*", "build/platform/lef/*"]
 says = "fakeram_256x128, which is withdrawn"
