@@ -191,6 +191,7 @@ include flow/top.mk
 include flow/model.mk
 include flow/signoff.mk
 include flow/checks.mk
+include flow/gatesim.mk
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

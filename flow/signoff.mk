@@ -37,4 +37,4 @@ signoff-top: top-gds top-image signoff-engine
 	signoff run signoff/tgen_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: engine-gds top-gds
-	$(MAKE) checks checks-fail
+	$(MAKE) checks checks-fail gatesim
