@@ -39,3 +39,37 @@ each expression's text, so the same four are drawn again after the bench
 changes. One link alone with one-flit bursts reached 186.98 Gb/s, which the
 specification does not require (line rate is stated for bursts of four or
 more across links). The engine's mutant count was read from its report.
+
+Rerun after the second reading of the plan
+------------------------------------------
+
+The five directed tests of the second reading (``tx_ready_wait``,
+``replay_tail``, ``template_stall``, ``abort_credits``, ``window_unsent``) run
+after ``protocol`` in the tenth bench run. On the RTL before the fixes, three
+failed at both levels: no flit behind a PHY that waits for ``tx_valid``, a
+template access held for the whole PHY stall (1,555 cycles), and an ACK of the
+flit in the skid entry taken as inside the window. After the fixes, the
+function checks were run again at both levels (``--only
+design,bench,coverage,mutants``)::
+
+    PASS  bench        16 of 16 items passed, 240 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  mutants      2 of 2 items passed, 829 s
+
+==================================  ==========  ==========  ==================
+Figure                              Top         Engine      Specification
+==================================  ==========  ==========  ==================
+Bench runs passing                  12 of 12    12 of 12
+Lowest link rate, workload          256 Gb/s    256 Gb/s    256 Gb/s
+Worst replay latency, pin to pin    5 cycles    5 cycles    at most 7
+Lines covered                       99.5%       99.6%       at least 90%
+Branches covered                    98.2%       97.6%       at least 90%
+Mutants caught, all modules         30 of 30    30 of 30    at least 26 of 30
+Mutants caught, control logic       19 of 20    20 of 20    at least 14 of 20
+==================================  ==========  ==========  ==================
+
+The survivor at the top is still bit 6 of engine 1's wait counter, stuck at
+0. Two lines of the replay read register (its valid bit cleared by a take
+without a read advance) are no longer reached at the engine. That needs a
+one-cycle PHY stall in a replay followed at once by a take, which no test
+makes now.
