@@ -1,0 +1,56 @@
+Engine: routed to GDS
+=====================
+
+Back-end run 6 takes the engine of the second design review (RTL of
+22 December, after the fixes for the PHY handshake, the template store in a
+stall and the window end) from synthesis to GDS with ``make engine-views
+engine-gds engine-image``, on four threads a stage and eight for detailed
+routing. Figures come from the stage logs.
+
+Two runs before it decided its set-up. Run 5, on the same RTL, stopped in
+global routing::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    Total          1266464        360214           28.44%             2 /  1 /  7
+
+The 7 overflows sat in the top gcell rows at x = 32.5 to 34.2 um, on the
+``cfg_*`` nets. The north pins started over the template store, where only a
+strip of about 1 um above the macro is left for the nets to turn east, and
+the engine had grown by 700 cells (the template hold register), which made
+the outline 2.4 um taller and moved the macro's top edge. The north pins now
+start east of the template store and its keep-out.
+
+The full sign-off run on the routed engine of run 2 (the RTL before the
+fixes) passed timing but failed static drop::
+
+    fail drop/VDD: 0.85386 % (at most 0.5), 5.98 mV at clkbuf_2_0_0_u_datapath.i5_clk (27, 39.15)
+
+A map of the drop in 10 um squares showed two hot areas, the channel
+between replay slices 0 and 1 (up to 6.0 mV) and the band of the output
+stage along the south edge (4 to 5 mV), against 1 to 2 mV elsewhere. The M6
+straps are the engine's supply pins and are fed whole, so the drop lies in
+the M1 and M2 rails between the M5 straps. The M5 straps now stand 2.7 um
+apart, the M6 straps still 5.4 um.
+
+==================================  ============  =============================
+Figure                              Run 2         Run 6
+==================================  ============  =============================
+Cells, synthesized                  24,044        24,748
+Cells, final                        28,457        30,695
+Die                                 97.092 x      97.092 x 162.54 um
+                                    160.11 um
+Hold buffers after the tree         1,927         2,396 (95 before SRAM inputs)
+Global route overflow               0             0
+Setup WNS at global route, SS       -16.4 ps      -2.4 ps
+Detailed route violations           0             9,533, 1,425, 1,004, ... 0
+                                                  (44 min on 8 threads)
+Setup WNS, SS, extracted            +9.7 ps       +15.5 ps
+Hold WNS, SS / FF, extracted        +19.8 / +2.3  +10.5 / +0.8 ps
+SLVT                                1.2%          0.8%
+Utilization                         58.4%         59.2%
+==================================  ============  =============================
+
+The register tree's insertion is about 250 ps, and the SRAM gates sit at
+252 and 268 ps. Hold at FF has 0.8 ps left inside the engine, less than the
+4 to 6 ps by which flat timing reads it worse at the top, so flat timing of
+the top is the check that decides it.
