@@ -180,9 +180,10 @@ Placement
 for ``scan_en`` and the resets, and runs global placement timing- and
 routability-driven at a target density of 0.6. It then repairs slew,
 capacitance and setup at SS with a 20 ps margin, and legalizes. Scan has
-two hooks in the settings, both empty until the top's scan script exists.
-``scan_insert`` is sourced at the end of the floorplan to swap the flops, and
-``scan_stitch`` after global placement to stitch the chains by location.
+two hooks in the settings. ``scan_insert`` (``flow/top_scan.tcl``) is
+sourced at the end of the floorplan to swap the flops, and ``scan_stitch``
+(``flow/top_stitch.tcl``) after global placement to stitch the chains by
+location.
 
 The figures below are at SS with ideal clocks and estimated parasitics, and
 the engine's timing comes from its views of a placed, unrouted engine, so

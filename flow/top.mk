@@ -1,14 +1,15 @@
-# tgen_top: floorplan, power grid and placement, on the engine's views.
+# tgen_top: floorplan to GDS, on the engine's views and GDS.
 # Included by the Makefile, whose variables and stamp it uses.
 
 TOP := $(BUILD)/tgen_top
 TOP_NETLIST := $(SYNTH)/tgen_top.v
 TOP_ENGINE_VIEWS := $(ENGINE)/views
+TOP_ENGINE_GDS := $(dir $(TOP_ENGINE_VIEWS))final.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(wildcard constraints/tgen_top.*.sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-image top-floorplan-check top-floorplan-check-fails \
-  top-withdrawn-macro-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-final top-gds top-image \
+  top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
 define top_stage
@@ -21,19 +22,52 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	  || { grep -v STA-1212 $(TOP)/$(1).log | tail -20; exit 1; }
 endef
 
-$(eval $(call top_stage,floorplan,floorplan,$(TOP_NETLIST)))
+$(eval $(call top_stage,floorplan,floorplan,$(TOP_NETLIST),flow/top_scan.tcl))
 $(eval $(call top_stage,power,pdn,$(TOP)/floorplan.odb,flow/top_bumps.tcl))
-$(eval $(call top_stage,place,place,$(TOP)/power.odb))
+$(eval $(call top_stage,place,place,$(TOP)/power.odb,flow/top_stitch.tcl))
+
+# Back end. The stages after placement read every corner's engine view.
+TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS FF,$(TOP_ENGINE_VIEWS)/tgen_engine_$(corner).lib)
+$(eval $(call top_stage,cts,cts,$(TOP)/place.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
+$(eval $(call top_stage,final,final,$(TOP)/route.odb,$(TOP_BACKEND)))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/power.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-global_route: $(TOP)/global_route.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
 
-# Picture of the placed top
-top-image: $(TOP)/place.png
+# GDS of the routed top, with the engine's GDS merged, through a copy of the
+# platform's .lyt that names its LEFs in full (see engine-gds). The SRAMs
+# have no GDS and stay empty cells.
+top-gds: $(TOP)/final.gds
+
+$(TOP)/klayout.lyt: $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(sort $(wildcard $(PLATFORM)/lef/*.lef)) $(abspath $(TOP_ENGINE_VIEWS)/tgen_engine.lef),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM)/klayout/asap7.lyt > $@
+
+$(TOP)/gds.inputs: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP_ENGINE_GDS) $(FLOW_HOME)/util/def2stream.py FORCE
+	$(stamp)
+
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(CPUS) klayout -zz -rd design_name=tgen_top \
+	  -rd in_def=$(TOP)/final.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds)) $(TOP_ENGINE_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1
+
+# Pictures of the placed top, with the metal hidden, and of the routed top
+top-image: $(TOP)/place.png $(TOP)/final.png
 
 $(TOP)/place.png: flow/top_image.tcl $(TOP)/place.odb
 	INPUT=$(TOP)/place.odb OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top_image.tcl > $(TOP)/image.log 2>&1
+
+$(TOP)/final.png: flow/top_final_image.tcl $(TOP)/final.odb
+	INPUT=$(TOP)/final.odb OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top_final_image.tcl \
+	  > $(TOP)/final_image.log 2>&1
 
 # Floorplan targets of the placed top
 top-floorplan-check: $(TOP)/place.odb
@@ -61,3 +95,20 @@ top-withdrawn-macro-check: withdrawn-macro-check
 	  echo "top-withdrawn-macro-check: the top floorplan accepted fakeram_256x128"; exit 1; fi
 	@grep -q "fakeram_256x128 (.*), which is withdrawn" $(CI)/withdrawn/top_floorplan.log
 	@echo "top-withdrawn-macro-check: the top floorplan stops on fakeram_256x128"
+
+# Scan chains of the placed top
+top-scan-check: $(TOP)/place.odb
+	INPUT=$(TOP)/place.odb $(OPENROAD) flow/check_top_scan.tcl 2>&1 | tee $(TOP)/check_scan.log | grep -v STA-1212
+
+# The check must fail on a copy of the placed top with one lockup latch
+# taken out of its chain
+top-scan-check-fails: $(TOP)/place.odb
+	@mkdir -p $(CI)/lockup_removed
+	@INPUT=$(TOP)/place.odb OUTPUT=$(CI)/lockup_removed/place.odb \
+	  $(OPENROAD) tests/cases/top_lockup_removed.tcl > $(CI)/lockup_removed/remove.log 2>&1
+	@if INPUT=$(CI)/lockup_removed/place.odb \
+	  $(OPENROAD) flow/check_top_scan.tcl > $(CI)/lockup_removed/check.log 2>&1; then \
+	  echo "top-scan-check-fails: the check passed a chain without its lockup latch"; exit 1; fi
+	@grep "FAIL" $(CI)/lockup_removed/check.log
+	@grep -q "no lockup latch" $(CI)/lockup_removed/check.log
+	@echo "top-scan-check-fails: the check fails on a missing lockup latch, as it must"

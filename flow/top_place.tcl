@@ -26,9 +26,10 @@ global_placement \
   -pad_right 1
 estimate_parasitics -placement
 
-# Scan stitching by location
+# Scan stitching by location, which leaves the estimate behind the netlist
 if {$scan_stitch ne ""} {
   source $scan_stitch
+  estimate_parasitics -placement
 }
 
 # Repair

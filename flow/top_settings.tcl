@@ -37,9 +37,11 @@ set bump_origin 25.0
 set pad_size 16.0
 
 # Scan: the scripts that swap the flops after the floorplan and stitch the
-# chains after global placement
-set scan_insert ""
-set scan_stitch ""
+# chains after global placement, and the lockup latch at a change of clock
+set scan_insert flow/top_scan.tcl
+set scan_stitch flow/top_stitch.tcl
+set scan_chains 8
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Placement and repair
 set routing_layers M2-M7
@@ -48,3 +50,28 @@ set placement_density 0.6
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
 }
+
+# Clock trees: BUFx12 throughout, their wires estimated at the RC of M6,
+# and BUFx4 as the delay step that aligns the branches
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_wire_layer M6
+
+# SRAM clocks, in ps and um. The SRAMs are clocked ahead of the registers'
+# mean, so that their inputs' 50 ps of hold takes few buffers, on a tree net
+# driven from near their pin.
+set sram_clock_lead 50
+set sram_clock_reach 60
+set clock_tap_tries 6
+
+# Repair after the tree, in ps. The hold margin covers the 4 to 6 ps by
+# which hold reads worse in flat timing.
+set setup_margin 0
+set hold_margin 6
+
+# Routing, with the margins of the engine's flow for what detailed routing
+# takes
+set global_route_adjustment 0.25
+set route_slew_margin 20
+set route_hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,45 @@
+# tgen_top fill, the final database, and timing at SS and FF on extracted
+# parasitics
+source flow/common.tcl
+source flow/top_settings.tcl
+source flow/top_backend.tcl
+
+set corners {SS FF}
+read_top_views $corners
+read_db $::env(INPUT)
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF go out before extraction, which drops the router's
+# patches
+set final [file rootname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
+write_def $final.def
+write_verilog -remove_cells $fill_cells $final.v
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+write_sdc -no_timestamp $final.sdc
+
+# One extraction, with a SPEF file for each corner. ASAP7 has one set of
+# rules, so the files agree.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/openroad/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $final.$corner.spef
+  read_spef -corner $corner $final.$corner.spef
+}
+
+set report $final.rpt
+file delete $report
+report_clock_arrival $corners $report
+report_corners $corners $report "flow"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Functional mode, with scan_en and test_mode held low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corners $corners $report "functional"
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_top_cells final
