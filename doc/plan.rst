@@ -726,3 +726,13 @@ the floorplan of each level stop with an error on any instance of it. The CI
 check ``make withdrawn-macro-check`` passes only when synthesis and the engine
 floorplan both refuse a small test case that instantiates it, for that
 reason.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from 23 December, after the fixes of the
+Design review's second reading. At the freeze every bench run passes at both
+levels, the mutant bars are met, and coverage is 99.5% of lines and 98.2% of
+branches at the top (99.6% and 97.6% at the engine), which CI now checks
+with the sign-off command. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
