@@ -35,6 +35,8 @@ $(eval $(call top_stage,final,final,$(TOP)/route.odb,$(TOP_BACKEND)))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/power.odb
+	@tail -n +2 signoff/tgen_top.bumps.toml | cmp -s - $(TOP)/bumps.toml.txt || \
+	  { echo "top-pdn: signoff/tgen_top.bumps.toml differs from $(TOP)/bumps.toml.txt, which the power grid wrote"; exit 1; }
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-global_route: $(TOP)/global_route.odb

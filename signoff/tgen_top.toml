@@ -1,10 +1,15 @@
 # Sign-off of the top level, with the four hardened engines
-include = "signoff/tgen_top.limits.toml"
+# The bump feed points come from the power-grid stage (flow/top_bumps.tcl)
+include = ["signoff/tgen_top.limits.toml", "signoff/tgen_top.bumps.toml"]
 design = "designs/tgen_top.json"
+
+# axi_clk is core_clk divided by two outside the block, both at phase 0
+related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/tgen_top.v"
-odb = "build/tgen_top/place.odb"
+odb = "build/tgen_top/final.odb"
+gds = "build/tgen_top/final.gds"
 
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -36,6 +41,7 @@ role = "fast"
 [[macro]]
 name = "tgen_engine"
 lef = "build/tgen_engine/views/tgen_engine.lef"
+gds = "build/tgen_engine/final.gds"
 lib = { slow = "build/tgen_engine/views/tgen_engine_SS.lib", typical = "build/tgen_engine/views/tgen_engine_TT.lib", fast = "build/tgen_engine/views/tgen_engine_FF.lib" }
 
 # SRAMs, with our own models of the release's read rules
@@ -115,3 +121,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after floorplanning and global placement"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain changes clock, inserted by the stitch stage"
