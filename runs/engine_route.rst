@@ -54,3 +54,42 @@ The register tree's insertion is about 250 ps, and the SRAM gates sit at
 252 and 268 ps. Hold at FF has 0.8 ps left inside the engine, less than the
 4 to 6 ps by which flat timing reads it worse at the top, so flat timing of
 the top is the check that decides it.
+
+Sign-off
+--------
+
+The full sign-off run of the routed engine (``signoff run
+signoff/tgen_engine.toml --record``, both modes, SS, TT and FF) ends::
+
+    OPEN  electrical   7 of 13 items passed, 142 s
+            fail slew/func/SS: 30 pins over; worst _30792_/A2 0.3361 ns (at most 0.32)
+            fail slew/func/FF: 48 pins over; worst _30792_/A2 0.3474 ns (at most 0.32)
+    SIGNOFF OPEN tgen_engine (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passes: bench, gate-level simulation, equivalence and
+RTL, structure, crossings, placement, macros, grid, routing, power, IR drop,
+DRC, LVS (metal traced to the cells' pins, since the kit has no LVS deck),
+corners, parasitics, slack, clocks, SDC, exceptions and coverage.
+
+=======================================  ==================  =================
+Figure (sign-off)                        Engine, run 6       Limit
+=======================================  ==================  =================
+Setup slack, SS / TT / FF                +7.1 / +84.9 /      0
+                                         +122.2 ps
+Hold slack, SS / TT / FF                 +17.3 / +11.9 /     0
+                                         +2.1 ps
+Static drop                              0.35% (2.47 mV)     0.5%
+Power, workload run                      46.2 mW
+Clock latency and skew, SS               262 ps, 49 ps
+DRC violations                           0
+Slew                                     347 ps on one net   320 ps
+=======================================  ==================  =================
+
+All 30 slew misses lie on one net, the select of the template hold register
+(``net3278``, a BUFx10 with 108 loads), which repair at global routing left.
+It stands in the pending list. A stronger driver of the same footprint
+(BUFx10 in SLVT) gained 2.5 ps. An ECO stage that split the net on the
+routed database was tried: its detailed routing went over the whole block
+(872,330 violations at 90% of its first pass) and was stopped, so it is not
+part of the flow. The static drop of run 2, 0.85%, fell to 0.35% with the
+M5 straps at 2.7 um.
