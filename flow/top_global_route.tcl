@@ -35,10 +35,11 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_lockup_hold $route_hold_margin BUFx2_ASAP7_75t_L -global_routing
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $dont_use
+
+# No general hold repair here. On the routes' parasitics it found 1,133
+# endpoints (-42 ps at FF) and had not ended after 50 minutes on one
+# thread, so hold is repaired after the tree only, and what the routes
+# move stays for the final timing to show.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -11,8 +11,6 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 set violations [file rootname $::env(OUTPUT)]_drc.rpt
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $violations \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -20,43 +20,54 @@ north-east corner) and one engine after placement, from the runs in
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The RTL of both levels is frozen (see the
+plan, section RTL freeze).
 
-Closed: the RTL of both levels at full size, the testbench and reference
-model (all twelve runs pass at both levels, with the mutant bars met), the
-replay protocol models, the constraints of both modes, and both levels
-through placement on their designed floorplans with setup met at SS before
-the clock tree. The sign-off command's early run passes at both levels.
+Closed: the RTL of both levels at full size, with the fixes of the design
+review's second reading; the testbench and reference model (all twelve runs
+pass at both levels, coverage 99.5% of lines and 98.2% of branches at the
+top, the mutant bars met); the replay protocol models; the constraints of
+both modes; the engine from RTL to GDS (back-end run 6), whose full sign-off
+run is OPEN with one miss; the top's scan stitching, clock trees and global
+routing.
 
-In progress: the engine's back end. Its chains are stitched and its clock
-tree built, hold is closed at SS and FF, and global routing has no overflow
-with setup at -16.4 ps on one path (`runs/engine_first_route.rst`). Its
-detailed routing had not converged when this was written.
+Open:
 
-Open: scan stitching of the top, the top's clock tree, routing, GDS, hand-off
-views from routed databases, and every check that needs them (timing with
-extracted parasitics, power, IR drop, DRC, LVS, equivalence, gate-level
-simulation, coverage). No full `signoff run` has been made, and each check
-not yet run stands in `signoff/pending`. RTL freeze has not been declared.
+- Engine: slew on one net (the template hold register's select, 108 loads)
+  reaches 347 ps at FF against the SDC's 320 ps. It is the only item of the
+  engine's sign-off run that fails, and stands in `signoff/pending`.
+- Top: stitched, clock trees built and repaired (setup +5.3 ps, hold +14.0
+  and +6.0 ps at SS and FF, estimated), global routing with no overflow
+  (top run 6, `runs/top_route.rst`). Detailed routing, the final database,
+  the GDS, the top's full sign-off run, flat timing and the top's own
+  checks on the routed top are not done yet.
+- The top's `levels` check cannot pass while the engine's run is OPEN.
+
+Each sign-off item not yet passed stands in `signoff/pending` with its
+reason.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Line rate, every link | 256 Gb/s | 256 Gb/s | bench `+test=workload`, `runs/bench.rst` |
 | Replay latency, NAK to first replayed flit | at most 7 cycles | 5 cycles | bench `+test=replay`, `+test=protocol`, `runs/bench.rst` |
 | Bench at both levels | every run passes | 12 of 12 | `runs/bench.rst` |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `doc/verification.rst` |
-| Engine setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +1.8 ps | two-editor engine, `runs/engine_placement.rst` |
-| Top setup at SS after placement (ideal clocks) | WNS within 50 ps before the tree | +22.5 ps | top run 5, `runs/top_floorplan_placement.rst` |
-| Engine instances | about 23,000 planned, 46,000 ceiling | 24,044 synthesized, 25,326 placed (2 field editors) | `runs/engine_placement.rst` |
-| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 25,913 placed | top run 5 |
-| SLVT share | at most 28% of cells | 0.1% (engine), 0.0% (top) | placement runs |
-| Engine starting utilization | 54% | 54% at the floorplan, 56% placed | engine placement |
-| Channels between engines | at most 12 um | 9.97 to 10.00 um | top run 5 |
-| Top outline | L, notch a quarter wide and half high | 292.248 x 346.68 um, lower leg 171.18 um inside the core | top run 5 |
-| Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it | `make withdrawn-macro-check` |
-| Setup at SS, hold at SS and FF, both modes, extracted | no violation | not run (no routed level yet) | |
-| Static IR drop | 0.5% engine, 2.5% top | not run | |
-| DRC and LVS | clean | not run | |
+| Coverage, top (engine) | 90% of lines and branches | 99.5% and 98.2% (99.6% and 97.6%) | `runs/bench.rst` |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `runs/bench.rst` |
+| Engine setup at SS, extracted, both modes | no violation | +7.1 ps | engine run 6 sign-off, `runs/engine_route.rst` |
+| Engine hold at SS and FF, extracted | no violation | +17.3 ps, +2.1 ps | engine run 6 sign-off |
+| Engine static IR drop | at most 0.5% | 0.35% | engine run 6 sign-off |
+| Engine DRC, LVS (metal traced to pins) | clean | 0 violations, pass | engine run 6 sign-off |
+| Engine slew | at most 320 ps | 347 ps on one net | engine run 6 sign-off, pending |
+| Engine instances | about 23,000 planned, 46,000 ceiling | 24,748 synthesized, 30,695 routed | engine run 6 |
+| Engine die | | 97.092 x 162.54 um | engine run 6 |
+| Engine utilization | 54% start | 59.2% routed (own bound 60.1%) | `make check-engine-layout`, engine run 6 |
+| SLVT share | at most 28% of cells | 0.8% (engine) | `make check-engine-layout`, engine run 6 |
+| Top setup and hold after the clock tree, estimated | no violation | +5.3 ps; +14.0 ps (SS), +6.0 ps (FF) | top run 6 |
+| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 29,187 after the tree | top run 6 |
+| Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 6 |
+| Channels between engines | at most 12 um | 9.966 to 10.020 um | `make top-floorplan-check`, top run 6 |
+| Top scan chains | 8, each through the four engines | 8 of 604 to 609 top flops, 16 lockup latches | `make top-scan-check`, top run 6 |
+| Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
 The commit of each figure is the one that adds its run record under `runs/`.
 
@@ -85,15 +96,26 @@ Verilator 5, Icarus Verilog, KLayout, and the installed ASAP7 platform under
 ## Use
 
     make test          # the CI checks: see below
-    make engine-views  # the engine to routed views
-    make top-place     # the top through placement, on the engine's views
+    make engine-views  # the engine to routed views, GDS with make engine-gds
+    make top-gds       # the top to GDS, on the engine's views and GDS
+    make signoff       # both levels to GDS, the sign-off command at each level, and the own checks
+    make checks checks-fail    # own layout checks and flat timing, and their bad inputs
+    make gatesim       # gate-level scan flush and four-state reset check at both levels
     make model         # the replay protocol models (outside CI, about 2 minutes)
 
 The test command, which `.ci/run` calls, is `make test`. It builds the
 run-time platform, checks that the withdrawn macro stops synthesis and the
 floorplan, takes the engine through global placement and holds it to its
 constraints and floorplan targets, runs `signoff run --early` on both levels,
-and runs `signoff run --only lock,design,bench,mutants` on both levels.
+and runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels.
+
+The own checks measure what the sign-off command does not: the SLVT share,
+utilization growth, routing layers, the withdrawn macro and the 23 SRAMs,
+the top's channels and notch, flat timing of the top with its engines read
+flat (`doc/checks.rst`), and the scan flush and reset check in gate-level
+simulation (`doc/gate_simulation.rst`). Each is seen to fail on a bad input
+made from a good database.
 
 The build folder is `build/`. Every result is rebuilt from the committed
 files, and a stage reruns when the content of its inputs changes.
