@@ -197,40 +197,26 @@ Target                          Bad input                               Expected
                                 capacitance of the engine's SPEF by 20
 ==============================  ======================================  ============================================
 
-First runs
-----------
+Results
+-------
 
-Until the top is routed, the checks have run on the routed engine of
-back-end run 2 and on the placed top (top run 5), with these results.
+On the routed engine of back-end run 6 every engine check passes, and each
+bad input fails with its planted FAIL line.
 
-============================  ===================================  =====================================
-Item                          Engine, back-end run 2               Top, placed
-============================  ===================================  =====================================
-SLVT                          341 of 28,457 cells, 1.2%            295 of 28,849 cells, 1.0%
-Utilization                   58.4%, bound 60.0%                   rows 29.7%, bound 60%; L 82.7%
-Signal layers (um)            M2 51,896, M3 101,247, M4 38,818,    not routed, so FAIL
-                              M5 20,237
-M8 and M9                                                          VDD and VSS only
-SRAMs                         1 + 4, no ``fakeram_256x128``        1 + 2, and 23 in the design
-Channels                                                           9.966 to 9.996 um
-Notch                                                              empty
-============================  ===================================  =====================================
+============================  ===================================
+Item                          Engine, back-end run 6
+============================  ===================================
+SLVT                          252 of 30,695 cells, 0.8%
+Utilization                   59.2%, bound 60.1%
+Signal layers (um)            M2 52,677, M3 102,160, M4 36,689,
+                              M5 18,507, nothing outside
+SRAMs                         1 + 4, no ``fakeram_256x128``
+============================  ===================================
 
-Flat timing has run on the placed top's netlist, without top parasitics and
-without a clock tree, with the engine of back-end run 2 read flat. Every
-session links all four engines and matches every SDC name. Each fails, as it
-must, on the missing top SPEF (30,867 drivers without parasitics, 1,836 in
-part) and on the slack of an unbuilt tree, where ``core_clk`` alone drives
-5,395 clock pins (WNS -7,048 ps for setup at SS). These figures say nothing
-about the final top.
-
-The bad inputs of ``check-engine-layout-fails``, ``check-top-layout-fails``
-and ``check-top-notch-fails`` have been run on the same inputs, and each
-check failed with the FAIL line of its planted fault. In
-``flat-timing-fails`` the unlinked engine fails as it must. The heavy
-parasitics case fails too, but on the placed top a flat session fails
-anyway, so it shows its point only in part. The worst setup path moved into
-engine 0 (``u_datapath.valid1_reg`` to ``u_events.raised[2]_reg``, WNS
--7,183 ps), and TNS grew from -44,867,309 ps to -82,753,555 ps. It still
-needs a flat run of the final top that passes before it proves the slack
-check alone.
+The top's checks, the notch on the routed top and flat timing have run
+only on the development inputs (the placed top and the routed engine of
+back-end run 2), where the placed top passed the SLVT (1.0%), utilization,
+SRAM (23 in the design), channel (9.966 to 9.996 um) and notch items, and
+flat timing failed as it must on a top without SPEF and clock tree. The
+heavy-parasitics case of ``flat-timing-fails`` proves the slack check alone
+only once a flat run of the final top passes.
