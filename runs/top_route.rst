@@ -50,4 +50,16 @@ Global route overflow                     0                       0
 Routing
 -------
 
-ROUTING
+Global routing had no overflow on M2 to M7 (M8 and M9 carry the mesh only).
+Its repair left, on the routes' parasitics::
+
+    repaired setup SS: worst -5.4 ps, tns -169.2 ps
+    repaired hold SS: worst -33.8 ps, tns -1109.3 ps
+    repaired hold FF: worst -42.1 ps, tns -2689.0 ps
+
+The hold misses are those that the routed clock wires moved after the
+tree's repair, which estimated them at the RC of M6. Detailed routing on
+eight threads ended its first pass with 9,437 violations, against 9,533 for
+the engine, which then converged.
+
+DETAIL

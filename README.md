@@ -12,11 +12,11 @@ design has 23 SRAM macros and is built on a memory release without the
 256x128 macro: the replay store and the event log are rebanked onto
 `fakeram_256x64`.
 
-<img src="runs/tgen_top_place.png" width="300" alt="placed top level"> <img src="runs/tgen_engine_place.png" width="130" alt="placed engine">
+<img src="runs/tgen_top_place.png" width="300" alt="placed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
 
-The top after placement (engines as hatched blocks, the notch in the
-north-east corner) and one engine after placement, from the runs in
-`runs/top_floorplan_placement.rst` and `runs/engine_placement.rst`.
+The top after placement and scan stitching (engines as hatched blocks, the
+notch in the north-east corner), from top run 6 (`runs/top_route.rst`), and
+the routed engine of back-end run 6 (`runs/engine_route.rst`).
 
 ## Status
 
@@ -28,8 +28,8 @@ review's second reading; the testbench and reference model (all twelve runs
 pass at both levels, coverage 99.5% of lines and 98.2% of branches at the
 top, the mutant bars met); the replay protocol models; the constraints of
 both modes; the engine from RTL to GDS (back-end run 6), whose full sign-off
-run is OPEN with one miss; the top's scan stitching, clock trees and global
-routing.
+run is OPEN with one miss; the top's scan stitching and clock trees, and
+its global routing without overflow.
 
 Open:
 
@@ -37,10 +37,13 @@ Open:
   reaches 347 ps at FF against the SDC's 320 ps. It is the only item of the
   engine's sign-off run that fails, and stands in `signoff/pending`.
 - Top: stitched, clock trees built and repaired (setup +5.3 ps, hold +14.0
-  and +6.0 ps at SS and FF, estimated), global routing with no overflow
-  (top run 6, `runs/top_route.rst`). Detailed routing, the final database,
-  the GDS, the top's full sign-off run, flat timing and the top's own
-  checks on the routed top are not done yet.
+  and +6.0 ps at SS and FF, estimated), global routing with no overflow,
+  after which setup is at -5.4 ps and hold at -33.8 ps (SS) and -42.1 ps
+  (FF) on the routes' parasitics, with no hold repair at that stage (top
+  run 6, `runs/top_route.rst`). Detailed routing was still converging when
+  this was written (DETAIL_COUNT). The final database, the GDS, the top's
+  full sign-off run, flat timing, and the top's own checks and gate-level
+  simulations on the routed top have not been run.
 - The top's `levels` check cannot pass while the engine's run is OPEN.
 
 Each sign-off item not yet passed stands in `signoff/pending` with its
@@ -63,6 +66,7 @@ reason.
 | Engine utilization | 54% start | 59.2% routed (own bound 60.1%) | `make check-engine-layout`, engine run 6 |
 | SLVT share | at most 28% of cells | 0.8% (engine) | `make check-engine-layout`, engine run 6 |
 | Top setup and hold after the clock tree, estimated | no violation | +5.3 ps; +14.0 ps (SS), +6.0 ps (FF) | top run 6 |
+| Top setup and hold at global routing, estimated | no violation | -5.4 ps; -33.8 ps (SS), -42.1 ps (FF) | top run 6 |
 | Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 29,187 after the tree | top run 6 |
 | Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 6 |
 | Channels between engines | at most 12 um | 9.966 to 10.020 um | `make top-floorplan-check`, top run 6 |
