@@ -62,4 +62,7 @@ tree's repair, which estimated them at the RC of M6. Detailed routing on
 eight threads ended its first pass with 9,437 violations, against 9,533 for
 the engine, which then converged.
 
-DETAIL
+The next passes left 1,022, 683 and 55 violations, and the fifth pass was
+still running when this record was written, about 90 minutes after routing
+began. No final database, extracted timing, GDS or sign-off run of the top
+exists yet, so every top item stays in the pending list.

@@ -41,7 +41,8 @@ Open:
   after which setup is at -5.4 ps and hold at -33.8 ps (SS) and -42.1 ps
   (FF) on the routes' parasitics, with no hold repair at that stage (top
   run 6, `runs/top_route.rst`). Detailed routing was still converging when
-  this was written (DETAIL_COUNT). The final database, the GDS, the top's
+  this was written (9,437, 1,022, 683 and 55 violations after its first four
+  passes). The final database, the GDS, the top's
   full sign-off run, flat timing, and the top's own checks and gate-level
   simulations on the routed top have not been run.
 - The top's `levels` check cannot pass while the engine's run is OPEN.
