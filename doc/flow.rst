@@ -192,8 +192,9 @@ Engine back end
 The stages after detailed placement take the engine to a routed, filled
 database and its GDS. They repair at SS and FF in one session (setup at SS,
 hold at both), with the port budgets counted from the built tree's mean
-arrival. The figures below are those of back-end run 2 (see
-``runs/engine_first_route.rst``).
+arrival. The scan chain figures below come from back-end run 2, and those of
+the clock tree and routing from run 6, whose run record is "Engine: routed to
+GDS".
 
 Scan chains
 ~~~~~~~~~~~
@@ -256,13 +257,16 @@ setup, and hold at SS and FF with a margin of 6 ps. That margin covers the
 Hold repair uses LVT buffers only, and runs twice with a legalization after
 each, since legalization also moves the tree's cells.
 
+The clock figures are taken at the tree, on estimated parasitics. The mean
+at SS is the SRAM target that the stage printed plus the 50 ps lead.
+
 =================================  ======================================
-Figure                             Back-end run 2
+Figure                             Back-end run 6
 =================================  ======================================
-Insertion at the registers, SS     @@
-Insertion at the registers, FF     @@
-SRAM clock pins, SS                @@
-Hold buffers                       @@, of which @@ before SRAM inputs
+Insertion at the registers, SS     299.9 ps mean, 357.6 ps latest
+Insertion at the registers, FF     207.0 ps latest
+SRAM clock pins, SS                252.4 to 273.6 ps for 249.9 ps
+Hold buffers                       2,396, of which 95 before SRAM inputs
 =================================  ======================================
 
 Routing and the final database
@@ -276,7 +280,7 @@ rerouting only the nets that moved, and repairs slew once more at the end,
 since the nets rerouted around hold buffers left some ``scan_en`` branches
 over their limit. ASAP7 has no antenna rules, so there is no antenna repair.
 
-Detailed routing runs on four threads, and the stage fails if any violation
+Detailed routing runs on eight threads, and the stage fails if any violation
 remains, keeping the database under ``route_violations.odb`` for a look. The
 final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5``
 cells of both flavours (the rows of the SLVT cells need their own), and
@@ -292,11 +296,23 @@ loses its vias with only a warning, so ``build/tgen_engine/klayout.lyt`` is
 a copy of the platform's file with the LEF paths written in full. The
 platform has no GDS of the SRAMs, which stay empty cells.
 
-=================================  ======================================
-Figure                             Back-end run 2
-=================================  ======================================
-@@
-=================================  ======================================
+=================================  ========================================
+Figure                             Back-end run 6
+=================================  ========================================
+Global route overflow              0 (M3 the fullest at 45.1%, 259,821 um)
+Global route, setup SS / hold FF   -41.9 ps / -16.5 ps before its repair,
+                                   -2.4 ps / +7.8 ps after
+Detailed route violations          9,533 after the first pass, 0 at the
+                                   end (44 min on eight threads)
+Wire after detailed routing        205,448 um, 315,708 vias
+Setup at SS, extracted             +15.5 ps
+Hold at SS / FF, extracted         +10.5 ps / +0.8 ps
+Cells, final                       30,695 (4,580.4 um2), SLVT 0.8%,
+                                   utilization 59.2%
+Sign-off, setup SS / hold FF       +7.1 ps / +2.1 ps
+Sign-off, clock latency and skew   262 ps and 49 ps at SS
+Sign-off DRC violations            0
+=================================  ========================================
 
 Views for the top
 -----------------
@@ -383,17 +399,33 @@ Clock trees
 
 The engines, the SRAMs and the lockup latches are taken off the clock nets
 before ``clock_tree_synthesis`` builds the register trees of both clocks
-(``BUFx12`` only, wires estimated at the RC of M6, which has not yet been
-compared with the layers that the routed tree takes). The tree builder
-takes no latch for a sink, and would put the engines and SRAMs on one macro
-tree of their own.
-The engines then get a buffer at the middle of their four clock pins, fed
-from the port. Each latch goes on the leaf net of its clock's tree whose
+(``BUFx12`` only). The tree builder takes no latch for a sink, and would
+put the engines and SRAMs on one macro tree of their own. Each engine then
+gets a ``BUFx12`` beside its clock pin, fed from the port, with repeaters on
+the long wires. Each latch goes on the leaf net of its clock's tree whose
 driver lies nearest.
 
-Three branches are then aligned at SS: the ``core_clk`` registers, the
-``axi_clk`` registers, and the engines, whose registers come the engine's
-own insertion after the pin. That insertion is taken from the view, midway
+The tree's wires are estimated at the RC of M4. The tree of top run 6 was
+built on M6's, and its ``core_clk`` registers came out 46 ps later at
+global routing than estimated, while those of ``axi_clk``, whose branch is
+mostly delay steps, moved by 7 ps. The same tree estimated with each
+layer's RC gave these means at SS:
+
+=================  ============  ============
+Clock wires        ``core_clk``  ``axi_clk``
+=================  ============  ============
+M6 estimate        507.7 ps      518.0 ps
+M5 estimate        528.6 ps      517.7 ps
+M4 estimate        548.0 ps      519.2 ps
+Global routes      553.8 ps      525.5 ps
+=================  ============  ============
+
+Run 6 also had one buffer at the middle of the four engines' pins, which
+left 423 to 520 ps of slew at the pins against the 320 ps limit.
+
+Six branches are then aligned at SS: the ``core_clk`` registers, the
+``axi_clk`` registers, and each engine, whose registers come the engine's
+own insertion after its pin. That insertion is taken from the view, midway
 between its ``min_clock_tree_path`` and ``max_clock_tree_path`` (198.0 ps
 at SS). The branches that come early get ``BUFx4`` delay steps at their
 root, one at a time, until the next step would take them further from the
@@ -440,194 +472,32 @@ global routing had no overflow. Its figures are in the run records.
 Routing and the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals and clocks are routed on M2 to M5, with M1 used only for pin access
-and the tree on M4 and M5. Global routing runs with a 25% resource
-reduction on every layer. It fails on any overflow, which stops the flow
-there. The stage then repairs slew, setup and hold on the routes' parasitics,
-rerouting only the nets that moved, and repairs slew once more at the end,
-since the nets rerouted around hold buffers left some ``scan_en`` branches
-over their limit. ASAP7 has no antenna rules, so there is no antenna repair.
-
-Detailed routing runs on four threads, and the stage fails if any violation
-remains, keeping the database under ``route_violations.odb`` for a look. The
-final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5``
-cells of both flavours (the rows of the SLVT cells need their own), and
-writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc`` before it
-extracts parasitics, since extraction drops the router's patches. It then
-reports timing on the extracted parasitics, read once for each corner, in
-the flow mode and in the functional mode.
-
-``make engine-gds`` streams ``final.def`` with KLayout through the flow's
-``def2stream.py``, merging the cells' GDS. KLayout finds the LEF files that a
-``.lyt`` names relative to the DEF's folder, and a stream without them
-loses its vias with only a warning, so ``build/tgen_engine/klayout.lyt`` is
-a copy of the platform's file with the LEF paths written in full. The
-platform has no GDS of the SRAMs, which stay empty cells.
-
-=================================  ======================================
-Figure                             Back-end run 2
-=================================  ======================================
-@@
-=================================  ======================================
-
-Views for the top
------------------
-
-``make engine-views`` writes ``build/tgen_engine/views/`` from the routed
-database. The abstract LEF has the pins as placed, the M6 straps as supply
-pins, and one obstruction a layer over the whole block on M1 to M5. M6
-between the straps and all of M7 stay open, so that the top can route the TX
-buses of engines 1 and 3 over engines 0 and 2. The Liberty models and the
-SPEF are written one corner per session, since a session with several
-corners gives the fast model the slow clock-to-output. Each session reads
-the views SDC, which has no driving cell, propagates the clock, and extracts
-the parasitics. ASAP7 has a single set of extraction rules, so the three
-SPEF files agree. The netlist and SDC are copies of ``final.v`` and
-``final.sdc``.
-
-Top back end
-------------
-
-The top follows the engine's stages from its floorplan to a routed, filled
-database and its GDS, on the engine's views (abstract LEF, Liberty at SS and
-FF) and the engine's GDS. ``flow/top.mk`` runs them, each reading the
-database of the one before, and the settings are in ``flow/top_settings.tcl``.
-
-====================  ==============================  ==========================================
-Target                Script                          Work
-====================  ==============================  ==========================================
-top-floorplan         ``top_floorplan.tcl``,          outline, engines, SRAMs, pins, taps, and
-                      ``top_scan.tcl``                ``DFFHQN`` to ``SDFH`` with SE on
-                                                      ``scan_en``
-top-pdn               ``top_pdn.tcl``                 grid from the rails to the M9 mesh
-top-place             ``top_place.tcl``,              placement, the chains stitched by
-                      ``top_stitch.tcl``              location, repair at SS
-top-cts               ``top_cts.tcl``                 clock trees, engines and SRAMs on them,
-                                                      setup and hold repair at SS and FF
-top-global_route      ``top_global_route.tcl``        global routing, repair on its parasitics
-top-route             ``top_route.tcl``               detailed routing
-top-final             ``top_final.tcl``               fill, final database, SPEF per corner,
-                                                      timing on extracted parasitics
-top-gds               KLayout, ``def2stream.py``      GDS with the engine's GDS merged
-top-image             ``top_image.tcl``,              pictures of the placed and the routed top
-                      ``top_final_image.tcl``
-====================  ==============================  ==========================================
-
-A development run can take the engine from elsewhere with
-``TOP_ENGINE_VIEWS=DIR`` (its GDS is then ``DIR/../final.gds``) and write to
-a build folder of its own with ``TOP=DIR``.
-
-Scan chains
-~~~~~~~~~~~
-
-Every top flop but the four of the reset synchronizers becomes an ``SDFH``
-at the end of the floorplan. The synchronizers are found from the reset
-ports (the flop that a reset port reaches, and the flop behind it), stay
-``DFFHQN`` and are on no chain, so no chain can end on a first stage. The
-top has no clock gate of its own, and the stage fails if one has its test
-enable elsewhere than on ``scan_en``.
-
-The RTL already joins each of the eight chains from ``scan_in[n]`` through
-``u_engine_0`` to ``u_engine_3`` and on to ``scan_out[n]``. This leaves five
-gaps a chain: port to engine 0, engine to engine three times, and engine 3
-to the port. After global placement each top flop goes to the gap whose
-path it lengthens least (taking the mean ends of the eight chains), and each
-gap's flops are cut into eight parts of equal count, in bands across the
-longer side of their spread. A part is ordered by nearest neighbour from the
-gap's start, the last gap backward from ``scan_out`` so that its last flop
-lies nearest the port. Buffers that the placer's repair put on a gap are
-taken out first.
-
-The 108 scan flops on ``axi_clk`` come after the ``core_clk`` flops of their
-part, so a chain changes clock at most twice in a gap. At each change a
-``DLLx1`` lockup latch is inserted, on the clock of the stage before it
-(the engines and ``scan_out`` count as ``core_clk``). The ``scan_in`` port
-is no clock domain, so a chain's first flop takes it directly: a latch
-there closed on a late ``core_clk`` leaf and missed hold against the port
-by up to 273 ps in the first development run. It is transparent while
-that clock is low, so the next domain gets half a cycle of hold. The order
-goes to ``scan_chains.txt`` in the build folder, one element a line, with
-the engines and the latches in their places. The chains invert as the
-engine's do.
-
-Clock trees
-~~~~~~~~~~~
-
-The engines, the SRAMs and the lockup latches are taken off the clock nets
-before ``clock_tree_synthesis`` builds the register trees of both clocks
-(``BUFx12`` only, wires estimated at the RC of M6, which has not yet been
-compared with the layers that the routed tree takes). The tree builder
-takes no latch for a sink, and would put the engines and SRAMs on one macro
-tree of their own.
-The engines then get a buffer at the middle of their four clock pins, fed
-from the port. Each latch goes on the leaf net of its clock's tree whose
-driver lies nearest.
-
-Three branches are then aligned at SS: the ``core_clk`` registers, the
-``axi_clk`` registers, and the engines, whose registers come the engine's
-own insertion after the pin. That insertion is taken from the view, midway
-between its ``min_clock_tree_path`` and ``max_clock_tree_path`` (198.0 ps
-at SS). The branches that come early get ``BUFx4`` delay steps at their
-root, one at a time, until the next step would take them further from the
-latest branch. ``axi_clk`` is ``core_clk`` divided outside with both at
-phase 0, so both register trees end at the same mean. The SRAMs are then
-hung on the ``core_clk`` tree, each on the net within 60 um whose arrival
-comes nearest 50 ps ahead of the registers' mean, as in the engine.
-
-The flow SDC is read again once the trees are built, so that port budgets
-count from the mean arrival, and the stage repairs setup, then hold at SS
-and FF with a 6 ps margin, twice, with a legalization after each.
-
-The figures below come from the first development run of these stages, on
-the views and GDS of engine back-end run 2 (a 97.1 x 160.1 um abstract),
-with estimated parasitics at the tree and the global routes' after that.
-
-=================================  ======================================
-Figure                             Development run
-=================================  ======================================
-Top scan flops                     4,852 in 8 chains of 605 to 610,
-                                   20 lockup latches
-Flops by gap, port to port         22, 9, 291, 745, 3,785
-Mean arrival before alignment, SS  core_clk 403.2 ps, axi_clk 111.5 ps,
-                                   engines 291.0 + 198.0 ps
-After alignment, SS                core_clk 483.9 ps (3 delay steps),
-                                   axi_clk 501.9 ps (15), engines 488.4 ps
-SRAM clock pins, SS                464.5 to 479.2 ps for 433.9 ps
-Setup WNS at SS, tree / repaired   -36.4 ps / -19.4 ps (TNS -524.3 ps)
-Hold WNS at SS, tree / repaired    -221.3 ps / -221.3 ps
-Hold WNS at FF, tree / repaired    -166.1 ps / -166.1 ps
-Cells after the tree               28,873 (4,166 um2), SLVT 0.7%
-Global route overflow              0 (M3 the fullest at 31.5%,
-                                   564,273 um)
-Global route, setup / hold at SS   -80.5 ps / -205.6 ps, hold at FF
-                                   -154.7 ps, before its repair
-=================================  ======================================
-
-The hold that repair left after the tree is at the lockup latches behind
-``scan_in``. The first ``core_clk`` leaf in the west, where those latches
-hang, comes about 140 ps after the mean, since the tree builder buffered
-its long wire from the trunk, and ``scan_in`` counts from the mean.
-``repair_timing`` leaves those latch inputs alone, and in the global-route
-stage its hold repair had run for over 40 minutes without ending, so the
-repaired global-route figures, detailed routing, the final database and the
-GDS have not been reached on the top yet.
-
-Routing and the final database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the mesh
 only. Global routing takes a 25% reduction on M2 to M5 and none on M6 and
 M7. M6 is the only horizontal layer over the engines, between their supply
 straps, and the feeds, returns and TX jogs that cross engines 0 and 2 left
 184 to 274 gcells of M6 overflowed at a reduction of 5% to 25% there. The
 stage fails on any overflow, and is followed by repair of slew with a 20%
-margin, setup, the lockup latches' hold and slew again, each with
-incremental rerouting. The latches' hold is repaired by buffers of our own,
-since ``repair_timing`` reads a latch's time borrowing as a setup miss and
-leaves its hold. The general hold repair is left out here: on the routes'
-parasitics it had not ended after 50 minutes on one thread, so hold is
-repaired after the tree only. Detailed routing runs on eight threads between M2 and M7 and
-fails on any violation, keeping the database as ``route_violations.odb``.
+margin, setup, the lockup latches' hold, hold at SS and FF with a 10 ps
+margin, and slew again, each with incremental rerouting. The latches' hold
+is repaired by buffers of our own, since ``repair_timing`` reads a latch's
+time borrowing as a setup miss and leaves its hold.
+
+The clock tree's cells, its dummy loads included, are locked through these
+repairs. The incremental router gives a net that it reroutes no clock
+layers, so a tree net whose pin moved went down onto M2 and M3. In top run 7
+before the lock, a dummy load moved by 0.3 um and took its net (174 um from
+driver to far load) from M5 to M7 onto M2 and M3, 143 ps later at FF, and after the repairs hold was
+at -71.9 ps at FF. With the lock, the same repairs ended at +9.3 ps. In run
+6 the general hold repair had not ended after 50 minutes (1,133 endpoints
+at -42 ps), on a tree whose ``core_clk`` registers came 46 ps late, and was
+left out. In run 7 it took about three minutes.
+
+Detailed routing runs on eight threads between M2 and M7. Unlike the
+engine's, the stage writes its database even when violations remain, with a
+warning that gives their count, and keeps the router's report beside it as
+``route_drc.rpt``. The later stages then still run, and sign-off's DRC shows
+the violations.
 Neither the technology LEF nor the cells and abstracts carry antenna
 rules, and ASAP7 has no diode cell, so there is no antenna repair.
 

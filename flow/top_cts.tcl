@@ -158,26 +158,25 @@ proc legalize {} {
   estimate_parasitics -placement
 }
 
-# Engines: one buffer at the middle of their clock pins, fed from the port,
-# and repeaters on the long wire to it
-set centre_x 0
-set centre_y 0
+# Engines: one buffer beside each engine's clock pin, fed from the port, and
+# repeaters on the long wires to them. Run 6 had one buffer at the middle of
+# the four pins, which left 423 to 520 ps of slew at the pins at global
+# routing, against the 320 ps limit.
+set engine_branches {}
 foreach pin $engine_pins {
+  set engine [[$pin getInst] getName]
   lassign [$pin getAvgXY] found x y
-  incr centre_x $x
-  incr centre_y $y
+  set net [odb::dbNet_create $block ${engine}_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${engine}_clock_buffer]
+  [$buffer findITerm A] connect [[$block findBTerm core_clk] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $pin connect $net
+  dict set roots $engine $buffer
+  lappend engine_branches $engine $pin
 }
-set engine_clock [odb::dbNet_create $block engine_clock]
-$engine_clock setSigType CLOCK
-set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] engine_clock_buffer]
-[$buffer findITerm A] connect [[$block findBTerm core_clk] getNet]
-[$buffer findITerm Y] connect $engine_clock
-$buffer setLocation [expr {$centre_x / [llength $engine_pins]}] [expr {$centre_y / [llength $engine_pins]}]
-$buffer setPlacementStatus PLACED
-foreach pin $engine_pins {
-  $pin connect $engine_clock
-}
-dict set roots engines $buffer
 repair_clock_nets
 legalize
 
@@ -186,8 +185,10 @@ legalize
 set insertion [engine_insertion SS]
 set branches [dict create \
   core [list [all_registers -clock [get_clocks core_clk] -clock_pins] 0] \
-  axi [list [all_registers -clock [get_clocks axi_clk] -clock_pins] 0] \
-  engines [list [lmap pin $engine_pins {sta_pin $pin}] $insertion]]
+  axi [list [all_registers -clock [get_clocks axi_clk] -clock_pins] 0]]
+foreach {engine pin} $engine_branches {
+  dict set branches $engine [list [sta_pin $pin] $insertion]
+}
 
 proc branch_arrival {branch} {
   global branches

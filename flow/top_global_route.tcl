@@ -26,6 +26,27 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 report_corners $corners $report "global route"
 
+# Clock tree cells stay where the tree put them. Incremental routing gives a
+# net that it reroutes no clock layers: in run 7 one tree buffer moved by
+# 0.3 um in legalization (a dummy load, which drives no net), and its 120 um net went from M5 to M7 onto M2 and
+# M3, 143 ps later at FF.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set buffer [string match {[BI][UN][FV]*} [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || $buffer)} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+puts "global_route: [llength $clock_cells] clock tree cells held in place"
+
 # Repair on the routes' parasitics; only the nets that moved are rerouted
 repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
@@ -36,10 +57,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_lockup_hold $route_hold_margin BUFx2_ASAP7_75t_L -global_routing
 
-# No general hold repair here. On the routes' parasitics it found 1,133
-# endpoints (-42 ps at FF) and had not ended after 50 minutes on one
-# thread, so hold is repaired after the tree only, and what the routes
-# move stays for the final timing to show.
+# Hold at both corners, in LVT buffers. In run 6 this repair had not ended
+# after 50 minutes (1,133 endpoints, -42 ps at FF), since that tree's core
+# registers came 46 ps later at global routing than their estimate; on the
+# tree of run 7 it took about three minutes.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -51,6 +76,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -global_routing
 report_clock_arrival $corners $report

@@ -51,11 +51,16 @@ set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
 }
 
-# Clock trees: BUFx12 throughout, their wires estimated at the RC of M6,
-# and BUFx4 as the delay step that aligns the branches
+# Clock trees: BUFx12 throughout, their wires estimated at the RC of M4,
+# and BUFx4 as the delay step that aligns the branches. On the tree of run 6
+# the mean arrivals at SS were 553.8 ps (core_clk registers) and 525.5 ps
+# (axi_clk) at global routing; estimated with M6's RC, which run 6 built on,
+# they were 507.7 and 518.0, with M5's 528.6 and 517.7, with M4's 548.0 and
+# 519.2. The core tree came out 46 ps late, and its hold repair at the tree
+# stage missed the crossings from axi_clk at FF by up to 42 ps.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_wire_layer M6
+set clock_wire_layer M4
 
 # SRAM clocks, in ps and um. The SRAMs are clocked ahead of the registers'
 # mean, so that their inputs' 50 ps of hold takes few buffers, on a tree net

@@ -66,3 +66,80 @@ The next passes left 1,022, 683 and 55 violations, and the fifth pass was
 still running when this record was written, about 90 minutes after routing
 began. No final database, extracted timing, GDS or sign-off run of the top
 exists yet, so every top item stays in the pending list.
+
+Run 7: the engines' clock, the tree's wire RC, and hold at global routing
+--------------------------------------------------------------------------
+
+Three faults of run 6 were read from its global-route database before its
+detailed routing ended, and run 7 was started from the floorplan with the
+fixes (run 6 was stopped in its fourth routing pass).
+
+The engines hung on one ``BUFx12`` at the middle of their four clock pins,
+with over 100 um of wire to each. The pins saw 423 to 520 ps of slew, against
+the 320 ps limit::
+
+    4  118.9  112.2   42.4  143.9 ^ engine_clock_buffer/Y (BUFx12_ASAP7_75t_L)
+              425.8  123.3  267.2 ^ u_engine_0/core_clk (tgen_engine)
+
+Each engine now gets its own buffer beside its pin, aligned as a branch of
+its own.
+
+The tree was estimated at M6's RC, and its ``core_clk`` registers came 46
+ps later at global routing than at the tree, while the ``axi_clk`` branch,
+mostly delay steps, moved by 7 ps. That skew is where the 1,133 hold misses
+came from, up to -42 ps at FF on crossings from ``axi_clk`` and -34 ps at SS
+from the engines' outputs. The same tree estimated again with each layer's
+RC put the ``core_clk`` mean at 507.7 ps (M6), 528.6 ps (M5) and 548.0 ps
+(M4), against 553.8 ps on the global routes, so the tree is now estimated
+at M4's RC.
+
+The third fault came up in run 7 itself. Its first global-route stage, with
+the general hold repair put back, ended worse than it began::
+
+    global route hold FF: worst -39.9 ps, tns -1177.9 ps
+    repaired setup SS: worst -22.6 ps, tns -28.5 ps
+    repaired hold FF: worst -68.6 ps, tns -1669.0 ps
+
+The worst paths were captured behind one tree net, 174 um from its driver
+to its far load, that had gained 143 ps at FF. Its guides, before and after
+the repairs' incremental rerouting:
+
+==========================================  ==================  =================
+``clknet_6_46_0_core_clk``, guides          First global route  After the repairs
+==========================================  ==================  =================
+On M2 and M3                                3.4 um              201.8 um
+On M5 to M7                                 188.1 um            31.4 um
+==========================================  ==================  =================
+
+A dummy load on that net had moved by 0.3 um in legalization, and the
+incremental router gave the net no clock layers when it rerouted it. The
+stage now locks the tree's 1,041 cells, dummy loads included, through the
+repairs.
+
+=========================================  =====================  =====================
+Figure                                     Run 6                  Run 7
+=========================================  =====================  =====================
+Mean arrival after alignment at the tree,  507.7 / 518.0 /        488.5 / 492.9 /
+SS: core, axi, engines                     505.4 ps               484.5 to 493.7 ps
+Engine clock pin slew, global routes, SS   423 to 520 ps          24 to 26 ps
+Mean arrival on the global routes, SS:     553.8 / 525.5 ps       495.1 / 499.5 ps
+core, axi
+Hold WNS after the tree's repair, SS/FF    +14.0 / +6.0 ps        +12.5 / +6.0 ps
+Setup WNS after the tree's repair, SS      +5.3 ps                +8.4 ps
+Cells after the tree                       29,187                 30,289
+Global route overflow                      0                      0
+Global route before repair, setup SS /     -134.2 / -33.8 /       -101.2 / -18.7 /
+hold SS / hold FF                          -42.1 ps               -39.9 ps
+After repair, setup SS / hold SS /         -5.4 / -33.8 /         +8.1 / +13.8 /
+hold FF                                    -42.1 ps               +9.3 ps
+Hold buffers at global routing             none                   732 (892 endpoints)
+Cells after global routing                 not recorded           31,386
+=========================================  =====================  =====================
+
+The engines' insertion is still taken from engine run 6's views, whose
+template hold select misses slew inside the engine. A trial of the engine's
+global-route stage with a fanout limit of 40 (outside the flow, routed on six
+threads) split that net and 117 others, routed clean, and ended with no slew
+miss and with setup at +17.2 ps (SS) and hold at +4.0 ps (FF) extracted,
+against +15.5 and +0.8 ps in run 6. It is not in the flow yet, since new
+engine views would rebuild the top from its floorplan.
