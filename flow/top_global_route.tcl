@@ -26,10 +26,10 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 report_corners $corners $report "global route"
 
-# Clock tree cells stay where the tree put them. Incremental routing gives a
-# net that it reroutes no clock layers: in run 7 one tree buffer moved by
-# 0.3 um in legalization (a dummy load, which drives no net), and its 120 um net went from M5 to M7 onto M2 and
-# M3, 143 ps later at FF.
+# Clock tree cells, dummy loads included, stay where the tree put them.
+# Incremental routing gives a net that it reroutes no clock layers: in run 7
+# a dummy load moved by 0.3 um in legalization, and its net (174 um from
+# driver to far load) went from M5 to M7 onto M2 and M3, 143 ps later at FF.
 set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {

@@ -50,8 +50,9 @@ SLVT                                1.2%          0.8%
 Utilization                         58.4%         59.2%
 ==================================  ============  =============================
 
-The register tree's insertion is about 250 ps, and the SRAM gates sit at
-252 and 268 ps. Hold at FF has 0.8 ps left inside the engine, less than the
+At the tree, the registers' mean arrival at SS was 299.9 ps and the SRAM
+target 50 ps ahead of it (249.9 ps), with the SRAM clock pins at 252 to
+274 ps. Hold at FF has 0.8 ps left inside the engine, less than the
 4 to 6 ps by which flat timing reads it worse at the top, so flat timing of
 the top is the check that decides it.
 
@@ -93,3 +94,32 @@ routed database was tried: its detailed routing went over the whole block
 (872,330 violations at 90% of its first pass) and was stopped, so it is not
 part of the flow. The static drop of run 2, 0.85%, fell to 0.35% with the
 M5 straps at 2.7 um.
+
+Trial of a fanout limit
+-----------------------
+
+The slew on ``net3278`` is a wire effect that global routing does not see.
+On the global routes its driver saw 146 ps at SS and 73 ps at FF, with 18 fF
+of wire. Extracted after detailed routing, the net has 280 resistor
+segments summing 8.2 kohm over its 108 loads, and its far pins reach 347 ps
+at FF, about as much as at SS since the wire dominates. A copy of the
+global-route stage with ``set_max_fanout 40`` ahead of its first repair was
+run outside the flow, from the run 6 tree, and routed and filled on six
+threads:
+
+===================================  ===================  ==================
+Figure                               Run 6                Trial
+===================================  ===================  ==================
+Buffers for fanout, global routing   none                 147 in 118 nets
+Setup / hold SS / hold FF after      -2.4 / +16.5 /       -4.2 / +21.6 /
+repair, global routes                +7.8 ps              +9.0 ps
+Detailed route violations, end       0                    0
+Setup SS / hold SS / hold FF,        +15.5 / +10.5 /      +17.2 / +21.8 /
+extracted                            +0.8 ps              +4.0 ps
+Slew misses, extracted               48 pins              none
+Cells, final                         30,695               30,910
+===================================  ===================  ==================
+
+The trial is not sign-off's figure, and is not in the flow yet: new engine
+views would rebuild the top from its floorplan, and top run 7 was already
+built on those of run 6.
