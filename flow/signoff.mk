@@ -33,7 +33,7 @@ signoff: signoff-engine signoff-top own-checks
 signoff-engine: engine-gds engine-views engine-image
 	signoff run signoff/tgen_engine.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: top-gds top-image signoff-engine
+signoff-top: top-gds top-image top-views signoff-engine
 	signoff run signoff/tgen_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: engine-gds top-gds

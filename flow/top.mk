@@ -5,10 +5,10 @@ TOP := $(BUILD)/tgen_top
 TOP_NETLIST := $(SYNTH)/tgen_top.v
 TOP_ENGINE_VIEWS := $(ENGINE)/views
 TOP_ENGINE_GDS := $(dir $(TOP_ENGINE_VIEWS))final.gds
-TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(wildcard constraints/tgen_top.*.sdc) \
+TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-final top-gds top-image \
+.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -60,6 +60,30 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 	  -rd in_def=$(TOP)/final.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds)) $(TOP_ENGINE_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1
+
+# Views for the chip, from the routed top: abstract LEF, netlist and SDC,
+# and a timing model and parasitics at each corner, each corner in a session
+# of its own
+top-views: $(TOP)/views/tgen_top.lef $(TOP)/views/tgen_top.v $(TOP)/views/tgen_top.sdc \
+  $(foreach corner,SS TT FF,$(TOP)/views/tgen_top_$(corner).lib $(TOP)/views/tgen_top_$(corner).spef)
+
+$(TOP)/views/abstract.inputs: flow/top_abstract.tcl $(TOP)/final.odb $(TOP_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/views/tgen_top.lef: $(TOP)/views/abstract.inputs
+	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$@ $(OPENROAD) flow/top_abstract.tcl > $(@:.lef=.log) 2>&1
+
+$(TOP)/views/timing_%.inputs: flow/top_timing_model.tcl constraints/tgen_top.views.sdc flow/top_backend.tcl \
+  $(TOP_ENGINE_VIEWS)/tgen_engine_%.lib $(TOP)/final.odb $(TOP_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/views/tgen_top_%.lib $(TOP)/views/tgen_top_%.spef: $(TOP)/views/timing_%.inputs
+	CORNER=$* ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$(TOP)/views/tgen_top_$*.lib \
+	  SPEF=$(TOP)/views/tgen_top_$*.spef $(OPENROAD) flow/top_timing_model.tcl > $(TOP)/views/tgen_top_$*.log 2>&1
+
+$(TOP)/views/tgen_top.v $(TOP)/views/tgen_top.sdc: $(TOP)/views/tgen_top.%: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.$* $@
 
 # Pictures of the placed top, with the metal hidden, and of the routed top
 top-image: $(TOP)/place.png $(TOP)/final.png

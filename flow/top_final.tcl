@@ -43,3 +43,33 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_corners $corners $report "functional"
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_top_cells final
+
+# Hold buffers, and those among them whose fanout reaches an SRAM or an
+# engine input through hold buffers only
+set block [ord::get_db_block]
+set holds {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict set holds $inst 1
+  }
+}
+proc reaches {inst pattern} {
+  global holds
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match $pattern [[$load getMaster] getName]] || ([dict exists $holds $load] && [reaches $load $pattern])} {
+      return 1
+    }
+  }
+  return 0
+}
+set at_srams 0
+set at_engines 0
+foreach inst [dict keys $holds] {
+  incr at_srams [reaches $inst fakeram*]
+  incr at_engines [reaches $inst tgen_engine]
+}
+puts "final: [dict size $holds] hold buffers, $at_srams of them before SRAM inputs, $at_engines before engine inputs"
