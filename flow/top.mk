@@ -8,7 +8,7 @@ TOP_ENGINE_GDS := $(dir $(TOP_ENGINE_VIEWS))final.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-final top-gds top-image top-views \
+.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-eco top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -31,7 +31,8 @@ TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS 
 $(eval $(call top_stage,cts,cts,$(TOP)/place.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
-$(eval $(call top_stage,final,final,$(TOP)/route.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,eco,eco,$(TOP)/route.odb))
+$(eval $(call top_stage,final,final,$(TOP)/eco.odb,$(TOP_BACKEND)))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/power.odb
@@ -41,6 +42,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-global_route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
 # GDS of the routed top, with the engine's GDS merged, through a copy of the

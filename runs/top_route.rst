@@ -143,3 +143,57 @@ threads) split that net and 117 others, routed clean, and ended with no slew
 miss and with setup at +17.2 ps (SS) and hold at +4.0 ps (FF) extracted,
 against +15.5 and +0.8 ps in run 6. It is not in the flow yet, since new
 engine views would rebuild the top from its floorplan.
+
+Run 7: detailed routing and the final database
+----------------------------------------------
+
+Detailed routing on eight threads took 1 h 59 min and converged in its 14th
+pass (7,044, 1,072, 673 and 61 violations after the first four passes, and
+the last three at the notch's inner corner, where ``rx1_nak[14]`` runs along
+the notch's lower edge). The routed top has 512,026 um of wire and 329,054
+vias. The final stage then filled the rows and extracted::
+
+    flow setup SS: worst 6.1 ps, tns 0.0 ps
+    flow hold SS: worst -21.6 ps, tns -713.7 ps
+    flow hold FF: worst -43.1 ps, tns -2375.6 ps
+    functional hold FF: worst -43.1 ps, tns -2362.9 ps
+    final: 4024 hold buffers, 198 of them before SRAM inputs, 45 before engine inputs
+
+Hold met on the global routes (+13.8 and +9.3 ps) and misses after
+extraction. The worst path is captured behind a tree net that runs 110 um,
+from a level-6 buffer at x = 110.7 um to leaf buffers at x = 213 to 227 um,
+whose global route lay on M4 and M5 and whose detailed route took 57.6 um of
+M2 (table below)::
+
+    8   39.5   10.0   26.3  242.2 ^ clkbuf_6_51_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+   13    9.2   19.2  131.0  373.2 ^ clkbuf_leaf_150_core_clk/Y (BUFx12_ASAP7_75t_L)
+
+======================  ======  ======  ======  ======  ======  ======  ======
+``clknet_6_51_0``, um   M1      M2      M3      M4      M5      M6      M7
+======================  ======  ======  ======  ======  ======  ======  ======
+Global-route guides     5.1     5.1     5.1     138.5   37.6    0       0
+Detailed routes         0       57.6    2.1     62.5    30.1    0       0
+======================  ======  ======  ======  ======  ======  ======  ======
+
+Two things are left for the next run. The tree builder puts branch buffers
+over the engines, and legalization takes them up to 110 um from their
+sinks, so the tree has long nets whose delay depends on the layers they get.
+And the router is free to take a clock net off its guides onto M2. A hold
+repair on the routed database would close the misses, but our ECO stage's
+detailed routing went over the whole block in both trials on the engine
+(872,330 violations at 90% of its first pass, and 372,971 at 30% in a second
+trial, which split the 118 high-fanout nets on the routed run 6
+database), and it is not part of the flow.
+
+=========================================  =====================
+Figure                                     Run 7
+=========================================  =====================
+Detailed route violations, end             0 (14 passes, 1 h 59 min)
+Wire, vias                                 512,026 um, 329,054
+Setup WNS at SS, extracted                 +6.1 ps
+Hold WNS at SS / FF, extracted             -21.6 / -43.1 ps
+                                           (TNS -713.7 / -2375.6 ps)
+Cells, final                               31,386 (4,423.0 um2), SLVT 1.0%
+Hold buffers                               4,024 (198 before SRAM inputs,
+                                           45 before engine inputs)
+=========================================  =====================
