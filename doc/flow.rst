@@ -350,12 +350,29 @@ top-cts               ``top_cts.tcl``                 clock trees, engines and S
                                                       setup and hold repair at SS and FF
 top-global_route      ``top_global_route.tcl``        global routing, repair on its parasitics
 top-route             ``top_route.tcl``               detailed routing
+top-eco               ``top_eco.tcl``                 changes on the routed database that need
+                                                      no new routing
 top-final             ``top_final.tcl``               fill, final database, SPEF per corner,
                                                       timing on extracted parasitics
 top-gds               KLayout, ``def2stream.py``      GDS with the engine's GDS merged
 top-image             ``top_image.tcl``,              pictures of the placed and the routed top
                       ``top_final_image.tcl``
+top-views             ``top_abstract.tcl``,           abstract LEF, netlist, SDC, and Liberty
+                      ``top_timing_model.tcl``        and SPEF at SS, TT and FF
 ====================  ==============================  ==========================================
+
+The eco stage renames every net that shares an instance's name. The delay
+steps that ``top_cts.tcl`` puts at a branch's root are named as their output
+nets, and ``write_verilog`` then gives a wire and an instance the same name,
+which Icarus and Verilator reject, while a SPEF reader takes the net's nodes
+(``NET:NODE``) for the instance's pins and leaves the net without
+parasitics. The stage changes no geometry.
+
+The views for the chip follow the engine's: the abstract keeps the pins and
+the M9 supply pins that the tool writes, and blocks M1 to M8 over the L
+with two rectangles a layer, so that the notch stays open. Each timing model
+is written in a session with one corner, on that corner's engine view, from
+an SDC with the two clocks alone.
 
 A development run can take the engine from elsewhere with
 ``TOP_ENGINE_VIEWS=DIR`` (its GDS is then ``DIR/../final.gds``) and write to

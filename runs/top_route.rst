@@ -197,3 +197,52 @@ Cells, final                               31,386 (4,423.0 um2), SLVT 1.0%
 Hold buffers                               4,024 (198 before SRAM inputs,
                                            45 before engine inputs)
 =========================================  =====================
+
+Run 7: sign-off and own checks
+------------------------------
+
+The first full ``signoff run`` of the routed top read a ``final.v`` that
+Icarus and Verilator reject: the clock tree's delay steps and their nets
+share names (``clock_delay_axi_4`` is both), and 29 nets had no
+parasitics. That run was stopped, the eco stage now renames such nets, and
+the final stage, GDS and views were rebuilt from it. The second full run, in
+``func`` and ``shift`` at SS, TT and FF, gave these misses::
+
+    FAIL slew/func/SS: 23 pins over; worst wire1678/A 0.3748 ns (at most 0.32)
+    FAIL port_buffers: 612 ports meet logic with no buffer or pad between
+    FAIL hold/func/SS: -0.008533 ns, 3 of 10360 endpoints miss
+    FAIL hold/func/TT: -0.030887 ns, 44 of 10360 endpoints miss
+    FAIL hold/func/FF: -0.04312 ns, u_sequencer.macro_tag[1]_reg/QN to u_sequencer.raw_tag[1]_reg/D; 152 of 10360 endpoints miss
+    FAIL slew/func/TT: 173.39 ps (at most 60), u_event_log.event_valid[1]_reg/CLK; 1 of 4872 pins over
+    FAIL drop/VDD: 29.584 % (at most 2.5), 207 mV at wire6268 (177.606, 170.37)
+    FAIL drop/VSS: 3.6276 % (at most 2.5), 25.4 mV at wire4108 (104.868, 84.24)
+    FAIL macros: 28 of 963 macro inputs differ from the synthesised netlist: u_engine_3/scan_in[0], ...
+    FAIL constant_output: s_axi_bresp[0], s_axi_rresp[0]
+    FAIL unread_input: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+
+Bench, coverage, mutants, gate-level simulation, crossings, placement,
+macros, grid, routing, antenna, power, LVS, corners, parasitics, SDC,
+constrained paths and exceptions passed. The AXI response bits and address
+bits are constant or unread by the specification's design (responses are
+OKAY or SLVERR, addresses word aligned) and are now listed under
+``[[allow]]``. The DRC and fault runs had not ended when this record was
+written. The other misses stand in the pending list. The static drop of
+29.6% is far above the engine's 0.35% and is not yet understood; it points
+at the top's grid or bump feed near x = 178 um, y = 170 um, and is the
+first item for the next run, with the top's hold and the engine views of the
+fanout-limit trial.
+
+Own checks on the final database: the layout check passed all 8 items
+(SLVT 1.0%, rows 34.0% fill, signal layers M2 to M7, M8 and M9 power only,
+no withdrawn macro, 23 SRAMs), and the channel and notch check all 7
+(channels 9.966 to 10.020 um, notch empty of 660,631 shapes looked at). The
+four-state reset check passed on the final netlists (49 control output bits
+known for 64 core cycles after reset) and failed, as it must, with a reset
+load tied off. Flat timing in sta fails: besides its hold misses (-58.6 ps
+at SS, -63.7 ps at FF, worst from an engine's ``script_word_q[6]`` into the
+top's scan chain) and one setup miss of -5.3 ps at SS (from
+``core_reset_sync_reg`` into an engine's reset register), 2,298 drivers
+have no parasitics and 1,739 have part, which is not yet diagnosed, so its
+figures are not a sign-off figure. The scan flush on the final netlists passed
+(26,024 flops in 8 chains, every chain in order); its run on a copy with two
+scan links swapped had not ended when this record was written.

@@ -127,3 +127,14 @@ reason = "scan flops and chains are added after floorplanning and global placeme
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches where a scan chain changes clock, inserted by the stitch stage"
+
+# AXI4-Lite port (interface specification, register port)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only, so bit 0 of both is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are word aligned and the two low address bits are ignored"

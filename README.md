@@ -12,43 +12,49 @@ design has 23 SRAM macros and is built on a memory release without the
 256x128 macro: the replay store and the event log are rebanked onto
 `fakeram_256x64`.
 
-<img src="runs/tgen_top_place.png" width="300" alt="placed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
+<img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
 
-The top after placement and scan stitching (engines as hatched blocks, the
-notch in the north-east corner), from top run 6 (`runs/top_route.rst`), and
-the routed engine of back-end run 6 (`runs/engine_route.rst`).
+The routed top of top run 7 (engines as blocks, the notch in the
+north-east corner) and the routed engine of back-end run 6
+(`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels is frozen (see the
-plan, section RTL freeze).
+plan, section RTL freeze). Figures below are from commit d913dee and the
+runs named in the table.
 
 Closed: the RTL of both levels at full size, with the fixes of the design
 review's second reading; the testbench and reference model (all twelve runs
 pass at both levels, coverage 99.5% of lines and 98.2% of branches at the
 top, the mutant bars met); the replay protocol models; the constraints of
-both modes; the engine from RTL to GDS (back-end run 6), whose full sign-off
-run is OPEN with one miss; the top's scan stitching and clock trees, and
-its global routing without overflow.
+both modes; both levels from RTL to GDS with hand-off views (engine
+back-end run 6, top run 7); the top's scan stitching (8 chains through the
+four engines, flushed at gate level on the final netlists), clock trees,
+routing without violations, and its layout checks (channels, notch, layers,
+SLVT, the 23 SRAMs).
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
 - Engine: slew on one net (the template hold register's select, 108 loads)
-  reaches 347 ps at FF against the SDC's 320 ps. It is the only item of the
-  engine's sign-off run that fails, and stands in `signoff/pending`.
-- Top: stitched, clock trees built and repaired (setup +5.3 ps, hold +14.0
-  and +6.0 ps at SS and FF, estimated), global routing with no overflow,
-  after which setup is at -5.4 ps and hold at -33.8 ps (SS) and -42.1 ps
-  (FF) on the routes' parasitics, with no hold repair at that stage (top
-  run 6, `runs/top_route.rst`). Detailed routing was still converging when
-  this was written (9,437, 1,022, 683 and 55 violations after its first four
-  passes). The final database, the GDS, the top's
-  full sign-off run, flat timing, and the top's own checks and gate-level
-  simulations on the routed top have not been run.
+  reaches 347 ps at FF against the SDC's 320 ps. A trial with a fanout limit
+  at global routing removed it; it joins the flow with the next engine run,
+  which rebuilds the top.
+- Top (run 7, full sign-off run in both modes at SS, TT and FF): hold misses
+  after extraction (-8.5 ps at SS, -30.9 ps at TT, -43.1 ps at FF on 152 of
+  10,360 endpoints), though hold met on the global routes; static IR drop of
+  29.6% on VDD, not yet diagnosed; slew over 320 ps on 23 pins at SS; no
+  port buffers (612 ports); one clock pin at 173 ps of slew at TT; the
+  engines' scan inputs, rewired by stitching, differ from the RTL in the
+  equivalence and RTL checks. The DRC and fault runs of the top had not
+  ended when this was written.
+- Flat timing of the top in sta fails: 2,298 drivers find no parasitics
+  (not yet diagnosed), and it reads hold at -58.6 ps (SS) and -63.7 ps (FF)
+  and setup at -5.3 ps (SS) on one reset path into an engine.
+- No ECO stage that reroutes works yet: on a routed database, detailed
+  routing rerouted the whole block. The top's eco stage makes only changes
+  that need no routing (net names).
 - The top's `levels` check cannot pass while the engine's run is OPEN.
-
-Each sign-off item not yet passed stands in `signoff/pending` with its
-reason.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -66,12 +72,18 @@ reason.
 | Engine die | | 97.092 x 162.54 um | engine run 6 |
 | Engine utilization | 54% start | 59.2% routed (own bound 60.1%) | `make check-engine-layout`, engine run 6 |
 | SLVT share | at most 28% of cells | 0.8% (engine) | `make check-engine-layout`, engine run 6 |
-| Top setup and hold after the clock tree, estimated | no violation | +5.3 ps; +14.0 ps (SS), +6.0 ps (FF) | top run 6 |
-| Top setup and hold at global routing, estimated | no violation | -5.4 ps; -33.8 ps (SS), -42.1 ps (FF) | top run 6 |
-| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 29,187 after the tree | top run 6 |
-| Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 6 |
-| Channels between engines | at most 12 um | 9.966 to 10.020 um | `make top-floorplan-check`, top run 6 |
-| Top scan chains | 8, each through the four engines | 8 of 604 to 609 top flops, 16 lockup latches | `make top-scan-check`, top run 6 |
+| Top setup and hold after the clock tree, estimated | no violation | +8.4 ps; +12.5 ps (SS), +6.0 ps (FF) | top run 7, `runs/top_route.rst` |
+| Top setup and hold at global routing, estimated | no violation | +8.1 ps; +13.8 ps (SS), +9.3 ps (FF) | top run 7 |
+| Top setup at SS, sign-off | no violation | met in both modes | top run 7 sign-off, `runs/top_route.rst` |
+| Top hold at SS, TT and FF, sign-off | no violation | -8.5, -30.9, -43.1 ps | top run 7 sign-off, pending |
+| Top static IR drop, VDD and VSS | at most 2.5% | 29.6%, 3.6% | top run 7 sign-off, pending |
+| Top slew | at most 320 ps | 374.8 ps, 23 pins at SS | top run 7 sign-off, pending |
+| Top routing | no violation | 0 after 14 passes | top run 7 |
+| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 31,386 routed | top run 7 |
+| Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 7 |
+| Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 7 |
+| Top scan chains | 8, each through the four engines | 8 chains, 26,024 flops flushed in order, 16 lockup latches | `make top-scan-flush`, top run 7 |
+| SLVT share, top | at most 28% of cells | 1.0% | `make check-top-layout`, top run 7 |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
 The commit of each figure is the one that adds its run record under `runs/`.
@@ -103,6 +115,7 @@ Verilator 5, Icarus Verilog, KLayout, and the installed ASAP7 platform under
     make test          # the CI checks: see below
     make engine-views  # the engine to routed views, GDS with make engine-gds
     make top-gds       # the top to GDS, on the engine's views and GDS
+    make top-views     # the top's hand-off views: LEF, netlist, SDC, Liberty and SPEF per corner
     make signoff       # both levels to GDS, the sign-off command at each level, and the own checks
     make checks checks-fail    # own layout checks and flat timing, and their bad inputs
     make gatesim       # gate-level scan flush and four-state reset check at both levels
