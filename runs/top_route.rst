@@ -225,11 +225,17 @@ macros, grid, routing, antenna, power, LVS, corners, parasitics, SDC,
 constrained paths and exceptions passed. The AXI response bits and address
 bits are constant or unread by the specification's design (responses are
 OKAY or SLVERR, addresses word aligned) and are now listed under
-``[[allow]]``. The DRC and fault runs had not ended when this record was
-written. The other misses stand in the pending list. The static drop of
-29.6% is far above the engine's 0.35% and is not yet understood; it points
-at the top's grid or bump feed near x = 178 um, y = 170 um, and is the
-first item for the next run, with the top's hold and the engine views of the
+``[[allow]]``. DRC passed on the 210 of 1,050 windows that sign-off drew (125,846
+markers in the 16 rules that stock blocks break too are not judged), and
+the fault check does not apply to the top. The run's figures, with setup at
++6.1 ps and power at 223.8 mW, are in ``runs/signoff.csv``. The run's
+verdict was FAIL, since the pending list still held rows for checks that
+then passed; the list now holds the misses alone, which stand there. The static drop of
+29.6% is far above the engine's 0.35%. In sign-off's voltage map, all
+14,937 instances below 0.67 V lie in the rows of the channels between the
+engines (y = 160 to 180 um across the die, and x = 200 to 220 um beside
+engine 3), so the grid's feed into the channel rows is the suspect, not yet
+confirmed. It is the first item for the next run, with the top's hold and the engine views of the
 fanout-limit trial.
 
 Own checks on the final database: the layout check passed all 8 items

@@ -42,12 +42,13 @@ Open, each with its figure in `signoff/pending`:
   which rebuilds the top.
 - Top (run 7, full sign-off run in both modes at SS, TT and FF): hold misses
   after extraction (-8.5 ps at SS, -30.9 ps at TT, -43.1 ps at FF on 152 of
-  10,360 endpoints), though hold met on the global routes; static IR drop of
-  29.6% on VDD, not yet diagnosed; slew over 320 ps on 23 pins at SS; no
+  10,360 endpoints; setup met at +6.1 ps), though hold met on the global routes; static IR drop of
+  29.6% on VDD, all of it in the rows of the channels between the engines
+  (cause not yet confirmed); slew over 320 ps on 23 pins at SS; no
   port buffers (612 ports); one clock pin at 173 ps of slew at TT; the
   engines' scan inputs, rewired by stitching, differ from the RTL in the
-  equivalence and RTL checks. The DRC and fault runs of the top had not
-  ended when this was written.
+  equivalence and RTL checks. DRC passed on the 210 windows that sign-off
+  draws; the fault check does not apply to the top.
 - Flat timing of the top in sta fails: 2,298 drivers find no parasitics
   (not yet diagnosed), and it reads hold at -58.6 ps (SS) and -63.7 ps (FF)
   and setup at -5.3 ps (SS) on one reset path into an engine.
@@ -74,7 +75,9 @@ Open, each with its figure in `signoff/pending`:
 | SLVT share | at most 28% of cells | 0.8% (engine) | `make check-engine-layout`, engine run 6 |
 | Top setup and hold after the clock tree, estimated | no violation | +8.4 ps; +12.5 ps (SS), +6.0 ps (FF) | top run 7, `runs/top_route.rst` |
 | Top setup and hold at global routing, estimated | no violation | +8.1 ps; +13.8 ps (SS), +9.3 ps (FF) | top run 7 |
-| Top setup at SS, sign-off | no violation | met in both modes | top run 7 sign-off, `runs/top_route.rst` |
+| Top setup at SS, sign-off | no violation | +6.1 ps | top run 7 sign-off, `runs/top_route.rst` |
+| Top power, workload run | | 223.8 mW | top run 7 sign-off |
+| Top DRC (210 of 1,050 windows, as sign-off samples) | clean | pass | top run 7 sign-off |
 | Top hold at SS, TT and FF, sign-off | no violation | -8.5, -30.9, -43.1 ps | top run 7 sign-off, pending |
 | Top static IR drop, VDD and VSS | at most 2.5% | 29.6%, 3.6% | top run 7 sign-off, pending |
 | Top slew | at most 320 ps | 374.8 ps, 23 pins at SS | top run 7 sign-off, pending |
