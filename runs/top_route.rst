@@ -250,5 +250,5 @@ top's scan chain) and one setup miss of -5.3 ps at SS (from
 ``core_reset_sync_reg`` into an engine's reset register), 2,298 drivers
 have no parasitics and 1,739 have part, which is not yet diagnosed, so its
 figures are not a sign-off figure. The scan flush on the final netlists passed
-(26,024 flops in 8 chains, every chain in order); its run on a copy with two
-scan links swapped had not ended when this record was written.
+(26,024 flops in 8 chains, every chain in order); on a copy with two scan links
+swapped it fails, as it must.
