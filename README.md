@@ -40,7 +40,8 @@ Open, each with its figure in `signoff/pending`:
   reaches 347 ps at FF against the SDC's 320 ps. A trial with a fanout limit
   at global routing removed it; it joins the flow with the next engine run,
   which rebuilds the top.
-- Top (run 7, full sign-off run in both modes at SS, TT and FF): hold misses
+- Top (run 7, full sign-off run in both modes at SS, TT and FF, SIGNOFF
+  OPEN with 23 checks passed): hold misses
   after extraction (-8.5 ps at SS, -30.9 ps at TT, -43.1 ps at FF on 152 of
   10,360 endpoints; setup met at +6.1 ps), though hold met on the global routes; static IR drop of
   29.6% on VDD, all of it in the rows of the channels between the engines
