@@ -230,12 +230,12 @@ markers in the 16 rules that stock blocks break too are not judged), and
 the fault check does not apply to the top. The run's figures, with setup at
 +6.1 ps and power at 223.8 mW, are in ``runs/signoff.csv``. The run's
 verdict was FAIL, since the pending list still held rows for checks that
-then passed; the list now holds the misses alone, which stand there. A second full run on the same
-databases, with that list and the ``[[allow]]`` entries, ended::
+then passed; the list now holds the misses alone. A second full run on
+the same databases, with that list and the ``[[allow]]`` entries, ended::
 
     SIGNOFF OPEN tgen_top (not signed off): 23 passed; open: equiv, rtl, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
- The static drop of
-29.6% is far above the engine's 0.35%. In sign-off's voltage map, all
+
+The static drop of 29.6% is far above the engine's 0.35%. In sign-off's voltage map, all
 14,937 instances below 0.67 V lie in the rows of the channels between the
 engines (y = 160 to 180 um across the die, and x = 200 to 220 um beside
 engine 3), so the grid's feed into the channel rows is the suspect, not yet
