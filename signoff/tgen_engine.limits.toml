@@ -41,3 +41,9 @@ min = 256
 [[goal]]
 figure = "bench_max_replay_latency_cycles"
 max = 7
+
+# Outline at the starting utilization of 54%, set at RTL freeze:
+# (cell area with scan flops + macro area) / 0.54, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 15800

@@ -68,3 +68,9 @@ min = 256
 [[goal]]
 figure = "bench_max_replay_latency_cycles"
 max = 7
+
+# L outline around four engines at 54% starting utilization, channels of at
+# most 12 um and the neighbour's notch, set at RTL freeze (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 101400
