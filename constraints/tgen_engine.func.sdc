@@ -41,7 +41,13 @@ set_input_delay {*}$core -min 0 [get_ports rx_*]
 
 # Feeds from the top: reset, script, register access
 set_input_delay {*}$core -max 500 [get_ports {core_rst_n script_valid script_word[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$core -min 0 [get_ports {core_rst_n script_valid script_word[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$core -min 0 [get_ports {script_valid script_word[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+
+# The reset comes from the top's synchronizer register through its reset
+# buffer tree, at least 300 ps after the engine's clock pin at FF on top
+# run 7. With -min 0 the engine put 130 ps of hold buffers on it, which
+# made flat setup from that register miss by 5.3 ps.
+set_input_delay {*}$core -min 100 [get_ports core_rst_n]
 
 # Feeds to the top: script, register access, statistics, events
 set_output_delay {*}$core -max 500 [get_ports {script_taken cfg_rvalid cfg_rdata[*] stat_* evt_*}]

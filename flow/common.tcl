@@ -34,9 +34,6 @@ proc read_parasitics_model {} {
   source $platform/openroad/layer_rc.tcl
 }
 
-# Constraints. A name that matches nothing is a warning to OpenSTA, and an
-# error here.
-
 # Constraints. OpenSTA only warns about a name that matches nothing, and
 # such a constraint stops the flow here.
 proc read_constraints {sdc} {
@@ -48,4 +45,77 @@ proc read_constraints {sdc} {
       error "constraints: $sdc: $line"
     }
   }
+}
+
+proc add_layer_length {name layer length} {
+  upvar $name lengths
+  if {[dict exists $lengths $layer]} {
+    set length [expr {[dict get $lengths $layer] + $length}]
+  }
+  dict set lengths $layer $length
+}
+
+# Clock nets' wire by layer, in um: from the global-route guides, or from the
+# detailed routes once a net has wires
+proc report_clock_layers {report label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lengths {}
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr nets
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+        add_layer_length lengths [[$guide getLayer] getName] $length
+      }
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          add_layer_length lengths [[$shape getTechLayer] getName] \
+            [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
+        }
+      }
+    }
+  }
+  set file [open $report a]
+  puts -nonewline $file "$label: clock wire of $nets nets by layer, um:"
+  foreach layer [lsort [dict keys $lengths]] {
+    puts -nonewline $file [format " %s %.1f" $layer [dict get $lengths $layer]]
+  }
+  puts $file ""
+  close $file
+}
+
+# Clock tree cells, dummy loads included, locked in place; returns them
+proc lock_clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set buffer [string match {[BI][UN][FV]*} [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || $buffer)} {
+        $inst setPlacementStatus LOCKED
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  puts "[llength $cells] clock tree cells held in place"
+  return $cells
 }

@@ -27,6 +27,7 @@ read_extracted_parasitics $corners $final.spef
 set report $final.rpt
 file delete $report
 report_clock_arrival $corners $report
+report_clock_layers $report "detailed routes"
 report_corners $corners $report "flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 

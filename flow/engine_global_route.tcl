@@ -22,8 +22,18 @@ global_route -congestion_report_file $congestion -verbose
 
 estimate_parasitics -global_routing
 report_corners $corners $report "global route"
+report_clock_layers $report "global route"
 
-# Repair on the routes' parasitics; only the nets that moved are rerouted
+# Clock tree cells stay where the tree put them. Incremental routing gives
+# a net that it reroutes no clock layers, and a tree cell moved by
+# legalization takes its nets onto M2 and M3.
+set clock_cells [lock_clock_cells]
+
+# Repair on the routes' parasitics; only the nets that moved are rerouted.
+# The select of the template hold register (108 loads) reached 347 ps of
+# slew at FF after detailed routing while its global route read 146 ps, so
+# high fanout is split here rather than left to the wire.
+set_max_fanout $route_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
@@ -47,6 +57,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# The repairs' incremental routing left clock nets that it rerouted off the
+# clock layers (run 6: guides mostly on M2 and M3), so the detailed router
+# takes the guides of a fresh global route
+global_route -congestion_report_file $congestion
+report_clock_layers $report "final global route"
 
 estimate_parasitics -global_routing
 report_clock_arrival $corners $report

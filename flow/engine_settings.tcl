@@ -60,8 +60,11 @@ set hold_margin 6
 
 # Routing. Repair at global routing keeps margins for what detailed
 # routing takes: extracted slew came out up to 10% above the routes'
-# estimate, and hold 2 ps below it.
+# estimate. Hold at FF fell by 5 to 7 ps from the global routes to
+# extraction (run 6 and the fanout trial), and flat timing at the top reads
+# it 4 to 6 ps worse again, so the repair aims 16 ps above zero.
 set global_route_adjustment 0.25
 set route_slew_margin 20
-set route_hold_margin 10
+set route_hold_margin 16
+set route_max_fanout 40
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -69,8 +69,15 @@ input_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["core_rst_n", "script_valid", "script_word*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+name = ["script_valid", "script_word*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+# The reset leaves the top's synchronizer register no earlier than 100 ps
+# after the engine's mean clock (plan, port budgets)
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.1, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
