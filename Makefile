@@ -195,3 +195,4 @@ include flow/gatesim.mk
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs
+include flow/release.mk

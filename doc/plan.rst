@@ -450,7 +450,15 @@ AXI4-Lite                  900 ps input and output delay on  no engine port     
 
 The last column is the period less the budget and the 30 ps of setup
 uncertainty, for example 1000 - 600 - 30 = 370 ps from the clock to the
-engine's TX pin. The minimum input and output delays are 0 ps everywhere.
+engine's TX pin. The minimum input and output delays are 0 ps everywhere
+except on the engine's ``core_rst_n``, whose minimum input delay is 100 ps.
+The reset leaves the top's synchronizer register and passes the top's reset
+buffer tree, and on top run 7 it reached each engine pin at least 300 ps
+after that engine's clock pin at FF. With a minimum of 0 the engine put about
+130 ps of hold buffers on the pin, and flat timing of run 7 missed setup by
+5.3 ps from the synchronizer into engine 1's reset register through them.
+The top meets the 100 ps through the engine's timing model, which carries
+the hold requirement at the pin.
 
 As sign-off counts them, port budgets run from the mean clock arrival at the
 level's registers, and clock insertion is not charged to them. The engine's
@@ -636,20 +644,89 @@ other 74.2 um.
 Instance count
 ~~~~~~~~~~~~~~
 
-===================  ========  ==============================  ===============================
-Level                Planned   Synthesis, 22 December          Placement, 22 December
-===================  ========  ==============================  ===============================
-engine, each         23,000    26,515                          27,919 cells
-top, own logic       16,000    26,231                          28,879 cells
-design               108,000   132,291                         140,555 cells
-===================  ========  ==============================  ===============================
+The first plan allowed about 23,000 instances for each engine and 16,000 for
+the top's own logic, 108,000 in the design. The synthesis from which engine
+back-end run 6 and top run 7 were built, with ``FIELD_EDITORS`` = 2, gives
+more, and the planned size is corrected to it:
 
-The design is 22% above the planned 108,000 at synthesis and 30% above it
-after placement, with the hold buffers, the clock trees and the scan stitching
-still to come. The top is the tighter level, with its placement 3,121 cells
-under the sign-off ceiling of 32,000. The planned size is corrected from
-these counts, and again after the first clock tree, without padding or cutting
-function.
+==============  ========  ==========================================  ==================
+Level           Planned   Corrected, at synthesis                     ``cells`` in
+                                                                      sign-off
+==============  ========  ==========================================  ==================
+engine, each    23,000    24,726 (24,721 cells and 5 SRAMs)           46,000
+top, own logic  16,000    23,660 (23,657 cells and 3 SRAMs)           32,000
+design          108,000   122,564 (122,541 cells and 23 SRAMs)
+==============  ========  ==========================================  ==================
+
+Sign-off's size check takes the synthesized netlist, which may hold at most
+1.5 times the ``cells`` setting of its level (twice the first plan's
+figure). Both levels pass it with room.
+
+The units are counted in a second synthesis of the same RTL that keeps the
+module hierarchy (``read_slang --keep-hierarchy``, otherwise the flow's
+script). The flat netlist names a flop after the net it drives, which for a
+unit's output register is the parent's net, so 1,658 of the engine's flops
+carry no unit in their name (the 256 TX data flops of the output stage, for
+example). Without the optimization across module boundaries, the
+hierarchical run has 659 instances more than the flat one for the engine and
+1,144 more for the top. The counts include the flops, clock gates and SRAMs
+of each unit.
+
+================================================  ==================  =========  =====  =====
+Engine unit                                       Instance            Instances  Flops  SRAMs
+================================================  ==================  =========  =====  =====
+I1 to I5: template store, hold register, field    ``u_datapath``      8,010      1,751  1
+editors, PRBS31, CRC-32, seven clock gates
+Replay store, window entries and read path        ``u_replay``        4,783      1,082  4
+I0: prefetch FIFO, VC slots, credits, token       ``u_issue``         4,648      742
+bucket, round robin
+Register window and template staging              ``u_regs``          4,273      857
+Output stage O and skid entry                     ``u_output``        1,931      549
+Event queue and protocol-error backlog            ``u_events``        936        164
+ACK, NAK and sequence numbers                     ``u_returns``       531        35
+Pin registers                                     ``tgen_engine``     273        117
+Total, hierarchical run                                               25,385     5,297  5
+Total, flat netlist                                                   24,726     5,293  5
+================================================  ==================  =========  =====  =====
+
+================================================  ==================  =========  =====  =====
+Top unit                                          Instance            Instances  Flops  SRAMs
+================================================  ==================  =========  =====  =====
+28 statistics counters and the timestamp, 64      ``u_statistics``    13,170     2,368
+bits each in 16-bit segments
+Event log, its five queues and drop counters      ``u_event_log``     5,866      1,236  2
+Sequencers and script store with SEC-DED          ``u_sequencer``     3,999      760    1
+Engine windows                                    ``u_cfg_access``    905        297
+Register file                                     ``u_regfile``       434        95
+AXI4-Lite slave                                   ``u_axi_slave``     420        108
+Core and AXI reset synchronizers                  ``tgen_sync``       8          4
+Total, hierarchical run, without the engines                          24,804     4,868  3
+Total, flat netlist, without the engines                              23,660     4,856  3
+================================================  ==================  =========  =====  =====
+
+The statistics are over half of the top. Each of the 29 counters takes 368
+instances, of which 67 are flops (the 64 bits and the all-ones flags of its
+three lower segments).
+
+Placement adds the fanout trees of ``scan_en`` and the resets at both
+levels, in the engine a buffer at each port in use and the trees of the
+stage enables, and at the top 44 tie cells and the 16 lockup latches of its
+scan chains. The clock trees and the hold buffers come after it
+(2,396 hold buffers in engine run 6 after the tree, 4,024 in top run 7 at the
+end). The counts below are of standard cells, without taps, end caps, fill
+and macros, read from each run's database after its place stage and from
+its final database.
+
+==============  =============  ==========  ==========  ========================
+Level           Synthesis      Placement   Final       Run
+==============  =============  ==========  ==========  ========================
+engine, each    24,721         26,078      30,695      engine back-end run 6
+top, own logic  23,657         26,211      31,386      top run 7
+design          122,541        130,523     154,166
+==============  =============  ==========  ==========  ========================
+
+The hold buffers are the largest growth after synthesis, 13% of the top's
+final cells and 8% of the engine's.
 
 Power
 -----
