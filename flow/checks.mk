@@ -7,11 +7,12 @@ CHECK_ENGINE_NETLIST ?= $(ENGINE)/final.v
 CHECK_ENGINE_SPEF ?= $(ENGINE)/final.spef
 CHECK_TOP_ODB ?= $(BUILD)/tgen_top/final.odb
 CHECK_TOP_NETLIST ?= $(BUILD)/tgen_top/final.v
-CHECK_TOP_SPEF ?= $(BUILD)/tgen_top/final.{corner}.spef
+CHECK_TOP_SPEF ?= $(BUILD)/tgen_top/views/tgen_top_{corner}.spef
 STA := taskset -c $(CPUS) sta -no_init -exit
 
 .PHONY: checks check-engine-layout check-top-layout check-top-notch flat-timing checks-fail \
-  check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails
+  check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails \
+  hold-buffers hold-buffers-engine hold-buffers-top hold-buffers-fails
 
 checks: check-engine-layout check-top-layout check-top-notch flat-timing
 
@@ -33,10 +34,11 @@ check-top-notch:
 	INPUT=$(CHECK_TOP_ODB) $(OPENROAD) flow/check_top_notch.tcl 2>&1 \
 	  | tee $(CHECKS)/top_notch.log | grep "^PASS\|^FAIL\|^check_\|rror"
 
-# Flat timing, one session for each mode and corner: setup at SS, hold at
-# SS and FF. Each session takes about 2.3 GB, so run them with -j3 at most.
-# A per-corner SPEF is named with {corner} in its path.
-FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+# Flat timing, one session for each mode and corner, setup and hold at
+# SS, TT and FF. Each session takes about 2.3 GB, so run them with -j3 at
+# most. A per-corner SPEF is named with {corner} in its path; the top's
+# views hold one for each corner.
+FLAT_SESSIONS := func-SS func-TT func-FF shift-SS shift-TT shift-FF
 .PHONY: $(FLAT_SESSIONS:%=flat-timing-%)
 
 $(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
@@ -61,7 +63,8 @@ flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
 
 # Bad inputs, each derived from a good final database. A target passes only
 # when the check fails on its input, for the planted reason.
-checks-fail: check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails
+checks-fail: check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails \
+  hold-buffers-fails
 
 check-engine-layout-fails:
 	@mkdir -p $(CHECKS)/cases
@@ -113,9 +116,11 @@ check-top-notch-fails: check-top-layout-fails
 	@grep "^FAIL channel engine 0 to engine 1" $(CHECKS)/cases/top_engine_moved.notch.log
 	@echo "check-top-notch-fails: the check fails on a wire in the notch and on a 20 um channel, as it must"
 
-# Flat timing must fail on an engine netlist that does not link, and on the
+# Flat timing must fail on an engine netlist that does not link, on the
 # engines' parasitics with every capacitance twenty times larger (functional
-# mode at SS only, since the heavier nets fail setup there first)
+# mode at SS only, since the heavier nets fail setup there first), on a top
+# SPEF cut short before a D_NET (which OpenSTA reads without a word) and on
+# an engine SPEF that does not parse
 flat-timing-fails:
 	@mkdir -p $(CHECKS)/cases
 	@sed 's/^module tgen_engine\b/module tgen_engine_renamed/' $(CHECK_ENGINE_NETLIST) > $(CHECKS)/cases/engine_renamed.v
@@ -130,4 +135,46 @@ flat-timing-fails:
 	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_heavy.log 2>&1; then \
 	  echo "flat-timing-fails: flat timing passed with the heavy parasitics"; exit 1; fi
 	@grep "^FAIL func SS setup: WNS -" $(CHECKS)/cases/flat_heavy.log
-	@echo "flat-timing-fails: flat timing fails on an unlinked engine and on heavy parasitics, as it must"
+	@awk '/^\*D_NET/ && ++count == 20000 {exit} {print}' $(subst {corner},SS,$(CHECK_TOP_SPEF)) \
+	  > $(CHECKS)/cases/top_truncated.spef
+	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_truncated.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF=$(CHECKS)/cases/top_truncated.spef ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_truncated.log 2>&1; then \
+	  echo "flat-timing-fails: flat timing passed a top SPEF cut short"; exit 1; fi
+	@grep "^FAIL extracted wire on every driven net: top [0-9]* of [0-9]*, engines [0-9]* of [0-9]*, [1-9]" \
+	  $(CHECKS)/cases/flat_truncated.log
+	@{ cat $(subst {corner},SS,$(CHECK_ENGINE_SPEF)); echo '*D_NET ((('; } > $(CHECKS)/cases/engine_garbled.spef
+	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_garbled.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF='$(CHECK_TOP_SPEF)' ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF=$(CHECKS)/cases/engine_garbled.spef \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_garbled.log 2>&1; then \
+	  echo "flat-timing-fails: flat timing passed an engine SPEF that does not parse"; exit 1; fi
+	@grep "^FAIL SPEF read without error or warning: .* [1-9][0-9]* errors .*syntax error" $(CHECKS)/cases/flat_garbled.log
+	@echo "flat-timing-fails: flat timing fails on an unlinked engine, heavy parasitics, a top SPEF cut short and an engine SPEF that does not parse, as it must"
+
+# Hold buffers of each final database by the class of the endpoints that
+# their chains feed, at FF, for the run records
+hold-buffers: hold-buffers-engine hold-buffers-top
+
+hold-buffers-engine:
+	@mkdir -p $(CHECKS)
+	INPUT=$(CHECK_ENGINE_ODB) REPORT=$(CHECKS)/engine_hold_buffers.rpt \
+	  $(OPENROAD) flow/report_hold_buffers.tcl > $(CHECKS)/engine_hold_buffers.log 2>&1
+	@cat $(CHECKS)/engine_hold_buffers.rpt | head -40
+
+hold-buffers-top:
+	@mkdir -p $(CHECKS)
+	INPUT=$(CHECK_TOP_ODB) REPORT=$(CHECKS)/top_hold_buffers.rpt \
+	  $(OPENROAD) flow/report_hold_buffers.tcl > $(CHECKS)/top_hold_buffers.log 2>&1
+	@cat $(CHECKS)/top_hold_buffers.rpt | head -40
+
+# The report must fail on a chain that ends nowhere
+hold-buffers-fails:
+	@mkdir -p $(CHECKS)/cases
+	@INPUT=$(CHECK_ENGINE_ODB) OUTPUT=$(CHECKS)/cases/hold_unloaded.odb \
+	  $(OPENROAD) tests/cases/hold_buffer_unloaded.tcl > $(CHECKS)/cases/hold_unloaded.log 2>&1
+	@cp $(CHECK_ENGINE_SPEF) $(CHECKS)/cases/hold_unloaded.spef
+	@if INPUT=$(CHECKS)/cases/hold_unloaded.odb REPORT=$(CHECKS)/cases/hold_unloaded.rpt \
+	  $(OPENROAD) flow/report_hold_buffers.tcl > $(CHECKS)/cases/hold_report.log 2>&1; then \
+	  echo "hold-buffers-fails: the report passed a chain that ends nowhere"; exit 1; fi
+	@grep -q "ends nowhere" $(CHECKS)/cases/hold_report.log
+	@echo "hold-buffers-fails: the report fails on a chain that ends nowhere, as it must"

@@ -4,6 +4,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+# Four threads, as every tool of the flow runs
+sta::set_thread_count 4
 set passed 0
 set failed 0
 
@@ -26,6 +28,11 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# The first few items of a list, after a space, for a verdict line
+proc first {items} {
+  return [expr {[llength $items] ? " [lrange $items 0 2]" : ""}]
+}
+
 # Liberty of the corner. The SRAMs have a typical view only.
 suppress_msg 1212
 foreach lib [lsort [glob $platform/lib/asap7sc7p5t_*VT_${corner}_*.lib]] {
@@ -36,9 +43,15 @@ foreach lib [lsort [glob $platform/lib/fakeram*.lib]] {
 }
 
 # Netlists. Fill and tap cells have no Liberty and link as empty boxes. Any
-# other missing cell or module stops the check.
-read_verilog $::env(TOP_NETLIST)
-read_verilog $::env(ENGINE_NETLIST)
+# other missing cell or module, and a netlist that is missing or does not
+# parse, stops the check.
+foreach netlist [list $::env(TOP_NETLIST) $::env(ENGINE_NETLIST)] {
+  if {[catch {read_verilog $netlist} error]} {
+    verdict 0 "netlist $netlist reads: $error"
+    puts "flat_timing $mode $corner: stopped, a netlist is missing or does not parse"
+    exit 1
+  }
+}
 sta::redirect_string_begin
 set status [catch {link_design tgen_top} error]
 set messages [sta::redirect_string_end]
@@ -68,24 +81,135 @@ if {$failed > 0} {
   exit 1
 }
 
-# Parasitics: each engine from its own SPEF, the top from its own
-set engine_spef [at_corner $::env(ENGINE_SPEF)]
-foreach engine $engines {
-  read_spef -path $engine $engine_spef
-}
+# Parasitics: the top's SPEF first, then the engine's SPEF once for each
+# instance under its path. A net that crosses an engine's boundary is one
+# net to the timer, named at the top, with one parasitic network: a D_NET
+# read under an engine's path adds the engine's side (from the port on) to
+# the network that the top's D_NET made, while a D_NET read at the top
+# makes its net's network anew. Read the other way round, each of the
+# 1,739 drivers of such nets saw its own side only: the top's long routes
+# to the engine pins, the engines' outputs to the top, and each engine's
+# clock entry timed without their wire delay.
 set top_spef [at_corner $::env(TOP_SPEF)]
-if {$top_spef ne ""} {
-  read_spef $top_spef
+set engine_spef [at_corner $::env(ENGINE_SPEF)]
+set reads [list $top_spef {}]
+foreach engine $engines {
+  lappend reads $engine_spef $engine
 }
+set warnings {}
+set read_errors {}
+set dnets {}
+foreach {spef path} $reads {
+  if {$spef eq "" || ![file readable $spef]} {
+    lappend read_errors "[expr {$path eq "" ? "top" : $path}]: no file '$spef'"
+    continue
+  }
+  if {![dict exists $dnets $spef]} {
+    set file [open $spef]
+    dict set dnets $spef [regexp -all -line {^\*D_NET } [read $file]]
+    close $file
+  }
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  sta::redirect_string_begin
+  set status [catch {read_spef {*}$options $spef} error]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    lappend read_errors "[expr {$path eq "" ? "top" : $path}]: $error"
+  }
+  foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} $messages] {
+    lappend warnings $line
+  }
+}
+set counts [lmap {spef count} $dnets {format "%d D_NETs in %s" $count [file tail $spef]}]
+verdict [expr {[llength $read_errors] == 0 && [llength $warnings] == 0}] \
+  "SPEF read without error or warning: top $top_spef, engines $engine_spef, [join $counts {, }];\
+[llength $read_errors] errors[first $read_errors], [llength $warnings] warnings[first $warnings]"
+if {[llength $read_errors] > 0} {
+  puts "flat_timing $mode $corner: stopped, a SPEF file is missing or does not parse"
+  exit 1
+}
+
+# Every net with a driver and a load, counted once where it crosses a
+# boundary (under its name at the top), must have extracted wire. Each level
+# is counted on its own.
+proc net_pins {net} {
+  set drivers 0
+  set loads 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_hierarchical]} {
+      continue
+    }
+    incr drivers [$pin is_driver]
+    incr loads [$pin is_load]
+  }
+  $iterator finish
+  return [list $drivers $loads]
+}
+set scene [sta::cmd_scene]
+set driven [dict create top 0 engines 0]
+set annotated [dict create top 0 engines 0]
+set bare_nets {}
+foreach net [get_nets -hierarchical *] {
+  if {[$net highest_connected_net] ne $net} {
+    continue
+  }
+  lassign [net_pins $net] drivers loads
+  if {$drivers == 0 || $loads == 0} {
+    continue
+  }
+  set name [get_full_name $net]
+  set level [expr {[lsearch -exact $engines [lindex [split $name /] 0]] >= 0 ? "engines" : "top"}]
+  dict incr driven $level
+  if {[$net wire_capacitance $scene max] > 0} {
+    dict incr annotated $level
+  } else {
+    lappend bare_nets $name
+  }
+}
+verdict [expr {[llength $bare_nets] == 0 && [dict get $driven top] > 0 && [dict get $driven engines] > 0}] \
+  "extracted wire on every driven net: top [dict get $annotated top] of [dict get $driven top],\
+engines [dict get $annotated engines] of [dict get $driven engines], [llength $bare_nets] without[first $bare_nets]"
+
+# The timer's own account, driver by driver. A driver pin without a net (the
+# clock tree's dummy loads) or on a net without a load (unread inputs) has
+# nothing to annotate; any other driver without parasitics, or whose
+# parasitics miss a load, fails.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set bare 0
-set partial 0
+set bare -1
+set partial -1
 regexp {Found (\d+) unannotated drivers} $annotation -> bare
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-verdict [expr {$top_spef ne "" && [regexp {Found \d+ unannotated} $annotation] && $bare == 0 && $partial == 0}] \
-  "parasitics on every net: top [expr {$top_spef eq "" ? "none given" : $top_spef}], engines $engine_spef, $bare drivers without and $partial partly without"
+set unannotated [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation] 1]
+set no_net 0
+set no_load 0
+set loaded {}
+foreach name [split [string trim $unannotated] \n] {
+  set name [string trim $name]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend loaded $name
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin is_top_level_port]} {
+    set net [[$pin term] net]
+  }
+  if {$net eq "NULL"} {
+    incr no_net
+  } elseif {[lindex [net_pins [$net highest_connected_net]] 1] == 0} {
+    incr no_load
+  } else {
+    lappend loaded $name
+  }
+}
+verdict [expr {$bare >= 0 && $partial == 0 && $bare == $no_net + $no_load && [llength $loaded] == 0}] \
+  "parasitics on every driver with a load: $bare drivers without ($no_net without a net, $no_load on a net\
+without a load, [llength $loaded] with loads[first $loaded]), $partial partly without"
 
 # Constraints of the mode, with the clocks propagated through the built trees
 set ::clock_tree_built 1
@@ -105,11 +229,8 @@ verdict [expr {$unmatched == 0}] \
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# Slack: setup at SS, hold at every corner
-set checks {min hold}
-if {$corner eq "SS"} {
-  set checks {max setup min hold}
-}
+# Slack: setup and hold at every corner, as sign-off times each level
+set checks {max setup min hold}
 set file [open $report w]
 puts $file "Flat timing, mode $mode, corner $corner"
 close $file
