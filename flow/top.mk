@@ -8,7 +8,7 @@ TOP_ENGINE_GDS := $(dir $(TOP_ENGINE_VIEWS))final.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-global_route top-route top-eco top-final top-gds top-image top-views \
+.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -25,10 +25,11 @@ endef
 $(eval $(call top_stage,floorplan,floorplan,$(TOP_NETLIST),flow/top_scan.tcl))
 $(eval $(call top_stage,power,pdn,$(TOP)/floorplan.odb,flow/top_bumps.tcl))
 $(eval $(call top_stage,place,place,$(TOP)/power.odb,flow/top_stitch.tcl))
+$(eval $(call top_stage,repair,repair,$(TOP)/place.odb))
 
 # Back end. The stages after placement read every corner's engine view.
 TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS FF,$(TOP_ENGINE_VIEWS)/tgen_engine_$(corner).lib)
-$(eval $(call top_stage,cts,cts,$(TOP)/place.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
 $(eval $(call top_stage,eco,eco,$(TOP)/route.odb))
@@ -39,6 +40,7 @@ top-pdn: $(TOP)/power.odb
 	@tail -n +2 signoff/tgen_top.bumps.toml | cmp -s - $(TOP)/bumps.toml.txt || \
 	  { echo "top-pdn: signoff/tgen_top.bumps.toml differs from $(TOP)/bumps.toml.txt, which the power grid wrote"; exit 1; }
 top-place: $(TOP)/place.odb
+top-repair: $(TOP)/repair.odb
 top-cts: $(TOP)/cts.odb
 top-global_route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb

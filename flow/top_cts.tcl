@@ -103,22 +103,52 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Each lockup latch on the leaf net of its own clock's tree whose driver
-# lies nearest
-foreach {branch port} {core core_clk axi axi_clk} {
-  dict set leaves $port {}
-  foreach net [tree_nets [[[dict get $roots $branch] findITerm Y] getNet]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [[$net getFirstOutput] getAvgXY] found x y
-        dict lappend leaves $port [list $net $x $y]
-        break
+# Tree nets that feed further tree buffers. A dummy load drives nothing.
+proc feeds_tree {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [llength [$next getITerms]] > 1} {
+        return 1
       }
     }
   }
+  return 0
 }
-set latches 0
-foreach {pin port} $latch_pins {
+
+# Leaf nets of each register tree, and the registers left on a branch net.
+# The tree builder gives a cluster of one sink no leaf buffer: in run 7
+# u_event_log.event_valid[1]_reg hung on a 141 um branch net, which the
+# router then took for a leaf and put half on M2 and M3, and its clock pin
+# saw 173 ps of slew at TT.
+set strays {}
+foreach {branch port} {core core_clk axi axi_clk} {
+  dict set leaves $port {}
+  foreach net [tree_nets [[[dict get $roots $branch] findITerm Y] getNet]] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    if {[feeds_tree $net]} {
+      foreach iterm $sinks {
+        lappend strays $iterm $port
+      }
+    } else {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      dict lappend leaves $port [list $net $x $y]
+    }
+  }
+}
+
+# The leaf net of a clock whose driver lies nearest to a pin
+proc nearest_leaf {pin port} {
+  global leaves
   lassign [[$pin getInst] getLocation] pin_x pin_y
   set best ""
   foreach leaf [dict get $leaves $port] {
@@ -129,10 +159,21 @@ foreach {pin port} $latch_pins {
       set chosen $net
     }
   }
-  $pin connect $chosen
+  return $chosen
+}
+
+set latches 0
+foreach {pin port} $latch_pins {
+  $pin connect [nearest_leaf $pin $port]
   incr latches
 }
 puts "cts: $latches lockup latches on the register trees"
+
+foreach {pin port} $strays {
+  $pin disconnect
+  $pin connect [nearest_leaf $pin $port]
+}
+puts "cts: [expr {[llength $strays] / 2}] registers moved from branch nets to leaves"
 
 # Latest arrival at SS of a pin, and the mean over some pins with parasitics
 # estimated afresh, in ps
@@ -278,7 +319,7 @@ report_corners $corners $report "tree"
 # Setup, then hold at both corners, twice, since legalization moves the
 # tree's cells too. Hold buffers are LVT, since SLVT would only take more of
 # them.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_lockup_hold $hold_margin BUFx2_ASAP7_75t_L -placement
 legalize
 estimate_parasitics -placement

@@ -35,6 +35,7 @@ foreach corner $corners {
 set report $final.rpt
 file delete $report
 report_clock_arrival $corners $report
+report_clock_layers $report "detailed routes"
 report_corners $corners $report "flow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 

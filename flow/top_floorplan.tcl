@@ -160,8 +160,11 @@ set west_ports [port_names {s_axi_* core_clk axi_clk core_rst_n axi_rst_n scan_e
 set lower_engine_top [expr {$engine_bottom + $engine_height}]
 set_io_pin_constraint -pin_names $west_ports -region left:$engine_bottom-$lower_engine_top
 
-# Returns on the east edge of the lower leg
-set_io_pin_constraint -pin_names [port_names rx*] -region right:$core_bottom-$core_notch_y
+# Returns on the east edge of the lower leg, kept a pin channel below the
+# notch: in run 7 the top rx1_nak pins ran along the notch's lower edge, and
+# the router's last violations sat at that corner
+set_io_pin_constraint -pin_names [port_names rx*] \
+  -region right:$core_bottom-[expr {$core_notch_y - $pin_channel}]
 
 # TX, one span of the south edge for each link. The lower engine's link sits
 # under that engine's TX pins, and the upper engine's bus comes down beside

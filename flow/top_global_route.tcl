@@ -9,6 +9,13 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 read_parasitics_model
+
+# Slew repaired to 170 ps rather than the library's 320. Extraction of run 7
+# read the long single-load feeds in the channels up to 1.8 times the
+# estimate of their global routes, from neighbouring bus wires, and 23 pins
+# reached 321 to 375 ps at SS; the repair's slew margin never reached them.
+# The limit also covers the engines' input pins, whose view has none.
+set_max_transition 170 [current_design]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
 
@@ -21,7 +28,10 @@ file delete $report
 # at 25%: it keeps its whole capacity, as does M7.
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_report_file $congestion -verbose
+# Few congestion iterations a round: the router drops a congested net's
+# non-default rule only after a round fails, and in a trial of run 8 the
+# first global route took 52 minutes with 50 a round
+global_route -congestion_iterations 5 -congestion_report_file $congestion -verbose
 
 estimate_parasitics -global_routing
 report_corners $corners $report "global route"
@@ -30,31 +40,22 @@ report_corners $corners $report "global route"
 # Incremental routing gives a net that it reroutes no clock layers: in run 7
 # a dummy load moved by 0.3 um in legalization, and its net (174 um from
 # driver to far load) went from M5 to M7 onto M2 and M3, 143 ps later at FF.
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set buffer [string match {[BI][UN][FV]*} [[$inst getMaster] getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || $buffer)} {
-      $inst setPlacementStatus LOCKED
-      lappend clock_cells $inst
-      break
-    }
-  }
-}
-puts "global_route: [llength $clock_cells] clock tree cells held in place"
+report_clock_layers $report "global route"
+set clock_cells [lock_clock_cells]
 
-# Repair on the routes' parasitics; only the nets that moved are rerouted
-repair_design -slew_margin $route_slew_margin
+# Repair on the routes' parasitics; only the nets that moved are rerouted.
+# Incremental routing starts before each repair, so that it hears of every
+# net that the repair makes: started after a repair that had added 2,387
+# buffers, it crashed in legalization, in its callback for dirty nets
+# (trial of run 8).
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_lockup_hold $route_hold_margin BUFx2_ASAP7_75t_L -global_routing
 
 # Hold at both corners, in LVT buffers. In run 6 this repair had not ended
@@ -65,20 +66,27 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # Slew once more, for the nets rerouted around the hold buffers
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
+
+# The detailed router takes the guides of a fresh global route, so that no
+# clock net keeps a route that the repairs' incremental routing gave it
+# without its layers
+set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
+set_global_routing_layer_adjustment M6-M7 0
+global_route -congestion_iterations 5 -congestion_report_file $congestion
+report_clock_layers $report "final global route"
 
 estimate_parasitics -global_routing
 report_clock_arrival $corners $report

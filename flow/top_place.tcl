@@ -1,4 +1,4 @@
-# tgen_top placement: global placement, repair, detailed placement
+# tgen_top global placement and scan stitching
 source flow/common.tcl
 source flow/top_settings.tcl
 
@@ -32,35 +32,7 @@ if {$scan_stitch ne ""} {
   estimate_parasitics -placement
 }
 
-# Repair
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 20
-estimate_parasitics -placement
-
-# Detailed placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# Reports at SS with ideal clocks: the flow's constraints, then the
-# functional mode, in which scan_en and test_mode are held at 0
-set report [file rootname $::env(OUTPUT)].rpt
-report_worst_slack -max -digits 1 > $report
-report_tns -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 5 -format full -digits 1 >> $report
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set file [open $report a]
-puts $file "\nFunctional mode"
-close $file
-report_worst_slack -max -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_checks -path_delay max -group_path_count 5 -format full -digits 1 >> $report
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_design_area
-
+# The repairs run in a session of their own: after stitching in the same
+# session repair_design crashed (a segmentation fault in its driver loop),
+# and it ran cleanly on the stitched database read afresh.
 write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-write_verilog [file rootname $::env(OUTPUT)].v

@@ -45,7 +45,7 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Placement and repair
 set routing_layers M2-M7
-set clock_routing_layers M4-M7
+set clock_routing_layers M6-M7
 set placement_density 0.6
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
@@ -58,9 +58,17 @@ set dont_use {
 # they were 507.7 and 518.0, with M5's 528.6 and 517.7, with M4's 548.0 and
 # 519.2. The core tree came out 46 ps late, and its hold repair at the tree
 # stage missed the crossings from axi_clk at FF by up to 42 ps.
+# Run 7 routed the tree on M4 to M7 as estimated at M4, and its long
+# branch nets, which run in the channels beside the engines, went partly
+# onto M2 in detailed routing where M4 was full: leaf inputs behind them
+# came up to 16 ps later after extraction than on the global routes while
+# the rest came 20 to 30 ps earlier, and hold missed by up to 43 ps. The
+# branch nets now take M6 and M7 only (global routing gives the layer range
+# to nets that drive buffers, not to the leaf nets), above the channels'
+# signal traffic, and the tree is estimated at M6.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_wire_layer M4
+set clock_wire_layer M6
 
 # SRAM clocks, in ps and um. The SRAMs are clocked ahead of the registers'
 # mean, so that their inputs' 50 ps of hold takes few buffers, on a tree net

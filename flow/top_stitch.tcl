@@ -1,6 +1,6 @@
 # tgen_top scan chains, sourced after global placement. Each chain runs from
-# scan_in through the four engines in link order to scan_out, and the top's
-# own flops are cut into the five gaps of each chain by location.
+# scan_in through the four engines in link order, then through the top's own
+# flops by location to scan_out.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,6 +85,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$net eq "NULL"} {
       error "stitch: gap $gap of chain $chain has no net at its source"
     }
+    if {$gap < $gaps - 1} {
+      dict set ends $chain $gap [list $source $from $sink $to $net]
+      continue
+    }
     if {[$sink getNet] ne $net} {
       unbuffer $sink $net
     }
@@ -95,16 +99,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
-# Each flop goes to the gap whose detour it lengthens least, taken between
-# the mean ends of the eight chains
+# Every flop goes to the last gap, between engine 3 and scan_out. A flop
+# cut into an earlier gap rewires an engine's scan input, which equivalence
+# with the RTL cannot name as inserted (run 7: 28 such pins), so the engines
+# stay chained as the RTL joins them and the top's flops end each chain.
+set last [expr {$gaps - 1}]
 for {set gap 0} {$gap < $gaps} {incr gap} {
-  set sum {0 0 0 0}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [dict get $ends $chain $gap] source from sink to
-    set sum [lmap total $sum value [concat $from $to] {expr {$total + $value}}]
-  }
-  set mean [lmap total $sum {expr {$total / $scan_chains}}]
-  dict set gap_ends $gap [list [lrange $mean 0 1] [lrange $mean 2 3]]
   dict set members $gap {}
 }
 set count 0
@@ -115,17 +115,7 @@ foreach inst [$block getInsts] {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
     error "stitch: [$inst getName] already has its scan input connected"
   }
-  set place [centre $inst]
-  set best ""
-  dict for {gap pair} $gap_ends {
-    lassign $pair from to
-    set detour [expr {[distance $from $place] + [distance $place $to] - [distance $from $to]}]
-    if {$best eq "" || $detour < $best} {
-      set best $detour
-      set chosen $gap
-    }
-  }
-  dict lappend members $chosen [list $inst {*}$place [clock_of $inst]]
+  dict lappend members $last [list $inst {*}[centre $inst] [clock_of $inst]]
   incr count
 }
 
@@ -231,12 +221,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   for {set gap 0} {$gap < $gaps} {incr gap} {
     lassign [dict get $ends $chain $gap] source from sink to net
     set part [dict get $members $gap $chain]
-    if {![llength $part]} {
-      continue
-    }
     if {$gap > 0} {
       puts $order "$chain $position [[lindex $engines [expr {$gap - 1}]] getName]"
       incr position
+    }
+    if {![llength $part]} {
+      continue
     }
 
     # Body: the net from the gap's source into the first SI, each QN into
