@@ -18,18 +18,18 @@ tgen_engine,bench_template_data_read_cycles,15
 tgen_engine,bench_template_read_cycles,17
 tgen_engine,bench_template_write_cycles,15
 tgen_engine,bench_unmapped_cycles,7
-tgen_engine,cell_area_um2,4580.41
+tgen_engine,cell_area_um2,4817.17
 tgen_engine,core_area_um2,15225.2
 tgen_engine,die_area_um2,15781.3
 tgen_engine,excepted_endpoints,0
 tgen_engine,exceptions,2
-tgen_engine,hold_slack_ns,0.002106
+tgen_engine,hold_slack_ns,0.004744
 tgen_engine,period_ns,1
-tgen_engine,power_mw,46.1744
-tgen_engine,setup_slack_ns,0.007085
+tgen_engine,power_mw,46.6811
+tgen_engine,setup_slack_ns,0.000509
 tgen_engine,synth_cells,24721
 tgen_engine,timed_endpoints,22996
-tgen_engine,wire_length_um,205448
+tgen_engine,wire_length_um,208973
 tgen_top,bench_engine_read_cycles,15
 tgen_top,bench_engine_write_cycles,15
 tgen_top,bench_event_log_read_cycles,13
