@@ -225,6 +225,7 @@ module tgen_tb;
     bit [11:0] seq;
     bit replay;
     int vc;
+    bit [255:0] data;
   } take_t;
 
   // Where a trigger's sequence number is counted from
@@ -252,6 +253,8 @@ module tgen_tb;
     pending_credit_t pending [$];
     take_t takes [$];   // new flits only
     longint edges [$];
+    take_t replayed [$];
+    bit [255:0] first_sent [bit [11:0]];
   endclass
 
   LinkQueues queue [LINKS];
@@ -279,6 +282,9 @@ module tgen_tb;
   longint new_takes [LINKS];
   longint replay_takes [LINKS];
   bit record_takes [LINKS];
+  // Port left unchecked by the model, for a scenario that checks it itself
+  bit unwatched [LINKS];
+  bit record_replays [LINKS];
   bit returns_during_reset;
 
   // Reset bookkeeping, in core edges
@@ -328,6 +334,10 @@ module tgen_tb;
     queue[l].takes.delete();
     record_takes[l] = 0;
     queue[l].edges.delete();
+    unwatched[l] = 0;
+    record_replays[l] = 0;
+    queue[l].replayed.delete();
+    queue[l].first_sent.delete();
   endfunction
 
   initial begin
@@ -559,7 +569,7 @@ module tgen_tb;
       s.ack = rx_ack[l];
       s.nak_valid = rx_nak_valid[l];
       s.nak = rx_nak[l];
-      chip.link[l].sample(s, in_reset, blur);
+      chip.link[l].sample(s, in_reset, blur || unwatched[l]);
       if (!in_reset && !blur && s.valid && s.ready) note_take(l, s);
     end
 
@@ -602,6 +612,11 @@ module tgen_tb;
     item.seq = s.seq;
     item.replay = s.replay;
     item.vc = int'(s.vc);
+    item.data = s.data;
+    if (record_replays[l]) begin
+      if (s.replay) queue[l].replayed.push_back(item);
+      else queue[l].first_sent[s.seq] = s.data;
+    end
     if (!s.replay) begin
       queue[l].takes.push_back(item);
       if (queue[l].takes.size() > 64) void'(queue[l].takes.pop_front());
@@ -3041,6 +3056,118 @@ module tgen_tb;
     reg_write(engine(l, E_RATE), 32'h0001_0000);
   endtask
 
+  // A SEQ write while a replay runs on a disabled engine. Landing in the
+  // cycle after the last read of the range, it moves the end of the range
+  // while the read register holds the last word, and a one-cycle stall two
+  // cycles later makes the output register take the word that follows without
+  // a read advance. The interface does not say how such a replay ends, so
+  // the model leaves the port to this scenario from the NAK until the port is
+  // quiet, and the scenario checks the replayed numbers and data itself. The
+  // NAK is swept against the write, since the write's latency to the engine
+  // is not specified.
+  localparam int RENUMBER_OFFSETS = 24;
+  localparam int RENUMBER_SCRIPT = 800;
+  // SEQ is written this far past the next number, so that a replay carried
+  // past its range goes on after the take without a read advance
+  localparam int RENUMBER_AHEAD = 3;
+
+  task automatic renumber_once(int length, int offset, ref int replays, ref int extended);
+    bit [11:0] newest;
+    bit [11:0] first;
+    bit [11:0] renumbered;
+    bit [11:0] expected;
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint start;
+    longint dip_edge;
+    int span;
+
+    enable_link(0, 1);
+    seq_run(0, RENUMBER_SCRIPT + (length == 1 ? 0 : 1), RENUMBER_SCRIPT + (length == 1 ? 0 : 1), 1);
+    wait_takes(0, length, 2000);
+    cycles(12);
+    enable_link(0, 0);
+    newest = seq_add(chip.link[0].next_seq, -1);
+    first = seq_add(newest, 1 - length);
+    renumbered = seq_add(newest, 1 + RENUMBER_AHEAD);
+
+    // NAK, stall and SEQ write, all from one AXI edge
+    queue[0].replayed.delete();
+    unwatched[0] = 1;
+    do @(posedge scenario_strobe); while (!axi_clk);
+    push_nak(0, offset, K_LITERAL, int'(first));
+    dip_edge = longint'(edge_count) + 1 + offset + length + 4;
+    for (longint e = longint'(edge_count) + 1; e < dip_edge; e++) queue[0].ready.push_back(1);
+    queue[0].ready.push_back(0);
+    reg_write(engine(0, E_SEQ), 32'(renumbered));
+
+    start = edge_count;
+    do begin
+      raw_read(engine(0, E_STATUS), status, resp);
+      if (longint'(edge_count) - start > 600) begin
+        fail($sformatf("replay_tail: replay with SEQ written at NAK offset %0d still running after 600 cycles", offset));
+        break;
+      end
+    end while (status[16] || tx_valid[0] || queue[0].naks.size() > 0 || queue[0].ready.size() > 0);
+    cycles(4);
+    unwatched[0] = 0;
+
+    // The replay runs in order from the NAK through the newest flit sent and
+    // at most to the number before the one written, with nothing repeated.
+    // Entries past the range hold older flits, so only the range's data is
+    // compared.
+    if (queue[0].replayed.size() == 0) return;
+    replays++;
+    expected = first;
+    foreach (queue[0].replayed[i]) begin
+      take_t item = queue[0].replayed[i];
+      checks++;
+      if (item.seq != expected) begin
+        fail($sformatf("replay_tail: replayed flit %0d after SEQ %0d was written (NAK offset %0d), expected %0d",
+                       item.seq, renumbered, offset, expected));
+        return;
+      end
+      if (seq_distance(first, item.seq) < length && item.data != queue[0].first_sent[item.seq])
+        fail($sformatf("replay_tail: replayed flit %0d differs from the first send (NAK offset %0d)", item.seq, offset));
+      expected = seq_add(expected, 1);
+    end
+    span = seq_distance(first, queue[0].replayed[$].seq) + 1;
+    checks++;
+    if (span < length || span > length + RENUMBER_AHEAD)
+      fail($sformatf("replay_tail: %0d flits replayed from %0d for a range of %0d and SEQ %0d (NAK offset %0d)",
+                     span, first, length, renumbered, offset));
+    if (span > length) extended++;
+  endtask
+
+  task automatic replay_renumber();
+    bit [31:0] words [$];
+    int replays = 0;
+    int extended = 0;
+    configure_link(0, 12'(random32()), 200, 2);
+    partner_traffic(0);
+    auto_ack[0] = 0;
+    record_replays[0] = 1;
+    words.push_back(burst_word(2, 1, 6'h1, 0, 1));
+    words.push_back(burst_word(5, 0, 6'h2, 1, 3));
+    write_script(RENUMBER_SCRIPT, words);
+    for (int offset = 0; offset < RENUMBER_OFFSETS; offset++) begin
+      renumber_once(1, offset, replays, extended);
+      renumber_once(3, offset, replays, extended);
+    end
+    record_replays[0] = 0;
+    $display("BENCH NOTE replay_tail: SEQ written during %0d replays, %0d of them ran past the range", replays, extended);
+    checks++;
+    if (replays == 0) fail("replay_tail: no replay ran while SEQ was written");
+
+    // The engine's statistics and events now hold returns that the model did
+    // not see, so a core reset sets both back to their reset values
+    partner_defaults(0);
+    core_reset_assert(0.5);
+    cycles(16);
+    core_reset_release(0.5);
+    cycles(12);
+  endtask
+
   task automatic test_replay_tail();
     $display("BENCH NOTE test replay_tail");
     for (int l = 0; l < LINKS; l++) begin
@@ -3056,6 +3183,7 @@ module tgen_tb;
     join
     quiesce_all(6000);
     check_events(32);
+    replay_renumber();
   endtask
 
   // Template commits and reads while the PHY stalls with a flit on the port,
