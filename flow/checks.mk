@@ -159,13 +159,13 @@ hold-buffers-engine:
 	@mkdir -p $(CHECKS)
 	INPUT=$(CHECK_ENGINE_ODB) REPORT=$(CHECKS)/engine_hold_buffers.rpt \
 	  $(OPENROAD) flow/report_hold_buffers.tcl > $(CHECKS)/engine_hold_buffers.log 2>&1
-	@cat $(CHECKS)/engine_hold_buffers.rpt | head -40
+	@head -n 12 $(CHECKS)/engine_hold_buffers.rpt
 
 hold-buffers-top:
 	@mkdir -p $(CHECKS)
 	INPUT=$(CHECK_TOP_ODB) REPORT=$(CHECKS)/top_hold_buffers.rpt \
 	  $(OPENROAD) flow/report_hold_buffers.tcl > $(CHECKS)/top_hold_buffers.log 2>&1
-	@cat $(CHECKS)/top_hold_buffers.rpt | head -40
+	@head -n 12 $(CHECKS)/top_hold_buffers.rpt
 
 # The report must fail on a chain that ends nowhere
 hold-buffers-fails:

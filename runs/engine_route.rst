@@ -123,3 +123,87 @@ Cells, final                         30,695               30,910
 The trial is not sign-off's figure, and is not in the flow yet: new engine
 views would rebuild the top from its floorplan, and top run 7 was already
 built on those of run 6.
+
+Back-end run 7
+--------------
+
+Run 7 (commits a7996c6 to 2b4df88) brings four changes into the flow,
+from the floorplan up:
+
+- a fanout limit of 40 ahead of the first repair at global routing, as in
+  the trial above (147 buffers in 118 nets);
+- the tree's 1,057 cells locked through the repairs at global routing, and
+  a fresh global route at the end of that stage, so that the detailed
+  router takes guides that no incremental reroute has made;
+- hold repair at global routing aimed 16 ps above zero (10 before), from
+  the 5 to 7 ps that hold at FF lost between the global routes and
+  extraction in run 6 and the trial;
+- a minimum input delay of 100 ps on ``core_rst_n`` (0 before), on which
+  the engine had put about 130 ps of hold buffers (plan, timing budgets).
+
+The first detailed routing of run 7 ended with one violation, which 60
+passes left in place::
+
+    violation type: Short
+      srcs: net:flit5\[152\] inst:u_replay.g_slice\[2\].u_store.u_macro
+      bbox = (67.2370, 43.2960) - (67.2400, 43.3200) on Layer M4
+
+The router had dropped a VIA45 onto the SRAM's ``wd_in[24]`` pin, 24 nm
+wide at the macro's east edge, and the via's M4 enclosure
+(67.237 to 67.283 um) reached 3 nm past the pin into the macro's
+obstruction. Limiting vias in pins to M1 left the same short at the same
+place. The route stage now keeps M5 off each of the 1,077 M4 signal pins of
+the five SRAMs (0.05 um around the pin), so that the pins are met on M4
+from outside the macro, and the rerun routed with 0 violations (7 passes,
+44 min 45 s on 8 threads).
+
+==========================================  ==================  ==================
+Figure                                      Run 6               Run 7
+==========================================  ==================  ==================
+Setup / hold SS / hold FF, global routes,   -2.4 / +16.5 /      -13.7 / +22.9 /
+after repair                                +7.8 ps             +11.5 ps
+Setup SS / hold SS / hold FF, extracted     +15.5 / +10.5 /     +8.9 / +8.0 /
+(final stage)                               +0.8 ps             -0.8 ps (1 endpoint)
+Hold buffers, final (report at FF)          3,514               6,345
+  of which on scan inputs                   2,454               5,376
+Slew over 320 ps                            48 pins             none
+SLVT                                        0.8%                1.1%
+==========================================  ==================  ==================
+
+The worst setup path at global routing is ``scan_en`` into the scan-enable
+pins, which the flow's constraints time at 1 GHz; sign-off times
+``scan_en`` in shift mode at 10 ns. Hold at FF fell by 12.3 ps from the
+global routes to the final stage's extraction, more than the 5 to 7 ps of
+run 6, and the 16 ps aim nearly doubled the hold buffers, almost all on
+scan inputs (2,763 of the SI buffers are more than their ends need at FF).
+The cause of that class, chains that alternate between a clock gate's
+flops and ungated flops, is listed in the top's record and not yet removed.
+
+The clock nets on the guides and after routing (um)::
+
+    first global route   M1 3714.7  M2 8982.6  M3 6054.0  M4 3274.7  M5 2833.6
+    final global route   M1 3714.7  M2 8950.1  M3 6060.8  M4 3282.2  M5 2853.0
+    detailed routes                 M2 3517.1  M3 4091.7  M4 2359.9  M5 2414.0
+
+The guides on M1 to M3 are mostly the pins' access and the leaf nets,
+which global routing does not hold to the clock layers. At the SRAM clock
+pins the extracted arrival came 49 to 58 ps earlier at SS than on the
+global routes (``u_replay.g_slice[0]``: 290.2 against 231.8 ps).
+
+Sign-off of run 7 (``signoff run signoff/tgen_engine.toml --record``):
+every check passed, and the one failure was the pending row for the slew,
+which no longer failed; the row was removed and the run repeated (below).
+Setup +0.5 ps and hold +4.7 ps over SS, TT and FF in both modes, power
+46.7 mW, die 15,781 um2 against the goal of 15,800 um2.
+
+The repeated run (``signoff run signoff/tgen_engine.toml``, no pending row
+for the engine) ends::
+
+    SIGNOFF PASS tgen_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The final stage's own reading of hold at FF (-0.8 ps on one endpoint) and
+sign-off's (+4.7 ps) differ, since the final stage times the flow's merged
+constraints. With +0.5 ps of setup and +4.7 ps of hold at the engine's own
+boundary, the engine leaves little room for the 7 to 9 ps by which flat
+timing reads hold worse at its outputs; the own layout checks and flat
+timing have not been run on run 7.

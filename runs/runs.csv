@@ -11,3 +11,6 @@ engine run 6,2026-12-22,tgen_engine,final,0.0155,0,0.0008,0,0,4580.4,b2a548b
 top run 6,2026-12-23,tgen_top,global_route,-0.0054,-0.1692,-0.0421,0,,4266.3,0862dad
 top run 7,2026-12-23,tgen_top,global_route,0.0081,0,0.0093,0,,4423.0,f32d131
 top run 7,2026-12-23,tgen_top,final,0.0061,0,-0.0431,0,0,4423.0,d913dee
+engine run 7,2026-12-23,tgen_engine,global_route,-0.0137,-0.3046,0.0115,0,,,a7996c6
+engine run 7,2026-12-23,tgen_engine,final,0.0089,0,-0.0008,0,0,4817.2,2b4df88
+engine run 7,2026-12-23,tgen_engine,signoff,0.0005,0,0.0047,0,0,4817.2,cca0245

@@ -256,3 +256,102 @@ have no parasitics and 1,739 have part, which is not yet diagnosed, so its
 figures are not a sign-off figure. The scan flush on the final netlists passed
 (26,024 flops in 8 chains, every chain in order); on a copy with two scan links
 swapped it fails, as it must.
+
+Run 7 read again: causes of the open items
+------------------------------------------
+
+Each open item of run 7's sign-off was traced on its own databases before
+any flow change. The figures below come from the final, routed and global
+route databases of top run 7 with engine back-end run 6, read in separate
+OpenROAD and OpenSTA sessions.
+
+**Hold after extraction.** The clock arrival at every flop and tree buffer
+input was read at FF on the global routes and again on the extracted
+parasitics. Extraction came out earlier on most of the tree (median -26 ps
+at the 4,872 flop clock pins), but the leaf buffers behind a handful of
+branch nets came out up to 16.6 ps later, so the spread between leaves grew
+by about 48 ps that the global routes never showed::
+
+    clkbuf_leaf_150_core_clk/A   global route 320.7 ps   extracted 337.2 ps
+    clkbuf_leaf_24_core_clk/A    global route 314.0 ps   extracted 312.2 ps
+    leaf inputs, 472             -31.9 to +16.6 ps from global route to extraction
+
+The late leaves hang on branch nets (level 6) whose buffers stand in the
+column channel at x = 108 to 110 um and reach leaves up to 174 um away: 55
+of the 638 clock nets span more than 60 um. Global routing gives clock
+layers only to nets that drive tree buffers (the leaf nets took M1 to M3
+for 97% of their guides, the branch nets M4 to M7 for 95%), and the long
+branch nets ran in the channels on M4, where the detailed router moved
+parts of them to M2. The engines' pins came 13 to 36 ps earlier after
+extraction than on the global routes.
+
+**Slew.** The 23 pins over 320 ps at SS (10 at TT, 5 at FF, the same nets)
+are single-load feeds of 100 to 183 um in the channels and the 5 um edge
+strips, 22 of them mostly on M2 and M3: the tx3 data bus coming down the
+column channel and along the south edge (20 pins), three register-window
+read-back nets, and two long TX feeds of links 1 and 3. Their global routes
+read 176 to 255 ps; extraction found 1.17 to 1.65 times the estimated
+capacitance from the neighbouring bus wires. The repair's slew margin never
+reached them (margins of 40 and 46 ps in trials left them alone); a limit of
+170 ps on the design repaired all 23 on the global routes.
+
+**Clock slew.** ``u_event_log.event_valid[1]_reg`` was the one clock pin of
+4,872 without a leaf buffer: the tree builder formed a one-sink cluster and
+gave it none, so the register hung on a 141 um branch net, which the router
+took for a leaf net and put half on M2 and M3 (173.4 ps at TT). Moved onto
+the nearest leaf net its estimate fell from 141.7 to 14.4 ps.
+
+**Ports.** The 612 unbuffered ports are the TX outputs of links 0 and 2
+(546, fed straight from the engines' pins 6 um away), the returns of link 2
+(62, 83 um from engine 2's pins), the two resets and two scan outputs. The
+other ports met a buffer only because a repair had put one there.
+
+**Equivalence.** Stitching cut the top's flops into the four gaps between
+the engines, so 28 engine scan inputs were driven by top flops rather than
+by the RTL's nets, and ``[[inserted]]`` can name ports only.
+
+**Flat timing.** The flat check read the engines' SPEF before the top's.
+For a net that crosses an engine's boundary OpenSTA keeps one network under
+the top-level name, and a top D_NET read after the engines' halves replaces
+them, so 1,739 drivers on boundary nets (and the engines' clock entries)
+were timed without their far side. The 2,298 drivers reported without
+parasitics were the tree's dummy loads (2,294 outputs with no net) and four
+unread AXI address inputs. With the top read first, every driven net is
+annotated (32,737 top nets and 121,468 engine nets) and run 7 reads::
+
+    setup SS  -54.1 ps  rx1_credit[11] -> u_engine_1/credit_count_q[3]_reg/D (5 endpoints)
+    hold SS    -8.5 ps  u_statistics.counter[643]_reg -> u_sequencer.macro_tag[3]_reg/SI
+    hold TT   -30.9 ps
+    hold FF   -43.1 ps  u_sequencer.macro_tag[1]_reg -> u_sequencer.raw_tag[1]_reg/D
+
+The old setup miss of -5.3 ps from the core reset synchronizer into engine
+1 was an artefact of the missing clock-entry wire (+11.7 ps now). The new
+setup miss is a 122 ps top route into engine 1 that reaches a hold buffer
+inside the engine, which the engine's timing model does not show. At the
+engines' outputs flat hold reads 7 to 9 ps worse than the top with the
+engines' Liberty views (engine 1: -20.9 against -12.1 ps at FF).
+
+**Hold buffers.** The report of hold buffers by the endpoints that their
+chains feed (``make hold-buffers``), at FF:
+
+==========================  ==================  ==================
+Class                       Engine, run 6       Top, run 7
+==========================  ==================  ==================
+All hold buffers            3,514 (256 um2)     4,024 (293 um2)
+SRAM inputs                 121                 207
+Engine inputs               -                   49
+Scan inputs (SI)            2,454               1,650
+Flop data inputs (D)        489                 683
+Other logic inputs          450                 1,433
+==========================  ==================  ==================
+
+The scan class is the largest. In the engine 1,366 of its buffers sit on
+the 612 chain links between a clock gate's flops and ungated flops (median
+skew 24 ps, no common clock path to remove pessimism), mostly in the output
+stage's skid and the replay read path; ordering each chain by clock gate
+would leave about 630 by estimate. At the top, 638 buffers sit on
+functional paths from the south half of the core tree into the north half
+(mean arrivals 237.7 and 278.7 ps at FF). The engine's SRAM lead of 50 ps at
+SS is about 10 ps at FF. Both modes give the same figures, since the
+library checks hold at SI and D with no scan-enable condition. These
+causes are listed, not yet removed.

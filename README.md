@@ -20,43 +20,47 @@ north-east corner) and the routed engine of back-end run 6
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is frozen (see the
-plan, section RTL freeze). Figures below are from commit d913dee and the
-runs named in the table.
+The engine is **signed off**: engine back-end run 7 ends `SIGNOFF PASS
+tgen_engine: 30 passed` in a full run of `signoff run
+signoff/tgen_engine.toml` (both modes, SS, TT and FF; flow and limits of
+commit cca0245, bench of commit 3cd3854). The top is **not signed off**: its last
+routed and signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6.
+The RTL of both levels is frozen (plan, section RTL freeze).
 
-Closed: the RTL of both levels at full size, with the fixes of the design
-review's second reading; the testbench and reference model (all twelve runs
-pass at both levels, coverage 99.5% of lines and 98.2% of branches at the
-top, the mutant bars met); the replay protocol models; the constraints of
-both modes; both levels from RTL to GDS with hand-off views (engine
-back-end run 6, top run 7); the top's scan stitching (8 chains through the
-four engines, flushed at gate level on the final netlists), clock trees,
-routing without violations, and its layout checks (channels, notch, layers,
-SLVT, the 23 SRAMs).
+Closed: the RTL of both levels at full size; the testbench and reference
+model; the replay protocol models; the constraints of both modes; the engine
+from RTL to GDS and views at SIGNOFF PASS (run 7: fanout limit at global
+routing, tree cells locked, a fresh global route for the detailed router,
+the reset's minimum input delay, M5 kept off the SRAMs' pins); the top from
+RTL to GDS with views (run 7); flat timing of the top now reads every net
+of both levels (the SPEF reading order had dropped the far side of 1,739
+boundary nets); the hold-buffer report by endpoint class; the release target
+and its checked manifest; the integration notes.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (top run 7):
 
-- Engine: slew on one net (the template hold register's select, 108 loads)
-  reaches 347 ps at FF against the SDC's 320 ps. A trial with a fanout limit
-  at global routing removed it; it joins the flow with the next engine run,
-  which rebuilds the top.
-- Top (run 7, full sign-off run in both modes at SS, TT and FF, SIGNOFF
-  OPEN with 23 checks passed): hold misses
-  after extraction (-8.5 ps at SS, -30.9 ps at TT, -43.1 ps at FF on 152 of
-  10,360 endpoints; setup met at +6.1 ps), though hold met on the global routes; static IR drop of
-  29.6% on VDD, all of it in the rows of the channels between the engines
-  (cause not yet confirmed); slew over 320 ps on 23 pins at SS; no
-  port buffers (612 ports); one clock pin at 173 ps of slew at TT; the
-  engines' scan inputs, rewired by stitching, differ from the RTL in the
-  equivalence and RTL checks. DRC passed on the 210 windows that sign-off
-  draws; the fault check does not apply to the top.
-- Flat timing of the top in sta fails: 2,298 drivers find no parasitics
-  (not yet diagnosed), and it reads hold at -58.6 ps (SS) and -63.7 ps (FF)
-  and setup at -5.3 ps (SS) on one reset path into an engine.
-- No ECO stage that reroutes works yet: on a routed database, detailed
-  routing rerouted the whole block. The top's eco stage makes only changes
-  that need no routing (net names).
-- The top's `levels` check cannot pass while the engine's run is OPEN.
+- Hold after extraction, -8.5 / -30.9 / -43.1 ps at SS / TT / FF, behind
+  long branch nets of the tree that ran in the channels on M4 and M2.
+- Static IR drop 29.6% (VDD) and 3.6% (VSS) in the channel rows; the
+  grid's feed of those rows is traced but no grid change is in the flow.
+- Slew over 320 ps on 23 long single-load feeds, and 612 ports with no
+  buffer; one register on a branch net of the tree (173 ps of clock slew).
+- equiv and rtl: 28 engine scan inputs rewired by stitching.
+- levels: the top's GDS holds engine run 6.
+- Flat timing of the top fails on run 7: setup -54.1 ps (a 122 ps top
+  route into engine 1 that meets a hold buffer inside it), hold -8.5 / -30.9
+  / -43.1 ps, and at the engines' outputs 7 to 9 ps worse than with their
+  timing models.
+
+The flow of top run 8 (commit 60ce2e2) addresses every class but IR drop:
+the top's flops stitched after engine 3 only, port buffers, registers moved
+off branch nets, branch nets on M6 and M7, slew repaired to 170 ps, the
+returns kept off the notch. Run 8 had reached global routing on engine run 7
+when this was written, and nothing of it is measured yet; its trial on
+engine run 6 views crashed in the global-route repairs, which the committed
+order of incremental routing addresses (`runs/top_route.rst`). There is no
+post-route hold repair: detailed routing of a changed routed database
+reroutes the whole block.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -65,15 +69,15 @@ Open, each with its figure in `signoff/pending`:
 | Bench at both levels | every run passes | 12 of 12 | `runs/bench.rst` |
 | Coverage, top (engine) | 90% of lines and branches | 99.5% and 98.2% (99.6% and 97.6%) | `runs/bench.rst` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `runs/bench.rst` |
-| Engine setup at SS, extracted, both modes | no violation | +7.1 ps | engine run 6 sign-off, `runs/engine_route.rst` |
-| Engine hold at SS and FF, extracted | no violation | +17.3 ps, +2.1 ps | engine run 6 sign-off |
-| Engine static IR drop | at most 0.5% | 0.35% | engine run 6 sign-off |
-| Engine DRC, LVS (metal traced to pins) | clean | 0 violations, pass | engine run 6 sign-off |
-| Engine slew | at most 320 ps | 347 ps on one net | engine run 6 sign-off, pending |
-| Engine instances | about 23,000 planned, 46,000 ceiling | 24,748 synthesized, 30,695 routed | engine run 6 |
-| Engine die | | 97.092 x 162.54 um | engine run 6 |
-| Engine utilization | 54% start | 59.2% routed (own bound 60.1%) | `make check-engine-layout`, engine run 6 |
-| SLVT share | at most 28% of cells | 0.8% (engine) | `make check-engine-layout`, engine run 6 |
+| Engine setup, SS, TT and FF, both modes, sign-off | no violation | +0.5 ps | engine run 7 sign-off, `runs/engine_route.rst` |
+| Engine hold, SS, TT and FF, sign-off | no violation | +4.7 ps | engine run 7 sign-off |
+| Engine static IR drop | within the limit | pass | engine run 7 sign-off |
+| Engine DRC, LVS (metal traced to pins) | clean | 0 violations, pass | engine run 7 sign-off |
+| Engine slew | at most 320 ps | pass | engine run 7 sign-off |
+| Engine instances | 23,000 planned, corrected to 24,726 | 24,721 cells synthesized; 6,345 hold buffers after routing | engine run 7, `make hold-buffers` |
+| Engine die | at most 15,800 um2 | 15,781 um2 (97.092 x 162.54 um) | engine run 7 sign-off |
+| Engine power, workload run | | 46.7 mW | engine run 7 sign-off |
+| SLVT share | at most 28% of cells | 1.1% (engine) | engine run 7 final stage |
 | Top setup and hold after the clock tree, estimated | no violation | +8.4 ps; +12.5 ps (SS), +6.0 ps (FF) | top run 7, `runs/top_route.rst` |
 | Top setup and hold at global routing, estimated | no violation | +8.1 ps; +13.8 ps (SS), +9.3 ps (FF) | top run 7 |
 | Top setup at SS, sign-off | no violation | +6.1 ps | top run 7 sign-off, `runs/top_route.rst` |
@@ -83,14 +87,16 @@ Open, each with its figure in `signoff/pending`:
 | Top static IR drop, VDD and VSS | at most 2.5% | 29.6%, 3.6% | top run 7 sign-off, pending |
 | Top slew | at most 320 ps | 374.8 ps, 23 pins at SS | top run 7 sign-off, pending |
 | Top routing | no violation | 0 after 14 passes | top run 7 |
-| Top instances (own logic) | about 16,000 planned, 32,000 ceiling | 23,664 synthesized, 31,386 routed | top run 7 |
+| Top instances (own logic) | 16,000 planned, corrected to 23,660 | 23,657 cells synthesized, 31,386 routed | top run 7 |
 | Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 7 |
 | Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 7 |
 | Top scan chains | 8, each through the four engines | 8 chains, 26,024 flops flushed in order, 16 lockup latches | `make top-scan-flush`, top run 7 |
 | SLVT share, top | at most 28% of cells | 1.0% | `make check-top-layout`, top run 7 |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
-The commit of each figure is the one that adds its run record under `runs/`.
+The commit of each figure is the one that adds its run record under `runs/`;
+the engine's figures are from commits cca0245 and 3cd3854, the top's from commit d913dee.
+The own layout checks and flat timing have not been run on engine run 7.
 
 ## Layout of the repository
 
