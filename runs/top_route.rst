@@ -355,3 +355,26 @@ functional paths from the south half of the core tree into the north half
 SS is about 10 ps at FF. Both modes give the same figures, since the
 library checks hold at SI and D with no scan-enable condition. These
 causes are listed, not yet removed.
+
+Run 8, first stages
+-------------------
+
+Run 8 (flow of commit 60ce2e2, on engine back-end run 7's views) was
+started from the floorplan. Its stitching put all 4,852 top flops after
+engine 3 (8 lockup latches), the repair stage placed 1,514 port buffers,
+and the tree stage ended with hold met at both corners on its estimate
+(+20.5 ps SS, +6.0 ps FF). The first global route took 2 min 11 s with no
+overflow left::
+
+    global route setup SS: worst -61.1 ps, tns -30002.8 ps
+    global route hold SS: worst 15.0 ps, tns 0.0 ps
+    global route hold FF: worst -18.5 ps, tns -339.1 ps
+
+against -101.2 ps, -18.7 ps and -39.9 ps at the same point of run 7. The
+repairs, routing and sign-off of run 8 had not run when this was written.
+A trial of these stages on engine run 6's views crashed inside the
+global-route repairs, in the router's callback for dirty nets, after the
+slew repair had added 2,387 buffers with incremental routing started only
+after it; the flow now starts incremental routing before each repair.
+With 50 congestion iterations a round, the first global route of that
+trial took 52 minutes to clear its overflow; the flow takes 5 a round.
