@@ -26,10 +26,10 @@ Target                      Script                           Input (make variabl
 ==========================  ===============================  ==================================================
 
 The logs go to ``build/checks/``. A SPEF path may contain ``{corner}``, which
-is replaced by ``SS`` or ``FF``. The top's final stage writes one SPEF per
+is replaced by ``SS``, ``TT`` or ``FF``. The top's views hold one SPEF per
 corner, so ``CHECK_TOP_SPEF`` defaults to
-``build/tgen_top/final.{corner}.spef``, and the engine's single
-``build/tgen_engine/final.spef`` serves both corners.
+``build/tgen_top/views/tgen_top_{corner}.spef``, and the engine's single
+``build/tgen_engine/final.spef`` serves every corner.
 
 Cell mix
 --------
@@ -132,17 +132,16 @@ Flat timing
 ``flow/flat_timing.tcl`` runs in OpenSTA, one session for each mode and
 corner, since sign-off also times one corner at a time. Each session reads
 the corner's Liberty (the SRAMs have a typical view only), the top's final
-netlist and the engine's final netlist, links ``tgen_top``, reads the
-engine's SPEF once for each instance with ``read_spef -path``, and the top's
-own SPEF. It then reads ``constraints/tgen_top.func.sdc`` or
+netlist and the engine's final netlist, links ``tgen_top``, reads the top's
+own SPEF and then the engine's SPEF once for each instance with
+``read_spef -path``. The order matters. OpenSTA keeps one network for a net
+that crosses an engine's boundary, under its top-level name, and a top
+D_NET read after the engines' halves replaced them: read that way, 1,739
+drivers on boundary nets of top run 7 lost their far side, the engines'
+clock entries among them. It then reads ``constraints/tgen_top.func.sdc`` or
 ``tgen_top.shift.sdc`` with the clocks propagated through the built trees.
 
-=======  ==================  ==========
-Mode     SS                  FF
-=======  ==================  ==========
-func     setup and hold      hold
-shift    setup and hold      hold
-=======  ==================  ==========
+Both modes are timed for setup and hold at SS, TT and FF.
 
 Each session fails on:
 
@@ -150,7 +149,12 @@ Each session fails on:
   which have no Liberty and stay empty, and any engine instance that is not
   the engine's netlist
 - any driver without parasitics, or with only part of its net annotated,
-  and a missing top SPEF
+  a missing or unparsed netlist or SPEF, and any warning while reading a
+  SPEF
+- any net with a driver and a load, at either level, without extracted
+  wire, counted per level (top run 7: 32,737 top nets and 121,468 engine
+  nets); a top SPEF cut short, which OpenSTA reads without a word, fails
+  here
 - a name in the SDC that matches nothing
 - negative setup or hold slack (WNS below 0)
 
@@ -166,7 +170,7 @@ view, so the session puts the same 10% derate on every SRAM.
 
 A session of the placed top with the routed engines read flat takes about
 2.3 GB and three minutes, reading the four engine SPEF files included, so
-``make -j3 flat-timing`` runs three of the four at once.
+``make -j3 flat-timing`` runs three of the six at once.
 
 Bad inputs
 ----------
