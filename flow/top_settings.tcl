@@ -29,9 +29,9 @@ set vertical_pin_layer M5
 # Power grid and bumps
 set rail_pitch 0.54
 set strap_pitch 5.4
-set bridge_pitch 10.8
+set bridge_pitch 5.4
 set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_width 2.0
 set bump_pitch 50.0
 set bump_origin 25.0
 set pad_size 16.0

@@ -378,3 +378,38 @@ slew repair had added 2,387 buffers with incremental routing started only
 after it; the flow now starts incremental routing before each repair.
 With 50 congestion iterations a round, the first global route of that
 trial took 52 minutes to clear its overflow; the flow takes 5 a round.
+
+Static drop in the channels
+---------------------------
+
+Run 7's grid left two VDD rails of the channel between the engine rows
+(y 170.37 and 176.31 um, 100 um and more long) and the VSS rail at y 3.78 um
+under the lower engines without a via stack to M5. pdngen cut the core grid
+about 2 um from each engine, so the channel's M5 straps (y 170.444 to
+176.296 um) stopped short of the outer rails, which reached M5 only at the
+full-height straps beside the engine columns, up to 54 um away; the worst
+instance, wire6268 at x 177.6 um, sits 34.5 um from the nearest. Only one M5
+pair crossed the column channel's rows, and the last VDD M7 strap, 0.13 um
+from the notch, had no M7-M8 via above the notch's south edge. The picture
+``runs/tgen_top_channel_grid.png`` shows the channel between engines 2 and 3
+(x 172 to 184, y 167.6 to 179.2 um), run 7 against the new grid.
+
+The grid now cuts at 0.3 um from the engines, sets two M5 pairs across the
+column channel, ends the last M7 pair 0.83 um short of the notch, puts the
+M7 straps at 5.4 um (the engines' M6 pin pairs) and widens the M8 and M9
+mesh to 2.0 um. Static drop by sign-off's own IR script on placed
+databases, every cell on the supply nets:
+
+=======================================  =========  =========
+Database and grid                        VDD        VSS
+=======================================  =========  =========
+Run 7 final, sign-off                    29.58%     3.63%
+Run 7 placed, run 7 grid                 21.64%     3.62%
+Same floorplan placed, new grid          1.83%      1.94%
+Channel fixes only (M7 10.8 um, 1.6 um)  2.38%      2.52%
+=======================================  =========  =========
+
+Global routing of the placed database shows no overflow; M7 resources fall
+12.3%. The grid has not been routed, and run 8, started before it, still
+has run 7's grid. A VSS rail above the script store (y 171.72 um, x 266 to
+291 um) keeps a 25 um unfed arm, about 10 mV.
