@@ -41,8 +41,9 @@ Open, each with its figure in `signoff/pending` (top run 7):
 
 - Hold after extraction, -8.5 / -30.9 / -43.1 ps at SS / TT / FF, behind
   long branch nets of the tree that ran in the channels on M4 and M2.
-- Static IR drop 29.6% (VDD) and 3.6% (VSS) in the channel rows; the
-  grid's feed of those rows is traced but no grid change is in the flow.
+- Static IR drop 29.6% (VDD) and 3.6% (VSS) in the channel rows, where
+  rails had no via stack to M5; the grid of commit 58b9713 reads 1.83% and
+  1.94% on a placed database, not yet routed (`runs/top_route.rst`).
 - Slew over 320 ps on 23 long single-load feeds, and 612 ports with no
   buffer; one register on a branch net of the tree (173 ps of clock slew).
 - equiv and rtl: 28 engine scan inputs rewired by stitching.
@@ -52,7 +53,7 @@ Open, each with its figure in `signoff/pending` (top run 7):
   / -43.1 ps, and at the engines' outputs 7 to 9 ps worse than with their
   timing models.
 
-The flow of top run 8 (commit 60ce2e2) addresses every class but IR drop:
+The flow of top run 8 (commit 60ce2e2) addresses every other class:
 the top's flops stitched after engine 3 only, port buffers, registers moved
 off branch nets, branch nets on M6 and M7, slew repaired to 170 ps, the
 returns kept off the notch. Run 8 had reached global routing on engine run 7
