@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {[string match s_axi_* $name] || $name in {core_clk axi_clk} || $net eq "NULL"
-      || ![llength [$net getITerms]]} {
+      || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
