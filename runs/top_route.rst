@@ -413,3 +413,16 @@ Global routing of the placed database shows no overflow; M7 resources fall
 12.3%. The grid has not been routed, and run 8, started before it, still
 has run 7's grid. A VSS rail above the script store (y 171.72 um, x 266 to
 291 um) keeps a 25 um unfed arm, about 10 mV.
+
+Run 8's global-route stage ran through with incremental routing started
+before each repair (no crash), and ended at setup -50.2 ps (TNS -2,880.9 ps)
+and hold +17.1 ps at SS and -14.7 ps at FF on the global routes; the slew
+repair to 170 ps added 2,348 buffers and hold repair 613. The branch nets
+took M6 and M7 (3,829.6 and 2,844.1 um of the final guides, against 751.3
+and 718.2 um on M4 and M5). Detailed routing then stopped at once::
+
+    [ERROR DRT-0305] Net VDD of signal type POWER is not routable by TritonRoute. Move to special nets.
+
+The repair stage had put a port buffer on each supply port (1,514 port
+buffers, ``port_buffer_15127704`` with its input on VDD). The supply ports
+are now left out, and run 8 starts again from the grid.
