@@ -56,10 +56,12 @@ Open, each with its figure in `signoff/pending` (top run 7):
 The flow of top run 8 (commit 60ce2e2) addresses every other class:
 the top's flops stitched after engine 3 only, port buffers, registers moved
 off branch nets, branch nets on M6 and M7, slew repaired to 170 ps, the
-returns kept off the notch. Run 8 had reached global routing on engine run 7
-when this was written, and nothing of it is measured yet; its trial on
-engine run 6 views crashed in the global-route repairs, which the committed
-order of incremental routing addresses (`runs/top_route.rst`). There is no
+returns kept off the notch. Run 8's first attempt ran through global
+routing (setup -50.2 ps and hold -14.7 ps at FF on the global routes) and
+stopped at detailed routing on a port buffer that the repair stage had put
+on VDD; with the supply ports left out and the new grid, it was started
+again from the floorplan, and nothing of it is measured yet
+(`runs/top_route.rst`). There is no
 post-route hold repair: detailed routing of a changed routed database
 reroutes the whole block.
 
