@@ -192,6 +192,7 @@ include flow/model.mk
 include flow/signoff.mk
 include flow/checks.mk
 include flow/gatesim.mk
+include flow/formal.mk
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(ENGINE) $(CI) $(BUILD)/platform.inputs

@@ -212,6 +212,14 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        taken, with ``tx_ready`` low for one and then two cycles at each
        offset from 0 to 12 cycles after the NAK, at the line rate (links 0
        and 1) and a quarter of it (links 2 and 3).
+       Then, on link 0 with the engine disabled, ``SEQ`` is written three
+       numbers past the next one while a replay of one or three flits runs.
+       The NAK is swept over 24 cycles against the write, and ``tx_ready``
+       is low only in the cycle in which the last flit of the range is first
+       presented. The replay must run in order from the NAK, repeat
+       nothing, carry the data first sent within the range, cover the range
+       and stop before the number written. A core reset ends the test,
+       since the model did not see these returns.
        ``template_stall``: with ``tx_ready`` held low and a flit on the port,
        commits and read-backs of the template the held flit uses and of
        another. Each must be answered within 40 cycles and before the stall
@@ -267,11 +275,15 @@ similar                            registers
 Results
 -------
 
-The twelve runs take 7.9 s together on this machine with the current RTL
-(Verilator 5.046, one thread), and the build takes about 80 s. All twelve
-pass under ``signoff run signoff/tgen_top.toml --only lock,design,bench``.
-The five directed tests take 1.4 s and, on the RTL before the fixes in the
-Design review's second reading, failed at both levels. A link behind a PHY that waits for ``tx_valid``
+The twelve runs take 7.0 s together on this machine with the current RTL
+(Verilator 5.046, one thread, a local build of 23 December), and the
+sign-off's bench check takes about two minutes with its build. All twelve
+pass under ``signoff run signoff/tgen_top.toml --only bench,coverage`` and
+at the engine (runs ``top_cov1`` and ``engine_cov1``, in Bench and mutants
+at both levels).
+The tenth run, ``protocol`` and the five directed tests, takes 1.5 s. On
+the RTL before the fixes in the Design review's second reading, three of
+the directed tests failed at both levels. A link behind a PHY that waits for ``tx_valid``
 never sends its first flit, a template access waits for the end of a PHY
 stall (1,555 cycles for the first commit in the test), and an ACK of the flit in the skid entry or
 a NAK of the number after it is taken as inside the window. The replay end
@@ -304,15 +316,26 @@ survivors, and each now has a check of its own:
   on a VC with no burst left.
 - One bit of the wait counter of engine 1 in its hold path. Waits of 100 and
   300 now run on every link and hold to within ``RR_MARGIN`` of their length,
-  and the mutant still survives. The hold path is taken only while no wait
-  word is at the head, and every wait ends by loading 1 into the counter, so
-  bit 6 is 0 whenever the hold path is used. We take the mutant as
-  equivalent at the ports, although the sign-off proof gave no result for
-  it.
+  and the mutant still survives. It is equivalent at the ports for every
+  input that the specification allows, which the proofs in Formal proofs
+  below show. The sign-off's own proof, on the whole top, gives no result
+  for it within its time.
 
 The current check catches all 30 non-equivalent mutants over all modules
 (3 more are proved equivalent) and 19 of 20 in control logic, four of them
-by hanging a run. The one survivor is the wait-counter bit above.
+by hanging a run. The one survivor is the wait-counter bit above (run
+``top_mutants1`` of 23 December, in Bench and mutants at both levels).
+
+Two lines of the replay read register, its valid bit cleared by a take
+without a read advance, were not reached after the fixes of the second
+reading. A refused flit sets the loss flag whenever the read register held
+a word, and the rewind that follows clears the register, so such a take
+needs a word that entered the read register while the output register was
+refused. That happens only when reads resume after the end of the range
+was reached, and during a replay only a ``SEQ`` write moves that end. The
+``replay_tail`` test now makes it, and with the branch changed to keep the
+valid bit (``tests/cases/replay_take_keeps_valid.patch``, ``make
+replay-tail-fails``) it sees the word replayed twice and fails.
 
 =================================  =========
 Figure                             Value
@@ -329,6 +352,77 @@ Figure                             Value
 ``event_log_word_read_cycles``     9
 ``statistics_read_cycles``         11
 =================================  =========
+
+Formal proofs
+-------------
+
+Three proofs in ``tests/formal`` stand beside the bench. They run with
+SymbiYosys and Yosys's ``read_slang``, on the RTL as it is, with checkers
+bound into it. ``make formal`` runs them and ``make formal-fails`` runs
+each on its bad input. Every target requires the verdict it names in the
+log, so a time-out, an error or an undecided result fails it.
+
+======================  ======================================  ===========================  ========
+Target                  Proves                                  Engine                       Time
+======================  ======================================  ===========================  ========
+``formal-wait-hold``    the wait-counter mutant changes no      k-induction (smtbmc, yices)  17 s
+                        output of the prefetch stage, given
+                        the script flow control below
+``formal-feed``         no script word is pushed into a full    k-induction, and a cover     13 s,
+                        prefetch FIFO, on the top with all      run                          35 s
+                        four engines
+``formal-replay-take``  the read register's take without a      PDR (abc pdr)                1 s
+                        read advance is never reached without
+                        a ``SEQ`` write during a replay
+======================  ======================================  ===========================  ========
+
+**Wait-counter mutant.** The mutant is the one that the sign-off draws: bit
+6 of ``wait_elapsed`` stuck at 0 in the hold path, which is pin A of the
+multiplexer of ``else if (head_wait)``. The proof finds that multiplexer by
+its structure and applies the change with Yosys's ``mutate``. A miter holds
+the original ``tgen_engine_issue`` and the mutated one on shared inputs,
+starts both in one arbitrary state with a reset in the first cycle, and
+requires equal outputs and equal registers in every cycle. It assumes that
+no word is pushed while the FIFO holds eight, counted from the ports. The
+induction rests on one invariant: while no wait word is at the head, the
+counter is 0 or 1, so bit 6 is 0 whenever the hold path is used. With the
+bit stuck at 1 instead (``tests/cases/wait_hold_stuck_one.ys``), a search
+finds a difference at the ports in the third cycle.
+
+**Script flow control.** The assumption above is proved on ``tgen_top``.
+For each link, the sequencer's credit, the words of the link in its five
+read stages, its ``script_valid``, the engine's pin register, the FIFO and
+the ``script_taken`` pulses on their way back add up to 8. Between the
+engine's abort and the abort's answer they add up to at most 8 with the
+FIFO empty. The proof also shows that one register access runs at a time
+across the units and the engines' cfg ports, which is what keeps the abort
+answer from coming early. The AXI side, the script words, the sequencer's
+end-of-pass and halt decisions, the engines' choice of when to take a word,
+events, statistics and read data are left free, which covers what the
+design does with them. ``test_mode`` is held at 0, and the core reset is
+never a single-cycle pulse, which the specification's 8 cycles at the pin
+ensure. The cover run reaches, on every link, a push that fills the FIFO
+to eight (step 21), an abort that empties a full one (step 23) and an
+abort's answer (step 14). With a prefetch depth of 9
+(``tests/cases/prefetch_depth_nine.sed``) the credit count fails in the
+third cycle.
+
+Together the two proofs show that the wait-counter mutant changes no output
+of the top, for any input the specification allows, from the first core
+reset on. Without the reset width the feed property does not hold: a
+bounded search on engine 1 (``make formal-short-reset``, 13 minutes) finds
+a one-cycle core reset in which the engine takes a word, whose
+``script_taken`` reaches the sequencer after its reset, so that it counts
+nine words of room and pushes into a full FIFO at step 35. Such a push
+could overwrite a wait word at the head, and the mutant would then show.
+The specification rules the pulse out, so this is a dependence on the
+reset width, not a fault.
+
+**Replay take.** On ``tgen_engine``, with the stage valids and flit data of
+I1 to I5 left free, PDR proves that the valid bit is never cleared by a
+take without a read advance while no ``SEQ`` write lands during a replay.
+Without that assumption a search reaches it at step 10, with a replay of
+one flit and a ``SEQ`` write two cycles after the replay starts.
 
 Readings of the specification
 -----------------------------
@@ -378,6 +472,10 @@ readings:
   Gb/s. The specification requires line rate for bursts of four or more on
   all links, and the prefetch feed gives one link about eight words per
   eleven cycles.
+- A ``SEQ`` write during a replay may carry the replay past its range, up to
+  the number before the one written, since the specification does not say
+  how such a replay ends. Only the order of the replayed numbers, the data
+  within the range and the end of the replay are checked.
 
 Not covered
 -----------
@@ -385,8 +483,14 @@ Not covered
 - The bench does not look inside the design, so the prefetch FIFO and the
   sequencer's credit count are checked only through the fetch depth behind
   a wait and the flits that follow an abort, not by an assertion on the
-  FIFO itself.
-
+  FIFO itself. The abort test sees them through the ports alone. The feed
+  proof in Formal proofs covers the credit count, but outside the bench.
+- The flits that a ``SEQ`` write carries past a replay's range come from
+  older entries of the store, and their data is not checked. The model does
+  not see that scenario's returns, so its statistics and events are not
+  compared either.
+- The sign-off's mutant check does not read the formal proofs, so it still
+  counts the wait-counter mutant as a survivor.
 - Finding 13 (IR drop) is a sign-off check, not a bench test.
 - The pipeline depth is not given, so the model assumes fewer than 32 flits
   between issue and the TX port, and the round-robin check skips flits within

@@ -73,3 +73,89 @@ The survivor at the top is still bit 6 of engine 1's wait counter, stuck at
 without a read advance) are no longer reached at the engine. That needs a
 one-cycle PHY stall in a replay followed at once by a take, which no test
 makes now.
+
+Replay renumbering test and formal proofs
+-----------------------------------------
+
+The two lines of the replay read register were not reached because a
+one-cycle PHY stall is not enough. A refused flit sets the loss flag
+whenever the read register held a word, and the rewind that follows clears
+it, so the take without a read advance needs a word that entered the read
+register while the output register was refused. That happens only when
+reads resume after the end of the range was reached, and during a replay
+only a ``SEQ`` write moves that end. The ``replay_tail`` test now writes
+``SEQ`` three numbers ahead while replays of one and three flits run on a
+disabled engine, with the NAK swept over 24 cycles against the write. A
+local run with a probe on the branch (not committed) saw it taken twice.
+With the branch changed to keep the valid bit
+(``tests/cases/replay_take_keeps_valid.patch``, ``make replay-tail-fails``,
+run ``mk``), the test sees the word replayed twice::
+
+    BENCH FAIL edge 16509: replay_tail: replayed flit 3925 after SEQ 3928 was written (NAK offset 6), expected 3926
+    BENCH FAIL edge 17045: replay_tail: replayed flit 3939 after SEQ 3942 was written (NAK offset 8), expected 3940
+
+The function checks were run again on 23 December, each into a folder of
+its own, at the top (``--only bench,coverage``, run ``top_cov1``, and
+``-j 3 --only design,bench,mutants``, run ``top_mutants1``) and at the
+engine (``-j 3 --only bench,coverage``, run ``engine_cov1``, and ``-j 3
+--only design,mutants``, run ``engine_mutants1``)::
+
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 117 s
+    PASS  mutants      2 of 2 items passed, 850 s
+            note: survivor 107 (control): rtl/tgen_engine_issue.sv:105: u_engine_1.u_issue.wait_elapsed[6] stuck at 0 in 'wait_elapsed <= wait_elapsed + 16'd1;'
+
+==================================  ============  ============  ==================
+Figure                              Top           Engine        Specification
+                                    before, now   before, now
+==================================  ============  ============  ==================
+Bench runs passing                  12, 12 of 12  12, 12 of 12
+Lines covered                       99.5%, 99.7%  99.6%, 100%   at least 90%
+Branches covered                    98.2%, 98.4%  97.6%, 98.1%  at least 90%
+Mutants caught, all modules         30, 30 of 30  30, 30 of 30  at least 26 of 30
+Mutants caught, control logic       19, 19 of 20  20, 20 of 20  at least 14 of 20
+Lowest link rate, workload          256 Gb/s      256 Gb/s      256 Gb/s
+Worst replay latency, pin to pin    5 cycles      5 cycles      at most 7
+==================================  ============  ============  ==================
+
+The replay read register no longer appears among the uncovered points at
+either level. What stays uncovered at the engine are four saturation arms
+(event drops, error backlog, a credit at 255 taken, a token level above the
+depth), and at the top the same four, three arms of the AXI slave's
+response logic (a response held while the master is not ready, and a core
+reset with no read pending) and a ``SEQ_CTRL`` write with none of its three
+command bits set.
+
+The survivor at the top is still bit 6 of engine 1's wait counter. The
+formal proofs in the Verification document (section Formal proofs) show it
+equivalent at the ports for every input the specification allows. They ran
+on 23 December with ``make -f Makefile -f flow/formal.mk BUILD=...`` into a
+folder of their own (run ``mk5``, the last of several, on the files as
+they are now), since the Makefile does not yet include the fragment:
+
+===============================  ========  =====  =========================================
+Target and task                  Verdict   Time   Note
+===============================  ========  =====  =========================================
+``formal-wait-hold``, proof      PASS      17 s   k-induction, depth 3
+``formal-feed``, proof           PASS      13 s   k-induction, depth 4, all four engines
+``formal-feed``, cover           PASS      35 s   12 of 12 covers, steps 14 to 23
+``formal-replay-take``, proof    PASS      1 s    PDR
+``wait_hold``, stuck_one         FAIL      1 s    port difference at step 3, as it must
+``feed``, depth_nine             FAIL      10 s   credit count at step 3, as it must
+``replay_take``, sequence_write  FAIL      1 s    branch reached at step 10, as it must
+===============================  ========  =====  =========================================
+
+Without the specification's reset width, ``make formal-short-reset`` (run
+``mk4``, engine 1 alone, abc bmc3, 13 minutes) finds a counterexample at
+step 35. The core reset is low for one cycle, in which engine 1 takes a
+word. Its ``script_taken`` reaches the sequencer after the reset, the
+sequencer counts nine words of room, and the ninth word is pushed into a
+full FIFO::
+
+    feed short_reset: FAIL, as it must
+    failed assertion tgen_top._witness_.check_16017 at feed_check.sv:178.7-178.34 step 35
+
+The twelve runs take 7.0 s together in a local build (run 10 with the
+directed tests 1.5 s), well inside the 40 s that the sign-off command
+allows. The sign-off's own proof of the survivor, on the whole top, still
+gives no result within its time.

@@ -1,0 +1,90 @@
+# Formal proofs beside the bench, with SymbiYosys, and the bad inputs on
+# which each of them and the bench's replay_tail test must fail. Included by
+# the Makefile, whose variables it uses.
+
+FORMAL := $(BUILD)/formal
+SBY := taskset -c $(CPUS) sby
+FORMAL_TIMEOUT := 1200
+
+.PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take \
+  formal-wait-hold-fails formal-feed-fails formal-replay-take-fails replay-tail-fails formal-short-reset
+
+formal: formal-wait-hold formal-feed formal-replay-take
+
+formal-fails: formal-wait-hold-fails formal-feed-fails formal-replay-take-fails replay-tail-fails
+
+# One task of tests/formal/$(1).sby must end with DONE ($(3)). For a FAIL,
+# the failed assertion must lie in $(4). A time-out, an error or an unknown
+# result fails the target.
+define sby_task
+	@mkdir -p $(FORMAL)
+	@status=0; FORMAL_CASES=$(abspath $(FORMAL)/cases) timeout $(FORMAL_TIMEOUT) \
+	  $(SBY) -f --prefix $(FORMAL)/$(1) tests/formal/$(1).sby $(2) \
+	  > $(FORMAL)/$(1)_$(2).log 2>&1 || status=$$?; \
+	if ! grep -q "DONE ($(3)," $(FORMAL)/$(1)_$(2).log; then \
+	  tail -5 $(FORMAL)/$(1)_$(2).log; echo "FAIL $(1) $(2): no $(3) verdict (exit $$status)"; exit 1; \
+	fi; \
+	if [ "$(3)" = FAIL ] && ! grep -q "failed assertion .* at $(4):" $(FORMAL)/$(1)_$(2).log; then \
+	  grep "failed assertion" $(FORMAL)/$(1)_$(2).log; echo "FAIL $(1) $(2): failed elsewhere than in $(4)"; exit 1; \
+	fi; \
+	echo "$(1) $(2): $(3), as it must"
+endef
+
+# The wait-counter mutant of the top against the original stage, and the
+# same bit stuck at 1, which must show at the ports
+formal-wait-hold:
+	$(call sby_task,wait_hold,proof,PASS)
+	@test "$$(grep -c '^mutate -mode const0 .*-port A -portbit 6 .*tgen_engine_issue.sv:' $(FORMAL)/wait_hold_proof/src/hold.txt)" = 1 \
+	  || { echo "FAIL wait_hold proof: the mutant was not applied"; exit 1; }
+
+formal-wait-hold-fails:
+	$(call sby_task,wait_hold,stuck_one,FAIL,wait_hold_miter.sv)
+
+# Script flow control on the top, which the wait-counter proof assumes. The
+# cover task shows the FIFO filling and an abort of a full one.
+formal-feed:
+	$(call sby_task,feed,proof,PASS)
+	$(call sby_task,feed,cover,PASS)
+
+$(FORMAL)/cases/tgen_sequencer.sv: rtl/tgen_sequencer.sv tests/cases/prefetch_depth_nine.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/prefetch_depth_nine.sed $< > $@
+	@! cmp -s $< $@ || { echo "prefetch_depth_nine.sed changed nothing"; rm $@; exit 1; }
+
+formal-feed-fails: $(FORMAL)/cases/tgen_sequencer.sv
+	$(call sby_task,feed,depth_nine,FAIL,feed_check.sv)
+
+# Without the reset width of the specification, a single-cycle core reset
+# lets the sequencer count a ninth word of room. A long bounded search, run
+# apart from the others.
+formal-short-reset: FORMAL_TIMEOUT := 5400
+formal-short-reset:
+	$(call sby_task,feed,short_reset,FAIL,feed_check.sv)
+
+# The replay read register's take without a read advance is never reached
+# without a SEQ write during a replay, and is reached with one
+formal-replay-take:
+	$(call sby_task,replay_take,proof,PASS)
+
+formal-replay-take-fails:
+	$(call sby_task,replay_take,sequence_write,FAIL,replay_take_check.sv)
+
+# The replay_tail test on an engine whose read register keeps its word after
+# such a take must see that word replayed twice
+REPLAY_CASE := $(FORMAL)/cases/replay_take_keeps_valid
+# Packages ahead of the modules that import them
+REPLAY_CASE_RTL := $(patsubst rtl/%,$(REPLAY_CASE)/rtl/%,$(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)))
+
+replay-tail-fails: $(GATESIM_CELLS)
+	@rm -rf $(REPLAY_CASE) && mkdir -p $(REPLAY_CASE)/rtl
+	@cp $(RTL) $(REPLAY_CASE)/rtl/
+	@patch -s -o $(REPLAY_CASE)/rtl/tgen_engine_replay.sv rtl/tgen_engine_replay.sv tests/cases/replay_take_keeps_valid.patch
+	@taskset -c $(CPUS) verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module tgen_tb -Mdir $(REPLAY_CASE)/obj -Imodel -Itb $(GATESIM_MACROS) $(GATESIM_CELLS) \
+	  $(REPLAY_CASE_RTL) model/tgen_reference_pkg.sv tb/tgen_tb_axi.sv tb/tgen_tb.sv \
+	  > $(REPLAY_CASE)/build.log 2>&1 || { tail -20 $(REPLAY_CASE)/build.log; exit 1; }
+	@timeout 300 $(REPLAY_CASE)/obj/Vtgen_tb +test=replay_tail +period_ns=1 > $(REPLAY_CASE)/run.log 2>&1 || true
+	@grep "BENCH FAIL .*replay_tail: replayed flit" $(REPLAY_CASE)/run.log | head -3
+	@grep -q "BENCH FAIL .*replay_tail: replayed flit" $(REPLAY_CASE)/run.log \
+	  || { tail -5 $(REPLAY_CASE)/run.log; echo "FAIL replay-tail-fails: the bench passed a replayed word taken twice"; exit 1; }
+	@echo "replay-tail-fails: the bench fails on a word taken twice, as it must"

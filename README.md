@@ -70,8 +70,8 @@ reroutes the whole block.
 | Line rate, every link | 256 Gb/s | 256 Gb/s | bench `+test=workload`, `runs/bench.rst` |
 | Replay latency, NAK to first replayed flit | at most 7 cycles | 5 cycles | bench `+test=replay`, `+test=protocol`, `runs/bench.rst` |
 | Bench at both levels | every run passes | 12 of 12 | `runs/bench.rst` |
-| Coverage, top (engine) | 90% of lines and branches | 99.5% and 98.2% (99.6% and 97.6%) | `runs/bench.rst` |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `runs/bench.rst` |
+| Coverage, top (engine) | 90% of lines and branches | 99.7% and 98.4% (100% and 98.1%) | `runs/bench.rst` |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor proved equivalent at the ports (`make formal`) | `runs/bench.rst` |
 | Engine setup, SS, TT and FF, both modes, sign-off | no violation | +0.5 ps | engine run 7 sign-off, `runs/engine_route.rst` |
 | Engine hold, SS, TT and FF, sign-off | no violation | +4.7 ps | engine run 7 sign-off |
 | Engine static IR drop | within the limit | pass | engine run 7 sign-off |
