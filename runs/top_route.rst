@@ -426,3 +426,17 @@ and 718.2 um on M4 and M5). Detailed routing then stopped at once::
 The repair stage had put a port buffer on each supply port (1,514 port
 buffers, ``port_buffer_15127704`` with its input on VDD). The supply ports
 are now left out, and run 8 starts again from the grid.
+
+The restart of run 8 (commit 44b9b5f, new grid) reached global routing with
+hold met at both corners on the tree's estimate (+7.0 ps SS, +6.0 ps FF,
+setup -13.0 ps). Its first global route took 1 min 54 s::
+
+    global route setup SS: worst -70.6 ps, tns -36609.8 ps
+    global route hold SS: worst -15.5 ps, tns -112.9 ps
+    global route hold FF: worst -37.2 ps, tns -2677.2 ps
+    global route: clock wire of 615 nets by layer, um: M1 3463.9 M2 7818.1 M3 5271.4 M4 704.5 M5 1051.1 M6 5696.0 M7 3869.7
+
+Hold on these routes is about 20 ps worse than in the first attempt on the
+old grid, where the M7 straps stood twice as far apart. The slew repair
+added 2,324 buffers; the hold repair had run for more than 20 minutes when
+this was written, and the stage's end is not recorded.
