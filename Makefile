@@ -100,6 +100,7 @@ $(foreach pair,$(filter-out =%,$(join $(ENGINE_STAGES),$(addprefix =,$(ENGINE_IN
 engine-gds: $(ENGINE)/final.gds
 
 $(ENGINE)/klayout.lyt: $(PLATFORM)/manifest.sha256
+	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(sort $(wildcard $(PLATFORM)/lef/*.lef)),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM)/klayout/asap7.lyt > $@
 

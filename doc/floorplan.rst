@@ -121,6 +121,14 @@ south edge, so the lower link's 274 wires narrow from 95 um to about 69 um
 in the 5 um between the engine and the die edge. In run 4 the links took
 10.0 to 79.2 um, 79.3 to 105.5 um, 113.3 to 186.3 um and 186.4 to 212.6 um.
 
+Every port but the clocks, the supplies and the AXI4-Lite port gets a
+BUFx2 beside its pin in the repair stage (``flow/top_repair.tcl``), so that
+each pin sees one known input or driver. The AXI4-Lite pins sit in the 5 um
+strip between the west edge and engine 0, and a buffer at each of them
+overflowed M6 there at global routing in a trial of top run 8; their inputs
+meet hold buffers and their outputs synthesis buffers. The clocks enter the
+tree's root buffers.
+
 The AXI4-Lite port crosses over engines 0 and 2 on M6 to the register file.
 The returns enter the lower leg's east edge, cross the region, and reach
 engine 2 at its east edge, engine 3 through the channel beside the notch, and
@@ -139,13 +147,21 @@ Layer   Width (um)   Pitch of a VDD and    Use
 M1, M2  0.018        0.54                  rails of the standard-cell rows
 M5      0.12         5.4                   straps over the cells and the SRAMs
 M6      0.288        5.4                   straps over the cells, not over the engines
-M7      0.544        10.8                  straps over everything, joining the
-                                           engines' M6 pins and M8
-M8, M9  1.6          10                    mesh under the bumps
+M7      0.544        5.4                   straps over everything, joining the
+                                           engines' M6 pin pairs and M8
+M8, M9  2.0          10                    mesh under the bumps
 ======  ===========  ====================  ==========================================
 
 pdngen leaves the M5 and M6 straps out over the engines, whose abstract
-blocks M1 to M5 and has its supply pins on M6. The SRAMs' supply pins are M4
+blocks M1 to M5 and has its supply pins on M6. The core grid stops 0.3 um
+from each engine, so that the outer rails of every channel row reach an M5
+strap; the M5 straps start from engine 0's east edge, so that two pairs
+cross the column channel, and the last M7 pair ends 0.83 um short of the
+notch. In top run 7 the grid was cut 2 um from the engines, with M7 at
+10.8 um and a 1.6 um mesh: two VDD rails of the channel between the engine
+rows and a VSS rail under the lower engines had no via stack to M5, and the
+static drop reached 29.6% (top routing record, section on static drop in
+the channels). The SRAMs' supply pins are M4
 stripes, which the M5 straps cross. The technology LEF lets V6 cuts stand
 34 nm apart, but the DRC deck asks 45 nm, so the V6 cuts are set 80 nm apart
 (32 nm cuts). The V8 cuts are set 114 nm apart, twice the 57 nm spacing.
@@ -169,9 +185,10 @@ at the three points that lie on our straps.
 
 The specification's static drop of 3% per rail is shared between the levels,
 since the drops add. The engine's grid may take 0.5% and the top's 2.5%, as
-the sign-off limits of the two levels state. No drop has been computed for
-the top yet, since the sign-off check needs the routed top and the
-workload's power.
+the sign-off limits of the two levels state. Sign-off's own IR script on a
+placed database with this grid read 1.83% on VDD and 1.94% on VSS (top
+routing record); the routed figure is in the run record of the latest
+routed run.
 
 Placement
 ---------
@@ -251,8 +268,10 @@ a netlist with a ``fakeram_256x128``. ``make top-image`` writes
 Open points
 -----------
 
-- The top has not been routed, so the TX fan-in at the south edge, the M7
-  buses of links 1 and 3 and the pin access in the 5 um edges are unproven.
+- Top run 7 routed the TX fan-in, the M7 buses of links 1 and 3 and the
+  pins in the 5 um edges with no violation left; its detailed routing took
+  14 passes, the last violations at the notch corner and along the notch
+  edge (``rx1_nak[14]``), and the returns' pins now keep a pin channel
+  below the notch.
 - Taps are 25 um apart in every row and at both ends of each row segment.
   Sign-off's tap rule has not been run on the top.
-- The static drop has not been computed.
