@@ -143,3 +143,26 @@ patch = "tests/faults/withdrawn_macro.patch"
 command = "make synth-engine"
 needs = ["build/platform/lib/*", "build/platform/lef/*"]
 says = "fakeram_256x128, which is withdrawn"
+
+# Hand-off views of the engine kept in the repository (written by
+# make engine-views from the routed engine); each must equal the one just
+# built. The netlist, parasitics and GDS are rebuilt, not committed.
+[[rebuilt]]
+committed = "views/tgen_engine/tgen_engine.lef"
+built = "build/tgen_engine/views/tgen_engine.lef"
+
+[[rebuilt]]
+committed = "views/tgen_engine/tgen_engine_SS.lib"
+built = "build/tgen_engine/views/tgen_engine_SS.lib"
+
+[[rebuilt]]
+committed = "views/tgen_engine/tgen_engine_TT.lib"
+built = "build/tgen_engine/views/tgen_engine_TT.lib"
+
+[[rebuilt]]
+committed = "views/tgen_engine/tgen_engine_FF.lib"
+built = "build/tgen_engine/views/tgen_engine_FF.lib"
+
+[[rebuilt]]
+committed = "views/tgen_engine/tgen_engine.sdc"
+built = "build/tgen_engine/views/tgen_engine.sdc"
