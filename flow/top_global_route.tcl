@@ -19,6 +19,16 @@ set_max_transition 170 [current_design]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
 
+# Hold is repaired here to the settings' margin and the shift that hold
+# takes from the global routes to extraction, since the installed router
+# reroutes the whole block for an ECO on a routed database (31 hold buffers
+# on the routed engine: 1,051,432 violations after its first pass, where a
+# fresh route had 6,729) and there is no hold repair after routing. The
+# engine's hold at FF lost 12.3 ps from the global routes to extraction in
+# its run 7, with its tree on the layers that the top's leaf nets take.
+set route_hold_shift 12
+set hold_aim [expr {$route_hold_margin + $route_hold_shift}]
+
 set report [file rootname $::env(OUTPUT)].rpt
 set congestion [file rootname $::env(OUTPUT)]_congestion.rpt
 file delete $report
@@ -28,10 +38,13 @@ file delete $report
 # at 25%: it keeps its whole capacity, as does M7.
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-# Few congestion iterations a round: the router drops a congested net's
-# non-default rule only after a round fails, and in a trial of run 8 the
-# first global route took 52 minutes with 50 a round
-global_route -congestion_iterations 5 -congestion_report_file $congestion -verbose
+# Twenty congestion iterations a round. In a trial of run 8, 50 a round
+# took the first global route 52 minutes; with 5, run 8's first global
+# route on the grid of commit 58b9713 ended with 667 overflows left on M6 and
+# M7, the M6 demand highest in the channel between the engine rows (y 170 to
+# 180 um); with 20, the overflow was gone after the ninth (5 minutes).
+set congestion_rounds 20
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
 
 estimate_parasitics -global_routing
 report_corners $corners $report "global route"
@@ -56,14 +69,14 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_lockup_hold $route_hold_margin BUFx2_ASAP7_75t_L -global_routing
+repair_lockup_hold $hold_aim BUFx2_ASAP7_75t_L -global_routing
 
 # Hold at both corners, in LVT buffers. In run 6 this repair had not ended
 # after 50 minutes (1,133 endpoints, -42 ps at FF), since that tree's core
 # registers came 46 ps later at global routing than their estimate; on the
 # tree of run 7 it took about three minutes.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 detailed_placement
@@ -85,7 +98,7 @@ foreach inst $clock_cells {
 # without its layers
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_iterations 5 -congestion_report_file $congestion
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion
 report_clock_layers $report "final global route"
 
 estimate_parasitics -global_routing

@@ -87,4 +87,8 @@ set hold_margin 6
 set global_route_adjustment 0.25
 set route_slew_margin 20
 set route_hold_margin 10
+# Hold repair on the routed database's extracted parasitics, with room for
+# the 7 to 9 ps by which flat timing read hold worse than the engines'
+# timing models at the engines' outputs (flat timing of top run 7)
+set eco_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
