@@ -41,8 +41,8 @@ set_global_routing_layer_adjustment M6-M7 0
 # Twenty congestion iterations a round. In a trial of run 8, 50 a round
 # took the first global route 52 minutes; with 5, run 8's first global
 # route on the grid of commit 58b9713 ended with 667 overflows left on M6 and
-# M7, the M6 demand highest in the channel between the engine rows (y 170 to
-# 180 um); with 20, the overflow was gone after the ninth (5 minutes).
+# M7, almost all on M6 in the channel between the engine rows (y 170 to
+# 180 um), where the grid now reaches 0.3 um from the engines.
 set congestion_rounds 20
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
 
