@@ -207,3 +207,54 @@ constraints. With +0.5 ps of setup and +4.7 ps of hold at the engine's own
 boundary, the engine leaves little room for the 7 to 9 ps by which flat
 timing reads hold worse at its outputs; the own layout checks and flat
 timing have not been run on run 7.
+
+Run 7 rebuilt on a new machine
+------------------------------
+
+The build folder of run 7 was lost with its machine. ``make engine-views
+engine-gds engine-image`` from commit b496077 (the run 7 flow, with the
+only change a folder made for the KLayout technology file) rebuilt it on
+four threads a stage and eight for detailed routing: synthesis to the
+tree in 13 minutes, global routing 23, detailed routing 38 min 52 s with
+0 violations. The rebuild repeats run 7: the same clock wire by layer
+after global routing (M1 3714.7 to M5 2833.6 um), the same repaired
+figures (setup -13.7 ps, hold +22.9 ps SS and +11.5 ps FF on the global
+routes), the same cell count after the tree (29,559).
+
+Its full sign-off run (``signoff run signoff/tgen_engine.toml``, commit
+a626d16, with the committed views under ``[[rebuilt]]``) ends::
+
+    SIGNOFF PASS tgen_engine: 31 passed; not applicable: frozen, antenna, levels
+
+with setup +0.5 ps, hold +4.7 ps, 46.7 mW and 22,996 timed endpoints, as
+before. The views in ``views/tgen_engine/`` equal the ones just built.
+
+Own checks on the rebuilt run 7 (``make check-engine-layout
+check-engine-layout-fails hold-buffers-engine``):
+
+- SLVT 1.1%, signal wires on M2 to M5 only, no ``fakeram_256x128`` in the
+  database or the netlist, the five SRAMs as planned: pass.
+- Utilization **fails**: 60.7% against the check's 60.1% (the 54% start
+  and 24% growth of the cells). The 6,345 hold buffers of the 16 ps aim
+  (5,376 before scan inputs) make the growth; the scan order by clock gate,
+  which would remove most of them, is not yet in the flow. The check stays
+  as it is and the miss is listed.
+- The bad inputs fail the layout check, as they must.
+
+An ECO trial on the routed engine tested hold repair after routing: a copy
+of the top's eco stage with the engine's views (extraction at SS, TT and
+FF, hold repair to 12 ps on the cells held in place, the new buffers'
+nets' wires removed, incremental global routing, detailed routing on eight
+threads). Hold on extraction read -0.8 ps at FF with the flow's
+constraints; the repair added 31 buffers at 25 endpoints; detailed routing
+then reported::
+
+    [INFO RSZ-0032] Inserted 31 hold buffers.
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 416012 violations.
+        Completing 100% with 1051432 violations.
+
+against 1,884 and 6,729 at the same points of the fresh route of run 7.
+The installed router rerouted the whole block, and the trial was stopped
+after its first pass. Hold is therefore closed before routing, at both
+levels.
