@@ -440,3 +440,51 @@ Hold on these routes is about 20 ps worse than in the first attempt on the
 old grid, where the M7 straps stood twice as far apart. The slew repair
 added 2,324 buffers; the hold repair had run for more than 20 minutes when
 this was written, and the stage's end is not recorded.
+
+Run 8 on a new machine
+----------------------
+
+The build folder was lost with its machine, and run 8 was built again from
+its floorplan on the rebuilt engine run 7 (engine routing record, section
+on the rebuild), from commit b496077 with the global-route changes of
+commit ea42c2d. The stages to the tree took 14 minutes; the repair stage
+placed 1,512 port buffers. The tree stage ended at setup -9.2 ps (on
+``scan_en``, which the flow's constraints time at 1 GHz) and hold +10.8 ps
+at SS and +6.0 ps at FF on its estimate, against -13.0, +7.0 and +6.0 ps in
+the restart of the previous machine; the same flow gave a different tree.
+
+The first global route with 5 congestion iterations a round stopped::
+
+    M6             1246041        168582           13.53%             3 /  1 / 551
+    M7             1887366        118633            6.29%             1 /  2 / 116
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The M6 demand of the guides (a copy of the stage with congestion allowed)
+was highest in the channel between the engine rows, y 170 to 180 um, along
+its whole width: 2,172 gcells with nine or more M6 guides, most of them
+there. With 20 iterations a round (commit ea42c2d) the overflow was gone
+after the ninth, in 5 minutes, and the global routes read::
+
+    global route setup SS: worst -91.5 ps, tns -69226.7 ps
+    global route hold SS: worst -77.2 ps, tns -2274.5 ps
+    global route hold FF: worst -84.0 ps, tns -7185.8 ps
+    global route: clock wire of 616 nets by layer, um: M1 3461.0 M2 7805.0 M3 5306.7 M4 1158.2 M5 1390.2 M6 5660.1 M7 3678.2
+
+The worst hold path (``u_statistics.link_write_reg`` to
+``sequencer_rdata[22]_reg``, SS) shows the cause: the capture leaf
+``clkbuf_leaf_114_core_clk`` comes 179.0 ps after its driver
+``clkbuf_6_48_0_core_clk``, the launch leaf 71.9 ps after its own. The
+tree's level-6 buffers of the east region stand in the column channel
+(x 109 um), where the tree builder put them clear of engine 2, and drive
+leaf buffers in the region under the notch (x 212 to 228 um) across
+engine 2, where M6 is the only horizontal layer. The guides of
+``clknet_6_48_0_core_clk`` (5 iterations) reach y 177.8 um, that is, the
+net detours through the congested channel between the engine rows: 139 um
+of M6, 93 um of M5 and 35 um of M7 for loads 110 um east and 15 um north
+of its driver. Every hold endpoint behind such a branch reads tens of ps
+short, and so do setup paths the other way.
+
+The setup repair at global routing took the flow's worst from -56.0 ps to
+-23.6 ps (on ``scan_en``); the slew repair added 2,405 buffers in 1,417
+nets. Hold repair then found 4,953 endpoints short of the 22 ps aim (the
+10 ps margin and the engine's 12 ps shift) at -84.0 ps.

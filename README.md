@@ -21,26 +21,35 @@ north-east corner) and the routed engine of back-end run 6
 ## Status
 
 The engine is **signed off**: engine back-end run 7 ends `SIGNOFF PASS
-tgen_engine: 30 passed` in a full run of `signoff run
-signoff/tgen_engine.toml` (both modes, SS, TT and FF; flow and limits of
-commit cca0245, bench of commit 3cd3854). The top is **not signed off**: its last
-routed and signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6.
-The RTL of both levels is frozen (plan, section RTL freeze).
+tgen_engine: 31 passed` in a full run of `signoff run
+signoff/tgen_engine.toml` (both modes, SS, TT and FF), rebuilt from the
+committed files on a new machine (commit b496077 flow; sign-off at commit
+a626d16, with its hand-off views in `views/tgen_engine/` checked under
+`[[rebuilt]]`). The top is **not signed off**: its last routed and
+signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6; top
+run 8 has not been routed. The RTL of both levels is frozen (plan, section
+RTL freeze).
 
 Closed: the RTL of both levels at full size; the testbench and reference
 model; the replay protocol models; the constraints of both modes; the engine
 from RTL to GDS and views at SIGNOFF PASS (run 7: fanout limit at global
 routing, tree cells locked, a fresh global route for the detailed router,
-the reset's minimum input delay, M5 kept off the SRAMs' pins); the top from
-RTL to GDS with views (run 7); flat timing of the top now reads every net
-of both levels (the SPEF reading order had dropped the far side of 1,739
-boundary nets); the hold-buffer report by endpoint class; the release target
-and its checked manifest; the integration notes.
+the reset's minimum input delay, M5 kept off the SRAMs' pins), with its
+gate-level scan flush and reset check passing on the rebuilt netlist; the
+top from RTL to GDS with views (run 7); flat timing of the top reads every
+net of both levels; the hold-buffer report by endpoint class; the release
+target and its checked manifest; the integration notes.
 
-Open, each with its figure in `signoff/pending` (top run 7):
+Open at the engine (own checks, `runs/engine_route.rst`): utilization
+60.7% against the own check's 60.1%, from 6,345 hold buffers (5,376 before
+scan inputs, from chains that alternate between gated and ungated flops);
+the engine's hold room (+4.7 ps) is less than the 7 to 9 ps by which flat
+timing read hold worse at its outputs in top run 7.
+
+Open at the top, each with its figure in `signoff/pending` (top run 7):
 
 - Hold after extraction, -8.5 / -30.9 / -43.1 ps at SS / TT / FF, behind
-  long branch nets of the tree that ran in the channels on M4 and M2.
+  long branch nets of the tree.
 - Static IR drop 29.6% (VDD) and 3.6% (VSS) in the channel rows, where
   rails had no via stack to M5; the grid of commit 58b9713 reads 1.83% and
   1.94% on a placed database, not yet routed (`runs/top_route.rst`).
@@ -48,22 +57,23 @@ Open, each with its figure in `signoff/pending` (top run 7):
   buffer; one register on a branch net of the tree (173 ps of clock slew).
 - equiv and rtl: 28 engine scan inputs rewired by stitching.
 - levels: the top's GDS holds engine run 6.
-- Flat timing of the top fails on run 7: setup -54.1 ps (a 122 ps top
-  route into engine 1 that meets a hold buffer inside it), hold -8.5 / -30.9
-  / -43.1 ps, and at the engines' outputs 7 to 9 ps worse than with their
-  timing models.
+- Flat timing of the top fails on run 7: setup -54.1 ps, hold -8.5 / -30.9
+  / -43.1 ps.
 
-The flow of top run 8 (commit 60ce2e2) addresses every other class:
-the top's flops stitched after engine 3 only, port buffers, registers moved
-off branch nets, branch nets on M6 and M7, slew repaired to 170 ps, the
-returns kept off the notch. Run 8's first attempt ran through global
-routing (setup -50.2 ps and hold -14.7 ps at FF on the global routes) and
-stopped at detailed routing on a port buffer that the repair stage had put
-on VDD; with the supply ports left out and the new grid, it was started
-again from the floorplan, and nothing of it is measured yet
-(`runs/top_route.rst`). There is no
-post-route hold repair: detailed routing of a changed routed database
-reroutes the whole block.
+Top run 8 (flow of commits 60ce2e2 to ea42c2d) addresses every class but
+the tree: the top's flops stitched after engine 3 only, a buffer at every
+port but the clocks and AXI4-Lite, registers moved off branch nets, branch
+nets on M6 and M7, slew repaired to 170 ps, the returns kept off the notch,
+the new grid. Built again on the new machine, its first global route needed
+20 congestion iterations a round to clear M6 in the channel between the
+engine rows, and then read hold -77.2 ps at SS and -84.0 ps at FF and setup
+-91.5 ps: the tree's level-6 buffers for the registers under the notch
+stand in the column channel and drive leaves 110 um east across engine 2,
+where M6 is the only horizontal layer, and their nets detour
+(`runs/top_route.rst`, section run 8 on a new machine). There is no
+post-route hold repair: on the routed engine, detailed routing after 31
+hold buffers rerouted the whole block (1,051,432 violations after its first
+pass), so hold is repaired at global routing to 22 ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -98,8 +108,10 @@ reroutes the whole block.
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
 The commit of each figure is the one that adds its run record under `runs/`;
-the engine's figures are from commits cca0245 and 3cd3854, the top's from commit d913dee.
-The own layout checks and flat timing have not been run on engine run 7.
+the engine's figures are from commits cca0245 and 3cd3854 (repeated by the
+rebuild of commit a626d16), the top's from commit d913dee. The engine's own
+layout checks and gate-level checks ran on the rebuilt run 7; flat timing
+has not been run on engine run 7, since no top is routed on it.
 
 ## Layout of the repository
 
@@ -133,6 +145,10 @@ Verilator 5, Icarus Verilog, KLayout, and the installed ASAP7 platform under
     make checks checks-fail    # own layout checks and flat timing, and their bad inputs
     make gatesim       # gate-level scan flush and four-state reset check at both levels
     make model         # the replay protocol models (outside CI, about 2 minutes)
+    make formal formal-fails   # formal proofs beside the bench (SymbiYosys), and their bad inputs
+    make hold-buffers  # hold buffers of both final databases by endpoint class
+    make release       # hand-off views of both levels into one folder with a checked manifest
+    make clock-skew    # clock insertion and skew over both levels, flat, per corner
 
 The test command, which `.ci/run` calls, is `make test`. It builds the
 run-time platform, checks that the withdrawn macro stops synthesis and the
