@@ -58,6 +58,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The registers in the region under the notch, east of the engine columns,
+# hang on a tap of their own at their centroid, and the tree builder builds
+# their tree from there; the other core_clk registers keep the port's net.
+# On one tree for all, run 8's level-6 buffers for the region stood in the
+# column channel and drove leaves 110 um east across engine 2, where M6 is
+# the only horizontal layer, and their nets detoured through the channel
+# between the engine rows: hold read -77.2 ps at SS and -84.0 ps at FF on the
+# first global route. With the tap, a trial from the same placement read
+# -0.7 and -7.5 ps there.
+set east_edge 0
+foreach pin $engine_pins {
+  set east_edge [expr {max($east_edge, [[[$pin getInst] getBBox] xMax])}]
+}
+set east_edge [expr {$east_edge + round($halo * $dbu)}]
+set east_net [odb::dbNet_create $block core_clk_east]
+$east_net setSigType CLOCK
+set tap [odb::dbInst_create $block [$db findMaster $clock_buffer] core_clk_east_tap]
+set east {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [[$block findNet core_clk] getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x > $east_edge} {
+    lappend east $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+[$tap findITerm A] connect [$block findNet core_clk]
+[$tap findITerm Y] connect $east_net
+foreach iterm $east {
+  $iterm disconnect
+  $iterm connect $east_net
+}
+$tap setLocation [expr {round($sum_x / [llength $east])}] [expr {round($sum_y / [llength $east])}]
+$tap setPlacementStatus PLACED
+detailed_placement
+puts "cts: [llength $east] registers on core_clk_east_tap at [$tap getLocation]"
+
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list $clock_buffer \
@@ -81,7 +120,13 @@ proc root_of {port} {
   }
   return [lindex $loads 0]
 }
-set roots [dict create core [root_of core_clk] axi [root_of axi_clk]]
+# The tree builder takes the tap for a macro on core_clk and builds the
+# other registers' tree below a root of its own, which drives core_clk_regs
+set regs [$block findNet core_clk_regs]
+if {$regs eq "NULL"} {
+  error "cts: the tree builder made no core_clk_regs net"
+}
+set roots [dict create axi [root_of axi_clk] core [[$regs getFirstOutput] getInst] core_east $tap]
 
 # Nets of a clock tree from a net down, through buffers only
 proc tree_nets {net} {
@@ -123,8 +168,11 @@ proc feeds_tree {net} {
 # router then took for a leaf and put half on M2 and M3, and its clock pin
 # saw 173 ps of slew at TT.
 set strays {}
-foreach {branch port} {core core_clk axi axi_clk} {
-  dict set leaves $port {}
+set leaves {}
+foreach {branch port} {core core_clk axi axi_clk core_east core_clk} {
+  if {![dict exists $leaves $port]} {
+    dict set leaves $port {}
+  }
   foreach net [tree_nets [[[dict get $roots $branch] findITerm Y] getNet]] {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -224,8 +272,19 @@ legalize
 # Branches to align: the registers of each clock, and the engines, whose
 # flops come their own insertion after the pin
 set insertion [engine_insertion SS]
+set west_pins {}
+set east_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  if {$x > $east_edge} {
+    lappend east_pins $pin
+  } else {
+    lappend west_pins $pin
+  }
+}
 set branches [dict create \
-  core [list [all_registers -clock [get_clocks core_clk] -clock_pins] 0] \
+  core [list $west_pins 0] \
+  core_east [list $east_pins 0] \
   axi [list [all_registers -clock [get_clocks axi_clk] -clock_pins] 0]]
 foreach {engine pin} $engine_branches {
   dict set branches $engine [list [sta_pin $pin] $insertion]
@@ -280,7 +339,8 @@ dict for {branch root} $roots {
 # SRAMs on the core_clk register tree, on the net that brings each nearest
 # sram_clock_lead ahead of the registers' mean. Nets are ranked by their
 # driver's arrival, among those whose driver lies near the pin.
-set ungated [tree_nets [[[dict get $roots core] findITerm Y] getNet]]
+set ungated [concat [tree_nets [[[dict get $roots core] findITerm Y] getNet]] \
+  [tree_nets [[[dict get $roots core_east] findITerm Y] getNet]]]
 set sram_target [expr {[branch_arrival core] - $sram_clock_lead}]
 set reach [expr {round($sram_clock_reach * $dbu)}]
 foreach pin $sram_pins {
