@@ -488,3 +488,35 @@ The setup repair at global routing took the flow's worst from -56.0 ps to
 -23.6 ps (on ``scan_en``); the slew repair added 2,405 buffers in 1,417
 nets. Hold repair then found 4,953 endpoints short of the 22 ps aim (the
 10 ps margin and the engine's 12 ps shift) at -84.0 ps.
+The hold repair had not ended after 95 minutes, with no progress line
+printed, and run 8 was stopped there; it has no global-route database.
+
+Run 9: a tap for the region under the notch
+-------------------------------------------
+
+Of the 4,757 core_clk sinks, 3,969 lie in the region under the notch,
+east of engine 2. A trial of the tree stage from run 8's placed database
+hung the registers east of x = 212 um (3,966) on a buffer of their own at
+their centroid (237.9, 120.2 um), before the tree builder; the builder took
+that buffer for a macro on ``core_clk``, built the other 780 registers'
+tree below a root of its own (``core_clk_regs``) and a tree of 3,966 sinks
+below the buffer, and the stage's delay steps aligned the branches (core
+495.6 ps, the region 490.4 ps, the engines 490.1 to 503.8 ps at SS). The
+SRAM taps look in both trees. Figures on the same placement:
+
+=====================================  ======================  ======================
+Figure                                 Run 8 (one tree)        Trial (tap)
+=====================================  ======================  ======================
+Tree, repaired: setup SS / hold SS /   -9.2 / +10.8 / +6.0 ps  -1.1 / +8.0 / +6.0 ps
+hold FF (estimate)
+First global route: setup SS           -91.5 ps                -97.1 ps
+First global route: hold SS / FF       -77.2 / -84.0 ps        -0.7 / -7.5 ps
+Congestion iterations to no overflow   9                       5
+=====================================  ======================  ======================
+
+The worst setup path on both is ``scan_en`` into a scan-enable pin, which
+only the flow's constraints time at 1 GHz. The tap is in the flow of
+commit ff75ad5 as run 9, with the region's edge taken as the engines' east
+edge and the placement halo (211.2 um), which puts 4,125 registers on the
+tap; run 9's tree stage read setup -11.3 ps and hold +17.5 ps at SS and
++6.0 ps at FF on its estimate.
