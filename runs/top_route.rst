@@ -520,3 +520,14 @@ commit ff75ad5 as run 9, with the region's edge taken as the engines' east
 edge and the placement halo (211.2 um), which puts 4,125 registers on the
 tap; run 9's tree stage read setup -11.3 ps and hold +17.5 ps at SS and
 +6.0 ps at FF on its estimate.
+
+Run 9's own first global route (5 congestion iterations sufficed) read::
+
+    global route setup SS: worst -69.7 ps, tns -26283.2 ps
+    global route hold SS: worst 2.4 ps, tns 0.0 ps
+    global route hold FF: worst -28.6 ps, tns -503.6 ps
+    global route: clock wire of 483 nets by layer, um: M1 3253.6 M2 6627.4 M3 6513.4 M4 492.5 M5 726.8 M6 2587.2 M7 2899.0
+
+The worst hold at FF is ``u_event_log.drops[59]_reg`` into
+``drops[60]_reg``, a scan shift pair in the region. The repairs, routing
+and sign-off of run 9 had not ended when this record was written.

@@ -27,7 +27,7 @@ committed files on a new machine (commit b496077 flow; sign-off at commit
 a626d16, with its hand-off views in `views/tgen_engine/` checked under
 `[[rebuilt]]`). The top is **not signed off**: its last routed and
 signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6; top
-run 8 has not been routed. The RTL of both levels is frozen (plan, section
+runs 8 and 9 have not been routed. The RTL of both levels is frozen (plan, section
 RTL freeze).
 
 Closed: the RTL of both levels at full size; the testbench and reference
@@ -74,6 +74,14 @@ where M6 is the only horizontal layer, and their nets detour
 post-route hold repair: on the routed engine, detailed routing after 31
 hold buffers rerouted the whole block (1,051,432 violations after its first
 pass), so hold is repaired at global routing to 22 ps.
+
+Top run 9 (commit ff75ad5) hangs the registers under the notch on a tap of
+their own, from which the tree builder builds their tree: a trial of it on
+run 8's placement read hold -0.7 / -7.5 ps at SS / FF on the first global
+route, and run 9 itself -69.7 ps setup (on `scan_en`, which only the
+flow's constraints time at 1 GHz) and +2.4 / -28.6 ps hold there, before
+repair. Run 9 had not been repaired, routed or signed off when this was
+written (`runs/top_route.rst`, section run 9).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
