@@ -521,7 +521,7 @@ edge and the placement halo (211.2 um), which puts 4,125 registers on the
 tap; run 9's tree stage read setup -11.3 ps and hold +17.5 ps at SS and
 +6.0 ps at FF on its estimate.
 
-Run 9's own first global route (5 congestion iterations sufficed) read::
+Run 9's own first global route (no overflow after 7 congestion iterations) read::
 
     global route setup SS: worst -69.7 ps, tns -26283.2 ps
     global route hold SS: worst 2.4 ps, tns 0.0 ps
@@ -529,5 +529,5 @@ Run 9's own first global route (5 congestion iterations sufficed) read::
     global route: clock wire of 483 nets by layer, um: M1 3253.6 M2 6627.4 M3 6513.4 M4 492.5 M5 726.8 M6 2587.2 M7 2899.0
 
 The worst hold at FF is ``u_event_log.drops[59]_reg`` into
-``drops[60]_reg``, a scan shift pair in the region. The repairs, routing
+``drops[60]_reg``'s scan input (SI), a shift pair in the region. The repairs, routing
 and sign-off of run 9 had not ended when this record was written.
