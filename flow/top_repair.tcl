@@ -37,8 +37,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "repair: $port_buffers port buffers"
 
-# Repair
-repair_design
+# Repair, to the 170 ps slew limit that global routing repairs to (see
+# there), with the same margin: in run 9 that limit, first applied at global
+# routing, found 1,542 slew misses and put 2,410 buffers on 1,414 nets in
+# about 25 minutes of incremental routing, which placement's estimates do
+# in a few.
+set_max_transition 170 [current_design]
+repair_design -slew_margin $route_slew_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
 estimate_parasitics -placement
