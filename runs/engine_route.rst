@@ -258,3 +258,45 @@ against 1,884 and 6,729 at the same points of the fresh route of run 7.
 The installed router rerouted the whole block, and the trial was stopped
 after its first pass. Hold is therefore closed before routing, at both
 levels.
+
+Trial: scan order by clock gate
+-------------------------------
+
+A trial of the stitch stage (script not committed; on run 7's placement,
+judged at the tree and global-route stages) orders each chain by clock net.
+The columns and halves stay as in run 7; inside a half, the flops of each
+clock net (``core_clk`` or a gate's output) get a snake of their own, a
+gate's flops go whole to the half that holds their mean, and the next group
+is the one whose first flop lies nearest. Chains keep 661 and 662 flops.
+The hold buffers were counted by the hold-buffer report's chain search on
+the global-route databases, without its timing (it needs extracted
+parasitics):
+
+=======================================  =====================  =====================
+Figure                                   Run 7                  Trial
+=======================================  =====================  =====================
+Clock-net changes along the chains       1,216                  49
+Wire between flops                       9.1 mm                 12.0 mm
+Hold buffers, tree stage                 2,391                  1,044
+Hold buffers, global-route stage         3,954                  3,599
+Hold buffers in all (scan inputs)        6,345 (5,376)          4,643 (3,564)
+Cells, utilization after global route    33,742, 60.7%          32,024, 59.9%
+Repaired setup SS on the global routes   -13.7 ps (scan_en)     -113.6 ps (scan_en)
+Same, with scan_en set false             -8.5 ps                -33.0 ps
+Repaired hold SS / FF                    +22.9 / +11.5 ps       +32.1 / +13.8 ps
+=======================================  =====================  =====================
+
+The order removes 1,702 hold buffers and brings utilization under the own
+check's 60.1%. The trial also missed setup: the final slew repair split a
+scan-enable net with a BUFx2 that drives 38 scan-enable pins and reads
+361 ps of slew after the fresh global route (41 pins over 320 ps), and
+the functional worst path (``tx_ready`` into ``u_replay.output_next[11]``,
+-33.0 ps against -7.2 ps in run 7) kept three rebuffers where run 7 has
+one. Most scan-input hold buffers remain with the 16 ps aim at global
+routing. Run 7's global-route log prints "Inserted 8 hold buffers" for a
+repair that added 3,954 cells (its area line reads +3.2%).
+
+The order, with the engine's flow constraints giving ``scan_en`` the same
+multicycle over the shift clock as the top's, is the candidate for engine
+run 8. It is not in the flow, since the top of this session is built on
+engine run 7.

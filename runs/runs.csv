@@ -17,3 +17,4 @@ engine run 7,2026-12-23,tgen_engine,signoff,0.0005,0,0.0047,0,0,4817.2,cca0245
 engine run 7 rebuilt,2026-12-23,tgen_engine,signoff,0.0005,0,0.0047,0,0,4817.2,a626d16
 top run 8 new machine (before repair),2026-12-24,tgen_top,global_route,-0.0915,-69.2267,-0.0840,0,,,ea42c2d
 top run 9 (before repair),2026-12-24,tgen_top,global_route,-0.0697,-26.2832,-0.0286,0,,,ff75ad5
+top run 10 (repaired),2026-12-24,tgen_top,global_route,-0.0273,-0.1037,0.0111,0,,,a9ef381

@@ -531,3 +531,81 @@ Run 9's own first global route (no overflow after 7 congestion iterations) read:
 The worst hold at FF is ``u_event_log.drops[59]_reg`` into
 ``drops[60]_reg``'s scan input (SI), a shift pair in the region. The repairs, routing
 and sign-off of run 9 had not ended when this record was written.
+
+Run 9's global-route stage, read from its log
+---------------------------------------------
+
+Run 9's stage ended with the session, in its hold repair. Its log shows
+where the time went: the first global route took 4 min 37 s; the slew
+repair (170 ps, first applied there) found 1,542 misses and put 2,410
+buffers on 1,414 nets; the setup repair started at -84.5 ps on 1,118
+endpoints, all behind ``scan_en``, and ended at -46.6 ps on 511; the hold
+repair then found 4,835 endpoints under its aim of 22 ps at FF (-30.9 ps
+worst, ``u_event_log.kept[102]_reg/SI``), 67 minutes after the stage began.
+Every buffer that these repairs put in is followed by incremental global
+routing of the nets it touched.
+
+A diagnostic on run 9's tree database (the stage's first global route,
+repeated, then hold at each endpoint; script not committed) counted the
+endpoints under each hold slack at FF on the global routes:
+
+==========  =====  =====  =====  =====  =====  =====
+Under       0 ps   6 ps   10 ps  16 ps  22 ps  30 ps
+==========  =====  =====  =====  =====  =====  =====
+Endpoints   65     201    693    2,735  4,637  5,366
+==========  =====  =====  =====  =====  =====  =====
+
+Of the 4,637 under 22 ps, 4,161 are scan inputs (SI) and 319 flop data
+inputs; at SS only 19 endpoints were under 22 ps. The tree stage had
+repaired hold to the settings' 6 ps on placement's estimates.
+
+Run 10 (commit a9ef381)
+-----------------------
+
+Three changes, each at a cause read above:
+
+- The flow's constraints give ``scan_en`` and ``test_mode`` a multicycle
+  of ten core periods (five AXI periods) for setup, with the hold check at
+  the launch edge. Sign-off holds both by case analysis in both modes, and
+  in use they change with the tester's shift clock of 100 MHz, whose 10 ns
+  the multicycle stands for.
+- The repair stage after placement repairs slew to the 170 ps that global
+  routing repairs to, with the same margin: 1,404 misses, 2,338 buffers on
+  1,250 nets, in under two minutes.
+- The tree stage repairs hold to the global-route stage's aim (22 ps) on
+  placement's estimates, rather than to 6 ps.
+
+Figures of run 10::
+
+    tree (before repair):  setup SS -154.0 ps, hold SS -53.4 ps, FF -41.5 ps
+    tree (repaired):       setup SS -67.0 ps (tx1_ready into engine 1), hold SS +45.6 ps, FF +22.0 ps
+                           6,540 hold buffers for 4,830 endpoints; stage 22 minutes
+    global route setup SS: worst -13.0 ps, tns -31.7 ps
+    global route hold SS: worst 45.2 ps, tns 0.0 ps
+    global route hold FF: worst 9.3 ps, tns 0.0 ps
+    first global route: 5 congestion iterations, no overflow, 15 min 1 s
+    repairs: 673 slew buffers on 424 nets; setup -18.9 to -9.6 ps (4 endpoints);
+             234 hold buffers for 215 endpoints; 38 slew buffers
+    repaired setup SS: worst -27.3 ps, tns -103.7 ps
+    repaired hold SS: worst 46.2 ps, tns 0.0 ps
+    repaired hold FF: worst 11.1 ps, tns 0.0 ps
+    final global route: clock wire of 480 nets by layer, um: M1 3308.9 M2 6690.7 M3 6734.0 M4 638.4 M5 820.8 M6 2439.0 M7 2594.6
+    global_route: 38295 cells, 5198.8 um2, SLVT 341 (0.9%), utilization 73.4%
+
+The whole global-route stage took 50 minutes. The setup figure at the end
+is the fresh global route that the detailed router takes; the worst path
+is ``rx3_credit_valid`` from the east edge (x 292.2, y 132.9 um) into
+engine 3's input (required 81.0 ps of setup inside the engine), through
+six buffers, one of them (``place6139``, BUFx2) behind a 116.9 ps stretch
+of wire. The setup misses left (4 endpoints, all port inputs of engines 1
+and 3, whose links' pins lie on the south and east edges) are port
+feeds; run 7's sign-off read +6.1 ps on such feeds after extraction. Hold
+at FF ended at +11.1 ps, 11 ps under the aim, since the fresh global route
+differs from the incremental routes that the repair read.
+
+The hold buffers now fill scan links that the tree stage would have left
+at 6 to 22 ps: 6,774 in the two stages (6,540 and 234) against 692 in run
+9's tree stage, whose global-route repair did not end.
+The top's cells and taps stay far under the own check's 60% of its rows
+(run 7: 34.0%), and synthesized cells, which the specification's size
+ratio counts, do not change.
