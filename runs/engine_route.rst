@@ -300,3 +300,13 @@ The order, with the engine's flow constraints giving ``scan_en`` the same
 multicycle over the shift clock as the top's, is the candidate for engine
 run 8. It is not in the flow, since the top of this session is built on
 engine run 7.
+
+A second trial adds the multicycle on ``scan_en`` to the engine's flow
+constraints (floorplan onwards, since the constraints feed every stage).
+Its tree stage put in 737 hold buffers and met setup (+0.1 ps at SS, run
+7: -13.9 ps); its global-route stage 3,420 hold buffers, and the repaired
+global routes read setup -36.3 ps at SS (``tx_ready`` into
+``tx_data[54]_reg``, the PHY's ready into the output register's 256
+enables), hold +30.7 / +6.1 ps, 31,564 cells and 59.8% utilization.
+Neither trial was routed. The ready's fanout is the next cause to read
+before the order goes into the flow.

@@ -18,3 +18,4 @@ engine run 7 rebuilt,2026-12-23,tgen_engine,signoff,0.0005,0,0.0047,0,0,4817.2,a
 top run 8 new machine (before repair),2026-12-24,tgen_top,global_route,-0.0915,-69.2267,-0.0840,0,,,ea42c2d
 top run 9 (before repair),2026-12-24,tgen_top,global_route,-0.0697,-26.2832,-0.0286,0,,,ff75ad5
 top run 10 (repaired),2026-12-24,tgen_top,global_route,-0.0273,-0.1037,0.0111,0,,,a9ef381
+top run 10 (stopped in detailed routing),2026-12-24,tgen_top,route,,,,0,29,,a9ef381

@@ -609,3 +609,40 @@ at 6 to 22 ps: 6,774 in the two stages (6,540 and 234) against 692 in run
 The top's cells and taps stay far under the own check's 60% of its rows
 (run 7: 34.0%), and synthesized cells, which the specification's size
 ratio counts, do not change.
+
+Run 10, detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing on eight threads, violations after each pass::
+
+    pass   0     1     2    3    4    5    6    7    8    9   10   11   12
+         9782  1284  868  221  102  102   90   90   29   29   29   29   29
+
+Passes 0 and 1 took 29 and 34 minutes, the later ones 2 to 26 minutes
+(pass 7 the longest), the long ones held up by one region. The report of pass 10 places 28 of the 29
+violations within 1.5 um of the notch's inner corner (x 219.186, y
+173.34 um): shorts on M2, M3, M5 and M6 between top nets, shorts and
+spacing against the notch's obstruction on M2 to M7, V2 and V6, and three
+M3 shorts of ``net5522`` against a VDD wire at x 217.908 um. They lie in
+the 1.1 um strip between the last row under the notch and the notch,
+where the event log's queue registers and their logic are placed up to
+the corner (``gen_engine_queue[2].u_queue.entry[87]_reg`` at x 218.8 to
+220.2 um, with a hold buffer beside it). The last one is a short on M6 at
+the west edge (x 0.05 to 0.28, y 156.48 um) between ``axi_clk`` and the
+pin of ``s_axi_wdata[0]``. Run 7's last violations were also at the notch
+corner; it reached 0 after 14 passes.
+
+``runs/tgen_top_run10_notch_corner.png`` shows the corner on run 10's
+global-route database (x 205 to 231, y 162 to 184 um; cells, M2 and M3;
+made by ``flow/top_area_image.tcl`` with ``INPUT``, ``AREA`` and
+``OUTPUT`` set). The rows of the column west of the notch and those under
+it are filled at the same density as elsewhere right up to the corner,
+where both strips' nets have to turn around the notch within about 1 um.
+
+The route was stopped after pass 12 (29 violations in each of passes 8
+to 12), since the session could not have carried the run to
+extraction and sign-off. Run 10 has no routed database, so its hold after
+extraction, the new grid's routed drop and every sign-off figure stay
+unmeasured. The next run needs room at the notch corner (a placement
+blockage or a lower density in a band along the notch's inner edges) and
+the AXI clock's pin apart from the write-data pins.

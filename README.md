@@ -27,7 +27,7 @@ committed files on a new machine (commit b496077 flow; sign-off at commit
 a626d16, with its hand-off views in `views/tgen_engine/` checked under
 `[[rebuilt]]`). The top is **not signed off**: its last routed and
 signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6; top
-runs 8 and 9 have not been routed. The RTL of both levels is frozen (plan, section
+runs 8 to 10 have not been routed to the end. The RTL of both levels is frozen (plan, section
 RTL freeze).
 
 Closed: the RTL of both levels at full size; the testbench and reference
@@ -44,7 +44,10 @@ Open at the engine (own checks, `runs/engine_route.rst`): utilization
 60.7% against the own check's 60.1%, from 6,345 hold buffers (5,376 before
 scan inputs, from chains that alternate between gated and ungated flops);
 the engine's hold room (+4.7 ps) is less than the 7 to 9 ps by which flat
-timing read hold worse at its outputs in top run 7.
+timing read hold worse at its outputs in top run 7. A trial of the scan
+order by clock gate (not in the flow) cut the hold buffers to 4,643 and
+utilization to 59.9% on the global routes, but missed setup by 36.3 ps at
+the PHY's ready into the output register (`runs/engine_route.rst`).
 
 Open at the top, each with its figure in `signoff/pending` (top run 7):
 
@@ -64,24 +67,27 @@ Top run 8 (flow of commits 60ce2e2 to ea42c2d) addresses every class but
 the tree: the top's flops stitched after engine 3 only, a buffer at every
 port but the clocks and AXI4-Lite, registers moved off branch nets, branch
 nets on M6 and M7, slew repaired to 170 ps, the returns kept off the notch,
-the new grid. Built again on the new machine, its first global route needed
-20 congestion iterations a round to clear M6 in the channel between the
-engine rows, and then read hold -77.2 ps at SS and -84.0 ps at FF and setup
--91.5 ps: the tree's level-6 buffers for the registers under the notch
-stand in the column channel and drive leaves 110 um east across engine 2,
-where M6 is the only horizontal layer, and their nets detour
-(`runs/top_route.rst`, section run 8 on a new machine). There is no
-post-route hold repair: on the routed engine, detailed routing after 31
-hold buffers rerouted the whole block (1,051,432 violations after its first
-pass), so hold is repaired at global routing to 22 ps.
+the new grid. Its first global route read hold -77.2 / -84.0 ps at SS /
+FF, from tree buffers in the column channel that drove the region under
+the notch across engine 2. Top run 9 (commit ff75ad5) hangs that region on
+a tap of its own (hold +2.4 / -28.6 ps on its first global route), but its
+global-route repairs ran past an hour on `scan_en` setup, which the flow's
+constraints timed at 1 GHz, and then on 4,637 hold endpoints under the
+22 ps aim. There is no post-route hold repair: on the routed engine,
+detailed routing after 31 hold buffers rerouted the whole block (1,051,432
+violations after its first pass), so hold is repaired before routing.
 
-Top run 9 (commit ff75ad5) hangs the registers under the notch on a tap of
-their own, from which the tree builder builds their tree: a trial of it on
-run 8's placement read hold -0.7 / -7.5 ps at SS / FF on the first global
-route, and run 9 itself -69.7 ps setup (on `scan_en`, which only the
-flow's constraints time at 1 GHz) and +2.4 / -28.6 ps hold there, before
-repair. Run 9 had not been repaired, routed or signed off when this was
-written (`runs/top_route.rst`, section run 9).
+Top run 10 (commit a9ef381) multicycles `scan_en` and `test_mode` over
+the shift clock's 10 ns in the flow's constraints, repairs slew to 170 ps
+at placement and hold to the 22 ps aim at the tree. Its global-route stage
+took 50 minutes and ended with setup -27.3 ps (a port feed into engine 3)
+and hold +46.2 / +11.1 ps at SS / FF, no overflow. Detailed routing went
+from 9,782 violations to 29 in nine passes and then stayed at 29 for four
+more: 28 of them lie at the notch's inner corner (x 219.2, y
+173.3 um), in the strip between the last row and the notch, and one is an
+`axi_clk` wire over the `s_axi_wdata[0]` pin on the west edge. Run 10 was
+stopped in detailed routing (`runs/top_route.rst`, section run 10), so no
+extracted figure of the top exists after run 7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
