@@ -643,6 +643,18 @@ The route was stopped after pass 12 (29 violations in each of passes 8
 to 12), since the session could not have carried the run to
 extraction and sign-off. Run 10 has no routed database, so its hold after
 extraction, the new grid's routed drop and every sign-off figure stay
-unmeasured. The next run needs room at the notch corner (a placement
-blockage or a lower density in a band along the notch's inner edges) and
-the AXI clock's pin apart from the write-data pins.
+unmeasured. The floorplan now keeps cells 2.5 um from the notch's inner corner and
+holds them to 40% within 8 um of it. A trial of the floorplan and
+placement stages with that change (commit after b8f315a; not routed)
+read, over the rows within 8 um of the corner:
+
+=================================  ============  ============
+Figure                             Run 10        Trial
+=================================  ============  ============
+Cells over rows, placed            46.6%         15.7%
+Cells over rows, after repairs     62.1%         not run
+Placement wire length (HPWL)       419,928 um    421,838 um
+=================================  ============  ============
+
+Whether the router then reaches 0 is for the next run to show. The
+``axi_clk`` short on the west edge has no fix yet.
