@@ -645,7 +645,7 @@ extraction and sign-off. Run 10 has no routed database, so its hold after
 extraction, the new grid's routed drop and every sign-off figure stay
 unmeasured. The floorplan now keeps cells 2.5 um from the notch's inner corner and
 holds them to 40% within 8 um of it. A trial of the floorplan and
-placement stages with that change (commit after b8f315a; not routed)
+placement stages with that change (commit 295b7df; not routed)
 read, over the rows within 8 um of the corner:
 
 =================================  ============  ============
