@@ -94,19 +94,6 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Notch corner: no cells within 2.5 um, and 40% density within 8 um. Run
-# 10's detailed routing stayed at 29 violations for five passes, 28 of them
-# within 1.5 um of the notch's inner corner, where the rows west of the
-# notch and under it were filled up to the corner (62% after the repairs)
-# and both strips' nets turned around the notch. Only the hard part holds
-# through the repairs, whose buffers legalization places in the soft part.
-foreach {reach density} {8.0 40 2.5 0} {
-  set options [expr {$density ? [list -max_density $density] : {}}]
-  create_blockage {*}$options -region [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach}] \
-    [expr {$notch_x + $reach}] $notch_y]
-  create_blockage {*}$options -region [list [expr {$notch_x - $reach}] $notch_y $notch_x [expr {$notch_y + $reach}]]
-}
-
 # Engines by name: links 0 and 1 in the west column, 2 and 3 in the middle
 # one, the even link at the south
 set engines {}

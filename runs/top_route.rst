@@ -643,10 +643,11 @@ The route was stopped after pass 12 (29 violations in each of passes 8
 to 12), since the session could not have carried the run to
 extraction and sign-off. Run 10 has no routed database, so its hold after
 extraction, the new grid's routed drop and every sign-off figure stay
-unmeasured. The floorplan now keeps cells 2.5 um from the notch's inner corner and
-holds them to 40% within 8 um of it. A trial of the floorplan and
-placement stages with that change (commit 295b7df; not routed)
-read, over the rows within 8 um of the corner:
+unmeasured.
+
+Commit 295b7df kept cells 2.5 um from the notch's inner corner and held
+them to 40% within 8 um of it. A trial of the floorplan and placement
+stages with that change (not routed) read, over the rows within 8 um of the corner:
 
 =================================  ============  ============
 Figure                             Run 10        Trial
@@ -656,5 +657,16 @@ Cells over rows, after repairs     62.1%         not run
 Placement wire length (HPWL)       419,928 um    421,838 um
 =================================  ============  ============
 
-Whether the router then reaches 0 is for the next run to show. The
-``axi_clk`` short on the west edge has no fix yet.
+Run 11 took that floorplan on to the repair stage, whose legalization
+check then failed::
+
+    [WARNING DPL-0004] Placed in rows check failed (77).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The 77 cells are taps and end caps of rows 627 to 667 (y 169 to 181 um),
+inside the blockages; making the blockages after the taps gave the same
+77. The change was taken out of the floorplan again, so the flow is that of
+run 10. The corner needs a keep-out that spares the taps and end caps
+(for example blockages that stop short of the row ends, or cells kept off
+by a region), and whether the router then reaches 0 is for the next run to
+show. The ``axi_clk`` short on the west edge has no fix yet.

@@ -87,10 +87,10 @@ more: 28 of them lie at the notch's inner corner (x 219.2, y
 173.3 um), in the strip between the last row and the notch, and one is an
 `axi_clk` wire over the `s_axi_wdata[0]` pin on the west edge. Run 10 was
 stopped in detailed routing (`runs/top_route.rst`, section run 10), so no
-extracted figure of the top exists after run 7. The floorplan of commit
-295b7df keeps cells 2.5 um from the notch's inner corner and at 40% within
-8 um of it (15.7% of the corner's rows filled at placement, against 46.6%);
-it has not been routed.
+extracted figure of the top exists after run 7. A keep-out at the notch
+corner (commit 295b7df: 15.7% of the corner's rows filled at placement,
+against 46.6%) failed the legalization check on 77 taps and end caps
+inside it and was taken out again; the floorplan is run 10's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
