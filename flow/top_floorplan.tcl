@@ -198,6 +198,84 @@ tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L
 
+# Notch corner keep-out: fixed filler cells on every free site within
+# $notch_keepout um of the core's inner corner, after the taps so that taps
+# and end caps keep their sites. Run 10's detailed routing stayed at 29
+# violations for five passes, 28 of them within 1.5 um of that corner, where
+# the rows west of the notch and under it were filled up to the corner (62%
+# after the repairs) and both strips' nets turned around the notch. Placement
+# blockages there (run 11) failed the repair stage's legalization check on
+# the taps and end caps inside them (DPL-0004); fixed cells hold through
+# every legalization, and the final stage's filler placement leaves them.
+proc keepout_row {block row box site_dbu origin lo hi masters count_name} {
+  upvar $count_name count
+  set orient [$row getOrient]
+  # Fills the free sites of one row between lo and hi (database units)
+  # Sites taken by taps and end caps already placed in this row
+  set taken {}
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    if {[$ibox yMin] == [$box yMin] && [$ibox xMax] > $lo && [$ibox xMin] < $hi} {
+      lappend taken [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+  set first [expr {$origin + int(ceil(double($lo - $origin) / $site_dbu)) * $site_dbu}]
+  set x $first
+  while {$x + $site_dbu <= $hi} {
+    set fitted 0
+    foreach master $masters {
+      set width [$master getWidth]
+      if {$x + $width > $hi} {
+        continue
+      }
+      set clear 1
+      foreach span $taken {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set inst [odb::dbInst_create $block $master "notch_keepout_[incr count]"]
+        $inst setOrient $orient
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      set x [expr {$x + $site_dbu}]
+    }
+  }
+}
+set keepout_masters [list [$db findMaster FILLER_ASAP7_75t_L] [$db findMaster FILLERxp5_ASAP7_75t_L]]
+set dbu [$block getDbUnitsPerMicron]
+set corner_x [expr {round($core_notch_x * $dbu)}]
+set corner_y [expr {round($core_notch_y * $dbu)}]
+set reach [expr {round($notch_keepout * $dbu)}]
+set keepout 0
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  if {[$rbox yMin] >= $corner_y - $reach && [$rbox yMax] <= $corner_y} {
+    set x0 [expr {$corner_x - $reach}]
+    set x1 [expr {$corner_x + $reach}]
+  } elseif {[$rbox yMin] >= $corner_y && [$rbox yMax] <= $corner_y + $reach} {
+    set x0 [expr {$corner_x - $reach}]
+    set x1 $corner_x
+  } else {
+    continue
+  }
+  set lo [expr {max($x0, [$rbox xMin])}]
+  set hi [expr {min($x1, [$rbox xMax])}]
+  if {$hi > $lo} {
+    keepout_row $block $row $rbox [[$row getSite] getWidth] [lindex [$row getOrigin] 0] $lo $hi $keepout_masters keepout
+  }
+}
+puts [format "floorplan: %d fixed filler cells keep the rows within %.2f um of the notch corner (%.3f, %.3f) empty" \
+  $keepout $notch_keepout $core_notch_x $core_notch_y]
+
 # Scan flop swap
 if {$scan_insert ne ""} {
   source $scan_insert

@@ -21,6 +21,8 @@ set edge_north 5.0
 set lower_leg 171.0
 set pin_channel 10.0
 set tap_distance 25
+# Reach of the fixed-filler keep-out around the core's inner notch corner (um)
+set notch_keepout 3.24
 
 # Pins: west and east edges on M6, TX on M5
 set horizontal_pin_layer M6
