@@ -80,6 +80,89 @@ proc net_pins {} {
   return $pins
 }
 
+# Setup on the extracted parasitics, mended without touching a wire: cells
+# on failing paths move from LVT to the SLVT cell of the same function,
+# whose layout differs only in its threshold layer. Each swapped pair is
+# checked for the same size and the same pin shapes, and any other change
+# that the repair makes is undone, so that the routed wires stay valid.
+# Run 12's global routes left 32 endpoints under 0 ps (-62.3 ps at SS): the
+# event log's done flag into the AXI read data and the link 1 and 3 port
+# feeds into their engines.
+proc worst_setup {corner} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+}
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_layout {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  return [expr {[pin_shapes $a] eq [pin_shapes $b]}]
+}
+set slow [lindex $corners 0]
+set setup_before [worst_setup $slow]
+puts [format "eco: worst setup %.1f ps at %s after extraction" $setup_before $slow]
+if {$setup_before < $setup_margin} {
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [$inst getMaster]
+  }
+  set wires_unswapped [wire_signatures]
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -hold_margin 0 \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  set swapped 0
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      error "eco: the setup repair added $name"
+    }
+    set old [dict get $masters_before $name]
+    set new [$inst getMaster]
+    if {$old eq $new} {
+      continue
+    }
+    set old_name [$old getName]
+    set new_name [$new getName]
+    if {[string match *_ASAP7_75t_L $old_name] && $new_name eq "[string range $old_name 0 end-1]SL" \
+        && [same_layout $old $new]} {
+      incr swapped
+    } else {
+      $inst swapMaster $old
+      incr undone
+    }
+  }
+  if {[dict size $masters_before] != [llength [$block getInsts]]} {
+    error "eco: the setup repair changed the instance count"
+  }
+  set changed 0
+  dict for {name signature} [wire_signatures] {
+    if {[dict get $wires_unswapped $name] ne $signature} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "eco: the threshold swap changed the wires of $changed nets"
+  }
+  set setup_after [worst_setup $slow]
+  set file [open $record a]
+  puts $file [format "eco: setup %.1f ps at %s after extraction; %d cells swapped from LVT to SLVT of the same layout, %d other changes undone, no wires changed; setup now %.1f ps" \
+    $setup_before $slow $swapped $undone $setup_after]
+  close $file
+  puts [format "eco: %d cells to SLVT, %d other changes undone, setup %.1f -> %.1f ps" $swapped $undone $setup_before $setup_after]
+  report_corners $corners $record "threshold swap"
+}
+
 set worst [worst_hold $corners]
 puts [format "eco: worst hold %.1f ps after extraction, aim %.1f ps" $worst $eco_hold_margin]
 if {$worst >= $eco_hold_margin || ![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR) ne "1"} {
