@@ -118,6 +118,9 @@ if {$setup_before < $setup_margin} {
     dict set masters_before [$inst getName] [$inst getMaster]
   }
   set wires_unswapped [wire_signatures]
+  # The repair asks for the layers' resistance even where it swaps only;
+  # the extracted parasitics that it reads stay as they are
+  read_parasitics_model
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -hold_margin 0 \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
   set swapped 0

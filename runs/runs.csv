@@ -20,3 +20,5 @@ top run 9 (before repair),2026-12-24,tgen_top,global_route,-0.0697,-26.2832,-0.0
 top run 10 (repaired),2026-12-24,tgen_top,global_route,-0.0273,-0.1037,0.0111,0,,,a9ef381
 top run 10 (stopped in detailed routing),2026-12-24,tgen_top,route,,,,0,29,,a9ef381
 top run 11 (notch-corner keep-out; failed legalization check in repair),2026-12-24,tgen_top,repair,,,,,,,295b7df
+top run 12 (repaired),2026-12-24,tgen_top,global_route,-0.0623,-0.5731,-0.0036,0,,,9e29ba3
+top run 12,2026-12-24,tgen_top,route,,,,0,1,,9e29ba3

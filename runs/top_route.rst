@@ -670,3 +670,84 @@ run 10. The corner needs a keep-out that spares the taps and end caps
 (for example blockages that stop short of the row ends, or cells kept off
 by a region), and whether the router then reaches 0 is for the next run to
 show. The ``axi_clk`` short on the west edge has no fix yet.
+
+Run 12: fixed fillers at the notch corner
+-----------------------------------------
+
+Commit 9e29ba3 (flow of run 10 otherwise, engine back-end run 7). The
+floorplan places fixed filler cells on every free site within 3.24 um of
+the core's inner notch corner (x 218.106, y 172.26 um), after the taps:
+1,068 cells over 24 rows, the taps and end caps keeping their sites. Unlike
+run 11's placement blockages, they pass the repair stage's legalization
+check, and the corner stays empty through placement and the repairs
+(``runs/tgen_top_run12_notch_corner.png``, the repair database, x 205 to
+231, y 162 to 184 um, made by ``flow/top_area_image.tcl``). The cells
+around the keep-out are placed at the density of the rest.
+
+Tree and global routing (four threads)::
+
+    tree stage               23 min; 6,672 hold buffers; repaired setup -70.2 ps,
+                             hold +36.8 / +22.0 ps at SS / FF; 37,495 cells
+    first global route       7 min, no overflow, 600,031 um; setup -60.6 ps,
+                             hold +29.3 / -17.5 ps at SS / FF
+    repairs                  831 slew buffers, 48 cells resized for setup,
+                             736 hold buffers, 57 slew buffers
+    after the final route    setup -62.3 ps (tns -573.1 ps), hold +44.8 / -3.6 ps,
+                             39,119 cells, utilization 73.5%; stage 36 min
+
+The fresh global route after the repairs again read worse than the
+incremental routes that the repair had read (hold at FF -3.6 ps against
+the 22 ps aim; setup -62.3 ps against -31.0 ps at the end of the setup
+repair). A separate timing session on the final global routes (not in the
+flow) counted 32 endpoints under 0 ps at SS, in two classes:
+
+- 13 AXI read data registers (``response_rdata[*]_reg``) behind
+  ``event_log_done_reg``, worst -62.3 ps: the flag is launched from the
+  tap tree under the notch (clock at 515 ps) and captured on the AXI
+  registers' tree in the west (460 ps); the read mux in between crosses the
+  die through 14 cells, 9 of them repair buffers.
+- 19 port feeds of links 1 and 3 into their engines (``tx1_ready``,
+  ``tx3_ready``, ``rx1_*``, ``rx3_*``), worst -52.1 ps
+  (``tx1_ready``): the input budget is counted from the mean register
+  arrival (540 ps), and the feed runs from the south or east edge to the
+  upper engines through four to five SLVT buffers.
+
+Detailed routing was started on these figures, since the notch corner
+was the question for this run and the session could not have carried a
+further global-route run to sign-off.
+
+Detailed routing (eight threads), violations after each pass::
+
+    pass   0      1     2    3   4   5   6 ... 47
+         10086  1454  790   30  21  21   1 ...  1
+
+Passes 0 and 1 took 27 and 31 minutes, pass 2 8 minutes, the rest under
+4 minutes each; the stage took 1 h 26 min. Nothing was left at the notch's
+inner corner. The one violation left is an M6 spacing between
+``net9901`` and the notch's obstruction on its west edge (x 219.115 to
+219.186, y 259.90 um): the net runs 153 um from ``wire9902`` under the
+notch (x 267.2, y 172.0 um) round the corner to ``wire9901`` beside the
+notch's west edge (x 217.0, y 262.7 um), and its M6 wire ends 0.071 um from
+the notch. The router held it for 41 passes. The stage ends with the count
+and a warning, not with an error, so the later stages ran on this
+database; sign-off's drc check will read it.
+
+After extraction (ECO stage, each corner's parasitics read on its own)::
+
+    routed setup SS: worst -57.3 ps, tns -551.2 ps
+    routed hold SS: worst 41.5 ps, tns 0.0 ps
+    routed hold TT: worst 11.3 ps, tns 0.0 ps
+    routed hold FF: worst -8.4 ps, tns -16.8 ps
+
+The worst setup path is the global routes' (``event_log_done_reg`` to
+``response_rdata[15]_reg``), 5 ps better. The worst hold path at FF runs
+from ``u_sequencer.decoded_word[13]_reg`` (tap tree under the notch,
+clock at 277 ps) to ``script_word[13]_reg``, whose leaf buffer
+``clkbuf_leaf_21_core_clk_regs`` comes 111.3 ps after its branch driver
+``clkbuf_3_4_0_core_clk_regs`` (11 leaf buffers, 50.9 fF): the long
+branch nets of the register tree that run 7 showed are still there.
+
+The first ECO run stopped in the new threshold swap on RSZ-0089 (no wire
+resistance for the repair's estimates, which it asks for even when it only
+swaps); the stage now reads the layers' resistance before the swap, and
+the back end was started again from the routed database.

@@ -27,7 +27,8 @@ committed files on a new machine (commit b496077 flow; sign-off at commit
 a626d16, with its hand-off views in `views/tgen_engine/` checked under
 `[[rebuilt]]`). The top is **not signed off**: its last routed and
 signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6; top
-runs 8 to 10 have not been routed to the end. The RTL of both levels is frozen (plan, section
+runs 8 to 11 have not been routed to the end, and run 12 is routed with one
+violation left and not yet signed off. The RTL of both levels is frozen (plan, section
 RTL freeze).
 
 Closed: the RTL of both levels at full size; the testbench and reference
@@ -90,7 +91,21 @@ stopped in detailed routing (`runs/top_route.rst`, section run 10), so no
 extracted figure of the top exists after run 7. A keep-out at the notch
 corner (commit 295b7df: 15.7% of the corner's rows filled at placement,
 against 46.6%) failed the legalization check on 77 taps and end caps
-inside it and was taken out again; the floorplan is run 10's.
+inside it and was taken out again.
+
+Top run 12 (commit 9e29ba3) keeps the notch corner free with fixed filler
+cells on the free sites within 3.24 um of it, placed after the taps, which
+pass the legalization checks. Its detailed routing went from 10,086
+violations to 1 in six passes (1 h 26 min in all), with nothing left at the
+corner; the one left is an M6 wire 0.071 um from the notch's obstruction on
+its west edge (`runs/top_route.rst`, section run 12). At global routing
+setup was -62.3 ps (the event log's done flag into the AXI read data, and
+port feeds of links 1 and 3) and hold at FF -3.6 ps. After extraction in
+the ECO stage: setup -57.3 ps at SS, hold +41.5 / +11.3 / -8.4 ps at SS /
+TT / FF (one register behind a long branch net of the register tree). The
+ECO stage now mends setup by LVT-to-SLVT swaps of the same layout, with no
+wire changed (commit of this README). Run 12's sign-off had not ended when
+this README was written; the top's figures below stay those of run 7.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
