@@ -112,7 +112,14 @@ proc same_layout {a b} {
 set slow [lindex $corners 0]
 set setup_before [worst_setup $slow]
 puts [format "eco: worst setup %.1f ps at %s after extraction" $setup_before $slow]
-if {$setup_before < $setup_margin} {
+set file [open $record a]
+puts $file [format "eco: worst setup %.1f ps at %s after extraction against a margin of %.1f ps" $setup_before $slow $setup_margin]
+close $file
+# Off unless ECO_SETUP_SWAP=1: on run 12's routed database the swap crashed
+# OpenROAD (segmentation fault in grt::GRouteDbCbk::instItermsDirty, called
+# from dbInst::swapMaster in the repair's VTSwapSpeedMove), so the stage
+# measures setup and leaves it.
+if {$setup_before < $setup_margin && [info exists ::env(ECO_SETUP_SWAP)] && $::env(ECO_SETUP_SWAP) eq "1"} {
   set masters_before {}
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
@@ -174,7 +181,8 @@ if {$worst >= $eco_hold_margin || ![info exists ::env(ECO_HOLD_REPAIR)] || $::en
     $worst $eco_hold_margin]
   close $file
   write_db $::env(OUTPUT)
-  return
+  # The stage's script is evaluated, not sourced, so it ends with exit here
+  exit 0
 }
 
 set wires_before [wire_signatures]
