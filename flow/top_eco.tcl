@@ -83,8 +83,8 @@ proc net_pins {} {
 # Setup on the extracted parasitics, mended without touching a wire: cells
 # on failing paths move from LVT to the SLVT cell of the same function,
 # whose layout differs only in its threshold layer. Each swapped pair is
-# checked for the same size and the same pin shapes, and any other change
-# that the repair makes is undone, so that the routed wires stay valid.
+# checked for the same size and the same pin shapes, and the wires are
+# compared before and after, so that the routed wires stay valid.
 # Run 12's global routes left 32 endpoints under 0 ps (-62.3 ps at SS): the
 # event log's done flag into the AXI read data and the link 1 and 3 port
 # feeds into their engines.
@@ -115,45 +115,59 @@ puts [format "eco: worst setup %.1f ps at %s after extraction" $setup_before $sl
 set file [open $record a]
 puts $file [format "eco: worst setup %.1f ps at %s after extraction against a margin of %.1f ps" $setup_before $slow $setup_margin]
 close $file
-# Off unless ECO_SETUP_SWAP=1: on run 12's routed database the swap crashed
-# OpenROAD (segmentation fault in grt::GRouteDbCbk::instItermsDirty, called
-# from dbInst::swapMaster in the repair's VTSwapSpeedMove), so the stage
-# measures setup and leaves it.
-if {$setup_before < $setup_margin && [info exists ::env(ECO_SETUP_SWAP)] && $::env(ECO_SETUP_SWAP) eq "1"} {
+# The swap is made here rather than by repair_timing -sequence vt_swap,
+# which crashed OpenROAD on run 12's routed database (segmentation fault in
+# the global router's callback from dbInst::swapMaster). Logic cells on the
+# data path of every endpoint under the margin at the slow corner are
+# swapped; registers, latches, clock gates and clock tree cells keep their
+# threshold, so that no clock arrival and no clock-to-output changes. The
+# same trial on run 12's routed database, outside the stage, swapped 90
+# cells and took setup from -57.5 to -28.8 ps with hold at FF unchanged.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+if {$setup_before < $setup_margin} {
   set masters_before {}
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
   }
   set wires_unswapped [wire_signatures]
-  # The repair asks for the layers' resistance even where it swaps only;
-  # the extracted parasitics that it reads stay as they are
-  read_parasitics_model
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -hold_margin 0 \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  set db [ord::get_db]
   set swapped 0
-  set undone 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-      error "eco: the setup repair added $name"
-    }
-    set old [dict get $masters_before $name]
-    set new [$inst getMaster]
-    if {$old eq $new} {
-      continue
-    }
-    set old_name [$old getName]
-    set new_name [$new getName]
-    if {[string match *_ASAP7_75t_L $old_name] && $new_name eq "[string range $old_name 0 end-1]SL" \
-        && [same_layout $old $new]} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin -scenes $slow]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set dbinst [$block findInst [get_full_name $inst]]
+      if {$dbinst eq "NULL"} {
+        continue
+      }
+      set old [$dbinst getMaster]
+      set old_name [$old getName]
+      if {![string match *_ASAP7_75t_L $old_name] || [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL)} $old_name]
+          || [clock_cell $dbinst]} {
+        continue
+      }
+      set new [$db findMaster "[string range $old_name 0 end-1]SL"]
+      if {$new eq "NULL" || ![same_layout $old $new]} {
+        continue
+      }
+      $dbinst swapMaster $new
       incr swapped
-    } else {
-      $inst swapMaster $old
-      incr undone
     }
   }
   if {[dict size $masters_before] != [llength [$block getInsts]]} {
-    error "eco: the setup repair changed the instance count"
+    error "eco: the threshold swap changed the instance count"
   }
   set changed 0
   dict for {name signature} [wire_signatures] {
@@ -166,10 +180,10 @@ if {$setup_before < $setup_margin && [info exists ::env(ECO_SETUP_SWAP)] && $::e
   }
   set setup_after [worst_setup $slow]
   set file [open $record a]
-  puts $file [format "eco: setup %.1f ps at %s after extraction; %d cells swapped from LVT to SLVT of the same layout, %d other changes undone, no wires changed; setup now %.1f ps" \
-    $setup_before $slow $swapped $undone $setup_after]
+  puts $file [format "eco: setup %.1f ps at %s after extraction; %d cells swapped from LVT to SLVT of the same layout, no wires changed; setup now %.1f ps" \
+    $setup_before $slow $swapped $setup_after]
   close $file
-  puts [format "eco: %d cells to SLVT, %d other changes undone, setup %.1f -> %.1f ps" $swapped $undone $setup_before $setup_after]
+  puts [format "eco: %d cells to SLVT, setup %.1f -> %.1f ps" $swapped $setup_before $setup_after]
   report_corners $corners $record "threshold swap"
 }
 
