@@ -751,3 +751,44 @@ The first ECO run stopped in the new threshold swap on RSZ-0089 (no wire
 resistance for the repair's estimates, which it asks for even when it only
 swaps); the stage now reads the layers' resistance before the swap, and
 the back end was started again from the routed database.
+
+The ECO stage's threshold swap went through three versions on run 12's
+routed database. ``repair_timing -sequence vt_swap`` first stopped on
+RSZ-0089 (no wire resistance), then, with the layers' resistance read,
+crashed OpenROAD (segmentation fault in the global router's callback
+``GRouteDbCbk::instItermsDirty``, called from ``dbInst::swapMaster``). A
+script of its own (commit a2197a6) swaps the logic cells on the data path of
+each endpoint under 0 ps at SS to the SLVT cell of the same layout, leaving
+registers, latches, clock gates and clock tree cells as they are::
+
+    eco: setup -57.3 ps at SS after extraction; 86 cells swapped from LVT to
+         SLVT of the same layout, no wires changed; setup now -28.5 ps
+    threshold swap hold SS: worst 41.5 ps   TT: 11.3 ps   FF: -8.4 ps
+
+The worst setup path left is the port feed ``tx1_ready`` into engine 1,
+whose five buffers are SLVT already: its input budget counts from the core
+clock's mean register arrival (540 ps at SS on the global routes), and the
+feed crosses from the south edge to the upper engine. Hold at FF misses on
+two endpoints (tns -16.8 ps); there is no hold repair after routing.
+
+Sign-off of run 12 before the threshold swap (``signoff run
+signoff/tgen_top.toml -j 8``, on the final database written from the ECO
+stage's first successful version, which measured and changed nothing).
+Checks ended so far::
+
+    PASS  lock, size, placement, structure, crossings, design, grid, coverage,
+          parasitics, corners, bench, power
+    FAIL  equiv        only in that its pending row has nothing left to cover
+    FAIL  electrical   only in that its pending row has nothing left to cover
+    FAIL  slack        setup func SS -57.3 ps (18 of 10,354 endpoints),
+                       hold func and shift FF -8.4 ps (4 endpoints)
+    FAIL  lvs          gds/wires: 5 wires, vias or pins of the database
+                       missing from the GDS, all on M2 (at 262.194 79.497,
+                       262.194 105.183, 108.876 153.405, 200.634 170.685,
+                       214.314 272.583 um)
+
+equiv, rtl's reason (the engines' scan inputs rewired) and the slew and
+port-buffer misses of run 7 are gone. The GDS is streamed from the DEF, which
+the final stage writes at 1,000 units a micron while the GDS reader works
+at 4,000 (the stream log warns of it); whether the five M2 pieces are lost
+in that rounding has not been checked.

@@ -104,8 +104,15 @@ port feeds of links 1 and 3) and hold at FF -3.6 ps. After extraction in
 the ECO stage: setup -57.3 ps at SS, hold +41.5 / +11.3 / -8.4 ps at SS /
 TT / FF (one register behind a long branch net of the register tree). The
 ECO stage now mends setup by LVT-to-SLVT swaps of the same layout, with no
-wire changed (commit of this README). Run 12's sign-off had not ended when
-this README was written; the top's figures below stay those of run 7.
+wire changed (commit a2197a6): 86 cells, setup -28.5 ps after extraction
+(the port feed `tx1_ready` into engine 1). Run 12's sign-off before that
+swap passes lock, size, placement, structure, crossings, design, grid,
+coverage, parasitics, corners, bench and power; equiv and the electrical
+checks pass (their pending rows are removed); slack fails (setup -57.3 ps,
+hold -8.4 ps at FF on 4 endpoints) and lvs fails on five pieces of M2
+missing from the GDS. The rest of that run had not ended when this README
+was written, and the table below keeps run 7's figures where run 12 has
+none.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
