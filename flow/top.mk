@@ -32,7 +32,7 @@ TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS 
 $(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
-$(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND) flow/top_extract.tcl))
 $(eval $(call top_stage,final,final,$(TOP)/eco.odb,$(TOP_BACKEND)))
 
 top-floorplan: $(TOP)/floorplan.odb

@@ -40,7 +40,21 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
 
 # Extracted parasitics of the routed top, each corner read on its own
-read_extracted_parasitics $corners [file rootname $::env(OUTPUT)].spef
+# Each corner read on its own. The extraction runs in a session of its own,
+# since extract_parasitics drops the router's patches from the database in
+# memory, which this stage writes (run 12's first sign-off read thousands of
+# minimum-area and corner-spacing violations from an ECO database written
+# after extraction)
+set spef [file rootname $::env(OUTPUT)].spef
+file delete $spef
+set ::env(SPEF) $spef
+exec openroad -no_init -exit flow/top_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "eco: extraction wrote no $spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 report_corners $corners $record "routed"
 
 proc worst_hold {corners} {
