@@ -22,3 +22,4 @@ top run 10 (stopped in detailed routing),2026-12-24,tgen_top,route,,,,0,29,,a9ef
 top run 11 (notch-corner keep-out; failed legalization check in repair),2026-12-24,tgen_top,repair,,,,,,,295b7df
 top run 12 (repaired),2026-12-24,tgen_top,global_route,-0.0623,-0.5731,-0.0036,0,,,9e29ba3
 top run 12,2026-12-24,tgen_top,route,,,,0,1,,9e29ba3
+top run 12 (after ECO threshold swap),2026-12-24,tgen_top,final,-0.0218,-0.0498,-0.0084,0,1,,eb6d206

@@ -792,3 +792,65 @@ port-buffer misses of run 7 are gone. The GDS is streamed from the DEF, which
 the final stage writes at 1,000 units a micron while the GDS reader works
 at 4,000 (the stream log warns of it); whether the five M2 pieces are lost
 in that rounding has not been checked.
+
+Run 12 after the ECO stage's threshold swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage at commit eb6d206 extracts in a session of its own, since
+``extract_parasitics`` had dropped the router's patches from the database
+that the stage wrote, and run 12's first sign-off read thousands of
+minimum-area (14,800 on M2) and corner-spacing violations from it. With the
+patches kept the stage read setup -57.5 ps at SS, swapped 90 cells to
+SLVT and read -28.8 ps; hold -8.2 ps at FF. The final stage, on its own
+extraction, reads::
+
+    functional setup SS: worst -28.5 ps, tns -73.5 ps
+    functional hold SS: worst 41.5 ps, tns 0.0 ps
+    functional hold FF: worst -8.4 ps, tns -16.8 ps
+
+``make flat-timing`` on this final database, the top's views' SPEF and
+engine run 7 (every driven net of both levels has extracted wire; 2,212
+drivers without parasitics are all drivers without a net or without a
+load)::
+
+    FAIL func SS setup: WNS -67.5 ps, TNS -26088.0 ps, worst rx1_credit[12] to u_engine_1/credit_count_q[4]_reg/D
+    PASS func SS hold: WNS 24.6 ps
+    PASS func TT setup: WNS 50.9 ps; hold 11.3 ps
+    PASS func FF setup: WNS 108.6 ps
+    FAIL func FF hold: WNS -8.4 ps, TNS -16.8 ps, u_sequencer.decoded_word[13]_reg/QN to script_word[13]_reg/D
+    PASS shift SS, TT: setup and hold (hold 38.7 and 11.3 ps)
+    FAIL shift FF hold: WNS -8.4 ps (the same path)
+    PASS func SS setup to the tx1 ports (76.8 ps) and the tx3 ports (24.1 ps)
+
+Read flat, the link 1 and 3 return feeds miss setup inside engine 1 by up
+to 67.5 ps, with 26 ns of negative slack in all, where the top with the
+engine's timing view reads -28.5 ps: the engine's view budgets its inputs
+for the PHY's 500 ps, while the top's feeds to the upper engines take part
+of that. Reconciling the engine's input budget with the top's feeds is
+open.
+
+Sign-off of run 12, after the swap (``signoff run signoff/tgen_top.toml -j
+8`` on the final database of commit eb6d206)::
+
+    PASS  lock, size, structure, design, crossings, placement, grid, equiv,
+          parasitics, electrical, corners, coverage, bench, power, lvs, rtl,
+          macros, exceptions, constrained, sdc, ir, gatesim
+    FAIL  slack    setup func SS -21.8 ps (3 of 10,354), tx1_ready to u_engine_1/tx_ready;
+                   hold func and shift FF -8.4 ps (4), decoded_word[13]_reg to script_word[13]_reg
+    OPEN  clocks   slew 61.2 ps at TT (7 of 4,864 clock pins, at most 60), s_axi_rdata[22]_reg/CLK
+    FAIL  routing  Metal_Spacing M6: net9901 against the notch's obstruction
+    ir            VDD 1.85% (worst 13.0 mV), VSS 1.89%
+
+lvs and routing lost their failures once the patches stayed in the
+database; the pending rows of equiv, electrical, rtl, ir and lvs were
+removed, since sign-off found nothing left under them. levels and drc were
+still running when this was written.
+
+Own checks on run 12's final database: ``check-top-layout`` 8 of 8 pass
+(SLVT 452 of 39,119 cells, 1.2%; cells and taps fill 40.1% of the rows);
+``check-top-notch`` 7 of 7 pass (channels 9.966 to 10.020 um).
+``make hold-buffers-top`` counts 7,414 hold buffers in 5,094 chains
+(5,996 before scan inputs, 168 before SRAM inputs, 9 before engine
+inputs); 5,621 of them sit in chains that no end needs in either mode
+(hold slack without the chain still above 0), the cost of repairing to
+the 22 ps aim before routing.

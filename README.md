@@ -14,8 +14,8 @@ design has 23 SRAM macros and is built on a memory release without the
 
 <img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
 
-The routed top of top run 7 (engines as blocks, the notch in the
-north-east corner) and the routed engine of back-end run 6
+The routed top of top run 12 after its ECO stage (engines as blocks, the
+notch in the north-east corner) and the routed engine of back-end run 6
 (`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
@@ -104,15 +104,28 @@ port feeds of links 1 and 3) and hold at FF -3.6 ps. After extraction in
 the ECO stage: setup -57.3 ps at SS, hold +41.5 / +11.3 / -8.4 ps at SS /
 TT / FF (one register behind a long branch net of the register tree). The
 ECO stage now mends setup by LVT-to-SLVT swaps of the same layout, with no
-wire changed (commit a2197a6): 86 cells, setup -28.5 ps after extraction
-(the port feed `tx1_ready` into engine 1). Run 12's sign-off before that
-swap passes lock, size, placement, structure, crossings, design, grid,
-coverage, parasitics, corners, bench and power; equiv and the electrical
-checks pass (their pending rows are removed); slack fails (setup -57.3 ps,
-hold -8.4 ps at FF on 4 endpoints) and lvs fails on five pieces of M2
-missing from the GDS. The rest of that run had not ended when this README
-was written, and the table below keeps run 7's figures where run 12 has
-none.
+wire changed (commit a2197a6), by script, and extracts in a session of
+its own so that the router's patches stay in the database it writes
+(commit eb6d206); 90 cells swapped, setup -28.5 ps at the final stage.
+
+Sign-off of run 12 (commit eb6d206 flow; `signoff run
+signoff/tgen_top.toml -j 8`, `runs/top_route.rst`): lock, size, structure,
+design, crossings, placement, grid, equiv, parasitics, electrical (slew and
+port buffers), corners, coverage, bench, power, lvs, rtl, macros,
+exceptions, constrained, sdc, ir and gatesim pass. Static drop is 1.85%
+on VDD and 1.89% on VSS (run 7: 29.6% and 3.6%). Still open, each with its
+pending row: slack (setup -21.8 ps at SS on 3 port-feed endpoints into
+engine 1; hold -8.4 ps at FF on 4 endpoints behind a long branch net of the
+register tree), clocks (clock slew 61.2 ps at TT on 7 of 4,864 clock pins,
+against 60), routing (one M6 wire 0.071 um from the notch), and levels and
+drc, which had not ended when this README was written. Flat timing
+(`make flat-timing`) on the same databases fails setup at SS (-67.5 ps,
+TNS -26 ns, link 1's return feeds into registers inside engine 1) and
+hold at FF (-8.4 ps); it passes at TT and in shift at SS and TT. Every
+driven net of both levels now has extracted wire. The top's own layout,
+notch and channel checks pass on run 12 (SLVT 1.2%, row fill 40.1%).
+
+The table below keeps run 7's figures where the text above gives run 12's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
