@@ -854,3 +854,16 @@ Own checks on run 12's final database: ``check-top-layout`` 8 of 8 pass
 inputs); 5,621 of them sit in chains that no end needs in either mode
 (hold slack without the chain still above 0), the cost of repairing to
 the 22 ps aim before routing.
+
+The run ended::
+
+    PASS  mutants, drc (3 of 3), goals
+    FAIL  levels   only on its pending row (the GDS holds engine run 7, which passes)
+    FAIL  record   cell_area_um2 5261.5 against 4423, hold -8.4 against -43.1 ps,
+                   setup -21.8 against +6.1 ps, wire 536,090 against 512,030 um
+    SIGNOFF FAIL tgen_top (not signed off): 24 passed; failed: routing, lvs,
+    levels, record; open: slack, clocks
+
+lvs and levels failed only on pending rows that the run had read at its
+start and that were removed afterwards. The record still holds run 7's
+figures; run 12 was not recorded, since it is not signed off.

@@ -117,8 +117,12 @@ on VDD and 1.89% on VSS (run 7: 29.6% and 3.6%). Still open, each with its
 pending row: slack (setup -21.8 ps at SS on 3 port-feed endpoints into
 engine 1; hold -8.4 ps at FF on 4 endpoints behind a long branch net of the
 register tree), clocks (clock slew 61.2 ps at TT on 7 of 4,864 clock pins,
-against 60), routing (one M6 wire 0.071 um from the notch), and levels and
-drc, which had not ended when this README was written. Flat timing
+against 60), routing (one M6 wire 0.071 um from the notch). drc and levels pass
+(the GDS holds engine run 7). The run ends `SIGNOFF FAIL tgen_top`: lvs and
+levels fail only on their pending rows, written before the run and removed
+since; record fails because the recorded figures are run 7's (cell area,
+wire length, setup and hold moved), and run 12 was not recorded, since it
+is not signed off. Flat timing
 (`make flat-timing`) on the same databases fails setup at SS (-67.5 ps,
 TNS -26 ns, link 1's return feeds into registers inside engine 1) and
 hold at FF (-8.4 ps); it passes at TT and in shift at SS and TT. Every
