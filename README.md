@@ -50,19 +50,19 @@ order by clock gate (not in the flow) cut the hold buffers to 4,643 and
 utilization to 59.9% on the global routes, but missed setup by 36.3 ps at
 the PHY's ready into the output register (`runs/engine_route.rst`).
 
-Open at the top, each with its figure in `signoff/pending` (top run 7):
+Open at the top, each with its figure in `signoff/pending` (top run 12):
 
-- Hold after extraction, -8.5 / -30.9 / -43.1 ps at SS / TT / FF, behind
-  long branch nets of the tree.
-- Static IR drop 29.6% (VDD) and 3.6% (VSS) in the channel rows, where
-  rails had no via stack to M5; the grid of commit 58b9713 reads 1.83% and
-  1.94% on a placed database, not yet routed (`runs/top_route.rst`).
-- Slew over 320 ps on 23 long single-load feeds, and 612 ports with no
-  buffer; one register on a branch net of the tree (173 ps of clock slew).
-- equiv and rtl: 28 engine scan inputs rewired by stitching.
-- levels: the top's GDS holds engine run 6.
-- Flat timing of the top fails on run 7: setup -54.1 ps, hold -8.5 / -30.9
-  / -43.1 ps.
+- slack: setup -21.8 ps at SS on 3 port-feed endpoints into engine 1;
+  hold -8.4 ps at FF on 4 endpoints behind a long branch net of the
+  register tree. No hold repair after routing.
+- clocks: clock slew 61.2 ps at TT on 7 of 4,864 clock pins (at most 60).
+- routing: one M6 spacing against the notch's obstruction on its west edge.
+- Flat timing fails setup at SS (-67.5 ps, link 1's return feeds inside
+  engine 1) and hold at FF (-8.4 ps).
+- The sign-off record holds run 7's figures.
+
+Run 7's misses on IR drop, slew, port buffers, equiv, rtl, levels, lvs and
+drc are closed in run 12's sign-off.
 
 Top run 8 (flow of commits 60ce2e2 to ea42c2d) addresses every class but
 the tree: the top's flops stitched after engine 3 only, a buffer at every
