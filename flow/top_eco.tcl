@@ -201,6 +201,54 @@ if {$setup_before < $setup_margin} {
   report_corners $corners $record "threshold swap"
 }
 
+# Clock slew, mended without touching a wire. Run 12's sign-off read 61.2 ps
+# at TT against the limit of 60 ps on 7 of the 20 register clock pins of
+# the AXI leaf net clknet_3_7__leaf_axi_clk (every pin over 55 ps at TT is
+# on that net): the net's wire, not its driver, makes most of the slew
+# (27 ps at the driver, up to 55 ps at its far registers at SS). Its leaf
+# buffer's SLVT cell of the same layout drives it harder: read at TT alone
+# on run 12's final database with the flow's extraction, the worst pin went
+# from 61.22 to 59.95 ps, and hold at FF and setup at SS were unchanged.
+# The margin is thin: a split of the net is the fix at the cause, which
+# needs new wires.
+proc worst_sink_slew {sinks} {
+  set worst 0
+  foreach pin $sinks {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set clock_slew_buffers {clkbuf_3_7__f_axi_clk}
+foreach name $clock_slew_buffers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: clock buffer $name is not in this database"
+  }
+  set old [$inst getMaster]
+  set old_name [$old getName]
+  if {![string match *_ASAP7_75t_L $old_name]} {
+    continue
+  }
+  set new [[ord::get_db] findMaster "[string range $old_name 0 end-1]SL"]
+  if {$new eq "NULL" || ![same_layout $old $new]} {
+    error "eco: $old_name has no SLVT cell of the same layout"
+  }
+  set net [get_nets -of_objects [get_pins $name/Y]]
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  set before [worst_sink_slew $sinks]
+  set wires_unswapped [wire_signatures]
+  $inst swapMaster $new
+  if {[wire_signatures] ne $wires_unswapped} {
+    error "eco: the swap of $name changed wires"
+  }
+  set after [worst_sink_slew $sinks]
+  set file [open $record a]
+  puts $file [format "eco: clock buffer %s from %s to %s, no wires changed; worst slew at its %d sinks over all corners %.1f -> %.1f ps" \
+    $name $old_name [$new getName] [llength $sinks] $before $after]
+  close $file
+  puts [format "eco: %s to SLVT, sink slew %.1f -> %.1f ps (all corners)" $name $before $after]
+}
+
 set worst [worst_hold $corners]
 puts [format "eco: worst hold %.1f ps after extraction, aim %.1f ps" $worst $eco_hold_margin]
 if {$worst >= $eco_hold_margin || ![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR) ne "1"} {
