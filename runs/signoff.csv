@@ -49,16 +49,16 @@ tgen_top,bench_template_data_read_cycles,15
 tgen_top,bench_template_read_cycles,17
 tgen_top,bench_template_write_cycles,15
 tgen_top,bench_unmapped_cycles,7
-tgen_top,cell_area_um2,4422.96
+tgen_top,cell_area_um2,5264.9
 tgen_top,core_area_um2,99941.1
 tgen_top,die_area_um2,101317
 tgen_top,excepted_endpoints,8
 tgen_top,exceptions,8
-tgen_top,hold_slack_ns,-0.04312
+tgen_top,hold_slack_ns,0.00933
 tgen_top,max_delays_ns,1
 tgen_top,period_ns,1
-tgen_top,power_mw,223.772
-tgen_top,setup_slack_ns,0.006148
+tgen_top,power_mw,227.312
+tgen_top,setup_slack_ns,0.006886
 tgen_top,synth_cells,23657
-tgen_top,timed_endpoints,22998
-tgen_top,wire_length_um,512026
+tgen_top,timed_endpoints,22982
+tgen_top,wire_length_um,536296

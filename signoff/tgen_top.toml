@@ -138,3 +138,26 @@ reason = "responses are OKAY (0) or SLVERR (2) only, so bit 0 of both is always 
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "addresses are word aligned and the two low address bits are ignored"
+
+# Hand-off views of the top kept in the repository (written by make
+# top-views from the routed top); each must equal the one just built. The
+# netlist, parasitics and GDS are rebuilt, not committed.
+[[rebuilt]]
+committed = "views/tgen_top/tgen_top.lef"
+built = "build/tgen_top/views/tgen_top.lef"
+
+[[rebuilt]]
+committed = "views/tgen_top/tgen_top_SS.lib"
+built = "build/tgen_top/views/tgen_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/tgen_top/tgen_top_TT.lib"
+built = "build/tgen_top/views/tgen_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/tgen_top/tgen_top_FF.lib"
+built = "build/tgen_top/views/tgen_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/tgen_top/tgen_top.sdc"
+built = "build/tgen_top/views/tgen_top.sdc"
