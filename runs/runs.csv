@@ -23,3 +23,7 @@ top run 11 (notch-corner keep-out; failed legalization check in repair),2026-12-
 top run 12 (repaired),2026-12-24,tgen_top,global_route,-0.0623,-0.5731,-0.0036,0,,,9e29ba3
 top run 12,2026-12-24,tgen_top,route,,,,0,1,,9e29ba3
 top run 12 (after ECO threshold swap),2026-12-24,tgen_top,final,-0.0218,-0.0498,-0.0084,0,1,,eb6d206
+top run 12 (ECO with new route),2026-12-24,tgen_top,eco,0.0034,0,0.0093,,0,,43f9b75
+top run 12 (ECO with new route),2026-12-24,tgen_top,signoff,0.0069,0,0.0093,0,0,5264.9,43f9b75
+engine budget trial rx tx_ready 850,2026-12-24,tgen_engine,global_route,-0.2442,-97.0225,-0.0351,,,,
+engine budget trial rx 870/30,2026-12-24,tgen_engine,global_route,-0.0466,-7.7048,-0.0057,,,,
