@@ -11,9 +11,9 @@ anyone who times or checks the top flat.
 These notes are for the team that places the block. What the ports do is
 in the Brunig-TGEN interface, and how the block was built is in the plan,
 the flow notes and the top floorplan notes. Every figure below names the run
-it comes from. The current figures are from engine back-end run 6 and top
-run 7, which sign-off leaves OPEN, and they will be renewed from the
-release run.
+it comes from. The figures are from engine back-end run 7 and top run 12
+after its ECO stage, both signed off (``SIGNOFF PASS``), and from the
+release built from them.
 
 Release package
 ---------------
@@ -26,7 +26,7 @@ appear in ``runs/runs.csv`` at the final stage:
 
 .. code-block:: shell
 
-   make release RELEASE_ENGINE_RUN="engine run 6" RELEASE_TOP_RUN="top run 7"
+   make release RELEASE_ENGINE_RUN="engine run 7" RELEASE_TOP_RUN="top run 12 (ECO with new route)"
 
 ==========================================  ==============================================
 File (for each level)                       Contents
@@ -57,11 +57,10 @@ store's SRAM renamed to the withdrawn macro in the engine GDS
 netlist, and an empty SPEF, and passes only if all three are caught.
 
 With each release, the manifest and the small views are committed under
-``views/``: both abstracts (88 kB and 253 kB) and the engine's Liberty (about
-470 kB a corner). The sign-off command's ``rebuilt`` check then holds them
-equal to the views it finds built. The top's Liberty (1.4 MB a corner) is
-rebuilt rather than committed, since every timing value in it moves with each
-run, and the netlists, SPEF and GDS are never committed. The manifest gives
+``views/``: both abstracts (88 kB and 253 kB), both levels' Liberty (about
+470 kB a corner for the engine, 1.4 MB for the top) and both SDCs. The
+sign-off command's ``rebuilt`` check holds them equal to the views it finds
+built. The netlists, SPEF and GDS are never committed. The manifest gives
 the hash of each of them as delivered.
 
 The SRAMs have no GDS in the kit. Both GDS files reference
@@ -73,7 +72,7 @@ change with every rebuild even when nothing else does.
 Outline and pins
 ----------------
 
-The top is an L in a bounding box of 292.248 x 346.68 um (top run 7). The
+The top is an L in a bounding box of 292.248 x 346.68 um (top run 12). The
 neighbor's clock-recovery block takes the north-east corner, a notch
 73.062 um wide and 173.34 um high from (219.186, 173.34) to the die corner.
 The L covers 88,652 um2. The engines stand in two columns in the west
@@ -83,7 +82,7 @@ Pins are on three edges. The north edge and both edges of the notch carry
 none.
 
 =====  =====  ======================================  ====================================
-Edge   Layer  Ports                                   Place (top run 7)
+Edge   Layer  Ports                                   Place (top run 12)
 =====  =====  ======================================  ====================================
 west   M6     136: ``s_axi_*``, ``core_clk``,         y = 150.99 to 168.27 um
               ``axi_clk``, both resets, ``scan_en``,
@@ -93,7 +92,7 @@ south  M5     1,096: ``tx0_*`` to ``tx3_*``, 274 a    link 0 at x = 10.04 to 62.
               link, in link order from the west       link 1 65.05 to 91.26, link 2
                                                       113.24 to 171.80, link 3 172.09 to
                                                       198.30
-east   M6     396: ``rx0_*`` to ``rx3_*``, 99 a       y = 67.28 to 172.24 um, on the lower
+east   M6     396: ``rx0_*`` to ``rx3_*``, 99 a       y = 67.28 to 162.26 um, on the lower
               link, the links interleaved             leg below the notch
 =====  =====  ======================================  ====================================
 
@@ -105,14 +104,16 @@ notch's x range they stop at y = 172.34 um, below the notch.
 
 The neighbor may use every layer inside the notch. Our layout has a hard
 placement blockage and an obstruction on every routing and cut layer there,
-and ``make check-top-notch`` found none of the 660,631 shapes it looked at
-inside it (top run 7). Over the L the neighbor and the chip may route nothing
+and ``make check-top-notch`` found none of the 779,605 shapes it looked at
+inside it (top run 12). While the top's ECO stage routes, a halo of 0.1 um
+round the notch on M4 to M7 keeps our wires a wide-metal spacing away from
+its edges, and is removed afterwards. Over the L the neighbor and the chip may route nothing
 on M1 to M8. M9 between our straps is left out of the abstract, but the
 power grid and the bump feed points assume nothing else on it, so we ask
 that no signal cross the L there either.
 
 Signals route on M2 to M7 inside the top, and M8 and M9 carry the power
-mesh. The engine is 97.092 x 162.54 um (engine run 6), with its pins on M5
+mesh. The engine is 97.092 x 162.54 um (engine run 7), with its pins on M5
 (north and south) and M4 (east), an obstruction over the whole block on M1
 to M5, its supply pins on M6, and M7 left free for the top.
 
@@ -201,9 +202,9 @@ Port budgets
 The budgets are the specification's, as ``constraints/tgen_top.func.sdc``
 sets them. Every delay counts from the clock edge as it reaches our
 registers on average, not from the clock pin: the SDC takes the mean arrival
-at the top's registers of that clock as the reference. In top run 7 that mean
-was 424.5, 327.4 and 272.3 ps on ``core_clk`` and 468.6, 344.1 and 270.6 ps
-on ``axi_clk``, at SS, TT and FF (sign-off). The setup uncertainty is 30 ps,
+at the top's registers of that clock as the reference. In top run 12 that
+mean was 468.2, 357.9 and 296.2 ps on ``core_clk`` and 471.8, 348.5 and
+275.3 ps on ``axi_clk``, at SS, TT and FF (sign-off). The setup uncertainty is 30 ps,
 the hold uncertainty 10 ps, and cells and wires carry 5% of on-chip
 variation.
 
@@ -235,9 +236,11 @@ Read as requirements on the other side:
   it has the least margin of all inputs.
 - The AXI master's inputs to us arrive within 900 ps of the ``axi_clk``
   edge, and it takes our outputs with at most 900 ps of its own.
-- No port has a buffer of its own (612 ports meet logic directly), so a pin
-  may see no more than the 5 fF and no weaker driver than the budgets
-  assume. A longer route on the chip needs a buffer next to our pin.
+- Every port but the two clocks and the AXI4-Lite port has a
+  ``BUFx2_ASAP7_75t_L`` beside its pin (1,512 in top run 12). The AXI4-Lite
+  inputs meet hold buffers and its outputs synthesis buffers. A pin may see
+  no more than the 5 fF and no weaker driver than the budgets assume, so a
+  longer route on the chip needs a buffer next to our pin.
 
 The link partner must also keep the two rules of the interface, section
 Replay: it NAKs every flit that fails its check, also while an earlier NAK
@@ -256,8 +259,8 @@ shift both clock pins pulse together at 100 MHz, the clock gates are held
 open by their test enable on ``scan_en``, and ``test_mode`` holds the reset
 synchronizers released.
 
-The next top run stitches the top's own flops at the end of each chain, as
-``flow/top_stitch.tcl`` now does. Chain ``n`` runs:
+The top's own flops are stitched at the end of each chain
+(``flow/top_stitch.tcl``). Chain ``n`` runs:
 
 1. from ``scan_in[n]`` straight into chain ``n`` of ``u_engine_0``;
 2. through chain ``n`` of ``u_engine_1``, ``u_engine_2`` and ``u_engine_3``
@@ -274,10 +277,10 @@ of the stage before it: one from the ``core_clk`` flops to the ``axi_clk``
 flops, and one from the ``axi_clk`` flops to ``scan_out``, which counts as
 ``core_clk``. A part without ``axi_clk`` flops has neither. The number of
 latches depends on how the 108 ``axi_clk`` flops fall into the parts, and
-the stitch stage prints it (top run 7, with the earlier order, had 16).
+the stitch stage prints it. Top run 12 has eight.
 
-With the chains of engine run 6 (661 flops in chains 0, 2 and 5 and 662 in
-the others), the chains will hold these flops, plus their latches:
+With the chains of engine run 7 (661 flops in chains 0, 2 and 5 and 662 in
+the others), the chains hold these flops, plus their latches:
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Chain      0       1       2       3       4       5       6       7
@@ -287,13 +290,14 @@ Top        606     607     606     607     606     607     606     607
 Total      3,250   3,255   3,250   3,255   3,254   3,251   3,254   3,255
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
-That is 26,024 scan flops in all, as in top run 7. The scan flops have only
+That is 26,024 scan flops in all. The scan flops have only
 a QN output, so each flop inverts: a bit comes out of a chain inverted when
 the chain has an odd number of flops. The latches do not invert. The order
 of every chain, one element a line with the engines and latches in place,
 is written to ``build/tgen_top/scan_chains.txt``. The gate-level flush
-(``make top-scan-flush``) shifted all 26,024 flops of top run 7 through in
-order.
+(``make top-scan-flush``) shifted all 26,024 flops of top run 12, after
+its ECO stage, through in order, and the reset check (``make
+top-reset-check``) passed on the same netlists.
 
 Only the shift mode is signed off for test, at 100 MHz with 500 ps budgets
 on ``scan_in`` and ``scan_out``. Capture, with ``scan_en`` low and
@@ -312,37 +316,35 @@ M5              0.12          5.4                 straps over the cells and SRAM
                                                   apart inside the engines)
 M6              0.288         5.4                 straps over the top's cells; the engines'
                                                   supply pins
-M7              0.544         10.8                straps over the whole L, joining the
+M7              0.544         5.4                 straps over the whole L, joining the
                                                   engines' M6 pins to M8
-M8, M9          1.6           10                  mesh under the bumps; M9 is the block's
+M8, M9          2.0           10                  mesh under the bumps; M9 is the block's
                                                   supply pins
 ==============  ============  ==================  ==========================================
 
 The chip's bumps are 16 um pads, VDD at (25 + 50i, 25 + 50j) um and VSS at
 (50 + 50i, 50 + 50j) um in block coordinates, each over an M8 and an M9 strap
-of its own net. The straps of top run 7 are centred 0.8 um short of the pad
-centres (VDD on M9 at x = 23.4 to 25.0 um), so a pad centre lies on its
-strap's edge. Pads whose centre falls in the notch belong to the
-neighbor. The IR analysis feeds each pad at five points 3.2 um apart along
-its M9 strap, 61 pads (34 VDD, 27 VSS) and 305 points in top run 7
+of its own net, and the M8 and M9 straps are centred on the pad centres.
+Pads whose centre falls in the notch belong to the neighbor. The IR
+analysis feeds each pad at five points 3.2 um apart along its M9 strap, 61
+pads (34 VDD, 27 VSS) and 305 points in top run 12
 (``signoff/tgen_top.bumps.toml``, which the power-grid stage writes), and
 the chip's bumps must stand on those points for the drop below to hold.
 
 =======================  ====================  =====================  ===========
-Figure                   Top run 7             Engine run 6           Limit
+Figure                   Top run 12            Engine run 7           Limit
 =======================  ====================  =====================  ===========
-Static drop, VDD         29.6% (207 mV)        0.35% (2.43 mV)        2.5% top,
+Static drop, VDD         1.85% (13.0 mV)       0.35% (2.47 mV)        2.5% top,
                                                                       0.5% engine
-Static drop, VSS         3.6% (25.4 mV)        0.35% (2.47 mV)
-Power, workload run, TT  223.8 mW, of which    46.2 mW
-                         202.3 mW in the
+Static drop, VSS         1.89% (13.2 mV)       0.36% (2.49 mV)
+Power, workload run, TT  227.3 mW, of which    46.7 mW
+                         204.3 mW in the
                          engines and SRAMs
 =======================  ====================  =====================  ===========
 
-Both drops are sign-off figures, and the top's are far over its share. All
-the instances below 0.67 V lie in the rows of the channels between the
-engines, and the cause is not yet confirmed. The drop of a cell in an engine
-is the top's drop at the engine's pins plus the engine's own. For IR the
+All figures are sign-off figures (top run 12 after its ECO stage). The drop
+of a cell in an engine is the top's drop at the engine's pins plus the
+engine's own. For IR the
 SRAMs are taken at the specification's 3 mW for each ``fakeram_256x64`` and
 ``fakeram7_2048x39`` and 4 mW for each ``fakeram7_64x256``.
 
@@ -357,13 +359,13 @@ of the same corner, with the block's trees propagated, so its arcs count from
 the clock pins and include the insertion. The models carry no derate and no
 uncertainty, which the chip applies itself, and no power. At each clock pin
 the model gives the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (top run 7):
+``max_clock_tree_path`` (top run 12 after its ECO stage):
 
 ===========  =====================  =====================  =====================
 Clock pin    SS                     TT                     FF
 ===========  =====================  =====================  =====================
-core_clk     179.0 to 493.4 ps      148.3 to 396.2 ps      128.6 to 343.8 ps
-axi_clk      443.2 to 465.2 ps      328.0 to 346.1 ps      259.3 to 275.5 ps
+core_clk     224.7 to 264.2 ps      173.0 to 207.2 ps      140.0 to 174.7 ps
+axi_clk      451.1 to 475.1 ps      333.3 to 353.3 ps      262.9 to 281.5 ps
 ===========  =====================  =====================  =====================
 
 For a look inside, read the top netlist with the engine netlist, the top's
@@ -396,32 +398,25 @@ Function:
 - The engine has no replay timer and relies on the link partner's two rules
   above.
 
-Sign-off leaves these open (``signoff/pending``):
+Sign-off leaves nothing open at either level: engine run 7 and top run 12
+after its ECO stage end ``SIGNOFF PASS`` with ``signoff/pending`` empty.
 
-- Engine run 6: slew of 336 to 347 ps against 320 ps on one net, the select
-  of the template hold register (108 loads). A fanout limit at global
-  routing removed it in a trial and joins the flow with the next engine run.
-- Top run 7: hold misses after extraction, -8.5 ps at SS (3 endpoints),
-  -30.9 ps at TT (44) and -43.1 ps at FF (152 of 10,360), in both modes.
-  Setup is met (+6.1 ps at SS). A hold repair on the routed database needs
-  an ECO routing step that does not work yet.
-- Top run 7: slew over 320 ps on 23 pins at SS (worst 374.8 ps), and 612
-  ports with no buffer between the pin and the logic.
-- Top run 7: clock slew of 173.4 ps at TT on one clock pin
-  (``u_event_log.event_valid[1]_reg/CLK``) against 60 ps.
-- Top run 7: static drop of 29.6% on VDD and 3.6% on VSS against 2.5%.
-- Top run 7: 28 engine ``scan_in`` pins differ from the synthesized netlist
-  and the RTL, because the stitch stage rewired them into the top's chains.
-  The new order, with the top's flops only after engine 3, is meant to leave
-  them as the RTL joins them.
-- The top's levels check fails while the engine's own run is OPEN.
+Open outside sign-off:
 
-Also open outside sign-off:
-
-- Flat timing of top run 7 in OpenSTA fails: 2,298 drivers found no
-  parasitics in its read, and it gave hold at -58.6 ps (SS) and -63.7 ps (FF)
-  and setup at -5.3 ps (SS) on one reset path into an engine. Its figures
-  are not sign-off figures.
+- Flat timing of the top (``make flat-timing``, both levels' netlists and
+  parasitics) misses setup at SS in the functional mode by 49.4 ps (TNS
+  -13.9 ns), from link 1's returns into the registers at engine 1's pins.
+  The engine budgets 650 ps for its returns, which leaves too little for
+  the top's 250 to 350 um feed to the upper engines, and the engine's view
+  (no on-chip derate, a sharp input edge) reads those paths about 53 ps
+  better than flat timing does. Timed through the views, as the chip will,
+  the top meets setup. The other five sessions pass, hold at FF by 0.5 ps.
+- The top's useful skew: engines 1 and 3 are clocked one delay step (about
+  31 ps at SS) after engines 0 and 2, to give the port feeds into them
+  their setup. Their outputs give that up (engine 3's into the tx3 ports
+  at +25.1 ps flat).
+- The top carries 7,457 hold buffers (5,891 in chains that no end needs),
+  and the engine 6,345 (utilization 60.7% against the own check's 60.1%).
 - Capture mode is not timed and no test patterns exist (see Scan).
 - The SRAMs have no GDS in the release, and their timing is typical only.
 
@@ -467,7 +462,7 @@ Further stops lie behind it. Synthesis fails on any source that names
 an instance of it, the layout checks look for it in each level's final
 database and netlist, and the release manifest looks for it in every
 delivered file. The build is seen to stop in the engine's sign-off of
-engine run 6, in its ``faults`` check. The item ``withdrawn_macro`` plants
+engine run 7, in its ``faults`` check. The item ``withdrawn_macro`` plants
 ``tests/faults/withdrawn_macro.patch``, which builds the replay store's
 slice on ``fakeram_256x128``, in a copy of the project, runs
 ``make synth-engine``, and passed because the command "exited with 2 and

@@ -14,122 +14,59 @@ design has 23 SRAM macros and is built on a memory release without the
 
 <img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
 
-The routed top of top run 12 after its ECO stage (engines as blocks, the
-notch in the north-east corner) and the routed engine of back-end run 6
-(`runs/top_route.rst`, `runs/engine_route.rst`).
+The routed top of top run 12 after its ECO stage with a new route (engines
+as blocks, the notch in the north-east corner) and the routed engine of
+back-end run 6 (`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
-The engine is **signed off**: engine back-end run 7 ends `SIGNOFF PASS
-tgen_engine: 31 passed` in a full run of `signoff run
-signoff/tgen_engine.toml` (both modes, SS, TT and FF), rebuilt from the
-committed files on a new machine (commit b496077 flow; sign-off at commit
-a626d16, with its hand-off views in `views/tgen_engine/` checked under
-`[[rebuilt]]`). The top is **not signed off**: its last routed and
-signed-off run is top run 7 (SIGNOFF OPEN), built on engine run 6; top
-runs 8 to 11 have not been routed to the end, and run 12 is routed with one
-violation left and not yet signed off. The RTL of both levels is frozen (plan, section
-RTL freeze).
+Both levels are **signed off** by the sign-off command (`signoff run`, in
+full, both modes, SS, TT and FF, nothing pending):
 
-Closed: the RTL of both levels at full size; the testbench and reference
-model; the replay protocol models; the constraints of both modes; the engine
-from RTL to GDS and views at SIGNOFF PASS (run 7: fanout limit at global
-routing, tree cells locked, a fresh global route for the detailed router,
-the reset's minimum input delay, M5 kept off the SRAMs' pins), with its
-gate-level scan flush and reset check passing on the rebuilt netlist; the
-top from RTL to GDS with views (run 7); flat timing of the top reads every
-net of both levels; the hold-buffer report by endpoint class; the release
-target and its checked manifest; the integration notes.
+- The engine, back-end run 7: `SIGNOFF PASS tgen_engine: 31 passed`
+  (flow of commit b496077, sign-off at commit a626d16, rebuilt from the
+  committed files on a new machine; views in `views/tgen_engine/`).
+- The top, run 12 with its ECO stage (flow of commit 43f9b75, on engine
+  run 7): `SIGNOFF PASS tgen_top: 29 passed`, with setup +6.9 ps at SS,
+  hold +9.3 ps at FF, static drop 1.85% (VDD) and 1.89% (VSS), clock slew
+  41.6 ps, no routing or DRC violation, 227.3 mW in the workload run; its
+  figures are in the sign-off record (`runs/signoff.csv`, commit 5cf63ef)
+  and its views in `views/tgen_top/`.
 
-Open at the engine (own checks, `runs/engine_route.rst`): utilization
-60.7% against the own check's 60.1%, from 6,345 hold buffers (5,376 before
-scan inputs, from chains that alternate between gated and ungated flops);
-the engine's hold room (+4.7 ps) is less than the 7 to 9 ps by which flat
-timing read hold worse at its outputs in top run 7. A trial of the scan
-order by clock gate (not in the flow) cut the hold buffers to 4,643 and
-utilization to 59.9% on the global routes, but missed setup by 36.3 ps at
-the PHY's ready into the output register (`runs/engine_route.rst`).
+The top's ECO stage (`runs/top_route.rst`, section Run 12, ECO stage with
+new cells and a new route) swaps cells on paths under 40 ps to SLVT of the
+same layout, adds one clock delay step at engines 1 and 3 (useful skew for
+the port feeds into the upper engines), enlarges the one AXI leaf buffer
+whose net broke the clock slew limit, repairs hold to 10 ps, and routes the
+whole block again with a halo round the notch, where the first route had
+left one M6 via 0.071 um from the notch's obstruction.
 
-Open at the top, each with its figure in `signoff/pending` (top run 12):
+Open, each a listed miss with its figure:
 
-- slack: setup -21.8 ps at SS on 3 port-feed endpoints into engine 1;
-  hold -8.4 ps at FF on 4 endpoints behind a long branch net of the
-  register tree. No hold repair after routing.
-- clocks: clock slew 61.2 ps at TT on 7 of 4,864 clock pins (at most 60).
-- routing: one M6 spacing against the notch's obstruction on its west edge.
-- Flat timing fails setup at SS (-67.5 ps, link 1's return feeds inside
-  engine 1) and hold at FF (-8.4 ps).
-- The sign-off record holds run 7's figures.
+- **Flat timing** (`make flat-timing`, the project's own check, on the same
+  databases) fails one of its six sessions: setup at SS in the functional
+  mode, -49.4 ps (TNS -13.9 ns), link 1's returns into the registers at
+  engine 1's pins. The engine's input budget for its returns (650 ps, the
+  plan's) does not allow for the top's 250 to 350 um feed to the upper
+  engines, and the engine's view, written without on-chip derate for a
+  sharp input edge, reads it 53 ps better than flat timing. The other five
+  sessions pass (hold at FF by 0.5 ps only). Three attempts are recorded:
+  the ECO stage's delay step (-67.5 -> -49.4 ps), and two trials of the
+  engine's budgets at global routing that missed (tx_ready cannot take a
+  larger budget; the return registers sit 55 ps late in the engine's tree).
+- The engine's utilization, 60.7% against the own check's 60.1%, from
+  6,345 hold buffers (5,376 before scan inputs); the engine's hold room
+  (+4.7 ps) is less than the 7 to 9 ps by which flat timing read hold
+  worse at its outputs in top run 7.
+- The top carries 7,457 hold buffers, 5,891 of them in chains that no end
+  needs (`make hold-buffers-top`), the cost of the 22 ps hold aim before
+  routing.
 
-Run 7's misses on IR drop, slew, port buffers, equiv, rtl, levels, lvs and
-drc are closed in run 12's sign-off.
-
-Top run 8 (flow of commits 60ce2e2 to ea42c2d) addresses every class but
-the tree: the top's flops stitched after engine 3 only, a buffer at every
-port but the clocks and AXI4-Lite, registers moved off branch nets, branch
-nets on M6 and M7, slew repaired to 170 ps, the returns kept off the notch,
-the new grid. Its first global route read hold -77.2 / -84.0 ps at SS /
-FF, from tree buffers in the column channel that drove the region under
-the notch across engine 2. Top run 9 (commit ff75ad5) hangs that region on
-a tap of its own (hold +2.4 / -28.6 ps on its first global route), but its
-global-route repairs ran past an hour on `scan_en` setup, which the flow's
-constraints timed at 1 GHz, and then on 4,637 hold endpoints under the
-22 ps aim. There is no post-route hold repair: on the routed engine,
-detailed routing after 31 hold buffers rerouted the whole block (1,051,432
-violations after its first pass), so hold is repaired before routing.
-
-Top run 10 (commit a9ef381) multicycles `scan_en` and `test_mode` over
-the shift clock's 10 ns in the flow's constraints, repairs slew to 170 ps
-at placement and hold to the 22 ps aim at the tree. Its global-route stage
-took 50 minutes and ended with setup -27.3 ps (a port feed into engine 3)
-and hold +46.2 / +11.1 ps at SS / FF, no overflow. Detailed routing went
-from 9,782 violations to 29 in nine passes and then stayed at 29 for four
-more: 28 of them lie at the notch's inner corner (x 219.2, y
-173.3 um), in the strip between the last row and the notch, and one is an
-`axi_clk` wire over the `s_axi_wdata[0]` pin on the west edge. Run 10 was
-stopped in detailed routing (`runs/top_route.rst`, section run 10), so no
-extracted figure of the top exists after run 7. A keep-out at the notch
-corner (commit 295b7df: 15.7% of the corner's rows filled at placement,
-against 46.6%) failed the legalization check on 77 taps and end caps
-inside it and was taken out again.
-
-Top run 12 (commit 9e29ba3) keeps the notch corner free with fixed filler
-cells on the free sites within 3.24 um of it, placed after the taps, which
-pass the legalization checks. Its detailed routing went from 10,086
-violations to 1 in six passes (1 h 26 min in all), with nothing left at the
-corner; the one left is an M6 wire 0.071 um from the notch's obstruction on
-its west edge (`runs/top_route.rst`, section run 12). At global routing
-setup was -62.3 ps (the event log's done flag into the AXI read data, and
-port feeds of links 1 and 3) and hold at FF -3.6 ps. After extraction in
-the ECO stage: setup -57.3 ps at SS, hold +41.5 / +11.3 / -8.4 ps at SS /
-TT / FF (one register behind a long branch net of the register tree). The
-ECO stage now mends setup by LVT-to-SLVT swaps of the same layout, with no
-wire changed (commit a2197a6), by script, and extracts in a session of
-its own so that the router's patches stay in the database it writes
-(commit eb6d206); 90 cells swapped, setup -28.5 ps at the final stage.
-
-Sign-off of run 12 (commit eb6d206 flow; `signoff run
-signoff/tgen_top.toml -j 8`, `runs/top_route.rst`): lock, size, structure,
-design, crossings, placement, grid, equiv, parasitics, electrical (slew and
-port buffers), corners, coverage, bench, power, lvs, rtl, macros,
-exceptions, constrained, sdc, ir and gatesim pass. Static drop is 1.85%
-on VDD and 1.89% on VSS (run 7: 29.6% and 3.6%). Still open, each with its
-pending row: slack (setup -21.8 ps at SS on 3 port-feed endpoints into
-engine 1; hold -8.4 ps at FF on 4 endpoints behind a long branch net of the
-register tree), clocks (clock slew 61.2 ps at TT on 7 of 4,864 clock pins,
-against 60), routing (one M6 wire 0.071 um from the notch). drc and levels pass
-(the GDS holds engine run 7). The run ends `SIGNOFF FAIL tgen_top`: lvs and
-levels fail only on their pending rows, written before the run and removed
-since; record fails because the recorded figures are run 7's (cell area,
-wire length, setup and hold moved), and run 12 was not recorded, since it
-is not signed off. Flat timing
-(`make flat-timing`) on the same databases fails setup at SS (-67.5 ps,
-TNS -26 ns, link 1's return feeds into registers inside engine 1) and
-hold at FF (-8.4 ps); it passes at TT and in shift at SS and TT. Every
-driven net of both levels now has extracted wire. The top's own layout,
-notch and channel checks pass on run 12 (SLVT 1.2%, row fill 40.1%).
-
-The table below keeps run 7's figures where the text above gives run 12's.
+Closed: the RTL of both levels at full size (frozen, plan section RTL
+freeze); the testbench and reference model; the constraints of both modes;
+both levels from RTL to GDS and views at SIGNOFF PASS; the top's own layout
+and notch checks (8 of 8 and 7 of 7 on run 12 after its ECO stage); the
+hold-buffer report by class; the release target and its checked manifest.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -147,27 +84,26 @@ The table below keeps run 7's figures where the text above gives run 12's.
 | Engine die | at most 15,800 um2 | 15,781 um2 (97.092 x 162.54 um) | engine run 7 sign-off |
 | Engine power, workload run | | 46.7 mW | engine run 7 sign-off |
 | SLVT share | at most 28% of cells | 1.1% (engine) | engine run 7 final stage |
-| Top setup and hold after the clock tree, estimated | no violation | +8.4 ps; +12.5 ps (SS), +6.0 ps (FF) | top run 7, `runs/top_route.rst` |
-| Top setup and hold at global routing, estimated | no violation | +8.1 ps; +13.8 ps (SS), +9.3 ps (FF) | top run 7 |
-| Top setup at SS, sign-off | no violation | +6.1 ps | top run 7 sign-off, `runs/top_route.rst` |
-| Top power, workload run | | 223.8 mW | top run 7 sign-off |
-| Top DRC (210 of 1,050 windows, as sign-off samples) | clean | pass | top run 7 sign-off |
-| Top hold at SS, TT and FF, sign-off | no violation | -8.5, -30.9, -43.1 ps | top run 7 sign-off, pending |
-| Top static IR drop, VDD and VSS | at most 2.5% | 29.6%, 3.6% | top run 7 sign-off, pending |
-| Top slew | at most 320 ps | 374.8 ps, 23 pins at SS | top run 7 sign-off, pending |
-| Top routing | no violation | 0 after 14 passes | top run 7 |
-| Top instances (own logic) | 16,000 planned, corrected to 23,660 | 23,657 cells synthesized, 31,386 routed | top run 7 |
-| Top die | L, notch a quarter wide and half high | 292.248 x 346.68 um | top run 7 |
-| Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 7 |
-| Top scan chains | 8, each through the four engines | 8 chains, 26,024 flops flushed in order, 16 lockup latches | `make top-scan-flush`, top run 7 |
-| SLVT share, top | at most 28% of cells | 1.0% | `make check-top-layout`, top run 7 |
+| Top setup at SS, TT and FF, both modes, sign-off | no violation | +6.9 ps (SS) | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top power, workload run | | 227.3 mW (204.3 mW in the SRAMs) | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top DRC | clean | 0 violations | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top hold at SS, TT and FF, sign-off | no violation | +30.1, +18.7, +9.3 ps | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top static IR drop, VDD and VSS | at most 2.5% | 1.85%, 1.89% | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top slew; clock slew | at most 320 ps; at most 60 ps | pass; 41.6 ps | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top routing | no violation | 0 (detailed routing of the ECO stage, 0 left) | top run 12 after its ECO stage, sign-off (commit 5cf63ef), `runs/top_route.rst` |
+| Top instances (own logic) | 16,000 planned, corrected to 23,660 | 23,657 cells synthesized, 39,164 placed cells with taps, tree and buffers | top run 12 after its ECO stage |
+| Top die | L, notch a quarter wide and half high; at most 101,400 um2 | 292.248 x 346.68 um, 101,317 um2 | top run 12 sign-off (goals) |
+| Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 12 after its ECO stage |
+| Top scan chains | 8, each through the four engines | 8 chains of 3,250 to 3,255 flops, 26,024 flushed in order, 8 lockup latches | `make top-scan-flush`, top run 12 after its ECO stage |
+| SLVT share, top | at most 28% of cells | 1.5% | `make check-top-layout`, top run 12 after its ECO stage |
+| Flat timing of the top, both levels extracted | every session passes | 5 of 6 pass; functional setup at SS -49.4 ps | `make flat-timing`, top run 12 after its ECO stage |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
 The commit of each figure is the one that adds its run record under `runs/`;
 the engine's figures are from commits cca0245 and 3cd3854 (repeated by the
-rebuild of commit a626d16), the top's from commit d913dee. The engine's own
-layout checks and gate-level checks ran on the rebuilt run 7; flat timing
-has not been run on engine run 7, since no top is routed on it.
+rebuild of commit a626d16), the top's from commits 5cf63ef (sign-off and
+its record) and 17a592c (run record: flat timing, own checks, hold
+buffers), on the flow of commit 43f9b75 with engine run 7.
 
 ## Layout of the repository
 
