@@ -27,3 +27,4 @@ top run 12 (ECO with new route),2026-12-24,tgen_top,eco,0.0034,0,0.0093,,0,,43f9
 top run 12 (ECO with new route),2026-12-24,tgen_top,signoff,0.0069,0,0.0093,0,0,5264.9,43f9b75
 engine budget trial rx tx_ready 850,2026-12-24,tgen_engine,global_route,-0.2442,-97.0225,-0.0351,,,,
 engine budget trial rx 870/30,2026-12-24,tgen_engine,global_route,-0.0466,-7.7048,-0.0057,,,,
+top run 12 (ECO with new route),2026-12-24,tgen_top,final,0.0034,0,0.0093,0,0,,43f9b75
