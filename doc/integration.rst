@@ -136,36 +136,35 @@ the latency of every register clock pin, taken midway between early and late
 arrival, by clock, by level and over both levels. ``make clock-skew`` runs it
 on the release at each corner into ``build/clock_skew/``, and
 ``make clock-skew-fails`` shows it stopping on an engine netlist that does
-not link. On engine run 6 inside top run 7, in the functional mode (ps from
-the clock pin):
+not link. On engine run 7 inside top run 12 after its ECO stage, read from
+the release, in the functional mode (ps from the clock pin):
 
 =========================================  ===============  ===============  ===============
 Figure                                     SS               TT               FF
 =========================================  ===============  ===============  ===============
-``core_clk``, top flops (4,746), mean      424.4            327.4            272.3
-``core_clk``, engine flops (4 x 5,293),    435.7 to 466.6   339.8 to 355.9   282.9 to 292.3
+``core_clk``, top flops (4,746), mean      468.1            357.9            296.1
+``core_clk``, engine flops (4 x 5,293),    490.8 to 528.5   370.9 to 402.0   299.7 to 331.2
 mean of each engine
-``core_clk``, all 25,918 flops, mean       447.2            343.0            283.7
-Skew of the top's own flops                141.4            121.3            114.9
-Skew inside each engine                    49.1             43.7             42.3
-Skew over both levels                      141.4            121.3            114.9
-Arrival at the engines' clock inputs       222.7 to 253.8   179.7 to 196.0   153.5 to 162.9
-Engine insertion after its input, mean     212.7 to 213.0   159.9 to 160.1   129.4 to 129.6
-``axi_clk``, 110 flops, mean and skew      461.1, 12.1      341.4, 11.2      269.8, 11.3
-SRAM clock pins, all 23                    367.1 to 423.0   282.9 to 332.6   233.1 to 280.7
+``core_clk``, all 25,918 flops, mean       500.4            378.8            309.9
+Skew of the top's own flops                101.7            94.8             90.3
+Skew inside each engine                    51.0             45.1             41.9
+Skew over both levels                      120.9            103.6            93.4
+Arrival at the engines' clock inputs       276.8 to 310.9   210.2 to 239.8   169.7 to 200.5
+Engine insertion after its input, mean     213.8 to 217.8   160.6 to 162.3   130.0 to 130.8
+``axi_clk``, 110 flops, mean and skew      469.1, 13.9      347.6, 13.1      275.1, 13.5
+SRAM clock pins, all 23                    424.1 to 483.3   316.1 to 377.5   251.8 to 318.6
 =========================================  ===============  ===============  ===============
 
-The skew over both levels is the top's own, whose earliest flop is a
-statistics flag and whose latest is the first stage of the core reset
-synchronizer, beside the reset pin. The engines come 11 to 42 ps after the
-top's mean at SS, engines 1 and 3 earliest. The top's mean agrees with the
-sign-off figure of top run 7 (424.5 ps at SS), which counts the top's own
-registers only.
+The top's earliest flop is a register of the configuration access and its
+latest a statistics flag. Engines 0 and 2 come 23 to 28 ps after the top's
+mean at SS, and engines 1 and 3 another 19 to 38 ps later, partly because
+the top's ECO stage gave each of them one delay step at its clock input for the setup
+of their port feeds (see Known limitations). The top's mean agrees with the
+sign-off figure (468.2 ps at SS), which counts the top's own registers only.
 
-The sixteen lockup latches of top run 7 sit on their clocks' trees too (12 on
-``axi_clk`` at 457.5 to 465.5 ps and 4 on ``core_clk`` at 426.0 to 489.1 ps
-at SS). Both clock pins are timed with a ``BUFx2_ASAP7_75t_L`` as their
-driver.
+The eight lockup latches sit on their clocks' trees too (4 on ``axi_clk`` at
+466.3 to 472.0 ps and 4 on ``core_clk`` at 460.1 to 484.7 ps at SS). Both
+clock pins are timed with a ``BUFx2_ASAP7_75t_L`` as their driver.
 
 Resets
 ------
