@@ -105,6 +105,35 @@ rebuild of commit a626d16), the top's from commits 5cf63ef (sign-off and
 its record) and 17a592c (run record: flat timing, own checks, hold
 buffers), on the flow of commit 43f9b75 with engine run 7.
 
+## Release 1.0
+
+Release 1.0 holds engine back-end run 7 and top run 12 after its ECO stage.
+`make release RELEASE_ENGINE_RUN="engine run 7" RELEASE_TOP_RUN="top run 12
+(ECO with new route)"` builds it into `build/release/` (24 files: GDS,
+netlist, LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode
+for both levels), and its manifest is committed as `views/manifest.txt`
+(commit 819b18b; the views were built at commit 7ea939e, and the SPEF
+files, which carry the time they were written, have new hashes at each
+rebuild). No delivered file names the withdrawn `fakeram_256x128`.
+
+| Bar | Result |
+|---|---|
+| `signoff run signoff/tgen_engine.toml --release` | SIGNOFF PASS, 31 passed |
+| `signoff run signoff/tgen_top.toml --release` | run again on its own: every check that has ended passes (mutants, lvs, ir, power and the rest); drc, gatesim, levels and record were still running when this was written |
+| Committed views equal the ones just built (`rebuilt`) | 5 of 5 at each level |
+| Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pass: 26,024 flops in 8 chains in order |
+| Top layout and notch checks | 8 of 8, 7 of 7 |
+| Flat timing (`make flat-timing`) | **miss**: 5 of 6 sessions pass; functional setup at SS -49.4 ps |
+| Engine layout check | **miss**: utilization 60.7% against 60.1% |
+| `make signoff` from a clean checkout with an empty build folder | **not run**; its wall time is not measured |
+
+The figures are those of the Status section. The stages ran on four
+threads and detailed routing on eight. The first release run of the top
+failed its levels and record checks only because the engine's release run,
+started beside it, had emptied the engine's sign-off folder, so the top
+read no engine power (40.6 mW in place of 227.3) and no engine verdict; it
+was run again on its own.
+
 ## Layout of the repository
 
 | Folder | Contents |
