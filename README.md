@@ -119,7 +119,7 @@ rebuild). No delivered file names the withdrawn `fakeram_256x128`.
 | Bar | Result |
 |---|---|
 | `signoff run signoff/tgen_engine.toml --release` | SIGNOFF PASS, 31 passed |
-| `signoff run signoff/tgen_top.toml --release` | run again on its own: every check that has ended passes (mutants, lvs, ir, power and the rest); drc, gatesim, levels and record were still running when this was written |
+| `signoff run signoff/tgen_top.toml --release` | SIGNOFF PASS, 31 passed (run again on its own, see below) |
 | Committed views equal the ones just built (`rebuilt`) | 5 of 5 at each level |
 | Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pass: 26,024 flops in 8 chains in order |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
