@@ -120,9 +120,19 @@ check-top-notch-fails: check-top-layout-fails
 # engines' parasitics with every capacitance twenty times larger (functional
 # mode at SS only, since the heavier nets fail setup there first), on a top
 # SPEF cut short before a D_NET (which OpenSTA reads without a word) and on
-# an engine SPEF that does not parse
+# an engine SPEF that does not parse, and on a mode's SDC that sources the
+# sign-off command's SDC helper twice, which leaves the port budgets'
+# reference to the helper as loaded last, counted over the engines'
+# registers too
 flat-timing-fails:
 	@mkdir -p $(CHECKS)/cases
+	@sed 's|^source /opt/signoff/sdc.tcl$$|&\n&|' constraints/tgen_top.func.sdc > $(CHECKS)/cases/func_helper_twice.sdc
+	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_helper_twice.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF='$(CHECK_TOP_SPEF)' ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  SDC=$(CHECKS)/cases/func_helper_twice.sdc \
+	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_helper_twice.log 2>&1; then \
+	  echo "flat-timing-fails: flat timing passed an SDC that loads the helper twice"; exit 1; fi
+	@grep "^FAIL .* sources the sign-off SDC helper once (found 2)" $(CHECKS)/cases/flat_helper_twice.log
 	@sed 's/^module tgen_engine\b/module tgen_engine_renamed/' $(CHECK_ENGINE_NETLIST) > $(CHECKS)/cases/engine_renamed.v
 	@if MODE=func CORNER=SS REPORT=$(CHECKS)/cases/flat_unlinked.rpt TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  TOP_SPEF='$(CHECK_TOP_SPEF)' ENGINE_NETLIST=$(CHECKS)/cases/engine_renamed.v ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \

@@ -213,8 +213,26 @@ without a load, [llength $loaded] with loads[first $loaded]), $partial partly wi
 
 # Constraints of the mode, with the clocks propagated through the built trees
 set ::clock_tree_built 1
+# The mode's SDC, read from a copy that sources flow/flat_reference.tcl
+# after the sign-off command's SDC helper, so that the port budgets count
+# from the top's own registers as in sign-off (see that file)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/tgen_top.$mode.sdc"}]
+set file [open $sdc]
+set text [read $file]
+close $file
+set helper {source /opt/signoff/sdc.tcl}
+set count [regsub -all -line "^[string map {. \\.} $helper]\$" $text "$helper\nsource flow/flat_reference.tcl" text]
+if {$count != 1} {
+  verdict 0 "$sdc sources the sign-off SDC helper once (found $count)"
+  puts "flat_timing $mode $corner: stopped, the port budgets' reference cannot be set"
+  exit 1
+}
+set flat_sdc [file rootname $report].sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $text
+close $file
 sta::redirect_string_begin
-set status [catch {read_sdc constraints/tgen_top.$mode.sdc} error]
+set status [catch {read_sdc $flat_sdc} error]
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 if {$status} {
@@ -222,7 +240,18 @@ if {$status} {
 }
 set unmatched [regexp -all -line {^Warning.*(not found|no valid objects)} $messages]
 verdict [expr {$unmatched == 0}] \
-  "constraints/tgen_top.$mode.sdc matches the flat netlist ($unmatched names match nothing)"
+  "$sdc matches the flat netlist ($unmatched names match nothing)"
+
+# The port budgets' reference registers: the top's own, none in an engine
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lappend references [lindex [split $key ,] 1]
+}
+set inside [lsearch -all -inline -regexp $references {^u_engine_[0-9]+/}]
+verdict [expr {[llength $references] > 0 && [llength $inside] == 0 && [info exists ::flat_reference_dropped]
+  && $::flat_reference_dropped > 0}] \
+  "port budgets count from the top's own registers: [join $references {, }]\
+([expr {[info exists ::flat_reference_dropped] ? $::flat_reference_dropped : "no"}] engine and SRAM clock pins left out of the mean)"
 
 # The top's SDC derates only its own SRAMs. Flat, the engines' SRAMs have
 # the same typical-only view and take the same 10% derate.
