@@ -27,10 +27,10 @@ TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
 .PHONY: all platform synth-engine synth-top engine-floorplan engine-scan engine-power \
   engine-place engine-stitch engine-repair engine-detail engine-cts engine-global_route \
-  engine-route engine-final engine-gds engine-image engine-views withdrawn-macro-check \
+  engine-route engine-final engine-gds engine-image engine-views engine-eco engine-handoff withdrawn-macro-check \
   floorplan-check floorplan-check-fails ci-flow test clean FORCE
 
-all: engine-views engine-gds engine-image synth-top
+all: engine-views engine-gds engine-image engine-handoff synth-top
 
 # A step reruns when the content of its inputs changes, not their dates: its
 # stamp holds a hash of the inputs and the tools, and is rewritten only when
@@ -142,6 +142,69 @@ $(ENGINE)/views/tgen_engine_%.lib $(ENGINE)/views/tgen_engine_%.spef: $(ENGINE)/
 $(ENGINE)/views/tgen_engine.v $(ENGINE)/views/tgen_engine.sdc: $(ENGINE)/views/tgen_engine.%: $(ENGINE)/final.odb
 	@mkdir -p $(@D)
 	cp $(ENGINE)/final.$* $@
+
+# Threshold swaps on the routed engine for the port paths that flat timing
+# of the top reads short (flow/engine_eco.tcl): no cell moves and no wire
+# changes, so the abstract stays the one that the top was placed and routed
+# against. The top's implementation stages read the views of the final
+# database above; the engine's hand-off (GDS, netlist, parasitics, timing
+# views), the top's last stages, sign-off and the checks read those of the
+# ECO database below.
+engine-eco: $(ENGINE)/eco.odb
+
+$(ENGINE)/final.spef $(ENGINE)/final.v $(ENGINE)/final.def: $(ENGINE)/final.odb
+	@test -f $@
+
+$(ENGINE)/eco.inputs: flow/engine_eco.tcl flow/eco_swap.tcl flow/engine_backend.tcl $(ENGINE)/final.odb \
+  $(ENGINE)/final.spef $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE)/eco.odb: $(ENGINE)/eco.inputs
+	@echo "engine: eco"
+	@INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef OUTPUT=$@ $(OPENROAD) flow/engine_eco.tcl > $(ENGINE)/eco.log 2>&1 \
+	  || { grep -v STA-1212 $(ENGINE)/eco.log | tail -20; exit 1; }
+
+$(ENGINE)/eco.spef $(ENGINE)/eco.v $(ENGINE)/eco.def: $(ENGINE)/eco.odb
+	@test -f $@
+
+ENGINE_HANDOFF := $(ENGINE)/handoff
+
+engine-handoff: $(ENGINE)/eco.gds $(ENGINE_HANDOFF)/tgen_engine.lef $(ENGINE_HANDOFF)/tgen_engine.v \
+  $(ENGINE_HANDOFF)/tgen_engine.sdc \
+  $(foreach corner,SS TT FF,$(ENGINE_HANDOFF)/tgen_engine_$(corner).lib $(ENGINE_HANDOFF)/tgen_engine_$(corner).spef)
+
+$(ENGINE)/eco_gds.inputs: $(ENGINE)/eco.odb $(ENGINE)/klayout.lyt $(FLOW_HOME)/util/def2stream.py FORCE
+	$(stamp)
+
+$(ENGINE)/eco.gds: $(ENGINE)/eco_gds.inputs
+	GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(CPUS) klayout -zz -rd design_name=tgen_engine \
+	  -rd in_def=$(ENGINE)/eco.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds))" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/eco_gds.log 2>&1
+
+$(ENGINE_HANDOFF)/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs
+	INPUT=$(ENGINE)/eco.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
+	@cmp -s $@ $(ENGINE)/views/tgen_engine.lef || \
+	  { echo "engine-handoff: the ECO database's abstract differs from the one that the top was routed against"; exit 1; }
+
+$(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE_HANDOFF)/tgen_engine_%.lib $(ENGINE_HANDOFF)/tgen_engine_%.spef: $(ENGINE_HANDOFF)/timing_%.inputs
+	CORNER=$* INPUT=$(ENGINE)/eco.odb OUTPUT=$(ENGINE_HANDOFF)/tgen_engine_$*.lib SPEF=$(ENGINE_HANDOFF)/tgen_engine_$*.spef \
+	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE_HANDOFF)/tgen_engine_$*.log 2>&1
+
+$(ENGINE_HANDOFF)/tgen_engine.v: $(ENGINE)/eco.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The ECO changes no constraint: the hand-off SDC is the final stage's
+$(ENGINE_HANDOFF)/tgen_engine.sdc: $(ENGINE)/final.odb
+	@mkdir -p $(@D)
+	cp $(ENGINE)/final.sdc $@
 
 # Checks. The withdrawn SRAM must stop synthesis and the floorplan; each part
 # passes only when that step fails on it, for that reason.

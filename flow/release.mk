@@ -19,9 +19,9 @@ RELEASE_FILES := $(addprefix $(RELEASE)/,tgen_engine.gds tgen_top.gds $(RELEASE_
 release: $(RELEASE_FILES)
 	$(RELEASE_MANIFEST) $(RELEASE)
 
-$(RELEASE)/tgen_engine.gds: $(ENGINE)/final.gds
+$(RELEASE)/tgen_engine.gds: $(ENGINE)/eco.gds
 $(RELEASE)/tgen_top.gds: $(TOP)/final.gds
-$(addprefix $(RELEASE)/,$(RELEASE_ENGINE_VIEWS)): $(RELEASE)/%: $(ENGINE)/views/%
+$(addprefix $(RELEASE)/,$(RELEASE_ENGINE_VIEWS)): $(RELEASE)/%: $(ENGINE)/handoff/%
 $(addprefix $(RELEASE)/,$(RELEASE_TOP_VIEWS)): $(RELEASE)/%: $(TOP)/views/%
 $(addprefix $(RELEASE)/,$(RELEASE_SDC)): $(RELEASE)/%: constraints/%
 

@@ -30,11 +30,11 @@ test: signoff-early signoff-function
 
 signoff: signoff-engine signoff-top own-checks
 
-signoff-engine: engine-gds engine-views engine-image
+signoff-engine: engine-handoff engine-image
 	signoff run signoff/tgen_engine.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: top-gds top-image top-views signoff-engine
 	signoff run signoff/tgen_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: engine-gds top-gds
+own-checks: engine-handoff top-gds
 	$(MAKE) checks checks-fail gatesim

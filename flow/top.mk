@@ -4,11 +4,14 @@
 TOP := $(BUILD)/tgen_top
 TOP_NETLIST := $(SYNTH)/tgen_top.v
 TOP_ENGINE_VIEWS := $(ENGINE)/views
-TOP_ENGINE_GDS := $(dir $(TOP_ENGINE_VIEWS))final.gds
+# The engine's hand-off after its threshold swaps (see the Makefile): the
+# stages from the top's swaps on, the GDS and the top's views read it
+TOP_HANDOFF_VIEWS := $(ENGINE)/handoff
+TOP_ENGINE_GDS := $(ENGINE)/eco.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-final top-gds top-image top-views \
+.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-swap top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -33,7 +36,31 @@ $(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
 $(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND) flow/top_extract.tcl))
-$(eval $(call top_stage,final,final,$(TOP)/eco.odb,$(TOP_BACKEND)))
+
+# Threshold swaps on the routed top (flow/top_swap.tcl), and the final
+# database, on the engine's hand-off views
+TOP_HANDOFF_SCRIPTS := flow/common.tcl flow/top_settings.tcl flow/top_backend.tcl flow/engine_backend.tcl \
+  $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) $(PLATFORM)/manifest.sha256 \
+  $(TOP_HANDOFF_VIEWS)/tgen_engine.lef $(foreach corner,SS TT FF,$(TOP_HANDOFF_VIEWS)/tgen_engine_$(corner).lib)
+
+$(TOP)/eco.spef: $(TOP)/eco.odb
+	@test -f $@
+
+$(TOP)/swap.inputs: flow/top_swap.tcl flow/eco_swap.tcl $(TOP)/eco.odb $(TOP)/eco.spef $(TOP_HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/swap.odb: $(TOP)/swap.inputs
+	@echo "top: swap"
+	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ \
+	  $(OPENROAD) flow/top_swap.tcl > $(TOP)/swap.log 2>&1 || { grep -v STA-1212 $(TOP)/swap.log | tail -20; exit 1; }
+
+$(TOP)/final.inputs: flow/top_final.tcl $(TOP)/swap.odb $(TOP_HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/final.odb: $(TOP)/final.inputs
+	@echo "top: final"
+	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/swap.odb OUTPUT=$@ $(OPENROAD) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
+	  || { grep -v STA-1212 $(TOP)/final.log | tail -20; exit 1; }
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/power.odb
@@ -45,6 +72,7 @@ top-cts: $(TOP)/cts.odb
 top-global_route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-swap: $(TOP)/swap.odb
 top-final: $(TOP)/final.odb
 
 # GDS of the routed top, with the engine's GDS merged, through a copy of the
@@ -52,9 +80,9 @@ top-final: $(TOP)/final.odb
 # have no GDS and stay empty cells.
 top-gds: $(TOP)/final.gds
 
-$(TOP)/klayout.lyt: $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef
+$(TOP)/klayout.lyt: $(PLATFORM)/manifest.sha256 $(TOP_HANDOFF_VIEWS)/tgen_engine.lef
 	@mkdir -p $(@D)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(sort $(wildcard $(PLATFORM)/lef/*.lef)) $(abspath $(TOP_ENGINE_VIEWS)/tgen_engine.lef),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(sort $(wildcard $(PLATFORM)/lef/*.lef)) $(abspath $(TOP_HANDOFF_VIEWS)/tgen_engine.lef),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM)/klayout/asap7.lyt > $@
 
 $(TOP)/gds.inputs: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP_ENGINE_GDS) $(FLOW_HOME)/util/def2stream.py FORCE
@@ -72,18 +100,18 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 top-views: $(TOP)/views/tgen_top.lef $(TOP)/views/tgen_top.v $(TOP)/views/tgen_top.sdc \
   $(foreach corner,SS TT FF,$(TOP)/views/tgen_top_$(corner).lib $(TOP)/views/tgen_top_$(corner).spef)
 
-$(TOP)/views/abstract.inputs: flow/top_abstract.tcl $(TOP)/final.odb $(TOP_SCRIPTS) FORCE
+$(TOP)/views/abstract.inputs: flow/top_abstract.tcl $(TOP)/final.odb $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/views/tgen_top.lef: $(TOP)/views/abstract.inputs
-	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$@ $(OPENROAD) flow/top_abstract.tcl > $(@:.lef=.log) 2>&1
+	ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$@ $(OPENROAD) flow/top_abstract.tcl > $(@:.lef=.log) 2>&1
 
 $(TOP)/views/timing_%.inputs: flow/top_timing_model.tcl constraints/tgen_top.views.sdc flow/top_backend.tcl \
-  $(TOP_ENGINE_VIEWS)/tgen_engine_%.lib $(TOP)/final.odb $(TOP_SCRIPTS) FORCE
+  $(TOP_HANDOFF_VIEWS)/tgen_engine_%.lib $(TOP)/final.odb $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/views/tgen_top_%.lib $(TOP)/views/tgen_top_%.spef: $(TOP)/views/timing_%.inputs
-	CORNER=$* ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$(TOP)/views/tgen_top_$*.lib \
+	CORNER=$* ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$(TOP)/views/tgen_top_$*.lib \
 	  SPEF=$(TOP)/views/tgen_top_$*.spef $(OPENROAD) flow/top_timing_model.tcl > $(TOP)/views/tgen_top_$*.log 2>&1
 
 $(TOP)/views/tgen_top.v $(TOP)/views/tgen_top.sdc: $(TOP)/views/tgen_top.%: $(TOP)/final.odb

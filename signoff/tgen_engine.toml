@@ -4,8 +4,8 @@ design = "designs/tgen_engine.json"
 
 [files]
 synth = "build/synth/tgen_engine.v"
-odb = "build/tgen_engine/final.odb"
-gds = "build/tgen_engine/final.gds"
+odb = "build/tgen_engine/eco.odb"
+gds = "build/tgen_engine/eco.gds"
 
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -149,20 +149,20 @@ says = "fakeram_256x128, which is withdrawn"
 # built. The netlist, parasitics and GDS are rebuilt, not committed.
 [[rebuilt]]
 committed = "views/tgen_engine/tgen_engine.lef"
-built = "build/tgen_engine/views/tgen_engine.lef"
+built = "build/tgen_engine/handoff/tgen_engine.lef"
 
 [[rebuilt]]
 committed = "views/tgen_engine/tgen_engine_SS.lib"
-built = "build/tgen_engine/views/tgen_engine_SS.lib"
+built = "build/tgen_engine/handoff/tgen_engine_SS.lib"
 
 [[rebuilt]]
 committed = "views/tgen_engine/tgen_engine_TT.lib"
-built = "build/tgen_engine/views/tgen_engine_TT.lib"
+built = "build/tgen_engine/handoff/tgen_engine_TT.lib"
 
 [[rebuilt]]
 committed = "views/tgen_engine/tgen_engine_FF.lib"
-built = "build/tgen_engine/views/tgen_engine_FF.lib"
+built = "build/tgen_engine/handoff/tgen_engine_FF.lib"
 
 [[rebuilt]]
 committed = "views/tgen_engine/tgen_engine.sdc"
-built = "build/tgen_engine/views/tgen_engine.sdc"
+built = "build/tgen_engine/handoff/tgen_engine.sdc"

@@ -40,9 +40,9 @@ role = "fast"
 # The hardened engine, by its views
 [[macro]]
 name = "tgen_engine"
-lef = "build/tgen_engine/views/tgen_engine.lef"
-gds = "build/tgen_engine/final.gds"
-lib = { slow = "build/tgen_engine/views/tgen_engine_SS.lib", typical = "build/tgen_engine/views/tgen_engine_TT.lib", fast = "build/tgen_engine/views/tgen_engine_FF.lib" }
+lef = "build/tgen_engine/handoff/tgen_engine.lef"
+gds = "build/tgen_engine/eco.gds"
+lib = { slow = "build/tgen_engine/handoff/tgen_engine_SS.lib", typical = "build/tgen_engine/handoff/tgen_engine_TT.lib", fast = "build/tgen_engine/handoff/tgen_engine_FF.lib" }
 
 # SRAMs, with our own models of the release's read rules
 [[macro]]
