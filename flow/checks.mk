@@ -159,7 +159,7 @@ flat-timing-fails:
 	  $(STA) flow/flat_timing.tcl > $(CHECKS)/cases/flat_garbled.log 2>&1; then \
 	  echo "flat-timing-fails: flat timing passed an engine SPEF that does not parse"; exit 1; fi
 	@grep "^FAIL SPEF read without error or warning: .* [1-9][0-9]* errors .*syntax error" $(CHECKS)/cases/flat_garbled.log
-	@echo "flat-timing-fails: flat timing fails on an unlinked engine, heavy parasitics, a top SPEF cut short and an engine SPEF that does not parse, as it must"
+	@echo "flat-timing-fails: flat timing fails on an unlinked engine, heavy parasitics, a top SPEF cut short, an engine SPEF that does not parse and an SDC that loads the helper twice, as it must"
 
 # Hold buffers of each final database by the class of the endpoints that
 # their chains feed, at FF, for the run records

@@ -310,3 +310,61 @@ global routes read setup -36.3 ps at SS (``tx_ready`` into
 enables), hold +30.7 / +6.1 ps, 31,564 cells and 59.8% utilization.
 Neither trial was routed. The ready's fanout is the next cause to read
 before the order goes into the flow.
+
+Run 7, ECO stage: threshold swaps on the port paths
+---------------------------------------------------
+
+Flat timing of top run 12 on engine run 7 (func SS, with the port budgets
+counted from the top's own registers as in the top's sign-off; see
+``runs/top_route.rst``, section Run 12, engine ECO and top swap stage)
+read the port paths through engines 1 and 3 short: ``rx1_credit[12]`` into
+``credit_count_q[4]`` -14.5 ps (six BUFx2 hold buffers, 150 ps at SS),
+``tx1_ready`` into the TX registers -12.6 ps on 82 endpoints, ``tx3_ready``
+-3.6 ps, and engine 3's TX outputs into the tx3 ports -9.8 ps
+(``tx_seq[0]_reg``, an LVT SDFHx1 with 98 ps from clock to QN, then an LVT
+inverter and the LVT output driver). The engine's own reading of the same
+paths has room (TX outputs +99.2 ps against the 600 ps budget), since its
+timing view carries no derate on the engine's own clock insertion and data
+paths.
+
+The ECO stage (``flow/engine_eco.tcl``, ``make engine-eco``) swaps cells on
+the routed final database to the SLVT cell of the same layout, checked for
+the same outline and pin shapes, with every net's wiring and the instance
+count compared before and after:
+
+- every cell of every TX output's worst path at SS, the launching register
+  included;
+- the logic cells of ``tx_ready``'s paths under 100 ps at SS, and of every
+  return path, hold buffers included; their capturing registers keep their
+  threshold;
+- then hold at SS, TT and FF (the flow's constraints, scan enable free, so
+  both modes at once), each endpoint held at the 6 ps margin or at its own
+  start if it started below; a path that ended below would have had its
+  swapped cells swapped back.
+
+Stage record (``build/tgen_engine/eco.rpt``)::
+
+    before: setup at SS 8.9 ps; TX outputs 99.2, tx_ready 8.9, returns 125.3 ps; hold at SS, TT, FF 8.0 4.1 -0.8 ps
+    swapped to SLVT: 1474 cells (output 819, ready 448, return 207), ports' paths under 100 ps at SS
+    after: 1474 cells in SLVT (0 swapped back for hold); setup at SS 14.4 ps; TX outputs 143.5, tx_ready 16.7, returns 151.4 ps; hold at SS, TT, FF 8.0 4.1 -0.8 ps
+    eco: 33742 cells, 4817.2 um2, SLVT 1859 (5.5%), utilization 60.7%
+
+The -0.8 ps at FF is a shift path with scan enable free in the flow's
+constraints, as before the swaps; sign-off times each mode on its own.
+
+The hand-off (``make engine-handoff``) is built from the ECO database: GDS,
+netlist, abstract, Liberty and SPEF at SS, TT and FF in
+``build/tgen_engine/handoff``. The abstract equals the one written from the
+final database, against which the top was placed and routed (the rule
+stops otherwise), so the top's stages up to its ECO stage keep their
+inputs. The Liberty views in ``views/tgen_engine`` are the hand-off's.
+
+Sign-off of the ECO database (``signoff run signoff/tgen_engine.toml
+--record``, flow of commit 02d66cf)::
+
+    SIGNOFF PASS tgen_engine: 30 passed; not applicable: frozen, antenna, levels, record
+    setup +8.3 ps, hold +4.7 ps, power 47.2 mW in the workload run (46.7 before the swaps)
+
+The utilization own check still fails (60.7% against 60.1%): the swaps
+change no area. ``record`` is not applicable because the run wrote its
+figures (31) to ``runs/signoff.csv``.

@@ -28,3 +28,7 @@ top run 12 (ECO with new route),2026-12-24,tgen_top,signoff,0.0069,0,0.0093,0,0,
 engine budget trial rx tx_ready 850,2026-12-24,tgen_engine,global_route,-0.2442,-97.0225,-0.0351,,,,
 engine budget trial rx 870/30,2026-12-24,tgen_engine,global_route,-0.0466,-7.7048,-0.0057,,,,
 top run 12 (ECO with new route),2026-12-24,tgen_top,final,0.0034,0,0.0093,0,0,,43f9b75
+engine run 7 (ECO),2026-12-25,tgen_engine,final,0.0144,0,-0.0008,,0,4817.2,02d66cf
+engine run 7 (ECO),2026-12-25,tgen_engine,signoff,0.0083,0,0.0047,0,0,4817.2,02d66cf
+top run 12 (swap stage),2026-12-25,tgen_top,final,0.0227,0,0.0093,0,0,5264.9,02d66cf
+top run 12 (swap stage),2026-12-25,tgen_top,signoff,0.0248,0,0.0093,0,0,5264.9,02d66cf

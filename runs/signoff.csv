@@ -25,8 +25,8 @@ tgen_engine,excepted_endpoints,0
 tgen_engine,exceptions,2
 tgen_engine,hold_slack_ns,0.004744
 tgen_engine,period_ns,1
-tgen_engine,power_mw,46.6811
-tgen_engine,setup_slack_ns,0.000509
+tgen_engine,power_mw,47.2292
+tgen_engine,setup_slack_ns,0.008286
 tgen_engine,synth_cells,24721
 tgen_engine,timed_endpoints,22996
 tgen_engine,wire_length_um,208973
@@ -54,11 +54,11 @@ tgen_top,core_area_um2,99941.1
 tgen_top,die_area_um2,101317
 tgen_top,excepted_endpoints,8
 tgen_top,exceptions,8
-tgen_top,hold_slack_ns,0.00933
+tgen_top,hold_slack_ns,0.009281
 tgen_top,max_delays_ns,1
 tgen_top,period_ns,1
-tgen_top,power_mw,227.312
-tgen_top,setup_slack_ns,0.006886
+tgen_top,power_mw,229.499
+tgen_top,setup_slack_ns,0.024808
 tgen_top,synth_cells,23657
 tgen_top,timed_endpoints,22982
 tgen_top,wire_length_um,536296
