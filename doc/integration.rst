@@ -11,9 +11,13 @@ anyone who times or checks the top flat.
 These notes are for the team that places the block. What the ports do is
 in the Brunig-TGEN interface, and how the block was built is in the plan,
 the flow notes and the top floorplan notes. Every figure below names the run
-it comes from. The figures are from engine back-end run 7 and top run 12
-after its ECO stage, both signed off (``SIGNOFF PASS``), and from the
-release built from them.
+it comes from. The figures are from engine back-end run 7 after its ECO
+stage and top run 12 after its swap stage, both signed off (``SIGNOFF
+PASS``), and from the release built from them. Neither stage moved a cell
+or a wire: the engine's ECO stage swapped 1,474 cells of its port paths to
+SLVT of the same layout, and the top's swap stage two clock buffers on the
+branch of engines 1 and 3 from SLVT to LVT. Pins, outline, grid and wires
+are those of engine run 7 and top run 12 after its ECO stage.
 
 Release package
 ---------------
@@ -26,7 +30,7 @@ appear in ``runs/runs.csv`` at the final stage:
 
 .. code-block:: shell
 
-   make release RELEASE_ENGINE_RUN="engine run 7" RELEASE_TOP_RUN="top run 12 (ECO with new route)"
+   make release RELEASE_ENGINE_RUN="engine run 7 (ECO)" RELEASE_TOP_RUN="top run 12 (swap stage)"
 
 ==========================================  ==============================================
 File (for each level)                       Contents
@@ -136,30 +140,32 @@ the latency of every register clock pin, taken midway between early and late
 arrival, by clock, by level and over both levels. ``make clock-skew`` runs it
 on the release at each corner into ``build/clock_skew/``, and
 ``make clock-skew-fails`` shows it stopping on an engine netlist that does
-not link. On engine run 7 inside top run 12 after its ECO stage, read from
-the release, in the functional mode (ps from the clock pin):
+not link. On engine run 7 after its ECO stage inside top run 12 after its
+swap stage, read from the release, in the functional mode (ps from the
+clock pin):
 
 =========================================  ===============  ===============  ===============
 Figure                                     SS               TT               FF
 =========================================  ===============  ===============  ===============
 ``core_clk``, top flops (4,746), mean      468.1            357.9            296.1
-``core_clk``, engine flops (4 x 5,293),    490.8 to 528.5   370.9 to 402.0   299.7 to 331.2
+``core_clk``, engine flops (4 x 5,293),    490.7 to 541.1   370.8 to 409.6   299.6 to 335.4
 mean of each engine
-``core_clk``, all 25,918 flops, mean       500.4            378.8            309.9
+``core_clk``, all 25,918 flops, mean       505.5            381.9            311.6
 Skew of the top's own flops                101.7            94.8             90.3
 Skew inside each engine                    51.0             45.1             41.9
-Skew over both levels                      120.9            103.6            93.4
-Arrival at the engines' clock inputs       276.8 to 310.9   210.2 to 239.8   169.7 to 200.5
+Skew over both levels                      133.4            111.2            97.7
+Arrival at the engines' clock inputs       276.8 to 323.4   210.1 to 247.4   169.7 to 204.7
 Engine insertion after its input, mean     213.8 to 217.8   160.6 to 162.3   130.0 to 130.8
 ``axi_clk``, 110 flops, mean and skew      469.1, 13.9      347.6, 13.1      275.1, 13.5
-SRAM clock pins, all 23                    424.1 to 483.3   316.1 to 377.5   251.8 to 318.6
+SRAM clock pins, all 23                    424.1 to 495.8   316.0 to 385.1   251.7 to 322.9
 =========================================  ===============  ===============  ===============
 
 The top's earliest flop is a register of the configuration access and its
 latest a statistics flag. Engines 0 and 2 come 23 to 28 ps after the top's
-mean at SS, and engines 1 and 3 another 19 to 38 ps later, partly because
-the top's ECO stage gave each of them one delay step at its clock input for the setup
-of their port feeds (see Known limitations). The top's mean agrees with the
+mean at SS, and engines 1 and 3 another 32 to 50 ps later, because the
+top's ECO stage gave each of them one delay step at its clock input for the
+setup of their port feeds and its swap stage two slower buffers on their
+shared branch (see Known limitations). The top's mean agrees with the
 sign-off figure (468.2 ps at SS), which counts the top's own registers only.
 
 The eight lockup latches sit on their clocks' trees too (4 on ``axi_clk`` at
@@ -294,9 +300,9 @@ a QN output, so each flop inverts: a bit comes out of a chain inverted when
 the chain has an odd number of flops. The latches do not invert. The order
 of every chain, one element a line with the engines and latches in place,
 is written to ``build/tgen_top/scan_chains.txt``. The gate-level flush
-(``make top-scan-flush``) shifted all 26,024 flops of top run 12, after
-its ECO stage, through in order, and the reset check (``make
-top-reset-check``) passed on the same netlists.
+(``make top-scan-flush``) shifted all 26,024 flops of top run 12 after its
+swap stage, on engine run 7 after its ECO stage, through in order, and the
+reset check (``make top-reset-check``) passed on the same netlists.
 
 Only the shift mode is signed off for test, at 100 MHz with 500 ps budgets
 on ``scan_in`` and ``scan_out``. Capture, with ``scan_en`` low and
@@ -333,15 +339,16 @@ the chip's bumps must stand on those points for the drop below to hold.
 =======================  ====================  =====================  ===========
 Figure                   Top run 12            Engine run 7           Limit
 =======================  ====================  =====================  ===========
-Static drop, VDD         1.85% (13.0 mV)       0.35% (2.47 mV)        2.5% top,
+Static drop, VDD         1.87% (13.1 mV)       0.35% (2.48 mV)        2.5% top,
                                                                       0.5% engine
-Static drop, VSS         1.89% (13.2 mV)       0.36% (2.49 mV)
-Power, workload run, TT  227.3 mW, of which    46.7 mW
-                         204.3 mW in the
+Static drop, VSS         1.91% (13.3 mV)       0.37% (2.60 mV)
+Power, workload run, TT  229.5 mW, of which    47.2 mW
+                         206.5 mW in the
                          engines and SRAMs
 =======================  ====================  =====================  ===========
 
-All figures are sign-off figures (top run 12 after its ECO stage). The drop
+All figures are sign-off figures (top run 12 after its swap stage, engine
+run 7 after its ECO stage). The drop
 of a cell in an engine is the top's drop at the engine's pins plus the
 engine's own. For IR the
 SRAMs are taken at the specification's 3 mW for each ``fakeram_256x64`` and
@@ -358,12 +365,12 @@ of the same corner, with the block's trees propagated, so its arcs count from
 the clock pins and include the insertion. The models carry no derate and no
 uncertainty, which the chip applies itself, and no power. At each clock pin
 the model gives the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (top run 12 after its ECO stage):
+``max_clock_tree_path`` (top run 12 after its swap stage):
 
 ===========  =====================  =====================  =====================
 Clock pin    SS                     TT                     FF
 ===========  =====================  =====================  =====================
-core_clk     224.7 to 264.2 ps      173.0 to 207.2 ps      140.0 to 174.7 ps
+core_clk     224.6 to 276.7 ps      172.9 to 214.8 ps      139.9 to 179.0 ps
 axi_clk      451.1 to 475.1 ps      333.3 to 353.3 ps      262.9 to 281.5 ps
 ===========  =====================  =====================  =====================
 
@@ -397,25 +404,26 @@ Function:
 - The engine has no replay timer and relies on the link partner's two rules
   above.
 
-Sign-off leaves nothing open at either level: engine run 7 and top run 12
-after its ECO stage end ``SIGNOFF PASS`` with ``signoff/pending`` empty.
+Sign-off leaves nothing open at either level: engine run 7 after its ECO
+stage and top run 12 after its swap stage end ``SIGNOFF PASS`` with
+``signoff/pending`` empty.
 
 Open outside sign-off:
 
 - Flat timing of the top (``make flat-timing``, both levels' netlists and
-  parasitics) misses setup at SS in the functional mode by 49.4 ps (TNS
-  -13.9 ns), from link 1's returns into the registers at engine 1's pins.
-  The engine budgets 650 ps for its returns, which leaves too little for
-  the top's 250 to 350 um feed to the upper engines, and the engine's view
-  (no on-chip derate, a sharp input edge) reads those paths about 53 ps
-  better than flat timing does. Timed through the views, as the chip will,
-  the top meets setup. The other five sessions pass, hold at FF by 0.5 ps.
+  parasitics) passes all six sessions, with little room: setup at SS in the
+  functional mode by 6.9 ps (engine 3's TX outputs into the tx3 ports) and
+  hold at FF by 0.5 ps (engine 2's event output into the event log). The
+  engine's views carry no derate on the engine's own clock insertion and
+  data paths, so timed through the views, as the chip will, the top reads
+  its port paths through the engines 13 to 18 ps better than flat.
 - The top's useful skew: engines 1 and 3 are clocked one delay step (about
-  31 ps at SS) after engines 0 and 2, to give the port feeds into them
-  their setup. Their outputs give that up (engine 3's into the tx3 ports
-  at +25.1 ps flat).
-- The top carries 7,457 hold buffers (5,891 in chains that no end needs),
-  and the engine 6,345 (utilization 60.7% against the own check's 60.1%).
+  31 ps at SS) and, since the swap stage, about 12 ps more after engines 0
+  and 2, to give the port feeds into them their setup. Their outputs give
+  that up (engine 3's into the tx3 ports at +6.9 ps flat).
+- The top carries 7,451 hold buffers (in run 12, 5,891 sat in chains that
+  no end needs), and the engine 6,345 (utilization 60.7% against the own
+  check's 60.1%).
 - Capture mode is not timed and no test patterns exist (see Scan).
 - The SRAMs have no GDS in the release, and their timing is typical only.
 

@@ -32,7 +32,7 @@ timing of the top with its four engines passes all six sessions:
   `views/tgen_engine/`.
 - The top, run 12 with its ECO stage and its swap stage (flow of commit
   02d66cf, on the engine's ECO database): `SIGNOFF PASS tgen_top: 30
-  passed` (record run), with setup +24.8 ps at SS, hold +9.3 ps at FF,
+  passed` (record run; `--release`: 31 passed), with setup +24.8 ps at SS, hold +9.3 ps at FF,
   static drop 1.87% (VDD) and 1.91% (VSS), clock slew 41.6 ps, no routing
   or DRC violation, 229.5 mW in the workload run; its figures are in the
   sign-off record (`runs/signoff.csv`) and its views in `views/tgen_top/`.
@@ -109,7 +109,7 @@ hold-buffer report by class; the release target and its checked manifest.
 | Top instances (own logic) | 16,000 planned, corrected to 23,660 | 23,657 cells synthesized, 39,164 placed cells with taps, tree and buffers | top run 12 after its ECO stage |
 | Top die | L, notch a quarter wide and half high; at most 101,400 um2 | 292.248 x 346.68 um, 101,317 um2 | top run 12 sign-off (goals) |
 | Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 12 after its ECO stage |
-| Top scan chains | 8, each through the four engines | 8 chains of 3,250 to 3,255 flops, 26,024 flushed in order, 8 lockup latches | `make top-scan-flush`, top run 12 after its ECO stage |
+| Top scan chains | 8, each through the four engines | 8 chains of 3,250 to 3,255 flops, 26,024 flushed in order, 8 lockup latches | `make top-scan-flush`, top run 12 after its swap stage |
 | SLVT share, top | at most 28% of cells | 1.4% | `make check-top-layout`, top run 12 after its swap stage |
 | Flat timing of the top, both levels extracted | every session passes | 6 of 6 pass; setup +6.9 ps (func SS), hold +0.5 ps (FF) | `make flat-timing`, top run 12 after its swap stage on engine run 7 after its ECO stage |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
@@ -138,7 +138,7 @@ whose flat timing failed. No delivered file names the withdrawn
 | Bar | Result |
 |---|---|
 | `signoff run signoff/tgen_engine.toml --release` | SIGNOFF PASS, 31 passed |
-| `signoff run signoff/tgen_top.toml --release` | pending (this commit) |
+| `signoff run signoff/tgen_top.toml --release` | SIGNOFF PASS, 31 passed |
 | Committed views equal the ones just built (`rebuilt`) | 5 of 5 at each level |
 | Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pending (this commit) |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
