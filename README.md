@@ -74,6 +74,10 @@ Open, each a listed miss with its figure:
 - The top carries 7,451 hold buffers, 5,891 of them (run 12's count) in
   chains that no end needs (`make hold-buffers-top`), the cost of the 22 ps
   hold aim before routing.
+- `make top-scan-flush-fails` (the top's flush must fail on two swapped
+  scan links) gave no verdict within its 3,600 s time-out on this netlist:
+  a chain that never locks runs the bench to its cycle limit, about five
+  times the good flush's 14 minutes (`runs/top_route.rst`).
 - `make signoff` from a clean checkout with an empty build folder has not
   been run; its wall time is not measured.
 
@@ -140,7 +144,7 @@ whose flat timing failed. No delivered file names the withdrawn
 | `signoff run signoff/tgen_engine.toml --release` | SIGNOFF PASS, 31 passed |
 | `signoff run signoff/tgen_top.toml --release` | SIGNOFF PASS, 31 passed |
 | Committed views equal the ones just built (`rebuilt`) | 5 of 5 at each level |
-| Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pending (this commit) |
+| Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pass: 26,024 flops in 8 chains in order; reset check pass |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
 | Flat timing (`make flat-timing`) | 6 of 6 sessions pass |
 | Engine layout check | **miss**: utilization 60.7% against 60.1% |
