@@ -5,6 +5,8 @@
 // the chain's length and polarity. A length is taken after 64 bits in a row
 // agree with it, and every later bit must match until each chain has been
 // refilled. The lengths are then held to the flop counts of the netlists.
+// A chain still unlocked when the longest length its checks allow would
+// have locked can no longer pass, and it ends the run early.
 module scan_flush #(
   parameter int CHAINS = 8,
   parameter int PERIOD = 32767
@@ -19,6 +21,7 @@ module scan_flush #(
   int top_flops;
   int limit;
   int cycle;
+  int late_chain;
 
   logic [CHAINS-1:0] sent [0:PERIOD-1];
   int                position [CHAINS][0:PERIOD];
@@ -33,6 +36,7 @@ module scan_flush #(
   int                compared [CHAINS];
   int                errors [CHAINS];
   int                first_error [CHAINS];
+  int                deadline [CHAINS];
 
   function automatic int engine_share(int chain);
     return (chain + 1) * engine_flops / CHAINS - chain * engine_flops / CHAINS;
@@ -52,6 +56,17 @@ module scan_flush #(
     // not repeat within the run
     limit = top_flops + engines * engine_flops + 64;
     if (2 * limit >= PERIOD) limit = PERIOD / 2 - 1;
+
+    // Lock deadlines
+    // A correct chain locks within its longest legal length, 15 bits of
+    // lookup and 64 of streak, except that on an odd length the lookup can
+    // hit the complement of its last 15 bits sent earlier, a cycle lost per
+    // hit. For every length up to limit, with up to 32 chains, that costs at
+    // most 9 cycles, so allow 32.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      deadline[chain] = top_flops + engines * engine_share(chain) + 15 + 64 + 32;
+    end
+    late_chain = -1;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       prbs[chain] = 15'h1 + 15'(2459 * chain);
@@ -116,9 +131,10 @@ module scan_flush #(
 
       all_locked &= locked[chain];
       if (locked[chain] && length[chain] > longest) longest = length[chain];
+      if (!locked[chain] && cycle >= deadline[chain] && late_chain < 0) late_chain = chain;
     end
 
-    if ((all_locked && cycle >= 2 * longest + 160) || cycle >= 2 * limit) begin
+    if ((all_locked && cycle >= 2 * longest + 160) || late_chain >= 0 || cycle >= 2 * limit) begin
       report();
     end
 
@@ -180,7 +196,10 @@ module scan_flush #(
       failures++;
     end
 
-    if (failures) begin
+    if (failures && late_chain >= 0) begin
+      $fatal(1, "scan_flush: FAIL, %0d problems, chain %0d not locked by its deadline in cycle %0d",
+             failures, late_chain, deadline[late_chain]);
+    end else if (failures) begin
       $fatal(1, "scan_flush: FAIL, %0d problems", failures);
     end
     $display("scan_flush: %0d flops in %0d chains, every chain in order", total, CHAINS);
