@@ -27,7 +27,7 @@ TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
 .PHONY: all platform synth-engine synth-top engine-floorplan engine-scan engine-power \
   engine-place engine-stitch engine-repair engine-detail engine-cts engine-global_route \
-  engine-route engine-final engine-gds engine-image engine-views engine-eco engine-handoff withdrawn-macro-check \
+  engine-route engine-final engine-gds engine-image engine-views engine-eco engine-recover engine-handoff withdrawn-macro-check \
   floorplan-check floorplan-check-fails ci-flow test clean FORCE
 
 all: engine-views engine-gds engine-image engine-handoff synth-top
@@ -113,11 +113,11 @@ $(ENGINE)/final.gds: $(ENGINE)/gds.inputs
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1
 
-# Picture of the routed engine
-engine-image: $(ENGINE)/final.png
+# Picture of the routed engine, as handed off
+engine-image: $(ENGINE)/recover.png
 
-$(ENGINE)/final.png: flow/engine_image.tcl $(ENGINE)/final.odb
-	INPUT=$(ENGINE)/final.odb OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/engine_image.tcl \
+$(ENGINE)/recover.png: flow/engine_image.tcl $(ENGINE)/recover.odb
+	INPUT=$(ENGINE)/recover.odb OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/engine_image.tcl \
 	  > $(ENGINE)/image.log 2>&1
 
 # Views for the top, from the routed engine: abstract LEF, netlist and SDC,
@@ -149,7 +149,7 @@ $(ENGINE)/views/tgen_engine.v $(ENGINE)/views/tgen_engine.sdc: $(ENGINE)/views/t
 # against. The top's implementation stages read the views of the final
 # database above; the engine's hand-off (GDS, netlist, parasitics, timing
 # views), the top's last stages, sign-off and the checks read those of the
-# ECO database below.
+# recovered database below, whose abstract must also stay the same.
 engine-eco: $(ENGINE)/eco.odb
 
 $(ENGINE)/final.spef $(ENGINE)/final.v $(ENGINE)/final.def: $(ENGINE)/final.odb
@@ -167,41 +167,71 @@ $(ENGINE)/eco.odb: $(ENGINE)/eco.inputs
 $(ENGINE)/eco.spef $(ENGINE)/eco.v $(ENGINE)/eco.def: $(ENGINE)/eco.odb
 	@test -f $@
 
+# Hold-buffer recovery on the ECO database (flow/engine_recover.tcl). The
+# delay of every hold buffer and the hold slack through it come from one
+# session for each corner and sign-off mode; the buffers that no path needs
+# are then removed and their nets rerouted. The engine's hand-off is written
+# from the recovered database.
+ENGINE_SLACK_TABLES := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(ENGINE)/slack/$(corner)_$(mode).tsv))
+
+engine-recover: $(ENGINE)/recover.odb
+
+$(ENGINE)/slack/%.inputs: flow/engine_hold_slack.tcl flow/engine_backend.tcl $(ENGINE)/eco.odb $(ENGINE)/eco.spef \
+  $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE)/slack/%.tsv: $(ENGINE)/slack/%.inputs
+	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) INPUT=$(ENGINE)/eco.odb \
+	  SPEF=$(ENGINE)/eco.spef OUTPUT=$@ $(OPENROAD) flow/engine_hold_slack.tcl > $(@:.tsv=.log) 2>&1
+
+$(ENGINE)/recover.inputs: flow/engine_recover.tcl flow/engine_backend.tcl $(ENGINE)/eco.odb $(ENGINE)/eco.spef $(ENGINE_SLACK_TABLES) \
+  $(ENGINE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE)/recover.odb: $(ENGINE)/recover.inputs
+	@echo "engine: recover"
+	@SLACK_TABLES="$(ENGINE_SLACK_TABLES)" INPUT=$(ENGINE)/eco.odb SPEF=$(ENGINE)/eco.spef OUTPUT=$@ $(OPENROAD) flow/engine_recover.tcl \
+	  > $(ENGINE)/recover.log 2>&1 || { grep -v STA-1212 $(ENGINE)/recover.log | tail -20; exit 1; }
+
+$(ENGINE)/recover.spef $(ENGINE)/recover.v $(ENGINE)/recover.def: $(ENGINE)/recover.odb
+	@test -f $@
+
 ENGINE_HANDOFF := $(ENGINE)/handoff
 
-engine-handoff: $(ENGINE)/eco.gds $(ENGINE_HANDOFF)/tgen_engine.lef $(ENGINE_HANDOFF)/tgen_engine.v \
+engine-handoff: $(ENGINE)/recover.gds $(ENGINE_HANDOFF)/tgen_engine.lef $(ENGINE_HANDOFF)/tgen_engine.v \
   $(ENGINE_HANDOFF)/tgen_engine.sdc \
   $(foreach corner,SS TT FF,$(ENGINE_HANDOFF)/tgen_engine_$(corner).lib $(ENGINE_HANDOFF)/tgen_engine_$(corner).spef)
 
-$(ENGINE)/eco_gds.inputs: $(ENGINE)/eco.odb $(ENGINE)/klayout.lyt $(FLOW_HOME)/util/def2stream.py FORCE
+$(ENGINE)/recover_gds.inputs: $(ENGINE)/recover.odb $(ENGINE)/klayout.lyt $(FLOW_HOME)/util/def2stream.py FORCE
 	$(stamp)
 
-$(ENGINE)/eco.gds: $(ENGINE)/eco_gds.inputs
+$(ENGINE)/recover.gds: $(ENGINE)/recover_gds.inputs
 	GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(CPUS) klayout -zz -rd design_name=tgen_engine \
-	  -rd in_def=$(ENGINE)/eco.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds))" \
+	  -rd in_def=$(ENGINE)/recover.def -rd in_files="$(sort $(wildcard $(PLATFORM)/gds/*.gds))" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/eco_gds.log 2>&1
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/recover_gds.log 2>&1
 
-$(ENGINE_HANDOFF)/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE_HANDOFF)/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs
-	INPUT=$(ENGINE)/eco.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
+	INPUT=$(ENGINE)/recover.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
 	@cmp -s $@ $(ENGINE)/views/tgen_engine.lef || \
-	  { echo "engine-handoff: the ECO database's abstract differs from the one that the top was routed against"; exit 1; }
+	  { echo "engine-handoff: the recovered database's abstract differs from the one that the top was routed against"; exit 1; }
 
-$(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/eco.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE_HANDOFF)/tgen_engine_%.lib $(ENGINE_HANDOFF)/tgen_engine_%.spef: $(ENGINE_HANDOFF)/timing_%.inputs
-	CORNER=$* INPUT=$(ENGINE)/eco.odb OUTPUT=$(ENGINE_HANDOFF)/tgen_engine_$*.lib SPEF=$(ENGINE_HANDOFF)/tgen_engine_$*.spef \
+	CORNER=$* INPUT=$(ENGINE)/recover.odb OUTPUT=$(ENGINE_HANDOFF)/tgen_engine_$*.lib SPEF=$(ENGINE_HANDOFF)/tgen_engine_$*.spef \
 	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE_HANDOFF)/tgen_engine_$*.log 2>&1
 
-$(ENGINE_HANDOFF)/tgen_engine.v: $(ENGINE)/eco.v
+$(ENGINE_HANDOFF)/tgen_engine.v: $(ENGINE)/recover.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The ECO changes no constraint: the hand-off SDC is the final stage's
+# The ECO and the recovery change no constraint: the hand-off SDC is the
+# final stage's
 $(ENGINE_HANDOFF)/tgen_engine.sdc: $(ENGINE)/final.odb
 	@mkdir -p $(@D)
 	cp $(ENGINE)/final.sdc $@

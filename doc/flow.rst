@@ -110,7 +110,15 @@ engine-final          ``engine_final.tcl``            fill, final database, timi
 engine-gds            KLayout, ``def2stream.py``      GDS of the final DEF
 engine-image          ``engine_image.tcl``            picture of the routed engine
 engine-views          ``engine_abstract.tcl``,        abstract LEF, netlist, SDC, and Liberty
-                      ``engine_timing_model.tcl``     and SPEF at SS, TT and FF
+                      ``engine_timing_model.tcl``     and SPEF at SS, TT and FF, read by the
+                                                      top's stages up to its ECO stage
+engine-eco            ``engine_eco.tcl``              threshold swaps on the port paths, no
+                                                      cell or wire moved
+engine-recover        ``engine_hold_slack.tcl``,      hold buffers that no path needs removed,
+                      ``engine_recover.tcl``          their nets rerouted
+engine-handoff        ``engine_abstract.tcl``,        GDS, netlist, abstract, Liberty and SPEF
+                      ``engine_timing_model.tcl``     of the recovered database, read by the
+                                                      top's last stages and sign-off
 ====================  ==============================  ==========================================
 
 Settings are in ``flow/engine_settings.tcl``, by stage. Signals and clocks
@@ -313,6 +321,36 @@ Sign-off, setup SS / hold FF       +7.1 ps / +2.1 ps
 Sign-off, clock latency and skew   262 ps and 49 ps at SS
 Sign-off DRC violations            0
 =================================  ========================================
+
+Stages after the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two stages work on the routed engine after the views for the top are
+written, and the engine's hand-off comes from the second. The ECO stage
+swaps the cells of the port paths that flat timing of the top reads short to
+the SLVT cell of the same layout, so that no cell moves and no wire changes.
+
+The recovery stage removes hold buffers that no path needs. Hold repair
+before routing works to a margin of 16 ps, so that extracted hold keeps
+room for the flat reading, and after extraction many chains have more than
+they need. One session for each corner and sign-off mode writes every hold
+buffer's delay and the worst hold slack through it
+(``engine_hold_slack.tcl``). In shift mode the clock gates' SE pins are held
+at 0 in those sessions, since OpenSTA passes no clock edge through a gate
+whose SE is held at 1. ``engine_recover.tcl`` then takes the buffers in order
+of delay, shortest first, and removes one while the buffer and every hold
+buffer before and after it on its chain keep at least 12 ps in every
+session, after the delays of all the buffers removed so far. Buffers on a
+path from or to a port stay, because the top judges those paths against its
+own clock. Each removed buffer's loads move onto its input net, and the
+joined nets are routed again by an incremental global route and a detailed
+route of the block. The router treats the whole block again, so that stage
+takes about as long as the first detailed route.
+
+The abstract of the recovered database must equal the one that the top was
+placed and routed against, or the hand-off stops. So the top's stages up to
+its own ECO stage keep their inputs, and only its swap, final and GDS
+stages read the new hand-off.
 
 Views for the top
 -----------------

@@ -2,9 +2,9 @@
 # with its four engines. Included by the Makefile, whose variables it uses.
 
 CHECKS := $(BUILD)/checks
-CHECK_ENGINE_ODB ?= $(ENGINE)/eco.odb
-CHECK_ENGINE_NETLIST ?= $(ENGINE)/eco.v
-CHECK_ENGINE_SPEF ?= $(ENGINE)/eco.spef
+CHECK_ENGINE_ODB ?= $(ENGINE)/recover.odb
+CHECK_ENGINE_NETLIST ?= $(ENGINE)/recover.v
+CHECK_ENGINE_SPEF ?= $(ENGINE)/recover.spef
 CHECK_TOP_ODB ?= $(BUILD)/tgen_top/final.odb
 CHECK_TOP_NETLIST ?= $(BUILD)/tgen_top/final.v
 CHECK_TOP_SPEF ?= $(BUILD)/tgen_top/views/tgen_top_{corner}.spef

@@ -2,7 +2,7 @@
 # Included by the Makefile, whose variables it uses.
 
 GATESIM := $(BUILD)/gatesim
-GATESIM_ENGINE ?= $(ENGINE)/eco.v
+GATESIM_ENGINE ?= $(ENGINE)/recover.v
 GATESIM_TOP ?= $(BUILD)/tgen_top/final.v
 GATESIM_CELLS := $(GATESIM)/cells.v
 GATESIM_MACROS := $(sort $(wildcard model/macro/*.sv))

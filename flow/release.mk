@@ -19,7 +19,7 @@ RELEASE_FILES := $(addprefix $(RELEASE)/,tgen_engine.gds tgen_top.gds $(RELEASE_
 release: $(RELEASE_FILES)
 	$(RELEASE_MANIFEST) $(RELEASE)
 
-$(RELEASE)/tgen_engine.gds: $(ENGINE)/eco.gds
+$(RELEASE)/tgen_engine.gds: $(ENGINE)/recover.gds
 $(RELEASE)/tgen_top.gds: $(TOP)/final.gds
 $(addprefix $(RELEASE)/,$(RELEASE_ENGINE_VIEWS)): $(RELEASE)/%: $(ENGINE)/handoff/%
 $(addprefix $(RELEASE)/,$(RELEASE_TOP_VIEWS)): $(RELEASE)/%: $(TOP)/views/%

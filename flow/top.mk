@@ -7,7 +7,7 @@ TOP_ENGINE_VIEWS := $(ENGINE)/views
 # The engine's hand-off after its threshold swaps (see the Makefile): the
 # stages from the top's swaps on, the GDS and the top's views read it
 TOP_HANDOFF_VIEWS := $(ENGINE)/handoff
-TOP_ENGINE_GDS := $(ENGINE)/eco.gds
+TOP_ENGINE_GDS := $(ENGINE)/recover.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 

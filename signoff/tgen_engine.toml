@@ -4,8 +4,8 @@ design = "designs/tgen_engine.json"
 
 [files]
 synth = "build/synth/tgen_engine.v"
-odb = "build/tgen_engine/eco.odb"
-gds = "build/tgen_engine/eco.gds"
+odb = "build/tgen_engine/recover.odb"
+gds = "build/tgen_engine/recover.gds"
 
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

@@ -41,7 +41,7 @@ role = "fast"
 [[macro]]
 name = "tgen_engine"
 lef = "build/tgen_engine/handoff/tgen_engine.lef"
-gds = "build/tgen_engine/eco.gds"
+gds = "build/tgen_engine/recover.gds"
 lib = { slow = "build/tgen_engine/handoff/tgen_engine_SS.lib", typical = "build/tgen_engine/handoff/tgen_engine_TT.lib", fast = "build/tgen_engine/handoff/tgen_engine_FF.lib" }
 
 # SRAMs, with our own models of the release's read rules
