@@ -11,13 +11,15 @@ anyone who times or checks the top flat.
 These notes are for the team that places the block. What the ports do is
 in the Brunig-TGEN interface, and how the block was built is in the plan,
 the flow notes and the top floorplan notes. Every figure below names the run
-it comes from. The figures are from engine back-end run 7 after its ECO
-stage and top run 12 after its swap stage, both signed off (``SIGNOFF
-PASS``), and from the release built from them. Neither stage moved a cell
-or a wire: the engine's ECO stage swapped 1,474 cells of its port paths to
-SLVT of the same layout, and the top's swap stage two clock buffers on the
-branch of engines 1 and 3 from SLVT to LVT. Pins, outline, grid and wires
-are those of engine run 7 and top run 12 after its ECO stage.
+it comes from. The figures are from engine back-end run 7 after its
+hold-buffer recovery stage and top run 12 after its swap stage on that
+engine, both signed off (``SIGNOFF PASS``), and from the release built from
+them. The engine's ECO stage swapped 1,474 cells of its port paths to SLVT
+of the same layout, and its recovery stage then removed 1,998 hold buffers
+and routed the engine again with the same abstract. The top's swap stage
+changed two clock buffers on the branch of engines 1 and 3 from SLVT to
+LVT. Pins, outline and grid are those of engine run 7, and the top's wires
+those of top run 12 after its ECO stage.
 
 Release package
 ---------------
@@ -30,7 +32,7 @@ appear in ``runs/runs.csv`` at the final stage:
 
 .. code-block:: shell
 
-   make release RELEASE_ENGINE_RUN="engine run 7 (ECO)" RELEASE_TOP_RUN="top run 12 (swap stage)"
+   make release RELEASE_ENGINE_RUN="engine run 7 (recovery)" RELEASE_TOP_RUN="top run 12 (on engine recovery)"
 
 ==========================================  ==============================================
 File (for each level)                       Contents
@@ -301,8 +303,8 @@ the chain has an odd number of flops. The latches do not invert. The order
 of every chain, one element a line with the engines and latches in place,
 is written to ``build/tgen_top/scan_chains.txt``. The gate-level flush
 (``make top-scan-flush``) shifted all 26,024 flops of top run 12 after its
-swap stage, on engine run 7 after its ECO stage, through in order, and the
-reset check (``make top-reset-check``) passed on the same netlists.
+swap stage, on engine run 7 after its recovery stage, through in order, and
+the reset check (``make top-reset-check``) passed on the same netlists.
 
 Only the shift mode is signed off for test, at 100 MHz with 500 ps budgets
 on ``scan_in`` and ``scan_out``. Capture, with ``scan_en`` low and
@@ -339,16 +341,16 @@ the chip's bumps must stand on those points for the drop below to hold.
 =======================  ====================  =====================  ===========
 Figure                   Top run 12            Engine run 7           Limit
 =======================  ====================  =====================  ===========
-Static drop, VDD         1.87% (13.1 mV)       0.35% (2.48 mV)        2.5% top,
+Static drop, VDD         1.86% (13.0 mV)       0.35% (2.46 mV)        2.5% top,
                                                                       0.5% engine
-Static drop, VSS         1.91% (13.3 mV)       0.37% (2.60 mV)
-Power, workload run, TT  229.5 mW, of which    47.2 mW
-                         206.5 mW in the
-                         engines and SRAMs
+Static drop, VSS         1.90% (13.3 mV)       0.43% (3.04 mV)
+Power, workload run, TT  228.1 mW, with each   46.9 mW
+                         engine at its own
+                         46.9 mW
 =======================  ====================  =====================  ===========
 
-All figures are sign-off figures (top run 12 after its swap stage, engine
-run 7 after its ECO stage). The drop
+All figures are sign-off figures (top run 12 on the engine's recovery
+stage, engine run 7 after its recovery stage). The drop
 of a cell in an engine is the top's drop at the engine's pins plus the
 engine's own. For IR the
 SRAMs are taken at the specification's 3 mW for each ``fakeram_256x64`` and
@@ -404,26 +406,26 @@ Function:
 - The engine has no replay timer and relies on the link partner's two rules
   above.
 
-Sign-off leaves nothing open at either level: engine run 7 after its ECO
-stage and top run 12 after its swap stage end ``SIGNOFF PASS`` with
-``signoff/pending`` empty.
+Sign-off leaves nothing open at either level: engine run 7 after its
+recovery stage and top run 12 after its swap stage on it end ``SIGNOFF
+PASS`` with ``signoff/pending`` empty.
 
 Open outside sign-off:
 
 - Flat timing of the top (``make flat-timing``, both levels' netlists and
   parasitics) passes all six sessions, with little room: setup at SS in the
-  functional mode by 6.9 ps (engine 3's TX outputs into the tx3 ports) and
-  hold at FF by 0.5 ps (engine 2's event output into the event log). The
+  functional mode by 6.4 ps (engine 3's TX outputs into the tx3 ports) and
+  hold at FF by 1.1 ps (engine 2's event output into the event log). The
   engine's views carry no derate on the engine's own clock insertion and
   data paths, so timed through the views, as the chip will, the top reads
   its port paths through the engines 13 to 18 ps better than flat.
 - The top's useful skew: engines 1 and 3 are clocked one delay step (about
   31 ps at SS) and, since the swap stage, about 12 ps more after engines 0
   and 2, to give the port feeds into them their setup. Their outputs give
-  that up (engine 3's into the tx3 ports at +6.9 ps flat).
+  that up (engine 3's into the tx3 ports at +6.4 ps flat).
 - The top carries 7,451 hold buffers (in run 12, 5,891 sat in chains that
-  no end needs), and the engine 6,345 (utilization 60.7% against the own
-  check's 60.1%).
+  no end needs). The engine carries 4,347 after its recovery stage, which
+  kept 12 ps on every path through a removed buffer.
 - Capture mode is not timed and no test patterns exist (see Scan).
 - The SRAMs have no GDS in the release, and their timing is typical only.
 

@@ -368,3 +368,96 @@ Sign-off of the ECO database (``signoff run signoff/tgen_engine.toml
 The utilization own check still fails (60.7% against 60.1%): the swaps
 change no area. ``record`` is not applicable because the run wrote its
 figures (31) to ``runs/signoff.csv``.
+
+Run 7, hold-buffer recovery stage
+---------------------------------
+
+The engine's own utilization check failed at 60.7% against its bound of
+60.1%. The ECO stage's swaps change no area, and the cell area over the
+start is mostly hold buffers: 6,345 of them (462.6 um2), 5,376 before scan
+inputs. Hold repair at global route works to a margin of 16 ps so that
+extracted hold keeps room for the flat reading, and after extraction most
+chains hold far more than that. The hold-buffer report at FF counted 3,163
+buffers in chains that no end needs in either mode.
+
+The recovery stage (``flow/engine_hold_slack.tcl`` and
+``flow/engine_recover.tcl``, ``make engine-recover``) works on the ECO
+database. Six sessions, one for each corner and sign-off mode, write each
+hold buffer's delay and the worst hold slack through it. A buffer goes,
+shortest delay first, while the slack through it less the delays of the
+buffers already removed on its paths still covers its own delay plus a
+12 ps margin in all six. Buffers on paths from or to a port stay. The
+removed buffers' nets are joined and routed again, and the abstract must
+stay the one that the top was routed against, which it does.
+
+The first run shared a buffer's paths only along its chain of buffers, so
+a removal behind a logic gate went uncounted: ``hold6804`` fell from
+32.9 ps to 1.5 ps at FF, and the paths through four kept buffers ended
+under 6 ps. The second run counts every hold buffer in the combinational
+fan-in and fan-out of each buffer. Its first attempt also stopped on its
+own hold check with the flow's constraints, where a shift path (scan enable
+free) went from -0.84 to -0.86 ps. That constraint set mixes both modes,
+so the stage now records those figures and leaves the verdict to sign-off.
+
+Stage record (``build/tgen_engine/recover.rpt``)::
+
+    6345 hold buffers, 606 on port paths kept, 1998 to remove at a margin of 12.0 ps in SS_func, SS_shift, TT_func, TT_shift, FF_func, FF_shift
+    before: hold at SS, TT, FF 8.0 4.1 -0.8 ps; setup at SS 14.4 ps
+    1944 nets joined and rerouted
+    cell area 4877.9 -> 4732.2 um2 (145.7 um2 less)
+    after: hold at SS, TT, FF 7.9 4.1 -0.9 ps; setup at SS 14.6 ps
+    recover: 31744 cells, 4671.5 um2, SLVT 1859 (5.9%), utilization 59.8%
+
+The detailed router treats the whole block again. It started from 1,300
+violations and ended with none after 22 minutes on eight threads.
+
+Worst hold per sign-off mode, in ps, from ``flow/engine_hold_slack.tcl``
+on the ECO and the recovered databases:
+
+==========  ===========  ===========  ===========  ===========
+Session     ECO, func    ECO, shift   Recovered,   Recovered,
+                                      func         shift
+==========  ===========  ===========  ===========  ===========
+SS          14.76        12.53        14.69        12.65
+TT          9.07         7.94         8.98         8.29
+FF          4.74         2.78         3.77         2.85
+==========  ===========  ===========  ===========  ===========
+
+The least hold slack through a kept hold buffer is now 8.0 ps at FF
+(``hold4642``). The paths under it have no hold buffer, or a buffer on a
+port path.
+
+=====================================  ==================  ==================
+Figure                                 ECO stage           Recovery stage
+=====================================  ==================  ==================
+Hold buffers                           6,345 (462.6 um2)   4,347 (316.9 um2)
+Cells                                  33,742              31,744
+Cell area with taps                    4,877.9 um2         4,732.2 um2
+Utilization, own check                 60.7% (fail)        59.8% (pass)
+=====================================  ==================  ==================
+
+Hold buffers by class after recovery (``make hold-buffers-engine``, at
+FF)::
+
+    class             buffers  chains   ends       um2   func  shift  neither    spare
+    SRAM input            122     113    113      8.89     32     32       81       81
+    scan input (SI)      3502    2128   2579    255.30    911    911     1217     1234
+    flop data (D)         575     125    125     41.92    111    111       14       14
+    other                 148     128    332     10.79     11     11      117      119
+
+Sign-off of the recovered database (``signoff run signoff/tgen_engine.toml
+--record``, flow of commit b74b1f3)::
+
+    SIGNOFF PASS tgen_engine: 30 passed; not applicable: frozen, antenna, levels, record
+    setup +8.5 ps, hold +3.8 ps, power 46.9 mW in the workload run (47.2 before)
+    cell area 4,671.5 um2 (4,817.2 before), wire 208,485 um (208,973 before)
+
+Hold at sign-off is 0.9 ps less than after the ECO stage (+4.7 ps), and
+the own reading above puts the worst path at FF in functional mode, at
+3.77 ps, on a path without a kept hold buffer. The own utilization check
+passes (``make check-engine-layout``, 6 of 6).
+
+The gate-level scan flush of the recovered netlist passes (5,293 flops in
+8 chains in order), the reset check passes, and both ``-fails`` cases fail
+as they must. The picture of the recovered engine replaces the one of
+back-end run 6 in ``runs/tgen_engine_route.png``.

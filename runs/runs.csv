@@ -32,3 +32,7 @@ engine run 7 (ECO),2026-12-25,tgen_engine,final,0.0144,0,-0.0008,,0,4817.2,02d66
 engine run 7 (ECO),2026-12-25,tgen_engine,signoff,0.0083,0,0.0047,0,0,4817.2,02d66cf
 top run 12 (swap stage),2026-12-25,tgen_top,final,0.0227,0,0.0093,0,0,5264.9,02d66cf
 top run 12 (swap stage),2026-12-25,tgen_top,signoff,0.0248,0,0.0093,0,0,5264.9,02d66cf
+engine run 7 (recovery),2026-12-25,tgen_engine,final,0.0146,0,-0.0009,0,0,4671.5,b74b1f3
+top run 12 (on engine recovery),2026-12-25,tgen_top,final,0.0231,0,0.0098,0,0,5264.9,b74b1f3
+engine run 7 (recovery),2026-12-25,tgen_engine,signoff,0.0085,0,0.0038,0,0,4671.5,b74b1f3
+top run 12 (on engine recovery),2026-12-25,tgen_top,signoff,0.0239,0,0.0098,0,0,5264.9,b74b1f3

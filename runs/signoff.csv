@@ -18,18 +18,18 @@ tgen_engine,bench_template_data_read_cycles,15
 tgen_engine,bench_template_read_cycles,17
 tgen_engine,bench_template_write_cycles,15
 tgen_engine,bench_unmapped_cycles,7
-tgen_engine,cell_area_um2,4817.17
+tgen_engine,cell_area_um2,4671.52
 tgen_engine,core_area_um2,15225.2
 tgen_engine,die_area_um2,15781.3
 tgen_engine,excepted_endpoints,0
 tgen_engine,exceptions,2
-tgen_engine,hold_slack_ns,0.004744
+tgen_engine,hold_slack_ns,0.003773
 tgen_engine,period_ns,1
-tgen_engine,power_mw,47.2292
-tgen_engine,setup_slack_ns,0.008286
+tgen_engine,power_mw,46.8767
+tgen_engine,setup_slack_ns,0.008527
 tgen_engine,synth_cells,24721
 tgen_engine,timed_endpoints,22996
-tgen_engine,wire_length_um,208973
+tgen_engine,wire_length_um,208485
 tgen_top,bench_engine_read_cycles,15
 tgen_top,bench_engine_write_cycles,15
 tgen_top,bench_event_log_read_cycles,13
@@ -54,11 +54,11 @@ tgen_top,core_area_um2,99941.1
 tgen_top,die_area_um2,101317
 tgen_top,excepted_endpoints,8
 tgen_top,exceptions,8
-tgen_top,hold_slack_ns,0.009281
+tgen_top,hold_slack_ns,0.009812
 tgen_top,max_delays_ns,1
 tgen_top,period_ns,1
-tgen_top,power_mw,229.499
-tgen_top,setup_slack_ns,0.024808
+tgen_top,power_mw,228.089
+tgen_top,setup_slack_ns,0.023851
 tgen_top,synth_cells,23657
 tgen_top,timed_endpoints,22982
 tgen_top,wire_length_um,536296

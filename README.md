@@ -16,30 +16,34 @@ design has 23 SRAM macros and is built on a memory release without the
 
 The routed top of top run 12 after its ECO stage with a new route (engines
 as blocks, the notch in the north-east corner; the later swap stage changed
-no wire or place) and the routed engine of back-end run 6
-(`runs/top_route.rst`, `runs/engine_route.rst`).
+no wire or place) and the routed engine of back-end run 7 after its
+hold-buffer recovery stage (`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
 Both levels are **signed off** by the sign-off command (`signoff run`, in
-full, both modes, SS, TT and FF, nothing pending), and the project's flat
-timing of the top with its four engines passes all six sessions:
+full, both modes, SS, TT and FF, nothing pending), the project's flat
+timing of the top with its four engines passes all six sessions, and every
+own check passes:
 
-- The engine, back-end run 7 after its ECO stage (threshold swaps on the
-  routed database, flow of commit 02d66cf): `SIGNOFF PASS tgen_engine: 30
-  passed` (record run; `--release`: 31 passed), setup +8.3 ps, hold
-  +4.7 ps, 47.2 mW in the workload run; hand-off views in
-  `views/tgen_engine/`.
-- The top, run 12 with its ECO stage and its swap stage (flow of commit
-  02d66cf, on the engine's ECO database): `SIGNOFF PASS tgen_top: 30
-  passed` (record run; `--release`: 31 passed), with setup +24.8 ps at SS, hold +9.3 ps at FF,
-  static drop 1.87% (VDD) and 1.91% (VSS), clock slew 41.6 ps, no routing
-  or DRC violation, 229.5 mW in the workload run; its figures are in the
-  sign-off record (`runs/signoff.csv`) and its views in `views/tgen_top/`.
+- The engine, back-end run 7 after its ECO and hold-buffer recovery stages
+  (flow of commit b74b1f3): `SIGNOFF PASS tgen_engine: 30 passed` (record
+  run; `--release`: 31 passed), setup +8.5 ps, hold +3.8 ps, 46.9 mW in the
+  workload run, utilization 59.8%; hand-off views in `views/tgen_engine/`.
+- The top, run 12 with its ECO stage and its swap stage, on that engine
+  (flow of commit b74b1f3): `SIGNOFF PASS tgen_top: 30 passed` (record
+  run; `--release`: see Release 1.0), with setup +23.9 ps at SS, hold
+  +9.8 ps at FF, static drop 1.86% (VDD) and 1.90% (VSS), clock slew
+  41.6 ps, no routing or DRC violation, 228.1 mW in the workload run; its
+  figures are in the sign-off record (`runs/signoff.csv`) and its views in
+  `views/tgen_top/`.
 - Flat timing (`make flat-timing`, every driven net of both levels
-  extracted): 6 of 6 sessions pass; functional setup at SS +6.9 ps (engine
-  3's TX outputs into the tx3 ports), hold at FF +0.5 ps (engine 2's event
+  extracted): 6 of 6 sessions pass; functional setup at SS +6.4 ps (engine
+  3's TX outputs into the tx3 ports), hold at FF +1.1 ps (engine 2's event
   output into the event log).
+- Own checks: engine layout 6 of 6, top layout 8 of 8, notch 7 of 7;
+  gate-level scan flush and reset checks at both levels; each check's
+  `-fails` case fails as it must.
 
 The top's ECO stage (`runs/top_route.rst`, section Run 12, ECO stage with
 new cells and a new route) swaps cells on paths under 40 ps to SLVT of the
@@ -49,42 +53,42 @@ whose net broke the clock slew limit, repairs hold to 10 ps, and routes the
 whole block again with a halo round the notch, where the first route had
 left one M6 via 0.071 um from the notch's obstruction.
 
-Flat timing was closed without a new wire (`runs/top_route.rst`, section
-Run 12, engine ECO and top swap stage): its port budgets had counted from
-a register inside engine 1, 35 ps later than the top's sign-off reference,
-and now count from the top's own registers as sign-off does (-49.4 ps read
--14.5 ps on the same databases); the engine's ECO stage swaps 1,474 cells
-of its TX output, TX-ready and return paths to SLVT of the same layout;
-and the top's swap stage moves engines 1 and 3 about 12 ps later by two
-clock buffers from SLVT to LVT. The engine's abstract is unchanged, so the
-top's stages up to its ECO stage keep the views of the engine before its
-swaps, and everything after them reads the engine's hand-off.
+Flat timing was closed without a new top wire (`runs/top_route.rst`,
+section Run 12, engine ECO and top swap stage): its port budgets count from
+the top's own registers as sign-off does; the engine's ECO stage swaps
+1,474 cells of its TX output, TX-ready and return paths to SLVT of the same
+layout; and the top's swap stage moves engines 1 and 3 about 12 ps later by
+two clock buffers from SLVT to LVT.
 
-Open, each a listed miss with its figure:
+The engine's hold-buffer recovery stage (`runs/engine_route.rst`, section
+Run 7, hold-buffer recovery stage) closed its utilization check: hold slack
+and delay of every hold buffer come from one session for each corner and
+mode, and 1,998 of the 6,345 buffers went where the paths through them keep
+12 ps; the engine was routed again with the same abstract, so the top's
+stages up to its ECO stage keep their inputs, and everything after them
+reads the engine's hand-off.
 
-- The engine's utilization, 60.7% against the own check's 60.1%, from
-  6,345 hold buffers (5,376 before scan inputs). One attempt is recorded
-  (scan order by placement, an unrouted trial that missed setup); the swaps
-  of this run change no area. Removing hold buffers needs a new route of
-  the engine, which the ECO stage does not do.
-- Flat hold at FF passes by 0.5 ps only, and flat setup at SS by 6.9 ps;
+Open, each a listed weakness with its figure:
+
+- Flat hold at FF passes by 1.1 ps only, and flat setup at SS by 6.4 ps;
   the engine's timing views carry no derate on the engine's own paths, so
   the top's sign-off reads these port paths 13 to 18 ps better than flat
   timing does.
 - The top carries 7,451 hold buffers, 5,891 of them (run 12's count) in
   chains that no end needs (`make hold-buffers-top`), the cost of the 22 ps
-  hold aim before routing.
-- `make top-scan-flush-fails` (the top's flush must fail on two swapped
-  scan links) gave no verdict within its 3,600 s time-out on this netlist:
-  a chain that never locks runs the bench to its cycle limit, about five
-  times the good flush's 14 minutes (`runs/top_route.rst`).
+  hold aim before routing. The engine's recovery stage has no counterpart
+  at the top, where a new route takes about two hours.
+- The recovery stage's comment on detailed routing says that the router
+  keeps the other wires; the run shows it takes up the whole block again
+  (`runs/engine_route.rst`). The comment stays as run, so that the stage's
+  inputs and the signed-off database match.
 - `make signoff` from a clean checkout with an empty build folder has not
   been run; its wall time is not measured.
 
 Closed: the RTL of both levels at full size (frozen, plan section RTL
 freeze); the testbench and reference model; the constraints of both modes;
 both levels from RTL to GDS and views at SIGNOFF PASS; flat timing of the
-top; the top's own layout and notch checks (8 of 8 and 7 of 7); the
+top; the own layout, notch, scan-flush and reset checks at both levels; the
 hold-buffer report by class; the release target and its checked manifest.
 
 | Target | Specification | Measured | Run, commit |
@@ -94,49 +98,49 @@ hold-buffer report by class; the release target and its checked manifest.
 | Bench at both levels | every run passes | 12 of 12 | `runs/bench.rst` |
 | Coverage, top (engine) | 90% of lines and branches | 99.7% and 98.4% (100% and 98.1%) | `runs/bench.rst` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor proved equivalent at the ports (`make formal`) | `runs/bench.rst` |
-| Engine setup, SS, TT and FF, both modes, sign-off | no violation | +8.3 ps | engine run 7 after its ECO stage, sign-off, `runs/engine_route.rst` |
-| Engine hold, SS, TT and FF, sign-off | no violation | +4.7 ps | engine run 7 after its ECO stage, sign-off |
-| Engine static IR drop | within the limit | pass | engine run 7 after its ECO stage, sign-off |
-| Engine DRC, LVS (metal traced to pins) | clean | 0 violations, pass | engine run 7 after its ECO stage, sign-off |
-| Engine slew | at most 320 ps | pass | engine run 7 after its ECO stage, sign-off |
-| Engine instances | 23,000 planned, corrected to 24,726 | 24,721 cells synthesized; 6,345 hold buffers after routing | engine run 7, `make hold-buffers` |
+| Engine setup, SS, TT and FF, both modes, sign-off | no violation | +8.5 ps | engine run 7 after its recovery stage, sign-off, `runs/engine_route.rst` |
+| Engine hold, SS, TT and FF, sign-off | no violation | +3.8 ps | engine run 7 after its recovery stage, sign-off |
+| Engine static IR drop | within the limit | pass | engine run 7 after its recovery stage, sign-off |
+| Engine DRC, LVS (metal traced to pins) | clean | 0 violations, pass | engine run 7 after its recovery stage, sign-off |
+| Engine slew | at most 320 ps | pass | engine run 7 after its recovery stage, sign-off |
+| Engine instances | 23,000 planned, corrected to 24,726 | 24,721 cells synthesized; 4,347 hold buffers after the recovery stage (6,345 before) | engine run 7, `make hold-buffers` |
 | Engine die | at most 15,800 um2 | 15,781 um2 (97.092 x 162.54 um) | engine run 7 sign-off |
-| Engine power, workload run | | 47.2 mW | engine run 7 after its ECO stage, sign-off |
-| SLVT share | at most 28% of cells | 5.5% (engine) | engine run 7 ECO stage, `make check-engine-layout` |
-| Top setup at SS, TT and FF, both modes, sign-off | no violation | +24.8 ps (SS) | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top power, workload run | | 229.5 mW (each engine at its own 47.2 mW) | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top DRC | clean | 0 violations | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top hold at SS, TT and FF, sign-off | no violation | +30.1, +18.7, +9.3 ps | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top static IR drop, VDD and VSS | at most 2.5% | 1.87%, 1.91% | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top slew; clock slew | at most 320 ps; at most 60 ps | pass; 41.6 ps | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
-| Top routing | no violation | 0 (detailed routing of the ECO stage, 0 left) | top run 12 after its swap stage, sign-off, `runs/top_route.rst` |
+| Engine utilization, own check | at most 60.1% (the 54% start and 24% growth) | 59.8% | engine run 7 after its recovery stage, `make check-engine-layout` |
+| Engine power, workload run | | 46.9 mW | engine run 7 after its recovery stage, sign-off |
+| SLVT share | at most 28% of cells | 5.9% (engine) | engine run 7 after its recovery stage, `make check-engine-layout` |
+| Top setup at SS, TT and FF, both modes, sign-off | no violation | +23.9 ps (SS) | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top power, workload run | | 228.1 mW (each engine at its own 46.9 mW) | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top DRC | clean | 0 violations | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top hold at SS, TT and FF, sign-off | no violation | +30.1, +18.7, +9.8 ps | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top static IR drop, VDD and VSS | at most 2.5% | 1.86%, 1.90% | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top slew; clock slew | at most 320 ps; at most 60 ps | pass; 41.6 ps | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
+| Top routing | no violation | 0 (detailed routing of the ECO stage, 0 left) | top run 12 on the engine's recovery stage, sign-off, `runs/top_route.rst` |
 | Top instances (own logic) | 16,000 planned, corrected to 23,660 | 23,657 cells synthesized, 39,164 placed cells with taps, tree and buffers | top run 12 after its ECO stage |
 | Top die | L, notch a quarter wide and half high; at most 101,400 um2 | 292.248 x 346.68 um, 101,317 um2 | top run 12 sign-off (goals) |
 | Channels between engines | at most 12 um | 9.966 to 10.020 um | `make check-top-notch`, top run 12 after its ECO stage |
-| Top scan chains | 8, each through the four engines | 8 chains of 3,250 to 3,255 flops, 26,024 flushed in order, 8 lockup latches | `make top-scan-flush`, top run 12 after its swap stage |
-| SLVT share, top | at most 28% of cells | 1.4% | `make check-top-layout`, top run 12 after its swap stage |
-| Flat timing of the top, both levels extracted | every session passes | 6 of 6 pass; setup +6.9 ps (func SS), hold +0.5 ps (FF) | `make flat-timing`, top run 12 after its swap stage on engine run 7 after its ECO stage |
+| Top scan chains | 8, each through the four engines | 8 chains of 3,250 to 3,255 flops, 26,024 flushed in order, 8 lockup latches | `make top-scan-flush`, top run 12 on the engine's recovery stage |
+| SLVT share, top | at most 28% of cells | 1.4% | `make check-top-layout`, top run 12 on the engine's recovery stage |
+| Flat timing of the top, both levels extracted | every session passes | 6 of 6 pass; setup +6.4 ps (func SS), hold +1.1 ps (FF) | `make flat-timing`, top run 12 on engine run 7 after its recovery stage |
 | Withdrawn 256x128 macro | absent, and fails the build | synthesis and floorplan stop on it; absent from the routed engine | `make withdrawn-macro-check`, `make check-engine-layout` |
 
 The commit of each figure is the one that adds its run record under `runs/`:
 the figures of both levels' sign-off, flat timing and own checks come from
-the commit that adds the sections "Run 7, ECO stage" of
-`runs/engine_route.rst` and "Run 12, engine ECO and top swap stage" of
-`runs/top_route.rst`, on the flow of commit 02d66cf; the engine's instance
-count and hold-buffer figures are from commits cca0245 and 3cd3854, and the
-top's scan-flush and channel figures from commit 17a592c (run 12 after its
-ECO stage, whose layout the swap stage keeps).
+the commit that adds the sections "Run 7, hold-buffer recovery stage" of
+`runs/engine_route.rst` and "Run 12 on the engine's recovery stage" of
+`runs/top_route.rst`, on the flow of commit b74b1f3; the engine's instance
+count is from commit cca0245, and the top's channel figures from commit
+17a592c (run 12 after its ECO stage, whose layout the swap stage keeps).
 
 ## Release 1.0
 
-Release 1.0 holds engine back-end run 7 after its ECO stage and top run 12
-after its swap stage. `make release RELEASE_ENGINE_RUN="engine run 7 (ECO)"
-RELEASE_TOP_RUN="top run 12 (swap stage)"` builds it into `build/release/`
-(24 files: GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and the SDC
-of each mode for both levels), and its manifest is committed as
-`views/manifest.txt`. It replaces the build of the same release at commit
-819b18b (engine run 7 before its swaps, top run 12 after its ECO stage),
-whose flat timing failed. No delivered file names the withdrawn
+Release 1.0 holds engine back-end run 7 after its hold-buffer recovery
+stage and top run 12 after its swap stage on that engine. `make release
+RELEASE_ENGINE_RUN="engine run 7 (recovery)" RELEASE_TOP_RUN="top run 12
+(on engine recovery)"` builds it into `build/release/` (24 files: GDS,
+netlist, LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode
+for both levels), and its manifest is committed as `views/manifest.txt`.
+It replaces the build of commit c25abdf (engine run 7 after its ECO stage,
+whose utilization check failed). No delivered file names the withdrawn
 `fakeram_256x128`.
 
 | Bar | Result |
@@ -144,10 +148,10 @@ whose flat timing failed. No delivered file names the withdrawn
 | `signoff run signoff/tgen_engine.toml --release` | SIGNOFF PASS, 31 passed |
 | `signoff run signoff/tgen_top.toml --release` | SIGNOFF PASS, 31 passed |
 | Committed views equal the ones just built (`rebuilt`) | 5 of 5 at each level |
-| Top scan flush and reset check (`make top-scan-flush top-reset-check`) | pass: 26,024 flops in 8 chains in order; reset check pass |
+| Scan flush and reset check at both levels (`make gatesim`) | pass: 26,024 flops in 8 chains in order at the top, 5,293 in the engine; reset checks pass; the four `-fails` cases fail |
+| Engine layout check | 6 of 6 (utilization 59.8%) |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
 | Flat timing (`make flat-timing`) | 6 of 6 sessions pass |
-| Engine layout check | **miss**: utilization 60.7% against 60.1% |
 | `make signoff` from a clean checkout with an empty build folder | **not run**; its wall time is not measured |
 
 The figures are those of the Status section. The stages ran on four
