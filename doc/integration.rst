@@ -142,24 +142,24 @@ the latency of every register clock pin, taken midway between early and late
 arrival, by clock, by level and over both levels. ``make clock-skew`` runs it
 on the release at each corner into ``build/clock_skew/``, and
 ``make clock-skew-fails`` shows it stopping on an engine netlist that does
-not link. On engine run 7 after its ECO stage inside top run 12 after its
-swap stage, read from the release, in the functional mode (ps from the
+not link. On engine run 7 after its recovery stage inside top run 12 after
+its swap stage, read from the release, in the functional mode (ps from the
 clock pin):
 
 =========================================  ===============  ===============  ===============
 Figure                                     SS               TT               FF
 =========================================  ===============  ===============  ===============
 ``core_clk``, top flops (4,746), mean      468.1            357.9            296.1
-``core_clk``, engine flops (4 x 5,293),    490.7 to 541.1   370.8 to 409.6   299.6 to 335.4
+``core_clk``, engine flops (4 x 5,293),    490.8 to 541.2   371.0 to 409.7   299.7 to 335.6
 mean of each engine
-``core_clk``, all 25,918 flops, mean       505.5            381.9            311.6
+``core_clk``, all 25,918 flops, mean       505.6            382.0            311.7
 Skew of the top's own flops                101.7            94.8             90.3
-Skew inside each engine                    51.0             45.1             41.9
-Skew over both levels                      133.4            111.2            97.7
-Arrival at the engines' clock inputs       276.8 to 323.4   210.1 to 247.4   169.7 to 204.7
-Engine insertion after its input, mean     213.8 to 217.8   160.6 to 162.3   130.0 to 130.8
+Skew inside each engine                    51.4             45.4             42.0 to 42.1
+Skew over both levels                      133.9            111.5            97.8
+Arrival at the engines' clock inputs       276.7 to 323.4   210.1 to 247.3   169.6 to 204.7
+Engine insertion after its input, mean     213.9 to 218.0   160.8 to 162.5   130.1 to 131.0
 ``axi_clk``, 110 flops, mean and skew      469.1, 13.9      347.6, 13.1      275.1, 13.5
-SRAM clock pins, all 23                    424.1 to 495.8   316.0 to 385.1   251.7 to 322.9
+SRAM clock pins, all 23                    424.4 to 495.2   316.3 to 384.4   252.1 to 322.2
 =========================================  ===============  ===============  ===============
 
 The top's earliest flop is a register of the configuration access and its
