@@ -82,8 +82,10 @@ Open, each a listed weakness with its figure:
   keeps the other wires; the run shows it takes up the whole block again
   (`runs/engine_route.rst`). The comment stays as run, so that the stage's
   inputs and the signed-off database match.
-- `make signoff` from a clean checkout with an empty build folder has not
-  been run; its wall time is not measured.
+- `make signoff` from a clean checkout with an empty build folder was
+  started on commit 410737d. It runs serially for about eight hours and
+  has not finished, so its wall time is not measured and the figures above
+  are not yet reproduced by it.
 
 Closed: the RTL of both levels at full size (frozen, plan section RTL
 freeze); the testbench and reference model; the constraints of both modes;
@@ -152,7 +154,7 @@ whose utilization check failed). No delivered file names the withdrawn
 | Engine layout check | 6 of 6 (utilization 59.8%) |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
 | Flat timing (`make flat-timing`) | 6 of 6 sessions pass |
-| `make signoff` from a clean checkout with an empty build folder | **not run**; its wall time is not measured |
+| `make signoff` from a clean checkout with an empty build folder | **not finished**: started on commit 410737d, serial, about eight hours; wall time not measured |
 
 The figures are those of the Status section. The stages ran on four
 threads and detailed routing on eight. Each release-mode run wrote to a
