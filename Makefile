@@ -135,9 +135,14 @@ $(ENGINE)/views/tgen_engine.lef: $(ENGINE)/views/abstract.inputs
 $(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/final.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
-$(ENGINE)/views/tgen_engine_%.lib $(ENGINE)/views/tgen_engine_%.spef: $(ENGINE)/views/timing_%.inputs
+# One target a rule: as two targets of one pattern rule, the Liberty and the
+# SPEF were written again whenever a run asked for both.
+$(ENGINE)/views/tgen_engine_%.lib: $(ENGINE)/views/timing_%.inputs
 	CORNER=$* INPUT=$(ENGINE)/final.odb OUTPUT=$(ENGINE)/views/tgen_engine_$*.lib SPEF=$(ENGINE)/views/tgen_engine_$*.spef \
 	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE)/views/tgen_engine_$*.log 2>&1
+
+$(ENGINE)/views/tgen_engine_%.spef: $(ENGINE)/views/tgen_engine_%.lib
+	@test -f $@
 
 $(ENGINE)/views/tgen_engine.v $(ENGINE)/views/tgen_engine.sdc: $(ENGINE)/views/tgen_engine.%: $(ENGINE)/final.odb
 	@mkdir -p $(@D)
@@ -222,9 +227,12 @@ $(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs
 $(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
-$(ENGINE_HANDOFF)/tgen_engine_%.lib $(ENGINE_HANDOFF)/tgen_engine_%.spef: $(ENGINE_HANDOFF)/timing_%.inputs
+$(ENGINE_HANDOFF)/tgen_engine_%.lib: $(ENGINE_HANDOFF)/timing_%.inputs
 	CORNER=$* INPUT=$(ENGINE)/recover.odb OUTPUT=$(ENGINE_HANDOFF)/tgen_engine_$*.lib SPEF=$(ENGINE_HANDOFF)/tgen_engine_$*.spef \
 	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE_HANDOFF)/tgen_engine_$*.log 2>&1
+
+$(ENGINE_HANDOFF)/tgen_engine_%.spef: $(ENGINE_HANDOFF)/tgen_engine_%.lib
+	@test -f $@
 
 $(ENGINE_HANDOFF)/tgen_engine.v: $(ENGINE)/recover.v
 	@mkdir -p $(@D)

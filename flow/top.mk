@@ -110,9 +110,12 @@ $(TOP)/views/timing_%.inputs: flow/top_timing_model.tcl constraints/tgen_top.vie
   $(TOP_HANDOFF_VIEWS)/tgen_engine_%.lib $(TOP)/final.odb $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/views/tgen_top_%.lib $(TOP)/views/tgen_top_%.spef: $(TOP)/views/timing_%.inputs
+$(TOP)/views/tgen_top_%.lib: $(TOP)/views/timing_%.inputs
 	CORNER=$* ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/final.odb OUTPUT=$(TOP)/views/tgen_top_$*.lib \
 	  SPEF=$(TOP)/views/tgen_top_$*.spef $(OPENROAD) flow/top_timing_model.tcl > $(TOP)/views/tgen_top_$*.log 2>&1
+
+$(TOP)/views/tgen_top_%.spef: $(TOP)/views/tgen_top_%.lib
+	@test -f $@
 
 $(TOP)/views/tgen_top.v $(TOP)/views/tgen_top.sdc: $(TOP)/views/tgen_top.%: $(TOP)/final.odb
 	@mkdir -p $(@D)
