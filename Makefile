@@ -219,7 +219,7 @@ $(ENGINE)/recover.gds: $(ENGINE)/recover_gds.inputs
 $(ENGINE_HANDOFF)/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
-$(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs
+$(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs $(ENGINE)/views/tgen_engine.lef
 	INPUT=$(ENGINE)/recover.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
 	@cmp -s $@ $(ENGINE)/views/tgen_engine.lef || \
 	  { echo "engine-handoff: the recovered database's abstract differs from the one that the top was routed against"; exit 1; }
