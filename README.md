@@ -83,8 +83,12 @@ Open, each a listed weakness with its figure:
   (`runs/engine_route.rst`). The comment stays as run, so that the stage's
   inputs and the signed-off database match.
 - `make signoff` from a clean checkout with an empty build folder was
-  started on commit 410737d. It runs serially for about eight hours and
-  has not finished, so its wall time is not measured and the figures above
+  started on commit 410737d. It rebuilt the engine to the same recovered
+  database, byte for byte, in about two hours, then stopped at the
+  hand-off: the rule that holds the hand-off abstract equal to the views'
+  abstract did not build the views' abstract first, which an existing
+  build folder had hidden. Commit 2ccda77 adds that prerequisite. The run
+  has not finished, so its wall time is not measured and the top's figures
   are not yet reproduced by it.
 
 Closed: the RTL of both levels at full size (frozen, plan section RTL
@@ -154,7 +158,7 @@ whose utilization check failed). No delivered file names the withdrawn
 | Engine layout check | 6 of 6 (utilization 59.8%) |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
 | Flat timing (`make flat-timing`) | 6 of 6 sessions pass |
-| `make signoff` from a clean checkout with an empty build folder | **not finished**: started on commit 410737d, serial, about eight hours; wall time not measured |
+| `make signoff` from a clean checkout with an empty build folder | **not finished**: on commit 410737d the engine rebuilt byte for byte, then the hand-off rule stopped (fixed); wall time not measured |
 
 The figures are those of the Status section. The stages ran on four
 threads and detailed routing on eight. Each release-mode run wrote to a
