@@ -13,9 +13,17 @@ ENGINE := $(BUILD)/tgen_engine
 CI := $(BUILD)/ci
 
 # Every tool runs four threads (set_thread_count in flow/common.tcl, which
-# makes runs repeat exactly); runs side by side share the machine's cores
+# makes runs repeat exactly); runs side by side share the machine's cores.
+# OpenROAD runs with address-space randomization off (setarch -R). The top's
+# repair stage, run again on one and the same placement, mirrored 14,341 or
+# 14,342 cells in its optimize_mirroring step from one run to the next (the
+# cell _34158_ came out N or FN), and every later top stage followed; with
+# randomization off the same run gave 14,342 each time, in two checkouts,
+# and a database equal byte for byte to the signed-off one. The cause is
+# inferred, not read in the tool's source: the step's visiting order follows
+# memory addresses. setarch fails loudly where the system forbids it.
 CPUS ?= 0-14
-OPENROAD := taskset -c $(CPUS) openroad -no_init -exit
+OPENROAD := setarch $(shell uname -m) -R taskset -c $(CPUS) openroad -no_init -exit
 YOSYS := TMPDIR=/tmp taskset -c $(CPUS) yosys -q
 
 RTL := $(sort $(wildcard rtl/*.sv))
