@@ -21,7 +21,8 @@ CI := $(BUILD)/ci
 # randomization off the same run gave 14,342 each time, in two checkouts,
 # and a database equal byte for byte to the signed-off one. The cause is
 # inferred, not read in the tool's source: the step's visiting order follows
-# memory addresses. setarch fails loudly where the system forbids it.
+# memory addresses. Where the system refuses the setting, setarch should stop
+# with an error (its documented behaviour; not tried on this machine).
 CPUS ?= 0-14
 OPENROAD := setarch $(shell uname -m) -R taskset -c $(CPUS) openroad -no_init -exit
 YOSYS := TMPDIR=/tmp taskset -c $(CPUS) yosys -q

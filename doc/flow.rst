@@ -6,8 +6,22 @@ The engine and the top are built by our own Yosys and OpenROAD scripts in
 reads. ``make`` runs them in order. A stage reruns when the content of one of
 its inputs changes (script, settings, constraints, previous database,
 platform or tool version), not when a file is only touched: each stage keeps
-a stamp with a hash of its inputs under ``build/``. Every tool runs on four
-pinned cores (``CPUS``, default ``0-3``).
+a stamp with a hash of its inputs under ``build/``. Every stage runs four
+threads (detailed routing eight) on the cores named by ``CPUS`` (default
+``0-14``), so that a stage repeats exactly.
+
+OpenROAD runs with address-space randomization off (``setarch -R``, in the
+Makefile's ``OPENROAD``). With it on, the top's repair stage gave two
+outcomes on one placement: in five runs (the signed-off build, a build from
+a clean checkout and three trials) it mirrored 14,342 cells three times and
+14,341 twice (the cell ``_34158_`` came out ``FN`` or ``N``), and every later
+stage of the top follows the outcome; the clean-checkout build took the one
+that was not signed off. With it off, three runs in two checkouts gave
+14,342, a database equal byte for byte to the signed-off one. The engine's
+detailed placement gave the same database in four runs without and three
+with it. The cause is inferred from these runs, not read in the tool's
+source: the mirroring step visits cells in an order that follows memory
+addresses.
 
 Platform
 --------
