@@ -35,7 +35,8 @@ TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS 
 $(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
-$(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND) flow/top_extract.tcl))
+# The ECO stage also reads the engine's TT view (its corners are SS, TT, FF)
+$(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND) $(TOP_ENGINE_VIEWS)/tgen_engine_TT.lib flow/top_extract.tcl))
 
 # Threshold swaps on the routed top (flow/top_swap.tcl), and the final
 # database, on the engine's hand-off views
