@@ -36,5 +36,5 @@ signoff-engine: engine-handoff engine-image
 signoff-top: top-gds top-image top-views signoff-engine
 	signoff run signoff/tgen_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks: engine-handoff top-gds
+own-checks: engine-handoff top-gds top-views
 	$(MAKE) checks checks-fail gatesim
