@@ -72,7 +72,7 @@ Top swap, final, GDS, views, picture         0 h 06
 **Top, summed**                              **4 h 14**
 Engine sign-off                              0 h 24
 Top sign-off                                 1 h 00
-Own checks and gate-level runs               beside the top's sign-off; see below
+Own checks and gate-level runs               1 h 05, beside the top's sign-off
 ===========================================  ==========
 
 Results
@@ -101,5 +101,7 @@ Own checks in the same make run: engine layout 6 of 6, top layout 8 of 8,
 notch 7 of 7, flat timing 6 of 6 sessions (func SS setup +6.4 ps, FF hold
 +1.1 ps); every ``-fails`` case of the checks failed as it must; gate-level
 scan flush and reset check of the engine and reset check of the top passed,
-and their ``-fails`` cases failed. The top's scan flush and its ``-fails`` case were
-still running when this record was written.
+and their ``-fails`` cases failed. The top's scan flush passed (26,024 flops in 8
+chains, every chain in order) and its ``-fails`` case failed as it must.
+The last resume ended at 18:48 with exit status 0, 2 h 51 min after it
+started.

@@ -82,22 +82,23 @@ Open, each a listed weakness with its figure:
   keeps the other wires; the run shows it takes up the whole block again
   (`runs/engine_route.rst`). The comment stays as run, so that the stage's
   inputs and the signed-off database match.
-- `make signoff` from a clean checkout with an empty build folder
-  (`runs/clean_build.rst`) found three faults of the build, each hidden by a
-  kept build folder or by chance, now fixed: the engine's hand-off abstract
-  rule did not build the abstract it is compared with (2ccda77); the top's
-  repair stage had two outcomes from run to run (inferred cause: OpenROAD's
-  mirroring step follows memory addresses), so OpenROAD now runs with address-space
-  randomization off (724a3ca); the top's ECO stage read the engine's TT
-  view without naming it (7719fd2). On the fixed
-  build every engine and top database came out equal byte for byte to the
-  signed-off ones, and both sign-off runs of `make signoff` said SIGNOFF
-  PASS (31 passed each), with the own checks passing; its last step, the
-  top's gate-level scan flush, was still running when this was written.
-  The engine's part ran before the address fix, and the run was resumed
-  three times from its build folder, so no single wall time is measured:
-  the stages sum to 2 h 17 min for the engine and 4 h 14 min for the top,
-  sign-off 24 min and 60 min.
+- `make signoff` from a clean checkout was resumed three times from its
+  build folder, across two sessions, and its engine part ran before the
+  address fix below, so no single wall time from an empty folder is
+  measured (stages summed: `runs/clean_build.rst`).
+
+`make signoff` from a clean checkout with an empty build folder
+(`runs/clean_build.rst`, on the flow of commit 1bc13c1) ended with exit
+status 0: SIGNOFF PASS at both levels (31 passed each), every own check and
+gate-level run passing and every `-fails` case failing, on engine and top
+databases equal byte for byte to the released ones. It found three faults
+of the build, now fixed: the engine's hand-off abstract rule did not build
+the abstract it is compared with (2ccda77); the top's repair stage had two
+outcomes from run to run (inferred cause: OpenROAD's mirroring step follows
+memory addresses), so OpenROAD now runs with address-space randomization
+off (724a3ca); the top's ECO stage read the engine's TT view without naming
+it (7719fd2). The stages sum to 2 h 17 min for the engine and 4 h 14 min
+for the top, sign-off to 24 and 60 min, and the own checks to 65 min.
 
 Closed: the RTL of both levels at full size (frozen, plan section RTL
 freeze); the testbench and reference model; the constraints of both modes;
@@ -166,7 +167,7 @@ whose utilization check failed). No delivered file names the withdrawn
 | Engine layout check | 6 of 6 (utilization 59.8%) |
 | Top layout and notch checks | 8 of 8, 7 of 7 |
 | Flat timing (`make flat-timing`) | 6 of 6 sessions pass |
-| `make signoff` from a clean checkout with an empty build folder | SIGNOFF PASS at both levels (31 passed each) on databases equal byte for byte to the released ones, after three build faults found and fixed; own checks pass; the top's gate-level scan flush still running; resumed three times, so no single wall time (`runs/clean_build.rst`) |
+| `make signoff` from a clean checkout with an empty build folder | exit status 0: SIGNOFF PASS at both levels (31 passed each) on databases equal byte for byte to the released ones; own checks and gate-level runs pass; three build faults found and fixed; resumed three times, so no single wall time (`runs/clean_build.rst`) |
 
 The figures are those of the Status section. The stages ran on four
 threads and detailed routing on eight. Each release-mode run wrote to a
