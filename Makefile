@@ -82,7 +82,7 @@ ENGINE_SCRIPTS := flow/common.tcl flow/engine_settings.tcl $(wildcard constraint
   $(PLATFORM)/manifest.sha256
 
 # Procedures shared by the stages with several corners
-ENGINE_READS_cts := flow/engine_backend.tcl
+ENGINE_READS_cts := flow/engine_backend.tcl flow/engine_restitch.tcl
 ENGINE_READS_global_route := flow/engine_backend.tcl
 ENGINE_READS_final := flow/engine_backend.tcl
 

@@ -1,5 +1,9 @@
 # tgen_engine procedures shared by the stages after the clock tree
 
+# Hold repair may use the delay cells, which the platform bars for
+# congestion: one gives 26 to 33 ps at FF where a BUFx2 gives 12
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Timing views of several corners in one session
 proc read_corner_views {corners} {
   global platform

@@ -180,6 +180,11 @@ estimate_parasitics -placement
 report_clock_arrival $corners $report
 report_corners $corners $report "tree"
 
+# Chains in the tree's order
+source flow/engine_restitch.tcl
+estimate_parasitics -placement
+report_corners $corners $report "restitched"
+
 # Setup, then hold at both corners, twice, since legalization moves the
 # tree's cells too. Hold buffers are LVT, since SLVT would only take more of
 # them.
@@ -190,6 +195,7 @@ foreach inst [$block getInsts] {
 }
 foreach round {1 2} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use
@@ -202,7 +208,7 @@ check_placement -verbose
 # through hold buffers only
 set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     dict set added $inst 1
   }
 }

@@ -226,7 +226,9 @@ foreach net [dict values $joined] {
 global_route -end_incremental
 log [format "%d nets joined and rerouted" [dict size $joined]]
 
-# Detailed routing of the joined nets; the router keeps the other wires
+# Detailed routing. The router takes up the whole block again, not only
+# the joined nets (run 7: 1,300 violations at its start, none after 22
+# minutes on eight threads).
 set violations ${recover}_drc.rpt
 detailed_route -output_drc $violations -drc_report_iter_step 10 -verbose 1
 set count 0
