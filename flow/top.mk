@@ -32,7 +32,7 @@ $(eval $(call top_stage,repair,repair,$(TOP)/place.odb))
 
 # Back end. The stages after placement read every corner's engine view.
 TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS FF,$(TOP_ENGINE_VIEWS)/tgen_engine_$(corner).lib)
-$(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND)))
+$(eval $(call top_stage,cts,cts,$(TOP)/repair.odb,$(TOP_BACKEND) flow/top_restitch.tcl))
 $(eval $(call top_stage,global_route,global_route,$(TOP)/cts.odb,$(TOP_BACKEND)))
 $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
 # The ECO stage also reads the engine's TT view (its corners are SS, TT, FF)
@@ -175,3 +175,15 @@ top-scan-check-fails: $(TOP)/place.odb
 	@grep "FAIL" $(CI)/lockup_removed/check.log
 	@grep -q "no lockup latch" $(CI)/lockup_removed/check.log
 	@echo "top-scan-check-fails: the check fails on a missing lockup latch, as it must"
+
+# The restitch must stop on a copy of the tree stage's database with one
+# core_clk scan flop moved onto an axi_clk leaf
+.PHONY: top-restitch-fails
+top-restitch-fails: $(TOP)/cts.odb
+	@mkdir -p $(CI)/restitch_mixed_clock
+	@if ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) INPUT=$(TOP)/cts.odb OUTPUT=$(CI)/restitch_mixed_clock/cts.odb \
+	  $(OPENROAD) tests/cases/top_restitch_mixed_clock.tcl > $(CI)/restitch_mixed_clock/restitch.log 2>&1; then \
+	  echo "top-restitch-fails: the restitch took a run with mixed clocks"; exit 1; fi
+	@grep "restitch: chain" $(CI)/restitch_mixed_clock/restitch.log
+	@grep -q "restitch: chain [0-9]*: .* on [a-z_]* in a run on [a-z_]*" $(CI)/restitch_mixed_clock/restitch.log
+	@echo "top-restitch-fails: the restitch stops on a run with mixed clocks, as it must"

@@ -376,25 +376,31 @@ estimate_parasitics -placement
 report_clock_arrival $corners $report
 report_corners $corners $report "tree"
 
+# Chains in the trees' order
+source flow/top_restitch.tcl
+legalize
+report_corners $corners $report "restitched"
+
 # Setup, then hold at both corners, twice, since legalization moves the
 # tree's cells too. Hold buffers are LVT, since SLVT would only take more of
-# them.
+# them, and the delay cells are allowed.
 #
 # Hold is repaired here to the global-route stage's aim (its margin plus the
-# 12 ps that the engine's hold lost from global routes to extraction), not
+# shift that hold takes from the estimates to extraction), not
 # to the settings' 6 ps: on run 9's tree, repaired here to 6 ps, the first
 # global route left 4,637 endpoints under that aim at FF (4,161 of them scan
 # inputs, 2,735 under 16 ps, 65 under 0); at global routing, which
 # reroutes incrementally after every buffer, run 8's repair of 4,953 such
 # endpoints had not ended after 95 minutes. Placement's estimates repair
 # them in minutes; global routing then repairs what its routes make worse.
-set cts_hold_margin [expr {$route_hold_margin + 12}]
+set cts_hold_margin [expr {$route_hold_margin + 6}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_lockup_hold $cts_hold_margin BUFx2_ASAP7_75t_L -placement
 legalize
 estimate_parasitics -placement
 foreach round {1 2} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_margin
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use

@@ -20,13 +20,13 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
 
 # Hold is repaired here to the settings' margin and the shift that hold
-# takes from the global routes to extraction, since the installed router
-# reroutes the whole block for an ECO on a routed database (31 hold buffers
-# on the routed engine: 1,051,432 violations after its first pass, where a
-# fresh route had 6,729) and there is no hold repair after routing. The
-# engine's hold at FF lost 12.3 ps from the global routes to extraction in
-# its run 7, with its tree on the layers that the top's leaf nets take.
-set route_hold_shift 12
+# takes from the estimates to extraction. On release 1.0 the top's register
+# ends lost at most 2.9 ps (scan inputs), 4.0 ps (flop data) and 4.7 ps
+# (SRAM inputs) at FF in 95 of 100 cases from the tree's estimates to
+# extraction; the ECO stage repairs the tail to its own margin on extracted
+# parasitics. The 12 ps taken before from the engine's global routes put a
+# cell on about 3,500 same-leaf scan steps that need none at 10 ps.
+set route_hold_shift 6
 set hold_aim [expr {$route_hold_margin + $route_hold_shift}]
 
 set report [file rootname $::env(OUTPUT)].rpt
@@ -71,11 +71,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_lockup_hold $hold_aim BUFx2_ASAP7_75t_L -global_routing
 
-# Hold at both corners, in LVT buffers. In run 6 this repair had not ended
-# after 50 minutes (1,133 endpoints, -42 ps at FF), since that tree's core
-# registers came 46 ps later at global routing than their estimate; on the
-# tree of run 7 it took about three minutes.
+# Hold at both corners, in LVT buffers and delay cells. In run 6 this repair
+# had not ended after 50 minutes (1,133 endpoints, -42 ps at FF), since that
+# tree's core registers came 46 ps later at global routing than their
+# estimate; on the tree of run 7 it took about three minutes.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
