@@ -172,6 +172,70 @@ A session of the placed top with the routed engines read flat takes about
 2.3 GB and three minutes, reading the four engine SPEF files included, so
 ``make -j3 flat-timing`` runs three of the six at once.
 
+Hold cells
+----------
+
+``flow/report_hold_cells.tcl`` counts the cells added for hold in a level's
+final database and finds those whose chains no end needs
+(``make -j2 hold-cells``, or ``hold-cells-engine`` and ``hold-cells-top``).
+The margin that a chain's ends must keep is the level's hold margin M of
+the plan (section Hold margins): ``HOLD_MARGIN_ENGINE`` (12 ps) and
+``HOLD_MARGIN_TOP`` (10 ps).
+
+Every instance is first put down to the flow step that gives its name.
+Synthesis names are read from the synthesized netlist; the others come from
+the steps below. The report stops on a name that none of them gives, and on a
+hold cell whose master is not a buffer or delay cell (a lockup latch must be
+a ``DLLx``).
+
+=======================================  ========================================  ========
+Name                                     Step                                      For hold
+=======================================  ========================================  ========
+``holdN``                                ``repair_timing -hold`` (tree, global     yes
+                                         route, top ECO)
+``scan_lockup_C_P``                      top scan stitching, lockup latches        yes
+``scan_lockup_C_P_hold_R_S``             lockup hold repair of the top             yes
+``inputN``, ``outputN``, ``placeN``      ``buffer_ports``, repair before           no
+                                         placement
+``scan_in_buffer_N``, ``port_buffer_N``  engine stitching, top repair              no
+``wireN``, ``load_slewN``, ``fanoutN``   ``repair_design``, ``repair_clock_nets``  no
+``rebufferN``, ``cloneN``, ``split``     ``repair_timing -setup``                  no
+``clkbuf_*``, ``clkload*``, ``clock_*``  clock trees, the top's own branches and   no
+                                         the ECO's delay steps
+taps, tie cells, fill                    ``tapcell``, ``repair_tie_fanout``,       no
+                                         ``filler_placement``, notch keep-out
+=======================================  ========================================  ========
+
+A chain starts at a hold cell whose input comes from neither a hold cell nor
+a plain buffer behind one, and runs on through plain buffers. It takes the
+first class that one of its cells or ends has: port path (a cell between the
+level's ports, or at the top an engine's pins, and the first register,
+latch, clock gate or macro, as the engine's recovery stage traces them),
+SRAM input, scan input (SI, or the D pin of a lockup latch), flop data (D),
+other.
+
+A chain is needed when, at some corner (SS, TT, FF) and mode (func, shift),
+the worst hold slack through one of its ends, less the delay of the chain's
+own cells on the way, is below the margin. Each corner and mode is a session
+of its own. Port paths are timed flat (``flow/flat_timing.tcl`` loads the
+session, and its checks must pass; an engine's chain counts in all four
+instances); the other chains on the level's database and parasitics with the
+mode's SDC. The slack and delays are read from the pins' slack and arrival,
+which equal those of the worst path; the chain's wires stay in. In shift the
+clock gates' SE pins are held at 0, as in the engine's recovery stage.
+Lockup latches are counted, not judged. A chain with no hold path in any
+session, such as one on the scan enable, which both modes hold constant, is
+needless by this rule and is listed as untimed.
+
+``build/checks/hold_cells/LEVEL/hold_cells.rpt`` gives the instances by
+origin, the hold cells, chains and area of each class, the cells that no end
+needs at 0, 5, 10, 15 and 20 ps and at the margin, and each chain's worst
+slack without it, with the session and end where it occurs, so that the
+count at any other margin can be read off. ``hold-cells-fails`` runs the
+report on two copies of the engine made by ``tests/cases/hold_cells_unknown.tcl``,
+one with a hold buffer swapped to an inverter and one with a hold buffer
+renamed ``hold_fix_0``, and passes only when the report stops on each.
+
 Bad inputs
 ----------
 

@@ -64,7 +64,7 @@ flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
 # Bad inputs, each derived from a good final database. A target passes only
 # when the check fails on its input, for the planted reason.
 checks-fail: check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails \
-  hold-buffers-fails
+  hold-buffers-fails hold-cells-fails
 
 check-engine-layout-fails:
 	@mkdir -p $(CHECKS)/cases
@@ -188,3 +188,70 @@ hold-buffers-fails:
 	  echo "hold-buffers-fails: the report passed a chain that ends nowhere"; exit 1; fi
 	@grep -q "ends nowhere" $(CHECKS)/cases/hold_report.log
 	@echo "hold-buffers-fails: the report fails on a chain that ends nowhere, as it must"
+
+# Hold cells of each final database by origin and path class, and those in
+# chains that no end needs to keep the level's hold margin M in ps (plan,
+# section Hold margins). Each corner and mode is timed in a session of its
+# own, on the level's own constraints and flat with the engines (port
+# paths); two run at once within 16 GB.
+HOLD_CELLS := $(CHECKS)/hold_cells
+HOLD_MARGIN_ENGINE ?= 12
+HOLD_MARGIN_TOP ?= 10
+.PHONY: hold-cells hold-cells-fails
+
+hold-cells: hold-cells-engine hold-cells-top
+
+# Level, database, parasitics and margin
+define hold_cells
+.PHONY: hold-cells-$(1) hold-cells-$(1)-chains $(FLAT_SESSIONS:%=hold-cells-$(1)-block-%) \
+  $(FLAT_SESSIONS:%=hold-cells-$(1)-flat-%)
+
+hold-cells-$(1)-chains:
+	@if [ -z "$(4)" ]; then echo "hold-cells-$(1): give the margin in ps (HOLD_MARGIN_ENGINE, HOLD_MARGIN_TOP)"; exit 1; fi
+	@mkdir -p $(HOLD_CELLS)/$(1)
+	@rm -f $(HOLD_CELLS)/$(1)/*.tsv $(HOLD_CELLS)/$(1)/hold_cells.rpt
+	@STEP=chains FOLDER=$(HOLD_CELLS)/$(1) INPUT=$(2) SYNTH_NETLIST=$(SYNTH)/tgen_$(1).v \
+	  $(OPENROAD) flow/report_hold_cells.tcl > $(HOLD_CELLS)/$(1)/chains.log 2>&1 \
+	  || { tail -5 $(HOLD_CELLS)/$(1)/chains.log; exit 1; }
+	@grep "^hold cells: [0-9]* in" $(HOLD_CELLS)/$(1)/chains.log
+
+$(FLAT_SESSIONS:%=hold-cells-$(1)-block-%): hold-cells-$(1)-block-%: hold-cells-$(1)-chains
+	@STEP=timing VIEW=block MODE=$$(word 1,$$(subst -, ,$$*)) CORNER=$$(word 2,$$(subst -, ,$$*)) \
+	  FOLDER=$(HOLD_CELLS)/$(1) INPUT=$(2) SPEF='$(3)' ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) \
+	  $(OPENROAD) flow/report_hold_cells.tcl > $(HOLD_CELLS)/$(1)/block_$$*.log 2>&1 \
+	  || { grep -v STA-1212 $(HOLD_CELLS)/$(1)/block_$$*.log | tail -5; exit 1; }
+
+$(FLAT_SESSIONS:%=hold-cells-$(1)-flat-%): hold-cells-$(1)-flat-%: hold-cells-$(1)-chains
+	@STEP=timing VIEW=flat MODE=$$(word 1,$$(subst -, ,$$*)) CORNER=$$(word 2,$$(subst -, ,$$*)) \
+	  FOLDER=$(HOLD_CELLS)/$(1) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  $(STA) flow/report_hold_cells.tcl > $(HOLD_CELLS)/$(1)/flat_$$*.log 2>&1 \
+	  || { grep "^FAIL\|rror" $(HOLD_CELLS)/$(1)/flat_$$*.log | tail -5; exit 1; }
+
+hold-cells-$(1): $(FLAT_SESSIONS:%=hold-cells-$(1)-block-%) $(FLAT_SESSIONS:%=hold-cells-$(1)-flat-%)
+	@STEP=report FOLDER=$(HOLD_CELLS)/$(1) MARGIN=$(4) \
+	  $(STA) flow/report_hold_cells.tcl > $(HOLD_CELLS)/$(1)/report.log 2>&1 \
+	  || { tail -5 $(HOLD_CELLS)/$(1)/report.log; exit 1; }
+	@grep "^hold cells:" $(HOLD_CELLS)/$(1)/report.log
+endef
+
+$(eval $(call hold_cells,engine,$(CHECK_ENGINE_ODB),$(CHECK_ENGINE_SPEF),$(HOLD_MARGIN_ENGINE)))
+$(eval $(call hold_cells,top,$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF),$(HOLD_MARGIN_TOP)))
+
+# The report must stop on a hold buffer of a master that is no hold master,
+# and on an instance whose name no step of the flow gives
+hold-cells-fails:
+	@mkdir -p $(CHECKS)/cases
+	@for fault in master name; do \
+	  FAULT=$$fault INPUT=$(CHECK_ENGINE_ODB) OUTPUT=$(CHECKS)/cases/hold_cells_$$fault.odb \
+	    $(OPENROAD) tests/cases/hold_cells_unknown.tcl > $(CHECKS)/cases/hold_cells_$$fault.log 2>&1; \
+	  if STEP=chains FOLDER=$(CHECKS)/cases/hold_cells_$$fault INPUT=$(CHECKS)/cases/hold_cells_$$fault.odb \
+	    SYNTH_NETLIST=$(SYNTH)/tgen_engine.v $(OPENROAD) flow/report_hold_cells.tcl \
+	    > $(CHECKS)/cases/hold_cells_$$fault.report.log 2>&1; then \
+	    echo "hold-cells-fails: the report passed the engine with a planted fault ($$fault)"; exit 1; fi; \
+	done
+	@grep "hold cells: hold[0-9]* is a INVx2_ASAP7_75t_L, not a known hold master" \
+	  $(CHECKS)/cases/hold_cells_master.report.log
+	@grep "hold cells: hold_fix_0 (BUFx2_ASAP7_75t_[A-Z]*) has a name that no step of the flow gives" \
+	  $(CHECKS)/cases/hold_cells_name.report.log
+	@echo "hold-cells-fails: the report stops on a hold buffer swapped to an inverter and on a name of no known origin, as it must"
