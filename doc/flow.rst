@@ -115,8 +115,9 @@ engine-place          ``engine_place.tcl``            port buffers, fanout trees
 engine-stitch         ``engine_stitch.tcl``           eight scan chains by location
 engine-repair         ``engine_repair.tcl``           slew and capacitance, then setup at SS
 engine-detail         ``engine_detail.tcl``           legalization and the figures
-engine-cts            ``engine_cts.tcl``              clock tree, SRAM clocks, setup and hold
-                                                      repair at SS and FF
+engine-cts            ``engine_cts.tcl``,             clock tree, SRAM clocks, the chains
+                      ``engine_restitch.tcl``         again in the tree's order, setup and
+                                                      hold repair at SS and FF
 engine-global_route   ``engine_global_route.tcl``     global routing, repair on its parasitics
 engine-route          ``engine_route.tcl``            detailed routing
 engine-final          ``engine_final.tcl``            fill, final database, timing on
@@ -231,6 +232,28 @@ lie near the scan ports on the north edge. ``scan_in[n]`` enters through a
 place of the constant that the RTL ties to ``scan_out[n]``, at the input of
 the port's output buffer. No lockup latch is needed, since the engine has one
 clock, and the top chains the engines.
+
+The tree stage stitches the chains again once the tree is built, before
+hold repair, in the tree's order. A scan step between two clock leaves, or
+between the registers of two clock gates, reads the skew between them, and
+the tree gives gated and ungated registers separate branches from the clock
+port with no common path to credit. In release 1.0, whose chains followed
+placement alone, every scan pair that missed hold before repair missed it on
+skew, and the scan inputs took 3,470 of the engine's 4,347 hold cells. The
+new order takes the flops a gate group at a time (the clock gate above the
+leaf, or ``core_clk``), the groups from west to east by their centres, the
+leaves of a group in a snake through bands of 30 rows, and the flops of a
+leaf nearest first. The chains keep their ports and lengths (661 and 662
+flops), and change leaf 517 times, 8 of them between gate groups, against
+2,789 and 1,216 before. The new order is written to
+``build/tgen_engine/scan_chains_cts.txt``, with each flop's leaf and group.
+The shift clock runs at 100 MHz, so the longer steps between leaves cost no
+setup.
+
+Hold repair at the tree and at global route may use the delay cells
+``HB1xp67`` to ``HB4xp67``, which the platform bars to ease congestion. One
+``HB4xp67`` gives 26 to 33 ps at FF in 0.10 um2, where release 1.0 chained
+``BUFx2`` cells of 12 ps and 0.07 um2 each.
 
 The SDFH flops have only QN, so every flop inverts. A bit shifted in at
 ``scan_in[n]`` reaches ``scan_out[n]`` after as many clocks as the chain has
@@ -404,6 +427,8 @@ top-global_route      ``top_global_route.tcl``        global routing, repair on 
 top-route             ``top_route.tcl``               detailed routing
 top-eco               ``top_eco.tcl``                 changes on the routed database that need
                                                       no new routing
+top-recover           ``top_hold_slack.tcl``,         hold cells that no path needs removed,
+                      ``top_recover.tcl``             their nets rerouted
 top-final             ``top_final.tcl``               fill, final database, SPEF per corner,
                                                       timing on extracted parasitics
 top-gds               KLayout, ``def2stream.py``      GDS with the engine's GDS merged
@@ -419,6 +444,24 @@ nets, and ``write_verilog`` then gives a wire and an instance the same name,
 which Icarus and Verilator reject, while a SPEF reader takes the net's nodes
 (``NET:NODE``) for the instance's pins and leaves the net without
 parasitics. The stage changes no geometry.
+
+The recovery stage removes the hold cells that no path needs, as the
+engine's does. The hold cells are the ``holdN`` buffers and the lockup hold
+repair's ``scan_lockup_C_P_hold_R_S``; the lockup latches stay. One session
+for each corner and sign-off mode writes every hold cell's delay and the
+worst hold slack through it (``top_hold_slack.tcl``), flat, on the ECO
+database's netlist and SPEF and the engine's hand-off netlist and SPEF. The
+port paths have to be read flat, since the engines' views read them
+differently, and the top's own paths read the same flat as on the top's
+constraints with the engines' views (on release 1.0's ECO database at FF in
+functional mode, the 6,478 cells off port paths agreed to 0.01 ps, while the
+979 on port paths differed by up to 10.7 ps). So one flat session a corner
+and mode does the work of two, in about three minutes and 2 GB. A cell goes, shortest delay first, while
+every path through it keeps 10 ps after the delays of the cells already
+removed on it. The joined nets are routed again as in the engine's stage,
+with the ECO stage's halo along the notch. The stage stops on any detailed
+route violation and on any other cell that moved or changed, and the swap
+stage reads the recovered database and its SPEF.
 
 The views for the chip follow the engine's: the abstract keeps the pins and
 the M9 supply pins that the tool writes, and blocks M1 to M8 over the L

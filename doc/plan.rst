@@ -488,6 +488,63 @@ is the live ``tx_ready`` into the replay state register, with 1.7 ps of slack.
 That path has no margin left, and it is the one to watch at clock tree
 synthesis.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired before routing on estimated parasitics and judged after
+routing on extracted ones, one corner to a session as sign-off reads it.
+Each level has one margin M that every hold end keeps in that reading, on
+top of the constraints' 10 ps of hold uncertainty. A hold cell whose chain
+no end needs to keep M is waste, and the hold-cell report counts it.
+
+======  =====  =================================================================
+Level   M      Why
+======  =====  =================================================================
+engine  12 ps  Hold inside the engine reads 4 to 6 ps worse in flat timing of
+               the top than in the engine alone, and the flow's extraction
+               reads the engine's worst hold about 1 ps under sign-off's. The
+               engine's recovery stage kept 12 ps in release 1.0, and that
+               margin stays.
+top     10 ps  The top's ECO stage repairs to 10 ps. Flat timing read hold at
+               the engines' outputs 7 to 9 ps worse than the engines' timing
+               views did, which release 1.1's views bring within 3 ps. Port
+               paths through the engines are judged in flat timing.
+======  =====  =================================================================
+
+The repair before routing aims above M by the shift that routing brings.
+On release 1.0 the engine's hold slack moved from its global routes to
+extraction at FF by these amounts, endpoint by endpoint on the same
+netlist (ps, extracted less estimated):
+
+=================  =========  =====  =====  =====  ======
+Engine ends        Endpoints  Mean   1%     5%     Worst
+=================  =========  =====  =====  =====  ======
+scan input (SI)    5,293      -0.4   -5.5   -2.4   -24.3
+flop data (D)      5,150      -0.6   -8.2   -4.3   -18.2
+SRAM input         552        +0.6   -9.0   -5.3   -11.4
+output ports       342        -3.7   -21.4  -11.2  -22.4
+=================  =========  =====  =====  =====  ======
+
+The whole engine tree arrives 30 ps earlier at FF after extraction than on
+its global routes, but launch and capture move together, so the skew
+between registers moves by about 5 ps. The engine repairs at global route
+to 16 ps, M plus the 5% tail of the register paths, and its recovery
+stage then takes off every chain that no path needs to keep M. About 1% of
+the register ends come out of routing up to 9 ps under M, still above zero.
+The top repairs at its tree stage to 22 ps, M plus the 1% tail of its
+register paths (-7.7 ps on scan inputs, -12.0 ps on flop data). Its port
+paths into the engines moved by up to 54 ps from the tree's estimate to
+extraction, which no margin at the tree stage can hold, so those paths are
+repaired again at global route and in the ECO stage.
+
+The flow's repair loads SS and FF in one session. Read that way, FF hold
+on the engine's global-route database differed from FF read alone by more
+than 0.5 ps at 669 endpoints, on both sides: 309 read worse and 360
+better, and repair to 16 ps from the same database added 135 buffers in
+the mixed session and 170 with FF alone. The mixed reading adds no cells
+here. It misses some that a single-corner reading asks for, and the
+recovery stage and sign-off, which read one corner a session, see them.
+
 Floorplan
 ---------
 
