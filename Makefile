@@ -141,7 +141,7 @@ $(ENGINE)/views/abstract.inputs: flow/engine_abstract.tcl $(ENGINE)/final.odb $(
 $(ENGINE)/views/tgen_engine.lef: $(ENGINE)/views/abstract.inputs
 	INPUT=$(ENGINE)/final.odb OUTPUT=$@ $(OPENROAD) flow/engine_abstract.tcl > $(@:.lef=.log) 2>&1
 
-$(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/final.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl flow/merge_timing_views.py $(ENGINE)/final.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
 # One target a rule: as two targets of one pattern rule, the Liberty and the
@@ -149,6 +149,8 @@ $(ENGINE)/views/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/final.od
 $(ENGINE)/views/tgen_engine_%.lib: $(ENGINE)/views/timing_%.inputs
 	CORNER=$* INPUT=$(ENGINE)/final.odb OUTPUT=$(ENGINE)/views/tgen_engine_$*.lib SPEF=$(ENGINE)/views/tgen_engine_$*.spef \
 	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE)/views/tgen_engine_$*.log 2>&1
+	python3 flow/merge_timing_views.py $(ENGINE)/views/tgen_engine_$*.model.lib $(ENGINE)/views/tgen_engine_$*.arcs.tsv \
+	  $(ENGINE)/views/tgen_engine_$*.spef $@
 
 $(ENGINE)/views/tgen_engine_%.spef: $(ENGINE)/views/tgen_engine_%.lib
 	@test -f $@
@@ -233,12 +235,14 @@ $(ENGINE_HANDOFF)/tgen_engine.lef: $(ENGINE_HANDOFF)/abstract.inputs $(ENGINE)/v
 	@cmp -s $@ $(ENGINE)/views/tgen_engine.lef || \
 	  { echo "engine-handoff: the recovered database's abstract differs from the one that the top was routed against"; exit 1; }
 
-$(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
+$(ENGINE_HANDOFF)/timing_%.inputs: flow/engine_timing_model.tcl flow/merge_timing_views.py $(ENGINE)/recover.odb $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE_HANDOFF)/tgen_engine_%.lib: $(ENGINE_HANDOFF)/timing_%.inputs
 	CORNER=$* INPUT=$(ENGINE)/recover.odb OUTPUT=$(ENGINE_HANDOFF)/tgen_engine_$*.lib SPEF=$(ENGINE_HANDOFF)/tgen_engine_$*.spef \
 	  $(OPENROAD) flow/engine_timing_model.tcl > $(ENGINE_HANDOFF)/tgen_engine_$*.log 2>&1
+	python3 flow/merge_timing_views.py $(ENGINE_HANDOFF)/tgen_engine_$*.model.lib $(ENGINE_HANDOFF)/tgen_engine_$*.arcs.tsv \
+	  $(ENGINE_HANDOFF)/tgen_engine_$*.spef $@
 
 $(ENGINE_HANDOFF)/tgen_engine_%.spef: $(ENGINE_HANDOFF)/tgen_engine_%.lib
 	@test -f $@

@@ -296,3 +296,39 @@ abort's response, which comes after the last ``script_taken``
      - The window ends at the newest number presented on the port, and the
        count only limits issue.
      - ``window_unsent``
+
+Release 1.1 findings
+--------------------
+
+Two faults were found in the hand-off of release 1.0, against its own flat
+timing and against what a chip integrator receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The top's sign-off read the port paths through the engines 13 to
+       18 ps better than flat timing (top run 12: +23.9 ps against +6.4 ps
+       from ``u_engine_3/tx_seq[8]`` to ``tx3_seq[8]``). The engine's
+       timing views were written without on-chip derate, and the top's
+       derate does not move the views' setup and hold constraint arcs.
+     - serious
+     - Views whose every port path reads within 3 ps of flat timing at SS,
+       TT and FF, for setup and hold, without the top derating any arc
+       twice.
+     - ``make view-agreement`` (open until it passes on release 1.1's
+       views)
+   * - 34
+     - The delivered mode SDCs source a procedure of the sign-off command's
+       installation (``at_mean_arrival``), which an integrator does not
+       have, so they do not read with the kit, netlist and views alone.
+     - medium
+     - The release writes each budget's reference pin literally, chosen on
+       the released database as the procedure chooses it.
+     - ``make release-sdc-check`` (open until it runs on release 1.1)

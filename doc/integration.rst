@@ -257,6 +257,72 @@ ACK 3,840 or more numbers behind the newest flit it has taken. A PHY may hold
 one read and one write outstanding, word aligned, with ``s_axi_wstrb`` all
 ones for the script store.
 
+The committed mode SDCs find the reference register with ``at_mean_arrival``,
+a procedure of the sign-off installation. The delivered ones name it
+outright and read with the kit, the netlists and the views alone. ``make
+release`` writes them with ``flow/write_handoff_sdc.tcl``: for each level,
+mode and corner it reads the release's netlist, Liberty and SPEF in OpenROAD
+with that corner alone, as sign-off times them, lets ``at_mean_arrival``
+choose the register clock pin nearest the mean, and writes that pin in place
+of the call. The nearest register is a different one at each corner, so each
+file holds three pins and takes the one that the Tcl variable ``corner``
+names. Set it before reading the file, one corner a session:
+
+.. code-block:: tcl
+
+   set corner SS
+   read_sdc tgen_top.func.sdc
+
+A file read without ``corner`` set to SS, TT or FF stops with an error. A
+sign-off run gives its corner as ``SIGNOFF_CORNER``, which the files take
+when ``corner`` is not set. These are the pins that sign-off chose on engine
+run 7 after its recovery stage and top run 12 after its swap stage, in both
+modes:
+
+========  ===============  ======  ==============================================================
+Clock     Level            Corner  Reference pin
+========  ===============  ======  ==============================================================
+core_clk  ``tgen_top``     SS      ``u_event_log.gen_engine_queue[2].u_queue.entry[104]_reg/CLK``
+core_clk                   TT      ``u_event_log.kept[122]_reg/CLK``
+core_clk                   FF      ``u_sequencer.request_wdata[13]_reg/CLK``
+axi_clk   ``tgen_top``     SS      ``s_axi_rvalid_reg/CLK``
+axi_clk                    TT      ``s_axi_rdata[5]_reg/CLK``
+axi_clk                    FF      ``axi_reset_sync_reg/CLK``
+core_clk  ``tgen_engine``  SS      ``u_issue.active_editors[13]_reg/CLK``
+core_clk                   TT      ``flit5[126]_reg/CLK``
+core_clk                   FF      ``flit5[98]_reg/CLK``
+========  ===============  ======  ==============================================================
+
+The engine's shift mode needs the Liberty that sign-off reads. Sign-off
+times with its own copy of the sequential Liberty, in which each clock gate
+(``ICGx*_ASAP7_75t_L``) lacks the condition ``when : "(ENA) + (!ENA * SE)"``
+on its falling arc to ``GCLK``. With the kit's Liberty and ``scan_en`` held
+at 1, 2,197 of the engine's 5,293 flops, those behind its clock gates, see
+no rising clock edge in OpenSTA. The mean then counts the other 3,096 and
+lies 2.65, 2.29 and 2.21 ps before sign-off's at SS, TT and FF, and the
+paths into those flops go untimed (sta finds none into ``flit5[0]_reg``,
+one of them). ``make release`` therefore reads a copy of the platform's
+Liberty with that condition taken off (``build/release_liberty``, ten
+arcs in each of the six sequential files), and an integrator must read the
+clock gates the same way for shift mode. The script stops on any register
+that its clock reaches and the mean leaves out. With sign-off's copy, the
+script chose the pins above in all twelve sessions. The flow's own stages
+still read the kit's Liberty, and time shift with the gates' SE pins held
+at 0 where they need it.
+
+``make release-sdc-check`` times every level, mode and corner twice: the
+committed SDC in OpenROAD as sign-off reads it, and the delivered SDC in
+sta with the kit and the views alone. It compares the worst setup and hold
+slack through every port (559 on the engine, 1,628 on the top) and fails
+on a difference over 0.1 ps. On engine run 7 after its recovery stage and
+top run 12 after its swap stage, with sign-off's sequential Liberty, all
+twelve sessions gave equal slacks to 0.000001 ps. ``make
+release-sdc-check-fails`` moves the engine's SS pin of ``core_clk`` to its
+latest register, about 31 ps after the mean, and passes only because the
+comparison fails (33.3 ps apart in setup). A single pin chosen with all
+three corners loaded would not serve: on the engine's functional SDC it
+moved port slacks by up to 1.3 ps at SS and 0.35 ps at TT.
+
 Scan
 ----
 
@@ -381,14 +447,128 @@ SPEF and then the engine's SPEF under each engine's instance path, in that
 order, as ``flow/flat_timing.tcl`` and ``flow/clock_skew.tcl`` do. A SPEF read
 at the top after the engines would drop the engine side of every net that
 crosses an engine's pins. The three SPEF files of a level hold the same
-parasitics, since ASAP7 has one set of extraction rules. The mode SDCs
-(``tgen_top.func.sdc``, ``tgen_top.shift.sdc``) take their port budgets from
-``at_mean_arrival``, a procedure of the sign-off command's
-``/opt/signoff/sdc.tcl``, so they need that file to read.
+parasitics, since ASAP7 has one set of extraction rules. The delivered mode SDCs (``tgen_top.func.sdc``, ``tgen_top.shift.sdc``)
+name their reference pins outright and read with the kit and the views
+(see Port budgets).
 
 The SRAMs' Liberty is characterized at the typical corner only. The mode
 SDCs derate the SRAM cells by 10%, and the views do not, so every figure that
 rests on SRAM timing is an estimate.
+
+The engine's timing views
+-------------------------
+
+The top's sign-off times each engine by the engine's Liberty of the corner
+(``tgen_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``), under the top's on-chip
+variation of 0.95 and 1.05 on cells and nets. The views of release 1.0 were
+written by the timer's model writer alone, and read the engines' port paths
+up to 49 ps better than flat timing does. The top's derate reaches the
+clock-to-output arcs, which it takes as cell delays (taking it off the
+engine's cell gives the path to ``tx3_seq[8]`` 16.9 ps back at SS), and not
+the setup and hold arcs, which are checks. The views have no
+combinational arc. The model writer also ignores the derates of its session,
+takes every pin with an ideal edge and writes each check as a single value.
+Hierarchical minus flat slack for the worst pins of release 1.0 at SS, in
+ps, split into its parts:
+
+==================================  =====  ======  ======  ======  ======  =======  ====
+Engine pin, check                   Total  Derate  Clock   Data    Clock   Output   Rest
+                                                   slew    slew    entry   wire
+==================================  =====  ======  ======  ======  ======  =======  ====
+``u_engine_0/rx_nak[5]`` setup      +48.9  +17.7   -5.6    +34.1   +3.9    -        -1.2
+``u_engine_1/tx_ready`` setup       +23.2  +23.9   -10.8   +3.7    +6.1    -        +0.3
+``u_engine_3/cfg_valid`` hold       +19.2  +18.7   +10.3   -7.1    -5.3    -        +2.6
+``u_engine_3/tx_data[209]`` setup   +41.0  0       +10.4   -       -5.3    +40.1    -4.2
+``u_engine_3/tx_seq[8]`` setup      +17.5  0       +10.4   -       -5.3    +10.7    +1.7
+==================================  =====  ======  ======  ======  ======  =======  ====
+
+The derate is the engine's share of the check under the top's variation.
+The clock slew at the engines' ``core_clk`` pins is 23 to 48 ps at SS, and
+the data slew at ``u_engine_0/rx_nak[5]`` 226 ps, at the end of a long top
+wire. The clock entry is the part of the engine's 1.9 kOhm entry wire that
+the top's clock buffer sees as a lumped capacitance: through the view the
+engines' registers get the clock later than flat. The output wire is the
+engine's wire from its output driver to the pin (1.16 kOhm for
+``tx_data[209]``), which flat timing puts between the driver and the top's
+load. Paths from the top into the engines keep the same common clock path
+in both readings, so clock reconvergence adds nothing.
+
+``flow/engine_timing_model.tcl`` now writes the model writer's Liberty and
+beside it a table of arcs, and ``flow/merge_timing_views.py`` merges the two
+into the view. The hand-off of release 1.0 keeps its views until it is
+written again. In the new views:
+
+- Setup and hold arcs are tables of the clock slew at ``core_clk`` and the
+  data slew at the pin, timed with the engine's share of the top's
+  variation (late data and early clock for setup, the reverse for hold, and
+  10% on the SRAMs).
+- Clock-to-output arcs are tables of the clock slew and the load, with no
+  derate, since the top derates them. The engine's output wire is added as
+  a resistance in series with the load.
+- Every arc is moved by the clock entry's offset, measured on top run 12 at
+  the two clock slews that the top gives (3.6 to 6.1 ps at SS).
+
+``make view-agreement`` (``flow/view_agreement.tcl``, ``flow/view_agreement.py``)
+reads the worst setup and hold slack through every engine pin as the top's
+sign-off reads it and flat, in both modes and at every corner, and fails on
+any path more than 3 ps apart. Two kinds of path are left to flat timing,
+which checks them at every corner:
+
+- Hold launched by an engine's output, into the top or into the next
+  engine. One Liberty file holds one clock-to-output delay a corner, and the
+  views keep the late one, which setup needs. Flat, the early clock and data
+  delays and the cells' smaller pin capacitances make these paths up to 22
+  ps shorter than through the views (21.7 ps at SS, 17.9 at TT, 16.0 at FF).
+  Engine 2's event output has the least flat hold, 1.1 ps at FF; through the
+  views no hold at the engine pins reads under 10.4 ps there.
+- Setup through an output whose engine wire is over 600 ohms (most TX data
+  bits from 192 up, and six others): the top's delay calculation takes the
+  wire in the table for a weaker driver, and these read up to 7.8 ps worse
+  through the views than flat.
+
+Hierarchical minus flat slack through the engine pins, worst of each group
+in the functional mode (the shift mode reads the same), in ps:
+
+============  ======  =================  =================
+Pin group     Check   Release 1.0        New views
+                      (SS, TT, FF)       (SS, TT, FF)
+============  ======  =================  =================
+tx_*          setup   +41.0 +37.4 +35.5  +5.0 +4.8 +4.5
+tx_ready      setup   +26.6 +21.1 +18.6  -0.2 -0.1 +0.1
+tx_ready      hold    +18.6 +11.5 +9.5   +1.5 +0.8 +0.5
+rx_*          setup   +48.9 +41.1 +35.4  -0.2 -0.1 +0.1
+rx_*          hold    +18.0 +10.8 -7.9   -0.5 -0.4 -0.3
+cfg_*         setup   +42.7 +32.0 +27.2  +2.2 +1.9 +1.9
+cfg_*         hold    +19.2 +11.4 +8.6   +1.0 +0.7 +0.5
+script_*      setup   +40.9 +33.5 +28.3  +2.4 +2.4 +2.2
+script_*      hold    +19.1 +11.4 +8.4   +0.6 -0.5 +0.3
+stat_*        setup   +10.6 +6.5 +5.1    +3.3 +2.9 +2.7
+evt_*         setup   +7.3 +3.4 +1.9     +1.4 +1.3 +1.3
+scan_*        setup   +40.2 +33.7 +28.1  -0.4 +0.5 +0.7
+scan_*        hold    +13.1 +8.1 +6.1    -0.2 -0.2 -0.2
+core_rst_n    setup   +30.2 +22.3 +19.2  +0.1 -0.1 +0.1
+core_rst_n    hold    +5.6 +3.0 +2.2     -0.3 -0.3 -0.2
+============  ======  =================  =================
+
+Paths kept for flat timing are left out of the table. The check still fails
+on 66 setup paths of the functional mode (27 at SS, 23 at TT and 16 at FF,
+and the same in shift), outputs of engines 1 and 3 (28 pins) whose wires are
+210 to 600 ohms, which read 3.0 to 5.0 ps better through the views than flat,
+among them ``u_engine_3/tx_seq[8]`` (+3.3 ps at SS) and
+``u_engine_3/tx_data[98]`` (+5.0 ps).
+
+Through each set of views and flat, the engines' port paths read at their
+worst (functional mode, ps; the flat hold at FF is a path kept for flat
+timing):
+
+========  =================  =================  =================
+Corner    Release 1.0        New views          Flat
+          (setup, hold)      (setup, hold)      (setup, hold)
+========  =================  =================  =================
+SS        +23.9, +50.9       +7.4, +41.8        +6.4, +40.3
+TT        +111.6, +34.9      +91.0, +30.6       +91.1, +29.9
+FF        +155.7, +10.0      +137.4, +10.4      +137.4, +1.1
+========  =================  =================  =================
 
 Known limitations
 -----------------

@@ -14,7 +14,7 @@ STA := taskset -c $(CPUS) sta -no_init -exit
   check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails \
   hold-buffers hold-buffers-engine hold-buffers-top hold-buffers-fails
 
-checks: check-engine-layout check-top-layout check-top-notch flat-timing
+checks: check-engine-layout check-top-layout check-top-notch flat-timing view-agreement
 
 # SLVT share, utilization, routing layers and SRAMs of each level
 check-engine-layout:
@@ -64,7 +64,7 @@ flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
 # Bad inputs, each derived from a good final database. A target passes only
 # when the check fails on its input, for the planted reason.
 checks-fail: check-engine-layout-fails check-top-layout-fails check-top-notch-fails flat-timing-fails \
-  hold-buffers-fails hold-cells-fails
+  hold-buffers-fails hold-cells-fails view-agreement-fails
 
 check-engine-layout-fails:
 	@mkdir -p $(CHECKS)/cases
@@ -255,3 +255,47 @@ hold-cells-fails:
 	@grep "hold cells: hold_fix_0 (BUFx2_ASAP7_75t_[A-Z]*) has a name that no step of the flow gives" \
 	  $(CHECKS)/cases/hold_cells_name.report.log
 	@echo "hold-cells-fails: the report stops on a hold buffer swapped to an inverter and on a name of no known origin, as it must"
+
+# Port paths of the engines through the engine's timing views against flat
+# timing: the worst setup and hold slack through every engine pin, read as
+# the top's sign-off reads it (the top's netlist and SPEF, the engine by its
+# Liberty) and flat, in one session for each reading, mode and corner. A
+# flat session takes about 2.3 GB and 40 minutes, so run with -j3 at most.
+VIEW_AGREEMENT := $(CHECKS)/view_agreement
+CHECK_ENGINE_VIEW ?= $(ENGINE_HANDOFF)/tgen_engine_{corner}.lib
+VIEW_READINGS := $(FLAT_SESSIONS:%=view-agreement-hier-%) $(FLAT_SESSIONS:%=view-agreement-flat-%)
+.PHONY: view-agreement view-agreement-fails $(VIEW_READINGS)
+
+$(FLAT_SESSIONS:%=view-agreement-hier-%): view-agreement-hier-%:
+	@mkdir -p $(VIEW_AGREEMENT)/hier
+	READING=hier MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TABLE=$(VIEW_AGREEMENT)/hier/$*.tsv \
+	  ENGINE_LIB='$(CHECK_ENGINE_VIEW)' TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  $(STA) flow/view_agreement.tcl > $(VIEW_AGREEMENT)/hier/$*.log 2>&1
+
+$(FLAT_SESSIONS:%=view-agreement-flat-%): view-agreement-flat-%:
+	@mkdir -p $(VIEW_AGREEMENT)/flat
+	READING=flat MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TABLE=$(VIEW_AGREEMENT)/flat/$*.tsv \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) ENGINE_SPEF='$(CHECK_ENGINE_SPEF)' \
+	  $(STA) flow/view_agreement.tcl > $(VIEW_AGREEMENT)/flat/$*.log 2>&1
+
+view-agreement: $(VIEW_READINGS)
+	python3 flow/view_agreement.py $(subst {corner},SS,$(CHECK_ENGINE_SPEF)) $(VIEW_AGREEMENT)/hier $(VIEW_AGREEMENT)/flat \
+	  $(FLAT_SESSIONS) \
+	  | tee $(VIEW_AGREEMENT)/report.txt
+
+# The check must fail on the engine's views of release 1.0, which carry no
+# derate on the engine's share of the setup and hold arcs and take every pin
+# with an ideal edge: functional mode at SS, against the flat table above
+view-agreement-fails: view-agreement-flat-func-SS
+	@mkdir -p $(VIEW_AGREEMENT)/cases
+	@bash tests/cases/release_1_0_views.sh SS > $(VIEW_AGREEMENT)/cases/tgen_engine_SS.lib
+	@READING=hier MODE=func CORNER=SS TABLE=$(VIEW_AGREEMENT)/cases/func-SS.tsv \
+	  ENGINE_LIB=$(VIEW_AGREEMENT)/cases/tgen_engine_SS.lib TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  $(STA) flow/view_agreement.tcl > $(VIEW_AGREEMENT)/cases/func-SS.log 2>&1
+	@if python3 flow/view_agreement.py $(subst {corner},SS,$(CHECK_ENGINE_SPEF)) $(VIEW_AGREEMENT)/cases $(VIEW_AGREEMENT)/flat func-SS \
+	  > $(VIEW_AGREEMENT)/cases/report.txt; then \
+	  echo "view-agreement-fails: the check passed the release-1.0 views"; exit 1; fi
+	@grep "^FAIL func-SS u_engine_[0-3]/tx_ready setup: hierarchical .* ps, flat .* ps, +[0-9.]* ps" \
+	  $(VIEW_AGREEMENT)/cases/report.txt
+	@echo "view-agreement-fails: the check fails on the release-1.0 views, as it must"
