@@ -461,3 +461,65 @@ The gate-level scan flush of the recovered netlist passes (5,293 flops in
 8 chains in order), the reset check passes, and both ``-fails`` cases fail
 as they must. The picture of the recovered engine replaces the one of
 back-end run 6 in ``runs/tgen_engine_route.png``.
+
+Run 8, release 1.1: chains in the tree's order and delay cells for hold
+-----------------------------------------------------------------------
+
+Release 1.0's engine carried 4,347 hold cells, 3,470 of them before scan
+inputs. A measurement of all 5,285 QN-to-SI pairs of that engine in shift
+mode at FF showed the cause: every pair that missed hold before repair
+missed it on clock skew, never on a short wire (the smallest slack at zero
+skew was 8.4 ps). The chains had been stitched by placement before the
+tree, and they changed clock leaf 2,789 times and clock-gate group 1,216
+times. Gated and ungated registers hang on separate branches from the clock
+port, so a step between them gets no common path to credit, and repair put
+one to five ``BUFx2`` of 12 ps each on such a step.
+
+Run 8 (commit bf06547) restitches the chains at the tree stage before hold
+repair, by gate group and leaf, and lets hold repair use the delay cells
+``HB1xp67`` to ``HB4xp67``. It starts from run 7's detail database, since
+nothing before the tree changed::
+
+    restitch: 5293 flops in 8 chains of 661 662, 519 leaves in 9 gate groups
+    restitch: 517 leaf changes, 8 of them between gate groups, 0 buffers removed
+    restitched hold FF: worst -32.3 ps, tns -3379.9 ps     (tree: -9576.1 ps)
+    cts: 449 hold buffers, 0 of them before SRAM inputs     (run 7: 2,391)
+
+Repair chose ``HB4xp67`` for all but three cells. The recovery stage then
+took off 1,828 of the 2,841 hold cells and rerouted 1,809 nets; its
+detailed route took 20 minutes on eight threads and ended with no
+violation.
+
+======================================  ====================  ====================
+Figure                                  Run 7 (release 1.0)   Run 8
+======================================  ====================  ====================
+Hold cells, tree stage                  2,391                 449
+Hold cells before recovery              6,345                 2,841
+Hold cells after recovery               4,347 (316.9 um2)     1,013 (103.3 um2)
+Of them before scan inputs              3,470 (253.0 um2)     428 (43.7 um2)
+Cells, global route                     33,742                30,228
+Setup at SS, global route               -13.7 ps              -11.0 ps
+Cells after recovery                    31,744                28,400
+SLVT cells                              1,859 (5.9%)          1,751 (6.2%)
+Utilization                             59.8%                 58.3%
+Sign-off setup / hold                   +8.5 / +3.8 ps        +15.0 / +7.7 ps
+Sign-off cell area                      4,671.5 um2           4,457.1 um2
+Power, workload run                     46.9 mW               46.1 mW
+Wire length                             208,485 um            210,619 um
+Sign-off                                PASS, 30 passed       PASS, 30 passed
+======================================  ====================  ====================
+
+Hold cells are counted by the hold-cell report's chains step (``make
+hold-cells-engine-chains``), by the class of the ends of each chain: 428
+scan inputs, 213 port paths, 368 other logic inputs, 4 flop data, none
+directly at an SRAM pin. The report's timed part could not be run: its flat
+sessions read the top of release 1.0, and flat timing of run 8's engine in
+that top misses setup by 28.9 ps (functional, SS, from
+``u_engine_3/tx_data[235]_reg`` to ``tx3_data[235]``), so its checks stop
+the session. The port-path cells are therefore not judged yet, and the
+count of needless cells at M waits for the top of release 1.1. The block
+paths were recovered to the margin M of 12 ps in all six sessions.
+
+The engine's hand-off Liberty is written with the merged views
+(``flow/merge_timing_views.py``). The engine's picture after recovery is
+``runs/tgen_engine_run8_route.png``.

@@ -18,18 +18,18 @@ tgen_engine,bench_template_data_read_cycles,15
 tgen_engine,bench_template_read_cycles,17
 tgen_engine,bench_template_write_cycles,15
 tgen_engine,bench_unmapped_cycles,7
-tgen_engine,cell_area_um2,4671.52
+tgen_engine,cell_area_um2,4457.08
 tgen_engine,core_area_um2,15225.2
 tgen_engine,die_area_um2,15781.3
 tgen_engine,excepted_endpoints,0
 tgen_engine,exceptions,2
-tgen_engine,hold_slack_ns,0.003773
+tgen_engine,hold_slack_ns,0.007684
 tgen_engine,period_ns,1
-tgen_engine,power_mw,46.8767
-tgen_engine,setup_slack_ns,0.008527
+tgen_engine,power_mw,46.1383
+tgen_engine,setup_slack_ns,0.014966
 tgen_engine,synth_cells,24721
 tgen_engine,timed_endpoints,22996
-tgen_engine,wire_length_um,208485
+tgen_engine,wire_length_um,210619
 tgen_top,bench_engine_read_cycles,15
 tgen_top,bench_engine_write_cycles,15
 tgen_top,bench_event_log_read_cycles,13

@@ -21,7 +21,14 @@ hold-buffer recovery stage (`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
-Both levels are **signed off** by the sign-off command (`signoff run`, in
+Release 1.0 (commit aefde52) is the signed-off release, and `make signoff`
+at that commit rebuilds it. Release 1.1, which removes most hold cells at
+their causes and corrects the engine's timing views and the delivered
+SDCs, is in progress: its engine (back-end run 8) is signed off, its top is
+not yet rebuilt (see Release 1.1 below). The figures of this section and
+the next are release 1.0's.
+
+In release 1.0 both levels are **signed off** by the sign-off command (`signoff run`, in
 full, both modes, SS, TT and FF, nothing pending), the project's flat
 timing of the top with its four engines passes all six sessions, and every
 own check passes:
@@ -174,6 +181,69 @@ threads and detailed routing on eight. Each release-mode run wrote to a
 folder of its own (`--out`), so that the top's levels check read the
 engine's record run.
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the function and the floorplans of release 1.0 and takes
+out hold cells at their causes. Release 1.0's scan chains were stitched by
+placement before the clock tree, so most scan steps crossed clock leaves or
+clock-gate groups and took hold cells for the skew; the chains are now
+stitched again at the tree stage in the tree's order, and hold repair may
+use the platform's delay cells (`doc/flow.rst`, section Scan chains). Each
+level has a hold margin M (12 ps engine, 10 ps top), derived in the plan
+(section Hold margins) from the shift measured from estimates to extraction.
+The hold-cell report (`make hold-cells`, `doc/checks.rst`) counts every
+cell added for hold by class and those that no end needs to keep M.
+
+| Figure | Release 1.0 | Release 1.1 | Run, commit |
+|---|---|---|---|
+| Engine hold cells (hold-cell report) | 4,347, 316.9 um2 | 1,013, 103.3 um2 | engine run 8, f1d7ca8 |
+| Engine hold cells before scan inputs | 3,470, 253.0 um2 | 428, 43.7 um2 | engine run 8, f1d7ca8 |
+| Engine cell area, sign-off | 4,671.5 um2 | 4,457.1 um2 (-214.4) | engine run 8 sign-off |
+| Engine power, workload run | 46.9 mW | 46.1 mW (-0.7) | engine run 8 sign-off |
+| Engine SLVT cells | 1,859 (5.9%) | 1,751 (6.2%) | engine run 8 sign-off |
+| Engine sign-off setup / hold | +8.5 / +3.8 ps | +15.0 / +7.7 ps | engine run 8 sign-off |
+| Engine sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (record run) | engine run 8, f1d7ca8 |
+| Top hold cells (hold-cell report) | 7,465, 545.4 um2 (4,106 needless at 10 ps) | top not yet rebuilt | |
+| Top cell area, power, margins | 5,264.9 um2, 228.1 mW, +23.9 / +9.8 ps, flat +6.4 / +1.1 ps | top not yet rebuilt | |
+
+Closed in release 1.1 so far:
+
+- Engine run 8 (`runs/engine_route.rst`, section Run 8): SIGNOFF PASS,
+  30 passed, with 1,013 hold cells against 4,347, 428 of them before scan
+  inputs against 3,470, and more setup and hold margin than release 1.0.
+- The delivered mode SDCs name their reference pins (one per corner)
+  and read with the kit, netlists and views alone; `make
+  release-sdc-check` gave equal port slacks at every level, mode and
+  corner on release 1.0's databases (`doc/integration.rst`, section Port
+  budgets).
+
+Open in release 1.1:
+
+- The top is not yet rebuilt on run 8's engine. Its chains are now stitched
+  in the trees' order and its hold aim before routing is 16 ps in place of
+  22 (trial on release 1.0's placement at 22 ps: 4,902 hold cells at
+  global route against 7,414, setup -58.8 ps against -62.3). A recovery
+  stage for the top's needless hold cells, judged flat on its port paths,
+  is being written and has not run in the flow.
+- The engine's timing views now carry the top's on-chip variation in their
+  setup and hold arcs, but `make view-agreement` fails: on release 1.0's
+  databases 66 setup paths per mode through the TX outputs of engines 1
+  and 3 read 3.0 to 5.0 ps better than flat timing (limit 3 ps). Hold
+  launched at engine outputs and setup through outputs with more than
+  600 ohm of engine wire are left to flat timing. The views' clock-entry
+  offset is fitted on top run 12's clock slews and must be fitted again on
+  release 1.1's top.
+- The engine's hold-cell report is counted by class only: its timed part
+  reads the top in flat sessions, and flat timing of run 8's engine in
+  release 1.0's top misses setup by 28.9 ps at `tx3_data[235]`, so the
+  needless count at M waits for release 1.1's top.
+- `--release` sign-off runs, flat timing, the own checks, the views and
+  the release manifest of release 1.1 are not yet run.
+- The platform's Liberty as the flow reads it still has the clock gates'
+  GCLK condition, so the flow's own shift-mode timing leaves the gated
+  engine flops out where it does not hold the gates' SE pins at 0; only
+  the release's SDC generation reads sign-off's form of that Liberty.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -208,7 +278,10 @@ with address-space randomization off), and the installed ASAP7 platform under
     make gatesim       # gate-level scan flush and four-state reset check at both levels
     make model         # the replay protocol models (outside CI, about 2 minutes)
     make formal formal-fails   # formal proofs beside the bench (SymbiYosys), and their bad inputs
-    make hold-buffers  # hold buffers of both final databases by endpoint class
+    make hold-buffers  # hold buffers of both final databases by endpoint class (release 1.0's count)
+    make hold-cells    # every cell added for hold by class, and those no end needs at the margin M
+    make view-agreement        # engine port paths through the timing views against flat timing
+    make release-sdc-check     # delivered SDCs against the committed ones, port by port
     make release       # hand-off views of both levels into one folder with a checked manifest
     make clock-skew    # clock insertion and skew over both levels, flat, per corner
 
