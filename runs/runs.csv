@@ -39,3 +39,4 @@ top run 12 (on engine recovery),2026-12-25,tgen_top,signoff,0.0239,0,0.0098,0,0,
 engine run 8 (release 1.1),2026-12-26,tgen_engine,global_route,-0.0110,-0.293,0.0144,0,,4643.6,bf06547
 engine run 8 (release 1.1),2026-12-26,tgen_engine,final,0.0155,0,0.0077,0,0,4457.1,bf06547
 engine run 8 (release 1.1),2026-12-26,tgen_engine,signoff,0.0150,0,0.0077,0,0,4457.1,f1d7ca8
+top run 13 (release 1.1),2026-12-26,tgen_top,global_route,-0.1510,-4.095,0.0047,0,,5063.5,f1d7ca8
