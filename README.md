@@ -219,10 +219,14 @@ Closed in release 1.1 so far:
 
 Open in release 1.1:
 
-- The top is not yet rebuilt on run 8's engine. Its chains are now stitched
-  in the trees' order and its hold aim before routing is 16 ps in place of
-  22 (trial on release 1.0's placement at 22 ps: 4,902 hold cells at
-  global route against 7,414, setup -58.8 ps against -62.3). A recovery
+- The top is not yet rebuilt on run 8's engine. Top run 13
+  (`runs/top_route.rst`, section Run 13) took it to global route with
+  its chains stitched in the trees' order, delay cells for hold and a
+  hold aim of 16 ps in place of 22: 2,914 hold cells against 7,414 at
+  that stage, but setup at SS of -151.0 ps (release 1.0: -62.3 ps) on the
+  return feeds into engine 1, which the new views read as flat timing
+  does (75 to 87 ps of it) and run 13's placement makes 31 ps worse. It
+  was not routed; those feeds need a fix at their cause first. A recovery
   stage for the top's needless hold cells, judged flat on its port paths,
   is being written and has not run in the flow.
 - The engine's timing views now carry the top's on-chip variation in their
