@@ -447,21 +447,32 @@ parasitics. The stage changes no geometry.
 
 The recovery stage removes the hold cells that no path needs, as the
 engine's does. The hold cells are the ``holdN`` buffers and the lockup hold
-repair's ``scan_lockup_C_P_hold_R_S``; the lockup latches stay. One session
+repair's ``scan_lockup_C_P_hold_R_S``; the lockup latches stay, and so does
+a cell that drives a port, whose net carries the port's name. One session
 for each corner and sign-off mode writes every hold cell's delay and the
 worst hold slack through it (``top_hold_slack.tcl``), flat, on the ECO
-database's netlist and SPEF and the engine's hand-off netlist and SPEF. The
-port paths have to be read flat, since the engines' views read them
-differently, and the top's own paths read the same flat as on the top's
-constraints with the engines' views (on release 1.0's ECO database at FF in
-functional mode, the 6,478 cells off port paths agreed to 0.01 ps, while the
-979 on port paths differed by up to 10.7 ps). So one flat session a corner
-and mode does the work of two, in about three minutes and 2 GB. A cell goes, shortest delay first, while
-every path through it keeps 10 ps after the delays of the cells already
-removed on it. The joined nets are routed again as in the engine's stage,
-with the ECO stage's halo along the notch. The stage stops on any detailed
-route violation and on any other cell that moved or changed, and the swap
-stage reads the recovered database and its SPEF.
+database's netlist and SPEF and the engine's netlist and SPEF. The port
+paths have to be read flat, since the engines' views read them differently.
+The top's own paths read the same flat as on the top's constraints with the
+engines' views: on release 1.0's ECO database at FF in functional mode, the
+6,478 cells off port paths agreed to 0.01 ps, while 515 of the 979 on port
+paths differed by more, by up to 10.7 ps. So one flat session a corner and
+mode does the work of two, in about three minutes and 2 GB. A cell goes,
+shortest delay first, while every path through it keeps 10 ps after the
+delays of the cells already removed on it. The joined nets are routed again
+as in the engine's stage, with the ECO stage's halo along the notch. The
+stage stops on any detailed route violation and on any other cell that moved
+or changed (``make top-recover``).
+
+On release 1.0's ECO database the stage removed 5,034 of the 7,457 hold
+cells (367 um2), joined 4,810 nets and routed the block in 100 minutes on
+eight threads with no violation left. Hold then failed flat on three AXI
+inputs into their registers (``s_axi_wdata[21]``: -9.9 ps at SS, -13.0 ps
+at FF). The count leaves out what a removal takes from the cells that stay:
+on that path the kept ``hold15834`` and the ``AO21`` behind it came 33 ps
+faster at SS once the cells after them were gone, beyond the 140 ps of the
+removed cells. Until the count covers that, the swap stage reads the ECO
+database, and the recovery stage is not on the way to the final top.
 
 The views for the chip follow the engine's: the abstract keeps the pins and
 the M9 supply pins that the tool writes, and blocks M1 to M8 over the L

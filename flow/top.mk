@@ -11,7 +11,7 @@ TOP_ENGINE_GDS := $(ENGINE)/recover.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-swap top-final top-gds top-image top-views \
+.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-recover top-swap top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -47,6 +47,44 @@ TOP_HANDOFF_SCRIPTS := flow/common.tcl flow/top_settings.tcl flow/top_backend.tc
 $(TOP)/eco.spef: $(TOP)/eco.odb
 	@test -f $@
 
+# Hold-cell recovery on the ECO database (flow/top_recover.tcl). The delay of
+# every hold cell and the hold slack through it come from one flat session
+# for each corner and sign-off mode (flow/top_hold_slack.tcl), on the ECO
+# database's netlist and SPEF and the engine's hand-off netlist and SPEF;
+# the cells that no path needs are removed and their nets rerouted. The swap
+# stage still reads the ECO database: on release 1.0's ECO database the
+# recovered top missed hold by up to 14 ps, since the selection leaves out
+# how much faster the kept cells get when the cells after them go.
+TOP_SLACK_TABLES := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TOP)/slack/$(corner)_$(mode).tsv))
+
+$(TOP)/slack/tgen_top.inputs: flow/top_hold_slack.tcl $(TOP)/eco.odb $(TOP_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/slack/tgen_top.v: $(TOP)/slack/tgen_top.inputs
+	STEP=netlist INPUT=$(TOP)/eco.odb OUTPUT=$@ $(OPENROAD) flow/top_hold_slack.tcl > $(@:.v=.log) 2>&1
+
+$(TOP_SLACK_TABLES:.tsv=.inputs): %.inputs: flow/top_hold_slack.tcl flow/flat_reference.tcl $(TOP)/slack/tgen_top.v \
+  $(TOP)/eco.spef $(ENGINE)/recover.v $(ENGINE)/recover.spef $(foreach mode,func shift,constraints/tgen_top.$(mode).sdc) \
+  $(PLATFORM)/manifest.sha256 FORCE
+	$(stamp)
+
+$(TOP_SLACK_TABLES): %.tsv: %.inputs
+	STEP=slack CORNER=$(word 1,$(subst _, ,$(notdir $*))) MODE=$(word 2,$(subst _, ,$(notdir $*))) \
+	  TOP_NETLIST=$(TOP)/slack/tgen_top.v TOP_SPEF=$(TOP)/eco.spef ENGINE_NETLIST=$(ENGINE)/recover.v \
+	  ENGINE_SPEF=$(ENGINE)/recover.spef OUTPUT=$@ $(STA) flow/top_hold_slack.tcl > $*.log 2>&1
+
+$(TOP)/recover.inputs: flow/top_recover.tcl flow/top_extract.tcl $(TOP)/eco.odb $(TOP)/eco.spef $(TOP_SLACK_TABLES) \
+  $(TOP_HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/recover.odb: $(TOP)/recover.inputs
+	@echo "top: recover"
+	@SLACK_TABLES="$(TOP_SLACK_TABLES)" ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ \
+	  $(OPENROAD) flow/top_recover.tcl > $(TOP)/recover.log 2>&1 || { grep -v STA-1212 $(TOP)/recover.log | tail -20; exit 1; }
+
+$(TOP)/recover.spef $(TOP)/recover.v $(TOP)/recover.def: $(TOP)/recover.odb
+	@test -f $@
+
 $(TOP)/swap.inputs: flow/top_swap.tcl flow/eco_swap.tcl $(TOP)/eco.odb $(TOP)/eco.spef $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
@@ -73,6 +111,7 @@ top-cts: $(TOP)/cts.odb
 top-global_route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-recover: $(TOP)/recover.odb
 top-swap: $(TOP)/swap.odb
 top-final: $(TOP)/final.odb
 
