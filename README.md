@@ -227,8 +227,11 @@ Open in release 1.1:
   return feeds into engine 1, which the new views read as flat timing
   does (75 to 87 ps of it) and run 13's placement makes 31 ps worse. It
   was not routed; those feeds need a fix at their cause first. A recovery
-  stage for the top's needless hold cells, judged flat on its port paths,
-  is being written and has not run in the flow.
+  stage for the top's needless hold cells (`make top-recover`, judged
+  flat) removed 5,034 of release 1.0's 7,457 and routed clean, but flat
+  hold then missed by 13 ps at FF, since its selection leaves out how much
+  faster the kept cells get; the swap stage still reads the ECO database
+  (`runs/top_route.rst`, section Recovery stage trial).
 - The engine's timing views now carry the top's on-chip variation in their
   setup and hold arcs, but `make view-agreement` fails: on release 1.0's
   databases 66 setup paths per mode through the TX outputs of engines 1
