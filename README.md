@@ -202,7 +202,7 @@ cell added for hold by class and those that no end needs to keep M.
 | Engine power, workload run | 46.9 mW | 46.1 mW (-0.7) | engine run 8 sign-off |
 | Engine SLVT cells | 1,859 (5.9%) | 1,751 (6.2%) | engine run 8 sign-off |
 | Engine sign-off setup / hold | +8.5 / +3.8 ps | +15.0 / +7.7 ps | engine run 8 sign-off |
-| Engine sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (record run) | engine run 8, f1d7ca8 |
+| Engine sign-off | SIGNOFF PASS, 30 passed (record); 31 (`--release`) | SIGNOFF PASS, 30 passed (record); 31 (`--release`, own folder) | engine run 8, f1d7ca8 |
 | Top hold cells (hold-cell report) | 7,465, 545.4 um2 (4,106 needless at 10 ps) | top not yet rebuilt | |
 | Top cell area, power, margins | 5,264.9 um2, 228.1 mW, +23.9 / +9.8 ps, flat +6.4 / +1.1 ps | top not yet rebuilt | |
 
@@ -244,8 +244,9 @@ Open in release 1.1:
   reads the top in flat sessions, and flat timing of run 8's engine in
   release 1.0's top misses setup by 28.9 ps at `tx3_data[235]`, so the
   needless count at M waits for release 1.1's top.
-- `--release` sign-off runs, flat timing, the own checks, the views and
-  the release manifest of release 1.1 are not yet run.
+- The top's sign-off, flat timing, the own checks, the top's views and
+  the release manifest of release 1.1 are not yet run; the engine's
+  `--release` run passed (31 passed).
 - The platform's Liberty as the flow reads it still has the clock gates'
   GCLK condition, so the flow's own shift-mode timing leaves the gated
   engine flops out where it does not hold the gates' SE pins at 0; only
