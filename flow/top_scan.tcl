@@ -29,16 +29,17 @@ proc flops_behind {net} {
 }
 
 # Reset synchronizers: the first stage takes the reset port, the second the
-# first stage's output. Both stay plain flops, off the chains.
+# first stage's output, and on core_rst_n a copy of the second stage feeds the
+# AXI slave. All stay plain flops, off the chains.
 set synchronizers {}
-foreach port {core_rst_n axi_rst_n} {
+foreach {port stages} {core_rst_n 2 axi_rst_n 1} {
   set first [flops_behind [[$block findBTerm $port] getNet]]
   if {[llength $first] != 1} {
     error "scan: $port reaches [llength $first] flops, expected the first stage of its synchronizer"
   }
   set second [flops_behind [[[lindex $first 0] findITerm QN] getNet]]
-  if {[llength $second] != 1} {
-    error "scan: the first stage on $port feeds [llength $second] flops, expected the second stage"
+  if {[llength $second] != $stages} {
+    error "scan: the first stage on $port feeds [llength $second] flops, expected $stages"
   }
   foreach inst [concat $first $second] {
     dict set synchronizers [$inst getName] $port

@@ -57,6 +57,8 @@ module tgen_axi_slave (
 
   logic        wait_core_idle;
   logic        accepting;
+  logic        write_taken;
+  logic        read_taken;
   logic        write_unsent;
   logic        read_unsent;
   logic        channel_free;
@@ -66,6 +68,12 @@ module tgen_axi_slave (
   // Take nothing while the core is in reset, or after an AXI reset until the
   // core has finished the access it held.
   assign accepting = core_reset_n && !wait_core_idle;
+
+  // A ready raised on the AXI edge before the core enters reset is withdrawn
+  // by the core reset itself, which can fall on the core edge between two AXI
+  // edges, so no access is taken on an edge at which the core is in reset.
+  assign write_taken = write_ready && core_reset_n;
+  assign read_taken = read_ready && core_reset_n;
 
   assign write_unsent = write_pending && !(request_valid && request_write);
   assign read_unsent = read_pending && !(request_valid && !request_write);
@@ -82,7 +90,7 @@ module tgen_axi_slave (
       write_pending <= 1'b0;
     end else if (write_ready) begin
       write_ready <= 1'b0;
-      write_pending <= 1'b1;
+      write_pending <= write_taken;
     end else if (write_pending) begin
       if (!core_reset_n || (request_valid && request_write && response_valid)) begin
         write_pending <= 1'b0;
@@ -108,8 +116,8 @@ module tgen_axi_slave (
       read_first <= 1'b0;
     end else if (read_ready) begin
       read_ready <= 1'b0;
-      read_pending <= 1'b1;
-      read_first <= !(write_unsent || write_ready);
+      read_pending <= read_taken;
+      read_first <= !(write_unsent || write_taken);
     end else if (read_pending) begin
       if (!core_reset_n || (request_valid && !request_write && response_valid)) begin
         read_pending <= 1'b0;
@@ -144,9 +152,7 @@ module tgen_axi_slave (
   assign request_wdata = write_data;
   assign request_strobe = write_strobe;
 
-  // Accesses outstanding while the core is in reset end with SLVERR. That
-  // includes one taken on the edge at which the core reset is first seen,
-  // since its ready was raised before.
+  // Accesses outstanding while the core is in reset end with SLVERR.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s_axi_bvalid <= 1'b0;
@@ -198,8 +204,8 @@ module tgen_axi_slave (
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
+  assign s_axi_awready = write_taken;
+  assign s_axi_wready = write_taken;
+  assign s_axi_arready = read_taken;
 
 endmodule

@@ -39,14 +39,14 @@ module tgen_engine #(
   output logic         cfg_rvalid,
   output logic [31:0]  cfg_rdata,
 
-  // statistics pulses
+  // statistics pulses, and the protocol errors of each cycle as a count
   output logic         stat_new,
   output logic         stat_replayed,
   output logic         stat_ack,
   output logic         stat_nak,
   output logic         stat_credit_stall,
   output logic         stat_shaper_stall,
-  output logic         stat_proto_error,
+  output logic [1:0]   stat_proto_error,
 
   // events
   output logic         evt_valid,
@@ -308,8 +308,10 @@ module tgen_engine #(
   logic [2:0]   read_vc;
   logic [11:0]  read_sequence;
 
-  // A NAK of the next unassigned number ends a replay in progress
-  assign replay_stop = replay_cancel && replaying;
+  // A NAK of the number after the newest presented ends a replay in progress,
+  // and so does a SEQ write, which leaves no entry outstanding. A NAK taken
+  // with the write starts its replay and the write ends it in the same cycle.
+  assign replay_stop = (replay_cancel && replaying) || (sequence_write && (replaying || replay_start));
 
   tgen_engine_replay u_replay (
     .clk            (core_clk),

@@ -1,8 +1,9 @@
-// Engine event queue and protocol-error pulses. Up to three events a cycle (an ACK outside the
+// Engine event queue and protocol-error counts. Up to three events a cycle (an ACK outside the
 // window, a NAK outside the window or a replay start, and a credit overflow) are registered and
 // then appended in that order to a four-entry queue that sends one event a cycle to the top.
-// Events that find the queue full are counted in a saturating drop count. Protocol errors wait
-// in a saturating backlog, so that each one gets its own pulse.
+// Events that find the queue full are counted in a saturating drop count. The protocol errors of
+// a cycle leave as a count of zero to three, so the statistics see every one however long a
+// flood lasts.
 module tgen_engine_events (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +18,7 @@ module tgen_engine_events (
   input  logic [7:0]  credit_count,
 
   output logic [15:0] drops,
-  output logic        stat_proto_error,
+  output logic [1:0]  stat_proto_error,
   output logic        evt_valid,
   output logic [3:0]  evt_code,
   output logic [43:0] evt_data
@@ -108,18 +109,11 @@ module tgen_engine_events (
   end
 
   // Protocol errors: ACKs and NAKs outside the window, and credit overflows
-  logic [7:0] backlog;
-  logic [9:0] errors;
-
-  assign errors = {2'b0, backlog} + 10'(raised[0]) + 10'(raised[1] && raised_entry[1][18:16] == 3'd2) + 10'(raised[2]);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      backlog <= 8'd0;
-      stat_proto_error <= 1'b0;
+      stat_proto_error <= 2'd0;
     end else begin
-      backlog <= (errors > 10'd256) ? 8'hFF : 8'(errors - 10'(errors != 10'd0));
-      stat_proto_error <= errors != 10'd0;
+      stat_proto_error <= 2'(raised[0]) + 2'(raised[1] && raised_entry[1][18:16] == 3'd2) + 2'(raised[2]);
     end
   end
 

@@ -87,9 +87,11 @@ module tgen_engine_replay (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replaying <= 1'b0;
+    end else if (replay_stop) begin
+      replaying <= 1'b0;
     end else if (replay_start) begin
       replaying <= 1'b1;
-    end else if (replay_stop || (replay_take && last_word)) begin
+    end else if (replay_take && last_word) begin
       replaying <= 1'b0;
     end
   end

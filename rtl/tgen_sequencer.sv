@@ -2,9 +2,12 @@
 // The store is read once per cycle, granted round robin over the running
 // links that hold prefetch credit, and a register access takes the next
 // store cycle ahead of them. Each link reads ahead at sequential addresses,
-// and a jump, a stop, a double error or the end of the last pass flips the
-// link's epoch. Words still in flight from an old epoch are dropped at the
-// execute stage, which returns their credit.
+// and a start, an abort, a jump, a stop, a double error or the end of the
+// last pass moves the link to a new epoch. Words still in flight from an old
+// epoch are dropped at the execute stage, which returns their credit. The
+// epoch is a 3-bit count because a word spends five cycles in the read
+// pipeline and the epoch can move on each of them, so no word in flight may
+// see its own count come round again.
 module tgen_sequencer (
   input  logic              clk,
   input  logic              reset_n,
@@ -47,7 +50,7 @@ module tgen_sequencer (
     logic        host;
     logic        write;
     logic [1:0]  link;
-    logic        epoch;
+    logic [2:0]  epoch;
     logic        at_end;
     logic [10:0] address;
   } tag_t;
@@ -66,7 +69,7 @@ module tgen_sequencer (
 
   // link state
   logic [3:0]       running;
-  logic [3:0]       epoch;
+  logic [3:0][2:0]  epoch;
   logic [3:0][10:0] fetch_address;
   logic [3:0]       endless;
   logic [3:0]       last_pass;
@@ -116,7 +119,7 @@ module tgen_sequencer (
   logic [3:0][10:0] next_address;
   logic [1:0]       grant_link;
   logic [10:0]      issue_address;
-  logic             issue_epoch;
+  logic [2:0]       issue_epoch;
   logic             issue_at_end;
 
   // read pipeline
@@ -350,7 +353,7 @@ module tgen_sequencer (
   always_comb begin
     grant_link = '0;
     issue_address = host_address;
-    issue_epoch = 1'b0;
+    issue_epoch = '0;
     issue_at_end = 1'b0;
     for (int index = 0; index < 4; index++) begin
       if (grant[index]) begin
@@ -508,7 +511,7 @@ module tgen_sequencer (
         end
 
         if (start_command[index] || abort_command[index] || ((jump || halt) && at_link[index])) begin
-          epoch[index] <= !epoch[index];
+          epoch[index] <= epoch[index] + 3'd1;
         end
 
         if (start_command[index]) begin

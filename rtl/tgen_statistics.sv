@@ -1,14 +1,16 @@
 // Link statistics counters and the timestamp.
-// Each engine's stat pulses are registered at the top and counted into 64-bit
-// counters, seven per link. A read of a low word also keeps the high word of
+// Each engine's stat pulses, and its count of protocol errors in the cycle,
+// are registered at the top and counted into 64-bit counters, seven per link. A read of a low word also keeps the high word of
 // the same counter for the next read of that high word, so a low-then-high
 // pair is never torn, and the timestamp follows the same rule.
 module tgen_statistics (
   input  logic              clk,
   input  logic              reset_n,
 
-  // statistics pulses, bit c of link L counts into counter 7L + c
-  input  logic [3:0][6:0]   stat_pulse,
+  // statistics pulses, bit c of link L counts into counter 7L + c, and the
+  // protocol errors of link L, zero to three a cycle, into counter 7L + 6
+  input  logic [3:0][5:0]   stat_pulse,
+  input  logic [3:0][1:0]   stat_errors,
 
   // access bus
   input  logic              access_start,
@@ -24,7 +26,8 @@ module tgen_statistics (
 
   localparam int COUNTERS = 28;
 
-  logic [COUNTERS-1:0]      pulse;
+  logic [3:0][5:0]          pulse;
+  logic [3:0][1:0]          errors;
   logic [COUNTERS-1:0][63:0] counter;
 
   // read request decode
@@ -67,19 +70,33 @@ module tgen_statistics (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pulse <= '0;
+      errors <= '0;
     end else begin
       pulse <= stat_pulse;
+      errors <= stat_errors;
     end
   end
 
-  for (genvar position = 0; position < COUNTERS; position++) begin : gen_counter
+  for (genvar link = 0; link < 4; link++) begin : gen_link
+    for (genvar kind = 0; kind < 6; kind++) begin : gen_counter
+      tgen_counter #(
+        .WIDTH (64)
+      ) u_counter (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .increment (pulse[link][kind]),
+        .value     (counter[7 * link + kind])
+      );
+    end
+
     tgen_counter #(
-      .WIDTH (64)
-    ) u_counter (
+      .WIDTH      (64),
+      .STEP_WIDTH (2)
+    ) u_error_counter (
       .clk       (clk),
       .reset_n   (reset_n),
-      .increment (pulse[position]),
-      .value     (counter[position])
+      .increment (errors[link]),
+      .value     (counter[7 * link + 6])
     );
   end
 

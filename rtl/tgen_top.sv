@@ -90,6 +90,8 @@ module tgen_top (
   logic              core_reset_sync;
   logic              axi_reset_sync;
   logic              core_reset_n;
+  logic              core_reset_copy;
+  logic              core_reset_slave_n;
   logic              axi_reset_n;
 
   // register port crossing
@@ -144,7 +146,8 @@ module tgen_top (
   logic [3:0][31:0]  cfg_wdata;
   logic [3:0]        cfg_rvalid;
   logic [3:0][31:0]  cfg_rdata;
-  logic [3:0][6:0]   stat_pulse;
+  logic [3:0][5:0]   stat_pulse;
+  logic [3:0][1:0]   stat_errors;
   logic [3:0]        evt_valid;
   // Engine events use codes 1 to 4 and 16 data bits; the rest of the port is reserved
   logic [3:0][3:0]   evt_code;
@@ -159,19 +162,25 @@ module tgen_top (
   // Both edges of each reset are taken on its own clock. Test mode holds
   // both released, since the synchronizers are not on a scan chain.
   tgen_sync u_core_reset_sync (
-    .clk      (core_clk),
-    .data_in  (core_rst_n),
-    .data_out (core_reset_sync)
+    .clk       (core_clk),
+    .data_in   (core_rst_n),
+    .data_out  (core_reset_sync),
+    .data_copy (core_reset_copy)
   );
 
   tgen_sync u_axi_reset_sync (
-    .clk      (axi_clk),
-    .data_in  (axi_rst_n),
-    .data_out (axi_reset_sync)
+    .clk       (axi_clk),
+    .data_in   (axi_rst_n),
+    .data_out  (axi_reset_sync),
+    .data_copy ()
   );
 
   assign core_reset_n = core_reset_sync || test_mode;
   assign axi_reset_n = axi_reset_sync || test_mode;
+
+  // The AXI slave takes the core reset from the synchronizer's copy stage
+  // alone, so the path from it to the readies stays short.
+  assign core_reset_slave_n = core_reset_copy || test_mode;
 
   // ------------------------------------------------------------------
   // Register port
@@ -179,7 +188,7 @@ module tgen_top (
   tgen_axi_slave u_axi_slave (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
-    .core_reset_n    (core_reset_n),
+    .core_reset_n    (core_reset_slave_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -295,6 +304,7 @@ module tgen_top (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
     .stat_pulse      (stat_pulse),
+    .stat_errors     (stat_errors),
     .access_start    (statistics_start),
     .access_write    (access_write),
     .access_counters (access_address[9]),
@@ -361,7 +371,7 @@ module tgen_top (
     .stat_nak          (stat_pulse[0][3]),
     .stat_credit_stall (stat_pulse[0][4]),
     .stat_shaper_stall (stat_pulse[0][5]),
-    .stat_proto_error  (stat_pulse[0][6]),
+    .stat_proto_error  (stat_errors[0]),
     .evt_valid         (evt_valid[0]),
     .evt_code          (evt_code[0]),
     .evt_data          (evt_data[0])
@@ -400,7 +410,7 @@ module tgen_top (
     .stat_nak          (stat_pulse[1][3]),
     .stat_credit_stall (stat_pulse[1][4]),
     .stat_shaper_stall (stat_pulse[1][5]),
-    .stat_proto_error  (stat_pulse[1][6]),
+    .stat_proto_error  (stat_errors[1]),
     .evt_valid         (evt_valid[1]),
     .evt_code          (evt_code[1]),
     .evt_data          (evt_data[1])
@@ -439,7 +449,7 @@ module tgen_top (
     .stat_nak          (stat_pulse[2][3]),
     .stat_credit_stall (stat_pulse[2][4]),
     .stat_shaper_stall (stat_pulse[2][5]),
-    .stat_proto_error  (stat_pulse[2][6]),
+    .stat_proto_error  (stat_errors[2]),
     .evt_valid         (evt_valid[2]),
     .evt_code          (evt_code[2]),
     .evt_data          (evt_data[2])
@@ -478,7 +488,7 @@ module tgen_top (
     .stat_nak          (stat_pulse[3][3]),
     .stat_credit_stall (stat_pulse[3][4]),
     .stat_shaper_stall (stat_pulse[3][5]),
-    .stat_proto_error  (stat_pulse[3][6]),
+    .stat_proto_error  (stat_errors[3]),
     .evt_valid         (evt_valid[3]),
     .evt_code          (evt_code[3]),
     .evt_data          (evt_data[3])
