@@ -181,8 +181,10 @@ Resets
 enters a two-flop synchronizer on its own clock (``u_core_reset_sync``,
 ``u_axi_reset_sync``), which asserts and releases on that clock, so the logic
 enters and leaves reset on the third edge of its clock after the pin
-changes, and the engines one core edge later. The synchronizer flops are not
-on the scan chains.
+changes, and the engines one core edge later. ``u_core_reset_sync`` also
+has a copy of its second stage that feeds the AXI slave alone, so the
+slave's readies fall on the core edge at which the core domain enters reset.
+The synchronizer flops, the copy included, are not on the scan chains.
 
 The chip must:
 
@@ -575,10 +577,10 @@ Known limitations
 
 Function:
 
-- A single running link with one-flit bursts reached 186.98 Gb/s in the
-  bench, not 256 Gb/s. Line rate is specified for bursts of four flits or
-  more across links, since the script store serves one word a cycle to all
-  four links.
+- A single running link with one-flit bursts sustains 8 flits in 11 cycles
+  (186.2 Gb/s), not 256 Gb/s. Line rate is specified for bursts of four
+  flits or more across links, since the script store serves one word a cycle
+  to all four links.
 - A configuration access has no time-out. The top waits for the engine's
   ``cfg_rvalid``, and the AXI access stays outstanding until it comes. Every
   engine register answers by design, and only a core reset ends an access

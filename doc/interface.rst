@@ -29,7 +29,8 @@ Core reset alone
   registers of the core domain return to their reset values. ``tx{L}_valid``
   is low from the fourth core edge after ``core_rst_n`` falls until software
   enables the engine again. Returns that arrive while the core domain is in
-  reset are discarded. The AXI slave stays up. It holds ``s_axi_awready``,
+  reset are discarded. The template store and the script store keep their
+  contents. The AXI slave stays up. It holds ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low while the core domain is in
   reset, and every access that is outstanding when the slave sees the core
   reset completes with SLVERR (read data 0). An access presented during the
@@ -188,14 +189,17 @@ written, in order, one per cycle while the port refuses none, with
 flit is sent until the last replayed flit has been taken. Replayed flits
 take no credit and no token. A flit that was presented before the NAK and
 not yet taken stays on the port until it is taken. It is then followed by
-the replay, even if it lies inside the replayed range.
+the replay, even if it lies inside the replayed range. A replay can include
+up to two numbers that were assigned but not yet presented. They are
+presented first as replays, with ``tx{L}_replay`` set, and count as replayed
+flits (counter 1, not counter 0).
 
-A NAK during a replay is checked against the current range and, if it is
-inside it, restarts the replay from its own number. A NAK of the number
-after the newest sent during a replay acknowledges everything and ends the
+During a replay the window runs to the newest entry written. A NAK inside it
+restarts the replay from its own number, whether or not that number has been
+presented, and a NAK of the number after the newest entry written ends the
 replay. An ACK during a replay frees entries but does not shorten the
 replay, so the partner receives the freed entries again and must drop them
-as duplicates.
+as duplicates. A ``SEQ`` write ends a replay in progress.
 
 The link partner must keep to two rules that no window check can enforce.
 Every flit that leaves the TX port reaches the partner, possibly corrupted,
@@ -217,7 +221,9 @@ Issue and line rate
 While enabled, an engine issues at most one new flit per cycle. In each cycle
 it picks a VC among those whose slot holds a burst and whose credit counter
 is at least 1, round robin: the first such VC at or after one above the VC
-picked last, counting modulo 8. Nothing is issued in a cycle in which the
+picked last, counting modulo 8. After a core reset the first pick is the
+lowest VC that qualifies, as if VC 7 had been picked last. An abort leaves
+the pointer as it is. Nothing is issued in a cycle in which the
 token bucket holds less than one token, 256 flits are outstanding, a replay
 is in progress, the port refused a flit in the cycle before, or the template
 store serves a register access. With enough credit,
@@ -230,23 +236,24 @@ The sequencer of each link reads script words from the script store and
 passes burst and wait words to the engine's eight-word prefetch FIFO. Every
 word is 32 bits.
 
-===========  =========  ==========================================================
-Kind         Bits 31:30 Fields
-===========  =========  ==========================================================
-burst        00         29:27 VC, 26:21 template, 20:15 editor enables (bit ``15+e``
-                        enables editor ``e``), 14:13 byte mask, 11:0 length - 1
-wait         01         15:0 cycles
-jump         10         10:0 target address
-stop         11         none
-===========  =========  ==========================================================
+===========  ==========  ==========================================================
+Kind         Bits 31:30  Fields
+===========  ==========  ==========================================================
+burst        00          29:27 VC, 26:21 template, 20:15 editor enables (bit ``15+e``
+                         enables editor ``e``), 14:13 byte mask, 11:0 length - 1
+wait         01          15:0 cycles (0 acts as 1)
+jump         10          10:0 target address
+stop         11          none
+===========  ==========  ==========================================================
 
-A burst sends ``length`` flits (1 to 4096) of one template on one VC. Each
-VC has a slot that holds the burst in progress and the next burst for that
-VC, so bursts on one VC follow each other with no idle cycle. The word at the
-head of the FIFO moves to its VC's slot when that slot has room, and waits at
-the head otherwise, holding back the words behind it. A wait word at the head
-holds back the words behind it for its number of cycles, while the bursts
-already in slots go on. Jump and stop words never reach the engine.
+Bits not listed are ignored. A burst sends ``length`` flits (1 to 4096) of one
+template on one VC. Each VC has a slot that holds the burst in progress and
+the next burst for that VC, so bursts on one VC follow each other with no idle
+cycle. The word at the head of the FIFO moves to its VC's slot when that slot
+has room, and waits at the head otherwise, holding back the words behind it. A
+wait word at the head holds back the words behind it for its number of cycles,
+while the bursts already in slots go on. Jump and stop words never reach the
+engine.
 
 Bits of the editor enable field above ``FIELD_EDITORS - 1`` are ignored.
 
@@ -254,8 +261,8 @@ Sequencer
 ~~~~~~~~~
 
 For each link the sequencer has a start address, an end address and a loop
-count. Starting a link sets its fetch address to the start address. Each word
-read is executed as follows.
+count. Starting a link sets its fetch address to the start address. The fetch
+address counts modulo 2048. Each word read is executed as follows.
 
 - burst or wait: passed to the engine.
 - jump: the fetch address becomes the target.
@@ -282,11 +289,14 @@ AXI4-Lite register port
 
 The slave has a 16-bit byte address and 32-bit data and holds one read and
 one write outstanding. It raises ``s_axi_awready`` and ``s_axi_wready``
-together in one cycle, when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
-high and no write is outstanding, and ``s_axi_arready`` when
-``s_axi_arvalid`` is high and no read is outstanding. The response latency
-varies with the register. A read and a write that are taken in the same
-cycle are served write first, so the read returns the value after the write.
+together for one cycle, in the ``axi_clk`` cycle after the one in which the
+valids are first high (both ``s_axi_awvalid`` and ``s_axi_wvalid``) with no
+write outstanding. It raises ``s_axi_arready`` for one cycle in the
+``axi_clk`` cycle after the one in which ``s_axi_arvalid`` is first high
+with no read outstanding. No ready is high while the core domain is in
+reset (see Core reset alone). The response latency varies with the register.
+A read and a write that are taken in the same cycle are served write first,
+so the read returns the value after the write.
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2). From an AXI
 reset until the first read response after it, ``s_axi_rdata`` and
 ``s_axi_rresp`` are 0, and until the first write response after it,
@@ -297,7 +307,7 @@ use ``s_axi_wstrb`` only in the script store (all four bits must be set).
 Everywhere else a write with any strobe bit set writes the whole word, and a
 write with no strobe bit set does nothing and returns OKAY. A write to a
 read-only register is ignored and returns OKAY. An access to an address not
-listed here returns SLVERR and reads as 0.
+listed here returns SLVERR and reads as 0, whatever its strobes.
 
 Address map
 ~~~~~~~~~~~
@@ -313,25 +323,28 @@ Address              Contents
 0x8000 to 0x8FFF     event log, entry ``e`` at ``0x8000 + 16e``
 ===================  =====================================================
 
+Register bits not listed read as 0 and ignore writes. Registers reset to 0
+unless a reset value is given.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
-======  ====================  ====  =======================================================
-Offset  Name                  Type  Fields
-======  ====================  ====  =======================================================
-0x00    ``ID``                RO    0x5447_4E31
-0x04    ``STATUS``            RW    3:0 link fetching, 11:8 link stopped by a double error
-                                    (write 1 to clear)
-0x08    ``ECC_INJECT``        RW    6:0 check bits to flip on the next script-store write,
-                                    cleared by that write
-0x0C    ``ECC_ADDRESS``       RO    10:0 address of the last double error
-0x10    ``ECC_CORRECTED``     RO    corrected single errors, saturating at 0xFFFF_FFFF
-0x14    ``TIMESTAMP_LO``      RO    timestamp bits 31:0, and a snapshot of bits 63:32
-0x18    ``TIMESTAMP_HI``      RO    the snapshot of bits 63:32
-0x1C    ``EVENT_COUNT``       RO    entries written to the log since reset, modulo 2^32
-0x20    ``EVENT_DROPS[s]``    RO    events dropped at the top's queue of source ``s``
-        (0x20 + 4s, s = 0..4)       (0 to 3 engines, 4 sequencer), saturating
-======  ====================  ====  =======================================================
+======  ======================  ====  =======================================================
+Offset  Name                    Type  Fields
+======  ======================  ====  =======================================================
+0x00    ``ID``                  RO    0x5447_4E31
+0x04    ``STATUS``              RW    3:0 link fetching, 11:8 link stopped by a double error
+                                      (write 1 to clear)
+0x08    ``ECC_INJECT``          RW    6:0 check bits to flip on the next script-store write,
+                                      cleared by that write
+0x0C    ``ECC_ADDRESS``         RO    10:0 address of the last double error
+0x10    ``ECC_CORRECTED``       RO    corrected single errors, saturating at 0xFFFF_FFFF
+0x14    ``TIMESTAMP_LO``        RO    timestamp bits 31:0, and a snapshot of bits 63:32
+0x18    ``TIMESTAMP_HI``        RO    the snapshot of bits 63:32
+0x1C    ``EVENT_COUNT``         RO    entries written to the log since reset, modulo 2^32
+0x20    ``EVENT_DROPS[s]``      RO    events dropped at the top's queue of source ``s``
+        (0x20 + 4s, s = 0..4)         (0 to 3 engines, 4 sequencer), saturating
+======  ======================  ====  =======================================================
 
 The timestamp counts core cycles since the core reset ended.
 
@@ -350,17 +363,18 @@ Offset  Name             Type  Fields
                                read: bit 0 fetching, 26:16 fetch address
 ======  ===============  ====  =====================================================
 
-Start begins a fetch from ``SEQ_START`` (and restarts a running link),
-stop ends it, and abort stops it and clears the link. When several bits are
-written together, abort wins over stop and stop over start. ``SEQ_LOOPS`` is
-read when the link starts, and ``SEQ_START`` and ``SEQ_END`` are read as the
-fetch reaches them. The sequencer reads the store ahead of execution, so a
-stop can still deliver up to five words whose reads were already issued.
-Words read ahead of a jump, a stop, a double error or the last pass are
-discarded. Abort clears the engine's VC slots and prefetch FIFO and the
-sequencer's state for that link (the ``STATUS`` double-error bit stays until
-it is cleared). Flits already issued are still sent. The write response of an
-abort comes after all of that is done.
+Start begins a fetch from ``SEQ_START``, and restarts a running link. Words
+already passed to the engine are sent first; words read ahead of the start are
+discarded. Stop ends a fetch, and abort stops it and clears the link. When
+several bits are written together, abort wins over stop and stop over start.
+``SEQ_LOOPS`` is read when the link starts, and ``SEQ_START`` and ``SEQ_END``
+are read as the fetch reaches them. The sequencer reads the store ahead of
+execution, so a stop can still deliver up to five words whose reads were
+already issued. Words read ahead of a jump, a stop, a double error or the last
+pass are discarded. Abort clears the engine's VC slots and prefetch FIFO and
+the sequencer's state for that link (the ``STATUS`` double-error bit stays
+until it is cleared). Flits already issued are still sent. The write response
+of an abort comes after all of that is done.
 
 Statistics
 ~~~~~~~~~~
@@ -387,7 +401,8 @@ c    Counts
      has a credit
 5    shaper-stall cycles: some VC with a burst has a credit, and the token
      bucket holds less than one token
-6    protocol errors: ACKs and NAKs outside the window, and credit overflows
+6    protocol errors: ACKs and NAKs outside the window, and credit overflows,
+     every one counted, up to three a cycle
 ===  ==========================================================================
 
 Stall cycles are counted only while the engine is enabled and is not
@@ -447,8 +462,9 @@ Source  Code    Event                                   Data
 ======  ======  ======================================  ====================
 
 An engine can raise several events in one cycle. They enter a four-entry
-queue inside the engine, which passes one per cycle to the top. An event that
-finds that queue full is dropped and counted in the engine's
+queue inside the engine, which passes one per cycle to the top. An event
+that finds the engine's queue full is kept if the queue passes one on in the
+same cycle, and is otherwise dropped and counted in the engine's
 ``EVENT_DROPS``.
 
 Engine registers
@@ -461,43 +477,50 @@ and returns OKAY. Writes to read-only engine registers return OKAY, reads of
 ``TPL_CMD`` return 0, and byte offset 0xFFC, which the top uses for its own
 abort, returns SLVERR.
 
-==========================  ==========  ====  ==================================================
-Offset                      Name        Type  Fields
-==========================  ==========  ====  ==================================================
-0x000                       CTRL        RW    0 enable
-0x004                       ENG_STATUS  RO    8:0 flits outstanding or in the pipeline,
-                                              16 replaying, 24 idle (no burst, empty FIFO,
-                                              empty pipeline and output)
-0x008                       SEQ         RW D  write: 11:0 next sequence number, and
-                                              ``LAST_ACK`` = that number - 1 (no entry
-                                              outstanding). read: 11:0 next sequence
-                                              number, 27:16 ``LAST_ACK``
-0x00C                       RATE        RW    16:0 tokens added per cycle in units of
-                                              1/65536; 0x10000 or more never blocks.
-                                              Reset 0x10000
-0x010                       DEPTH       RW    7:0 bucket depth in tokens (0 acts as 1).
-                                              Reset 8
-0x014                       EVENT_DROPS RO    15:0 events dropped in the engine, saturating
-0x018                       PRBS_SEED   RW D  30:0 seed (0 acts as 0x7FFF_FFFF).
-                                              Reset 0x7FFF_FFFF
-0x020 + 4v (v = 0..7)       CREDIT[v]   RW D  7:0 credit counter of VC ``v``
-0x040 + 4m (m = 0..3)       BYTE_MASK   RW D  27:0 byte mask ``m``
-0x080 + 16e                 COUNT[e]    RW D  counter of editor ``e`` (read: current value)
-0x084 + 16e                 STRIDE[e]   RW D  stride of editor ``e``
-0x088 + 16e                 MASK[e]     RW D  mask of editor ``e``
-0x08C + 16e                 POSITION[e] RW D  2:0 word position of editor ``e``
-0x100 + 4i (i = 0..7)       TPL_DATA[i] RW    staging word ``i`` for a template write
-0x120                       TPL_CMD     WO    5:0 template index. Bit 31 = 1 commits the
-                                              staging words to that template, 0 reads the
-                                              template into ``TPL_READ``
-0x140 + 4i (i = 0..7)       TPL_READ[i] RO    word ``i`` of the last template read
-==========================  ==========  ====  ==================================================
+==========================  ===========  ====  ==================================================
+Offset                      Name         Type  Fields
+==========================  ===========  ====  ==================================================
+0x000                       CTRL         RW    0 enable
+0x004                       ENG_STATUS   RO    8:0 flits outstanding or in the pipeline,
+                                               16 replaying, 24 idle (no burst, empty FIFO,
+                                               empty pipeline and output)
+0x008                       SEQ          RW D  write: 11:0 next sequence number, and
+                                               ``LAST_ACK`` = that number - 1 (no entry
+                                               outstanding). read: 11:0 next sequence
+                                               number, 27:16 ``LAST_ACK``.
+                                               Reset: next number 0, ``LAST_ACK``
+                                               0xFFF
+0x00C                       RATE         RW    16:0 tokens added per cycle in units of
+                                               1/65536; 0x10000 or more never blocks.
+                                               Reset 0x10000
+0x010                       DEPTH        RW    7:0 bucket depth in tokens (0 acts as 1).
+                                               Reset 8
+0x014                       EVENT_DROPS  RO    15:0 events dropped in the engine, saturating
+0x018                       PRBS_SEED    RW D  30:0 seed (0 acts as 0x7FFF_FFFF).
+                                               Reset 0x7FFF_FFFF
+0x020 + 4v (v = 0..7)       CREDIT[v]    RW D  7:0 credit counter of VC ``v``
+0x040 + 4m (m = 0..3)       BYTE_MASK    RW D  27:0 byte mask ``m``
+0x080 + 16e                 COUNT[e]     RW D  counter of editor ``e`` (read: current value)
+0x084 + 16e                 STRIDE[e]    RW D  stride of editor ``e``
+0x088 + 16e                 MASK[e]      RW D  mask of editor ``e``
+0x08C + 16e                 POSITION[e]  RW D  2:0 word position of editor ``e``
+0x100 + 4i (i = 0..7)       TPL_DATA[i]  RW    staging word ``i`` for a template write
+0x120                       TPL_CMD      WO    5:0 template index. Bit 31 = 1 commits the
+                                               staging words to that template, 0 reads the
+                                               template into ``TPL_READ``
+0x140 + 4i (i = 0..7)       TPL_READ[i]  RO    word ``i`` of the last template read
+==========================  ===========  ====  ==================================================
 
 Editors ``e`` from ``FIELD_EDITORS`` to 7 read as 0 and ignore writes. The
-token bucket holds at most ``DEPTH`` tokens and starts full when the engine
-is enabled. Each cycle it adds ``RATE``, and a new flit costs one token, and
-the sum of both is capped at ``DEPTH``. Setting ``RATE`` takes effect at
-once.
+delivered block has ``FIELD_EDITORS`` = 2.
+
+Clearing ``CTRL.enable`` stops issue; flits already issued are still sent,
+and a replay runs whatever the enable.
+
+The token bucket holds at most ``DEPTH`` tokens and starts full when
+``CTRL.enable`` goes from 0 to 1. Each cycle it adds ``RATE``, and a new flit
+costs one token, and the sum of both is capped at ``DEPTH``. Setting ``RATE``
+takes effect at once.
 
 Template writes and reads can be made at any time, also while the PHY stalls
 the port or a replay runs. Each takes the template store for one cycle, in
@@ -510,21 +533,24 @@ store access, so a read of ``TPL_READ`` after it returns the new data.
 Where requests meet
 -------------------
 
-=============================================  ======================================================
-Requests                                       Outcome
-=============================================  ======================================================
-ACK and NAK in one cycle                       ACK first, NAK checked against the new range
-credit return and issue on one VC              summed, then saturated at 255
-AXI read and write taken in one cycle          write first
-template commit or read against issue          the access takes the store, issue idles one cycle
-log read against the event drain               the read takes the next log cycle, the drain pauses
-AXI access against the sequencers at the       AXI takes the next store cycle, the sequencers wait
-script store
-two editors on one word                        the higher-numbered editor last
-editors against the PRBS merge                 PRBS bytes last
-two links' events in one cycle                 each has its own queue, drained round robin
-return during a core reset                     discarded
-=============================================  ======================================================
+===========================================================  =======================================================
+Requests                                                     Outcome
+===========================================================  =======================================================
+ACK and NAK in one cycle                                     ACK first, NAK checked against the new range
+NAK and ``SEQ`` write in one cycle                           the NAK starts its replay (logged, code 4) and the
+                                                             write ends it in the same cycle, so nothing is replayed
+credit return and issue on one VC                            summed, then saturated at 255
+``CREDIT`` write and a credit return on one VC in one cycle  the write wins, as if the return came first
+AXI read and write taken in one cycle                        write first
+AXI read and write of one address taken in different cycles  served in the order taken
+template commit or read against issue                        the access takes the store, issue idles one cycle
+log read against the event drain                             the read takes the next log cycle, the drain pauses
+AXI access against the sequencers at the script store        AXI takes the next store cycle, the sequencers wait
+two editors on one word                                      the higher-numbered editor last
+editors against the PRBS merge                               PRBS bytes last
+two links' events in one cycle                               each has its own queue, drained round robin
+return during a core reset                                   discarded
+===========================================================  =======================================================
 
 Scan
 ----

@@ -28,8 +28,9 @@ tgen_top      top level                                 AXI4-Lite slave, registe
 ============  ========================================  =====================================================
 
 Engine ``L`` serves link ``L``. The number of field editors is the engine
-parameter ``FIELD_EDITORS``, 4 as planned. The Brunig-TGEN statement of work,
-section Function, accepts 2 to 6, and line rate does not depend on it.
+parameter ``FIELD_EDITORS``, 2 in the delivered block. The Brunig-TGEN
+statement of work, section Function, accepts 2 to 6, and line rate does not
+depend on it.
 
 Clocks and modes
 ----------------
@@ -79,7 +80,11 @@ Each reset can be applied alone:
   return that arrives meanwhile. The AXI slave stays up. It holds
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the
   core domain is out of reset, and every access outstanding when it sees
-  the core reset completes with SLVERR. Afterwards each engine stays idle
+  the core reset completes with SLVERR. The slave takes the core reset from
+  a copy of the core synchronizer's second stage, which samples the same
+  first stage, so its readies are withdrawn on the core edge at which the
+  core domain enters reset, and no access is taken on an AXI edge at which
+  the core domain is in reset. Afterwards each engine stays idle
   until software has loaded its credits and its starting sequence number and
   enabled it. The link partner, which the system re-initializes, then
   starts in step with it.
@@ -237,17 +242,22 @@ the output register, so a rewind stays possible until then. The gates reopen
 in the next cycle, and with ``tx_ready`` high the first held flit reaches O
 one cycle after the last replayed flit.
 
-A NAK inside the window during a replay restarts it from its own number and
-discards the reads in flight. A NAK of the number after the newest presented
-acknowledges everything, replays nothing, and ends a replay in progress. An
-ACK during a replay frees entries but does not shorten it. An ACK equal to
-the last acknowledged number is a duplicate, counted but not logged. Any
-other ACK or NAK outside the window is dropped, counted as a protocol error
-and logged. When an ACK and a NAK arrive in one cycle, the ACK is applied
-first and the NAK is checked against the window it leaves. Replayed flits
-take no credit and no token. The engine has no replay timer, and it relies on
-the two rules for the link partner given in the Brunig-TGEN interface,
-section Replay.
+A NAK of the number after the newest presented acknowledges everything and
+replays nothing. During a replay the window runs to the newest entry written,
+which takes in the up to two flits that were numbered at O but dropped there
+when the replay started. A NAK inside that window restarts the replay from its
+own number, whether or not that number has been presented, and discards the
+reads in flight. A NAK of the number after the newest entry written ends the
+replay, and so does a ``SEQ`` write, which leaves no entry outstanding. A NAK
+taken in the cycle of a ``SEQ`` write starts its replay, with its event, and
+the write ends it on the same edge, so nothing is replayed. An ACK during a
+replay frees entries but does not shorten it. An ACK equal to the last
+acknowledged number is a duplicate, counted but not logged. Any other ACK or
+NAK outside the window is dropped, counted as a protocol error and logged.
+When an ACK and a NAK arrive in one cycle, the ACK is applied first and the
+NAK is checked against the window it leaves. Replayed flits take no credit and
+no token. The engine has no replay timer, and it relies on the two rules for
+the link partner given in the Brunig-TGEN interface, section Replay.
 
 Credits, token bucket and VC slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,9 +287,12 @@ An engine can raise up to three events in one cycle (an ACK outside the
 window, a NAK outside the window or a replay start, and a credit overflow).
 They are registered and appended in that order to a four-entry event queue,
 which passes one event per cycle to the top. An event that finds the queue
-full is counted in the engine's own saturating drop count. Each statistic has
-its own pulse, and protocol errors wait in a saturating backlog so that each
-one gets a pulse of its own.
+full is kept if the queue passes one on in the same cycle, and is otherwise
+counted in the engine's own saturating drop count. Each statistic has its own
+pulse, except the protocol errors, which leave the engine as a count of 0 to
+3 a cycle (ACK outside the window, NAK outside the window, credit overflow).
+The top adds that count into counter 6 of the link, so every error is
+counted however long a flood lasts.
 
 Engine ports
 ------------
@@ -314,7 +327,7 @@ Port                   Dir  Width  Meaning
 ``stat_nak``           out  1      a NAK word arrived
 ``stat_credit_stall``  out  1      a credit-stall cycle
 ``stat_shaper_stall``  out  1      a shaper-stall cycle
-``stat_proto_error``   out  1      a protocol error
+``stat_proto_error``   out  2      protocol errors in the cycle, 0 to 3
 ``evt_valid``          out  1      an event, one cycle
 ``evt_code``           out  4      event code
 ``evt_data``           out  44     event data
@@ -336,8 +349,9 @@ sends: a write there clears the VC slots and the prefetch FIFO, and its
 before the abort, so the sequencer can reset its count to 8 when it sees the
 response.
 
-Statistics. Each ``stat_*`` output is high for one cycle for each occurrence,
-and several can be high in one cycle.
+Statistics. Each one-bit ``stat_*`` output is high for one cycle for each
+occurrence, and several can be high in one cycle. ``stat_proto_error`` gives
+the number of protocol errors raised in the cycle.
 
 Events. ``evt_valid`` is high for one cycle per event, with its code and
 data. The top takes every event, and drops it in its own queue if that is
@@ -365,9 +379,10 @@ Statistics             ``u_statistics``             core_clk   seven 64-bit coun
                        (``tgen_statistics``)                   with a snapshot of the high word on a low-word read
 Event log              ``u_event_log``              core_clk   256 entries of 128 bits, a four-entry queue for
                        (``tgen_event_log``)                    each of the five sources
-Reset synchronizers    ``u_core_reset_sync``,       own clock  two flops each
-                       ``u_axi_reset_sync``
-                       (``tgen_sync``)
+Reset synchronizers    ``u_core_reset_sync``,       own clock  two flops each. The core synchronizer also has
+                       ``u_axi_reset_sync``                    a copy of its second stage that feeds the AXI
+                       (``tgen_sync``)                         slave alone, kept off the scan chains like the
+                                                               two stages.
 =====================  ===========================  =========  ==================================================
 
 The sequencer reads one 39-bit word per cycle from the script store, corrects
@@ -388,9 +403,10 @@ each link to half rate.
 
 The statistics counters are built from 16-bit segments, each with a registered
 flag that it holds all ones. No carry runs through more than 16 bits in one
-cycle. In the event log, a pending AXI read takes the next log cycle and the
-drain pauses for it. A log read therefore takes the same number of cycles
-whatever the event rate.
+cycle. The lowest segment of each link's protocol-error counter adds a step of
+0 to 3, and the segments above it step on its carry. In the event log, a
+pending AXI read takes the next log cycle and the drain pauses for it. A log
+read therefore takes the same number of cycles whatever the event rate.
 
 Memories
 --------
@@ -739,7 +755,7 @@ I0: prefetch FIFO, VC slots, credits, token       ``u_issue``         4,648     
 bucket, round robin
 Register window and template staging              ``u_regs``          4,273      857
 Output stage O and skid entry                     ``u_output``        1,931      549
-Event queue and protocol-error backlog            ``u_events``        936        164
+Event queue and protocol errors                   ``u_events``        936        164
 ACK, NAK and sequence numbers                     ``u_returns``       531        35
 Pin registers                                     ``tgen_engine``     273        117
 Total, hierarchical run                                               25,385     5,297  5

@@ -194,11 +194,12 @@ Window and replay rules
   freed entries keep their data, and no new flit can reach O while the gates
   are closed, so the replayed copies are still correct. The partner drops
   them as duplicates.
-- A NAK of the next unassigned number during a replay ends the replay,
-  discarding the words in flight. A presented flit still stays on the port.
-- A NAK during a replay restarts it. Words in the macro output and the read
-  register are discarded at edge 1, and a presented flit stays on the port
-  until it is taken.
+- During a replay the window runs to the newest entry written. A NAK of
+  the number after it ends the replay, discarding the words in flight. A
+  presented flit still stays on the port.
+- A NAK inside the window during a replay restarts it from its own number.
+  Words in the macro output and the read register are discarded at edge 1,
+  and a presented flit stays on the port until it is taken.
 
 Pipeline timing
 

@@ -64,8 +64,9 @@ the NAK's own edge may appear before the replay, and the next flit presented
 must be the replayed flit with the NAK'd number. The replay must then run in
 order, carry the data and VC first sent, and reach at least the newest flit
 presented before it, and new flits resume with the next number. A replayed
-flit that was never presented as new (a flit dropped from the skid buffer) is
-predicted like a new one. A NAK during a replay restarts the expectation.
+flit that was never presented as new (one of the up to two flits dropped from
+the output stage when the replay started) is predicted like a new one and
+counted as replayed. A NAK during a replay restarts the expectation.
 
 Where timing decides the outcome, the model bounds it instead of guessing:
 
@@ -246,12 +247,13 @@ Figures
 -------
 
 Each run prints the figures it measured as ``FIGURE name value`` lines.
-Access latencies are in core cycles, from the edge that takes the request
-(``AR``, or ``AW`` with ``W``) to the edge after which ``RVALID`` or
-``BVALID`` is first high, and each is the largest seen in the run. The
-replay latency follows the specification: from the cycle in which the NAK is
-at ``rx{L}_nak`` to the first cycle in which the first replayed flit is
-presented, counted only where ``tx_ready`` stayed high and no flit was held.
+Access latencies are in core cycles, from the ``axi_clk`` edge that takes
+the request (``AR``, or ``AW`` with ``W``) to the ``axi_clk`` edge after
+which ``RVALID`` or ``BVALID`` is first high, so each is even, and each is
+the largest seen in the run. The replay latency follows the specification:
+from the cycle in which the NAK is at ``rx{L}_nak`` to the first cycle in
+which the first replayed flit is presented, counted only where ``tx_ready``
+stayed high and no flit was held.
 
 =================================  ==========================================
 Figure                             Meaning
@@ -342,15 +344,15 @@ Figure                             Value
 =================================  =========
 ``link_gbps``                      256
 ``replay_latency_cycles``          5
-``single_flit_bursts_gbps``        186.98
-``template_write_cycles``          15
-``template_read_cycles``           17
-``template_data_read_cycles``      15
-``script_read_cycles``             15
-``script_write_cycles``            15
-``event_log_read_cycles``          13
-``event_log_word_read_cycles``     9
-``statistics_read_cycles``         11
+``single_flit_bursts_gbps``        186.2
+``template_write_cycles``          14
+``template_read_cycles``           16
+``template_data_read_cycles``      14
+``script_read_cycles``             14
+``script_write_cycles``            14
+``event_log_read_cycles``          12
+``event_log_word_read_cycles``     8
+``statistics_read_cycles``         10
 =================================  =========
 
 Formal proofs
@@ -434,14 +436,10 @@ readings:
   since the engine can only see the NAK one edge later. Any other flit
   presented before the first replayed one fails.
 - A replay latency other than 5 fails, since the specification states 5.
-- A NAK of the next unassigned number during a replay ends it, since
-  nothing is replayed after such a NAK (the reading of Replay protocol
-  models, section Decisions). Only a flit loaded on the NAK's edge may still
-  be presented.
+- After a NAK that ends a replay, only a flit loaded on the NAK's edge may
+  still be presented.
 - Round robin among the event queues means that equal floods from four
   engines lose shares within 8 events plus a tenth of each other.
-- The template and script stores keep their contents across a core reset,
-  because the list of what a core reset clears does not name them.
 - An access raised while the core domain is in reset may end with OKAY and
   correct data or with SLVERR and 0. An access raised after the reset pin
   has risen must end with OKAY.
@@ -450,8 +448,8 @@ readings:
 - A single check-bit error read over AXI may or may not count in
   ``ECC_CORRECTED``. Reads by the sequencer always count.
 - The count field of a credit-overflow event holds the returned count.
-- Reserved register bits, the read value of ``TPL_CMD``, the fetch address
-  after a script ends, and ``PRBS_SEED`` after writing 0 are not checked.
+- The fetch address after a script ends and ``PRBS_SEED`` after writing 0
+  are not checked.
 - A PHY may hold ``tx_ready`` low until it sees ``tx_valid``, so an empty
   output stage must take the next flit outside a replay whatever
   ``tx_ready`` is. This goes against the sentence of Issue and line rate
@@ -460,18 +458,15 @@ readings:
 - A flit is issued when it enters the pipeline, so a template commit
   reaches every flit that ``ENG_STATUS`` did not count at the commit, and
   none that it did. A template access waits for no PHY stall or replay.
-- A number is assigned when its flit is presented at the port, so an ACK or
-  NAK for a flit in the skid entry or the issue stages is outside the
-  window.
-- The round-robin pointer after a reset or an abort is not specified, so the
-  first flit after either is not checked against the rule.
+- A number is assigned when its flit is presented at the port, so outside a
+  replay an ACK or NAK for a flit in the skid entry or the issue stages is
+  outside the window.
 - ``SEQ_START``, ``SEQ_END`` and ``SEQ_LOOPS`` are not written while their
   link fetches, since the specification does not say whether a running
   sequencer reads them again at the end address.
-- One running link with one-flit bursts is measured but not held to 256
-  Gb/s. The specification requires line rate for bursts of four or more on
-  all links, and the prefetch feed gives one link about eight words per
-  eleven cycles.
+- One running link with one-flit bursts sustains 8 flits in 11 cycles
+  (186.2 Gb/s) and is not held to 256 Gb/s, since the specification
+  requires line rate for bursts of four or more on all links.
 - A ``SEQ`` write during a replay may carry the replay past its range, up to
   the number before the one written, since the specification does not say
   how such a replay ends. Only the order of the replayed numbers, the data
@@ -489,6 +484,14 @@ Not covered
   older entries of the store, and their data is not checked. The model does
   not see that scenario's returns, so its statistics and events are not
   compared either.
+- During a replay the model ends the window at the newest flit presented,
+  while the interface runs it to the newest entry written. ACKs and NAKs of
+  the up to two numbers that a replay takes in before they are presented
+  are therefore not tested, and the model would predict them wrongly.
+- The first flit after a core reset or an abort is not checked against the
+  round-robin rule, although the interface gives the pointer after both.
+- Reserved register bits and the read value of ``TPL_CMD``, all 0, are not
+  checked.
 - The sign-off's mutant check does not read the formal proofs, so it still
   counts the wait-counter mutant as a survivor.
 - Finding 13 (IR drop) is a sign-off check, not a bench test.

@@ -36,9 +36,10 @@ Four mutants survived at the top:
 
 Each gets a better test, recorded in the testbench plan. The draw is fixed by
 each expression's text, so the same four are drawn again after the bench
-changes. One link alone with one-flit bursts reached 186.98 Gb/s, which the
-specification does not require (line rate is stated for bursts of four or
-more across links). The engine's mutant count was read from its report.
+changes. One link alone with one-flit bursts sustains 8 flits in 11 cycles
+(186.2 Gb/s), not 256 Gb/s, which the specification does not require (line
+rate is stated for bursts of four or more across links). The engine's mutant
+count was read from its report.
 
 Rerun after the second reading of the plan
 ------------------------------------------
