@@ -61,10 +61,10 @@
       "+test=stalls",
       "+test=replay",
       "+test=window",
-      "+test=events",
+      "+test=events,error_flood",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=protocol,tx_ready_wait,replay_tail,template_stall,abort_credits,window_unsent",
+      "+test=protocol,tx_ready_wait,replay_tail,replay_seq_write,template_stall,abort_credits,window_unsent",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -66,16 +66,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=registers,script",
+      "+test=registers,script,script_restart",
       "+test=workload",
       "+test=line_rate",
       "+test=stalls",
       "+test=replay",
       "+test=window",
-      "+test=events",
-      "+test=core_reset",
+      "+test=events,error_flood",
+      "+test=core_reset,reset_ready",
       "+test=axi_reset",
-      "+test=protocol,tx_ready_wait,replay_tail,template_stall,abort_credits,window_unsent",
+      "+test=protocol,tx_ready_wait,replay_tail,replay_seq_write,template_stall,abort_credits,window_unsent",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

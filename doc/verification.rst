@@ -111,7 +111,7 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
    * - Plusargs
      - What it does
      - Covers
-   * - ``+test=registers,script``
+   * - ``+test=registers,script,script_restart``
      - Reset values, every register of the map, holes (SLVERR, read 0),
        read-only and locked (D) writes, write strobes, a read and a write
        taken in one cycle, template and script store read-back, 160 random
@@ -163,7 +163,7 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        in a running replay and with none, a credit return with an issue at
        255, and a full window across the sequence-number wrap.
      - findings 2, 3, 16, 23
-   * - ``+test=events``
+   * - ``+test=events,error_flood``
      - Stale ACKs every cycle on all four links while the log, the drop
        counters and the statistics are read (the four sources must lose equal
        shares), duplicate ACKs every cycle, and on every engine a NAK with an
@@ -172,7 +172,7 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        engines flood the log, and two bursts of 12 corrected errors against
        a 40-cycle flood, with every log entry written since read back.
      - findings 9, 17
-   * - ``+test=core_reset``
+   * - ``+test=core_reset,reset_ready``
      - A core reset alone at four phases in full traffic, with ``tx_ready``
        held low on link 0, an AXI write to the script store pending, a read
        raised during the reset and credit returns sent during it. Then an
@@ -199,9 +199,9 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
      - All links with random scripts, ready patterns, return delays, NAKs,
        template rewrites and read-backs and rate changes.
      - all of the above, mixed
-   * - ``tx_ready_wait``, ``replay_tail``, ``template_stall``,
-       ``abort_credits``, ``window_unsent``
-     - Five directed tests, run after ``protocol`` in the same bench run
+   * - ``tx_ready_wait``, ``replay_tail``, ``replay_seq_write``,
+       ``template_stall``, ``abort_credits``, ``window_unsent``
+     - Six directed tests, run after ``protocol`` in the same bench run
        (the sign-off command allows twelve runs). Each also runs alone.
        ``tx_ready_wait``: on every link a PHY that raises ``tx_ready`` only
        while a flit is presented (after two cycles of it on link 2), from
@@ -218,9 +218,16 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        The NAK is swept over 24 cycles against the write, and ``tx_ready``
        is low only in the cycle in which the last flit of the range is first
        presented. The replay must run in order from the NAK, repeat
-       nothing, carry the data first sent within the range, cover the range
-       and stop before the number written. A core reset ends the test,
-       since the model did not see these returns.
+       nothing, stay within the range, carry the data first sent, and end
+       with the write. A core reset ends the test, since the model did not
+       see these returns.
+       ``replay_seq_write``: on link 0, one burst of 100 flits is sent and
+       not acknowledged, the engine is disabled, and the first flit is
+       NAKed. The PHY takes one cycle in four until ``SEQ`` is written 116
+       past the first number, 12 to 41 cycles after the NAK (one trial
+       each), and every cycle after that. Every replayed flit must be one of
+       the 100, in order from the NAK and with the VC and data first sent,
+       and the replay must end with the write.
        ``template_stall``: with ``tx_ready`` held low and a flit on the port,
        commits and read-backs of the template the held flit uses and of
        another. Each must be answered within 40 cycles and before the stall
@@ -242,6 +249,37 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        ``LAST_ACK`` unchanged, and a later NAK inside the window is served.
      - PHY handshake, end of a replay, template store in a stall, abort
        and prefetch credits, window check
+   * - ``script_restart``, ``reset_ready``, ``error_flood``
+     - Three directed tests, each run after the test of its area
+       (``script``, ``core_reset`` and ``events``). Each also runs alone.
+       ``script_restart``: on link 0, every template carries its script
+       address in word 0 and all bursts (one to three flits) run on one VC,
+       so the flits name the script words in the order they were executed.
+       A script of 24 bursts at 900 to 923 is started for one pass, and 0 to
+       47 cycles after the start is answered ``SEQ_START`` is set to 1000
+       and the link is started again, where 24 bursts and a stop word wait.
+       The same sweep is made with a second start of the same script, with
+       an abort before the second start, and with a jump in the first
+       script (918 to 921), which moves the double flips of the fetch epoch
+       over a jump and over the end of the last pass. The flits must be a
+       part of the first script followed by the whole second script, once
+       and in order, and a start may cut no burst. AXI accesses move in
+       steps of two core cycles, so odd spacings also refuse the first flit
+       for one cycle.
+       ``reset_ready``: a write of ``RATE`` and a read of ``ID`` are
+       presented together, 5 AXI cycles before to 5 after the AXI edge that
+       precedes the fall of ``core_rst_n``, at four phases of the fall. The
+       readies must be low at every AXI edge from the third core edge after
+       the fall to the second after the rise. An access taken before that
+       may end with SLVERR, and one taken after it must end with OKAY, read
+       the ID and leave ``RATE`` written.
+       ``error_flood``: a credit return of 255 on VC 0 at 255 credits, an
+       ACK 100 and a NAK 200 numbers past the window in every cycle, for 300
+       and 100 cycles on engine 0 disabled, and for 1,200 cycles on all four
+       engines enabled and idle. Counter 6 must grow by exactly three per
+       cycle.
+     - restart of a running link, AXI ready at a core reset, protocol
+       errors counted
 
 Figures
 -------
@@ -329,15 +367,15 @@ by hanging a run. The one survivor is the wait-counter bit above (run
 ``top_mutants1`` of 23 December, in Bench and mutants at both levels).
 
 Two lines of the replay read register, its valid bit cleared by a take
-without a read advance, were not reached after the fixes of the second
-reading. A refused flit sets the loss flag whenever the read register held
-a word, and the rewind that follows clears the register, so such a take
-needs a word that entered the read register while the output register was
-refused. That happens only when reads resume after the end of the range
-was reached, and during a replay only a ``SEQ`` write moves that end. The
-``replay_tail`` test now makes it, and with the branch changed to keep the
-valid bit (``tests/cases/replay_take_keeps_valid.patch``, ``make
-replay-tail-fails``) it sees the word replayed twice and fails.
+without a read advance, are never reached. A refused flit sets the loss flag
+whenever the read register held a word, and the rewind that follows clears
+the register, so such a take needs a word that entered the read register
+while the output register was refused. That happens only when reads resume
+after the end of the range was reached, and during a replay only a ``SEQ``
+write could move that end, which now ends the replay instead (proof below).
+The ``replay_tail`` test holds that rule. On an engine whose replay a ``SEQ``
+write does not end (``tests/cases/replay_past_seq_write.sed``, ``make
+replay-tail-fails``) it sees the replay run past its range and fails.
 
 =================================  =========
 Figure                             Value
@@ -374,8 +412,7 @@ Target                  Proves                                  Engine          
                         prefetch FIFO, on the top with all      run                          35 s
                         four engines
 ``formal-replay-take``  the read register's take without a      PDR (abc pdr)                1 s
-                        read advance is never reached without
-                        a ``SEQ`` write during a replay
+                        read advance is never reached
 ======================  ======================================  ===========================  ========
 
 **Wait-counter mutant.** The mutant is the one that the sign-off draws: bit
@@ -422,9 +459,9 @@ reset width, not a fault.
 
 **Replay take.** On ``tgen_engine``, with the stage valids and flit data of
 I1 to I5 left free, PDR proves that the valid bit is never cleared by a
-take without a read advance while no ``SEQ`` write lands during a replay.
-Without that assumption a search reaches it at step 10, with a replay of
-one flit and a ``SEQ`` write two cycles after the replay starts.
+take without a read advance. On the same engine with a ``SEQ`` write that
+no longer ends a replay (``tests/cases/replay_past_seq_write.sed``) a search
+reaches it at step 10.
 
 Readings of the specification
 -----------------------------
@@ -463,14 +500,18 @@ readings:
   outside the window.
 - ``SEQ_START``, ``SEQ_END`` and ``SEQ_LOOPS`` are not written while their
   link fetches, since the specification does not say whether a running
-  sequencer reads them again at the end address.
+  sequencer reads them again at the end address. The one exception is
+  ``script_restart``, which writes ``SEQ_START`` just before it starts the
+  link again, on a one-pass script whose words read past the end address
+  are discarded either way.
 - One running link with one-flit bursts sustains 8 flits in 11 cycles
   (186.2 Gb/s) and is not held to 256 Gb/s, since the specification
   requires line rate for bursts of four or more on all links.
-- A ``SEQ`` write during a replay may carry the replay past its range, up to
-  the number before the one written, since the specification does not say
-  how such a replay ends. Only the order of the replayed numbers, the data
-  within the range and the end of the replay are checked.
+- A ``SEQ`` write during a replay leaves no entry outstanding, so it ends
+  the replay. Flits that the write finds in the read stage, the read
+  register or the output register may still be taken, up to 8 cycles after
+  the write's response, and no replayed flit may lie outside the range or
+  differ from its first send.
 
 Not covered
 -----------
@@ -480,10 +521,10 @@ Not covered
   a wait and the flits that follow an abort, not by an assertion on the
   FIFO itself. The abort test sees them through the ports alone. The feed
   proof in Formal proofs covers the credit count, but outside the bench.
-- The flits that a ``SEQ`` write carries past a replay's range come from
-  older entries of the store, and their data is not checked. The model does
-  not see that scenario's returns, so its statistics and events are not
-  compared either.
+- The model does not follow a ``SEQ`` write during a replay or a start of
+  a running link, so ``replay_tail``, ``replay_seq_write`` and
+  ``script_restart`` check the port themselves, and the statistics and
+  events of those scenarios are not compared.
 - During a replay the model ends the window at the newest flit presented,
   while the interface runs it to the newest entry written. ACKs and NAKs of
   the up to two numbers that a replay takes in before they are presented

@@ -61,30 +61,35 @@ formal-short-reset: FORMAL_TIMEOUT := 5400
 formal-short-reset:
 	$(call sby_task,feed,short_reset,FAIL,feed_check.sv)
 
-# The replay read register's take without a read advance is never reached
-# without a SEQ write during a replay, and is reached with one
+# The replay read register's take without a read advance is never reached,
+# and is reached once a SEQ write no longer ends a replay in progress
+$(FORMAL)/cases/tgen_engine.sv: rtl/tgen_engine.sv tests/cases/replay_past_seq_write.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/replay_past_seq_write.sed $< > $@
+	@! cmp -s $< $@ || { echo "replay_past_seq_write.sed changed nothing"; rm $@; exit 1; }
+
 formal-replay-take:
 	$(call sby_task,replay_take,proof,PASS)
 
-formal-replay-take-fails:
+formal-replay-take-fails: $(FORMAL)/cases/tgen_engine.sv
 	$(call sby_task,replay_take,sequence_write,FAIL,replay_take_check.sv)
 
-# The replay_tail test on an engine whose read register keeps its word after
-# such a take must see that word replayed twice
-REPLAY_CASE := $(FORMAL)/cases/replay_take_keeps_valid
+# The replay_tail test on an engine whose replay a SEQ write does not end
+# must see the replay run past its range
+REPLAY_CASE := $(FORMAL)/cases/replay_past_seq_write
 # Packages ahead of the modules that import them
 REPLAY_CASE_RTL := $(patsubst rtl/%,$(REPLAY_CASE)/rtl/%,$(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)))
 
-replay-tail-fails: $(GATESIM_CELLS)
+replay-tail-fails: $(GATESIM_CELLS) $(FORMAL)/cases/tgen_engine.sv
 	@rm -rf $(REPLAY_CASE) && mkdir -p $(REPLAY_CASE)/rtl
 	@cp $(RTL) $(REPLAY_CASE)/rtl/
-	@patch -s -o $(REPLAY_CASE)/rtl/tgen_engine_replay.sv rtl/tgen_engine_replay.sv tests/cases/replay_take_keeps_valid.patch
+	@cp $(FORMAL)/cases/tgen_engine.sv $(REPLAY_CASE)/rtl/tgen_engine.sv
 	@taskset -c $(CPUS) verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --top-module tgen_tb -Mdir $(REPLAY_CASE)/obj -Imodel -Itb $(GATESIM_MACROS) $(GATESIM_CELLS) \
 	  $(REPLAY_CASE_RTL) model/tgen_reference_pkg.sv tb/tgen_tb_axi.sv tb/tgen_tb.sv \
 	  > $(REPLAY_CASE)/build.log 2>&1 || { tail -20 $(REPLAY_CASE)/build.log; exit 1; }
 	@timeout 300 $(REPLAY_CASE)/obj/Vtgen_tb +test=replay_tail +period_ns=1 > $(REPLAY_CASE)/run.log 2>&1 || true
-	@grep "BENCH FAIL .*replay_tail: replayed flit" $(REPLAY_CASE)/run.log | head -3
-	@grep -q "BENCH FAIL .*replay_tail: replayed flit" $(REPLAY_CASE)/run.log \
-	  || { tail -5 $(REPLAY_CASE)/run.log; echo "FAIL replay-tail-fails: the bench passed a replayed word taken twice"; exit 1; }
-	@echo "replay-tail-fails: the bench fails on a word taken twice, as it must"
+	@grep "BENCH FAIL .*replay_tail: replay from .* past the range" $(REPLAY_CASE)/run.log | head -3
+	@grep -q "BENCH FAIL .*replay_tail: replay from .* past the range" $(REPLAY_CASE)/run.log \
+	  || { tail -5 $(REPLAY_CASE)/run.log; echo "FAIL replay-tail-fails: the bench passed a replay carried past its range"; exit 1; }
+	@echo "replay-tail-fails: the bench fails on a replay carried past its range, as it must"

@@ -255,6 +255,7 @@ module tgen_tb;
     longint edges [$];
     take_t replayed [$];
     bit [255:0] first_sent [bit [11:0]];
+    take_t flits [$];
   endclass
 
   LinkQueues queue [LINKS];
@@ -285,6 +286,8 @@ module tgen_tb;
   // Port left unchecked by the model, for a scenario that checks it itself
   bit unwatched [LINKS];
   bit record_replays [LINKS];
+  // Every flit taken, new and replayed, in order
+  bit record_flits [LINKS];
   bit returns_during_reset;
 
   // Reset bookkeeping, in core edges
@@ -297,6 +300,9 @@ module tgen_tb;
   longint axi_rise_edge;
   bit read_unanswered;
   bit write_unanswered;
+  bit ready_watch;
+  longint ready_breach_edge;
+  string ready_breach_name;
 
   // Results
   int latency_min [string];
@@ -338,6 +344,8 @@ module tgen_tb;
     record_replays[l] = 0;
     queue[l].replayed.delete();
     queue[l].first_sent.delete();
+    record_flits[l] = 0;
+    queue[l].flits.delete();
   endfunction
 
   initial begin
@@ -355,6 +363,8 @@ module tgen_tb;
     axi_rise_edge = -100;
     read_unanswered = 0;
     write_unanswered = 0;
+    ready_watch = 0;
+    ready_breach_edge = -1;
     returns_during_reset = 0;
     log_checked = 0;
     for (int l = 0; l < LINKS; l++) begin
@@ -582,6 +592,19 @@ module tgen_tb;
       if ((core_solid || axi_solid) && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("AXI ready high while the %0s reset is in force", axi_solid ? "AXI" : "core"));
 
+      // Exact edges: the core logic is in reset from the third core edge
+      // after the pin falls until the third edge after it rises, that edge
+      // excluded
+      if (ready_watch && ready_breach_edge < 0) begin
+        bit core_logic_reset;
+        core_logic_reset = core_pin_low ? (longint'(edge_count) - core_fall_edge >= 2) : (longint'(edge_count) - core_rise_edge < 2);
+        if (core_logic_reset && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+          ready_breach_edge = longint'(edge_count) + 1;
+          ready_breach_name = s_axi_arready ? (s_axi_awready ? "s_axi_awready, s_axi_wready and s_axi_arready" : "s_axi_arready")
+                                            : (s_axi_wready ? "s_axi_awready and s_axi_wready" : "s_axi_awready");
+        end
+      end
+
       // Response outputs from an AXI reset until the first response of each channel
       if (axi_solid) begin
         read_unanswered = 1;
@@ -617,6 +640,7 @@ module tgen_tb;
       if (s.replay) queue[l].replayed.push_back(item);
       else queue[l].first_sent[s.seq] = s.data;
     end
+    if (record_flits[l]) queue[l].flits.push_back(item);
     if (!s.replay) begin
       queue[l].takes.push_back(item);
       if (queue[l].takes.size() > 64) void'(queue[l].takes.pop_front());
@@ -1088,6 +1112,13 @@ module tgen_tb;
     return 256.0 * real'(n - 1) / real'(span);
   endfunction
 
+  // Sustained rate: count takes from one take to the take count places later, so that whole
+  // periods of a repeating pattern are measured with their idle cycles
+  function automatic real sustained_gbps(int l, int skip_first, int count);
+    if (queue[l].edges.size() < skip_first + count + 1) return 0.0;
+    return 256.0 * real'(count) / real'(queue[l].edges[skip_first + count] - queue[l].edges[skip_first]);
+  endfunction
+
   function automatic int take_gaps(int l);
     int gaps = 0;
     for (int i = 1; i < queue[l].edges.size(); i++) gaps += int'(queue[l].edges[i] - queue[l].edges[i - 1] - 1);
@@ -1477,7 +1508,7 @@ module tgen_tb;
     quiesce(0, 3000);
     record_takes[0] = 0;
     begin
-      real gbps = rate_gbps(0, 32, 32);
+      real gbps = sustained_gbps(0, 32, 440);
       $display("BENCH NOTE link 0 alone, bursts of 1 on one VC: %0.3f Gb/s", gbps);
       $display("FIGURE single_flit_bursts_gbps %0.3f", gbps);
     end
@@ -2670,7 +2701,8 @@ module tgen_tb;
 
   function automatic bit known_test(string name);
     return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol",
-                        "tx_ready_wait", "replay_tail", "template_stall", "abort_credits", "window_unsent"};
+                        "tx_ready_wait", "replay_tail", "template_stall", "abort_credits", "window_unsent",
+                        "script_restart", "replay_seq_write", "reset_ready", "error_flood"};
   endfunction
 
   initial forever begin
@@ -2805,6 +2837,38 @@ module tgen_tb;
     @(test_go);
     if (test_request == "window_unsent") begin
       test_window_unsent();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "script_restart") begin
+      test_script_restart();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "replay_seq_write") begin
+      test_replay_seq_write();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "reset_ready") begin
+      test_reset_ready();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "error_flood") begin
+      test_error_flood();
       -> test_finished;
     end
   end
@@ -3057,19 +3121,23 @@ module tgen_tb;
   endtask
 
   // A SEQ write while a replay runs on a disabled engine. Landing in the
-  // cycle after the last read of the range, it moves the end of the range
-  // while the read register holds the last word, and a one-cycle stall two
-  // cycles later makes the output register take the word that follows without
-  // a read advance. The interface does not say how such a replay ends, so
-  // the model leaves the port to this scenario from the NAK until the port is
-  // quiet, and the scenario checks the replayed numbers and data itself. The
-  // NAK is swept against the write, since the write's latency to the engine
-  // is not specified.
+  // cycle after the last read of the range, it would move the end of the
+  // range while the read register holds the last word, and a one-cycle stall
+  // two cycles later would make the output register take the word that
+  // follows without a read advance. The write leaves no entry outstanding, so
+  // the replay must end with it. The model does not follow a SEQ write during
+  // a replay, so it leaves the port to this scenario from the NAK until the
+  // port is quiet, and the scenario checks the replayed numbers and data
+  // itself. The NAK is swept against the write, since the write's latency to
+  // the engine is not specified.
   localparam int RENUMBER_OFFSETS = 24;
   localparam int RENUMBER_SCRIPT = 800;
   // SEQ is written this far past the next number, so that a replay carried
-  // past its range goes on after the take without a read advance
+  // past its range would go on after the take without a read advance
   localparam int RENUMBER_AHEAD = 3;
+  // The read stage, the read register and the output register may still
+  // hold replayed flits when a SEQ write lands
+  localparam int SEQ_WRITE_DRAIN = 8;
 
   task automatic renumber_once(int length, int offset, ref int replays, ref int extended);
     bit [11:0] newest;
@@ -3080,7 +3148,9 @@ module tgen_tb;
     bit [1:0] resp;
     longint start;
     longint dip_edge;
-    int span;
+    longint answered;
+    bit past = 0;
+    bit late = 0;
 
     enable_link(0, 1);
     seq_run(0, RENUMBER_SCRIPT + (length == 1 ? 0 : 1), RENUMBER_SCRIPT + (length == 1 ? 0 : 1), 1);
@@ -3100,6 +3170,7 @@ module tgen_tb;
     for (longint e = longint'(edge_count) + 1; e < dip_edge; e++) queue[0].ready.push_back(1);
     queue[0].ready.push_back(0);
     reg_write(engine(0, E_SEQ), 32'(renumbered));
+    answered = edge_count;
 
     start = edge_count;
     do begin
@@ -3112,10 +3183,10 @@ module tgen_tb;
     cycles(4);
     unwatched[0] = 0;
 
-    // The replay runs in order from the NAK through the newest flit sent and
-    // at most to the number before the one written, with nothing repeated.
-    // Entries past the range hold older flits, so only the range's data is
-    // compared.
+    // The replay runs in order from the NAK, repeats nothing, stays within
+    // the flits sent and carries their data, and ends with the write, which
+    // may cut it short. The order is followed past a breach of the range, so
+    // that a word taken twice there is still reported.
     if (queue[0].replayed.size() == 0) return;
     replays++;
     expected = first;
@@ -3127,16 +3198,23 @@ module tgen_tb;
                        item.seq, renumbered, offset, expected));
         return;
       end
-      if (seq_distance(first, item.seq) < length && item.data != queue[0].first_sent[item.seq])
+      if (seq_distance(first, item.seq) >= length) begin
+        if (!past) begin
+          fail($sformatf("replay_tail: replay from %0d ran on to %0d, past the range of %0d, after SEQ %0d was written (NAK offset %0d)",
+                         first, queue[0].replayed[$].seq, length, renumbered, offset));
+          extended++;
+        end
+        past = 1;
+      end else if (item.data != queue[0].first_sent[item.seq]) begin
         fail($sformatf("replay_tail: replayed flit %0d differs from the first send (NAK offset %0d)", item.seq, offset));
+      end
+      if (item.when > answered + SEQ_WRITE_DRAIN && !late) begin
+        fail($sformatf("replay_tail: replay from %0d still ran %0d cycles after the SEQ write was answered (NAK offset %0d)",
+                       first, item.when - answered, offset));
+        late = 1;
+      end
       expected = seq_add(expected, 1);
     end
-    span = seq_distance(first, queue[0].replayed[$].seq) + 1;
-    checks++;
-    if (span < length || span > length + RENUMBER_AHEAD)
-      fail($sformatf("replay_tail: %0d flits replayed from %0d for a range of %0d and SEQ %0d (NAK offset %0d)",
-                     span, first, length, renumbered, offset));
-    if (span > length) extended++;
   endtask
 
   task automatic replay_renumber();
@@ -3493,6 +3571,443 @@ module tgen_tb;
     auto_ack[0] = 1;
     quiesce(0, 2000);
     check_events(24);
+  endtask
+
+  // Restarts of a running link. Every template carries its script address in
+  // word 0 and every burst runs on one VC, so the flits name the script words
+  // in the order in which they were executed. Whatever the first script had
+  // passed to the engine must be followed by the second script, once and in
+  // full. The restart is swept over the first script's fetch, its jump and
+  // the end of its last pass.
+  localparam int RESTART_FIRST = 900;
+  localparam int RESTART_SECOND = 1000;
+  localparam int RESTART_WORDS = 24;
+  localparam int RESTART_SPACINGS = 48;
+  localparam int RESTART_JUMP_AT = 918;
+  localparam int RESTART_JUMP_TO = 921;
+  localparam int RESTART_VC = 1;
+
+  int restart_length [2 * RESTART_WORDS];
+
+  function automatic void restart_expected(int base, int first_template, bit jump, ref int words [$]);
+    for (int i = 0; i < RESTART_WORDS; i++) begin
+      int address = base + i;
+      if (jump && address >= RESTART_JUMP_AT && address < RESTART_JUMP_TO) continue;
+      repeat (restart_length[first_template + i]) words.push_back(address);
+    end
+  endfunction
+
+  function automatic string word_runs(int words [$]);
+    string text = "";
+    int count = 0;
+    foreach (words[i]) begin
+      count++;
+      if (i == words.size() - 1 || words[i + 1] != words[i]) begin
+        text = {text, $sformatf(" %0d", words[i])};
+        if (count > 1) text = {text, $sformatf("x%0d", count)};
+        count = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic restart_once(string what, int spacing, bit jump, bit same, bit abort, ref int failed);
+    int first [$];
+    int second [$];
+    int seen [$];
+    int split;
+    bit good = 1;
+    bit [1:0] resp;
+
+    restart_expected(RESTART_FIRST, 0, jump, first);
+    if (same) restart_expected(RESTART_FIRST, 0, jump, second);
+    else restart_expected(RESTART_SECOND, RESTART_WORDS, 0, second);
+
+    queue[0].flits.delete();
+    raw_write(sequencer(0, SEQ_START), RESTART_FIRST, resp);
+    raw_write(sequencer(0, SEQ_CTRL), 1, resp);
+
+    // AXI accesses move in steps of two core cycles, so an odd spacing also
+    // refuses the first flit for one cycle, which moves the fetch by one
+    // cycle against the restart
+    if (spacing % 2 == 1) begin
+      fork
+        begin
+          while (queue[0].flits.size() == 0) cycles(1);
+          queue[0].ready.push_back(0);
+        end
+      join_none
+    end
+    cycles(spacing);
+    if (abort) raw_write(sequencer(0, SEQ_CTRL), 4, resp);
+    if (!same) raw_write(sequencer(0, SEQ_START), RESTART_SECOND, resp);
+    raw_write(sequencer(0, SEQ_CTRL), 1, resp);
+    wait_idle(0, 3000);
+
+    // A start leaves the bursts already passed to go out whole, and an abort
+    // may cut the one in progress
+    foreach (queue[0].flits[i]) seen.push_back(int'(queue[0].flits[i].data[31:0]));
+    split = seen.size() - second.size();
+    if (split < 0 || split > first.size()) good = 0;
+    for (int i = 0; good && i < split; i++) if (seen[i] != first[i]) good = 0;
+    if (good && !abort && split > 0 && split < first.size() && first[split] == first[split - 1]) good = 0;
+    for (int i = 0; good && i < second.size(); i++) if (seen[split + i] != second[i]) good = 0;
+    checks++;
+    if (!good) begin
+      failed++;
+      fail($sformatf("script_restart: %s %0d cycles after the first start sent the words%s, expected part of the first script, then %0d to %0d once",
+                     what, spacing, word_runs(seen), second[0], second[$]));
+    end
+
+    if (queue[0].flits.size() > 0) push_ack(0, 0, K_LITERAL, int'(queue[0].flits[$].seq));
+    cycles(4);
+  endtask
+
+  task automatic restart_sweep(string what, bit jump, bit same, bit abort);
+    int failed = 0;
+    for (int spacing = 0; spacing < RESTART_SPACINGS; spacing++) restart_once(what, spacing, jump, same, abort, failed);
+    $display("BENCH NOTE script_restart: %s, %0d of %0d spacings failed", what, failed, RESTART_SPACINGS);
+  endtask
+
+  task automatic test_script_restart();
+    bit [31:0] words [$];
+    $display("BENCH NOTE test script_restart");
+    configure_link(0, 12'(random32()), 64, 0);
+    partner_traffic(0);
+    auto_ack[0] = 0;
+    for (int i = 0; i < 2 * RESTART_WORDS; i++) begin
+      bit [255:0] content = random_template();
+      content[31:0] = 32'(i < RESTART_WORDS ? RESTART_FIRST + i : RESTART_SECOND + i - RESTART_WORDS);
+      load_template(0, i, content);
+      restart_length[i] = random_range(1, 3);
+      words.push_back(burst_word(RESTART_VC, i, 6'h0, 0, restart_length[i]));
+    end
+    words.push_back(stop_word());
+    write_script(RESTART_FIRST, words[0:RESTART_WORDS - 1]);
+    write_script(RESTART_SECOND, words[RESTART_WORDS:2 * RESTART_WORDS]);
+    reg_write(sequencer(0, SEQ_END), RESTART_FIRST + RESTART_WORDS - 1);
+    reg_write(sequencer(0, SEQ_LOOPS), 1);
+    enable_link(0, 1);
+
+    // The model does not follow a restart, so the port is checked here
+    unwatched[0] = 1;
+    record_flits[0] = 1;
+    restart_sweep("a start of the second script", 0, 0, 0);
+    restart_sweep("a start of the same script", 0, 1, 0);
+    restart_sweep("an abort and the second script", 0, 0, 1);
+    reg_write(script(RESTART_JUMP_AT), jump_word(RESTART_JUMP_TO));
+    restart_sweep("a start of the second script behind a jump", 1, 0, 0);
+    restart_sweep("an abort behind a jump and the second script", 1, 0, 1);
+    reg_write(script(RESTART_JUMP_AT), words[RESTART_JUMP_AT - RESTART_FIRST]);
+
+    // Statistics and events hold what the model did not see
+    partner_defaults(0);
+    core_reset_assert(0.5);
+    cycles(16);
+    core_reset_release(0.5);
+    cycles(12);
+  endtask
+
+  // A SEQ write during a replay on a disabled engine leaves no entry
+  // outstanding, so the replay ends with it. One burst of 100 flits is sent
+  // and not acknowledged, its first flit is NAKed, the PHY takes one cycle in
+  // four, and SEQ is written 116 past the first number at a swept delay after
+  // the NAK, with tx_ready high from then on. Every replayed flit must be one
+  // of the 100, in order from the NAK, as first sent, and none may follow the
+  // write's response by more than the output path holds.
+  localparam int SEQ_WRITE_BURST = 100;
+  localparam int SEQ_WRITE_AHEAD = 116;
+  localparam int SEQ_WRITE_FIRST_DELAY = 12;
+  localparam int SEQ_WRITE_LAST_DELAY = 41;
+  localparam int SEQ_WRITE_SCRIPT = 840;
+  localparam int SEQ_WRITE_VC = 2;
+
+  task automatic seq_write_once(ref bit [11:0] first, input int delay, ref int failed, ref longint latest);
+    bit [255:0] data_sent [bit [11:0]];
+    bit [2:0] vc_sent [bit [11:0]];
+    bit [11:0] expected;
+    bit [11:0] renumbered = seq_add(first, SEQ_WRITE_AHEAD);
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint answered;
+    longint start;
+    int replayed = 0;
+    int unsent = 0;
+    bit [11:0] last_unsent;
+    bit new_seen = 0;
+    bit disordered = 0;
+    bit differs = 0;
+    bit late = 0;
+
+    reg_write(engine(0, E_SEQ), 32'(first));
+    reg_write(engine(0, E_CREDIT + 4 * SEQ_WRITE_VC), SEQ_WRITE_BURST);
+    enable_link(0, 1);
+    queue[0].flits.delete();
+    raw_write(sequencer(0, SEQ_START), SEQ_WRITE_SCRIPT, resp);
+    raw_write(sequencer(0, SEQ_END), SEQ_WRITE_SCRIPT, resp);
+    raw_write(sequencer(0, SEQ_LOOPS), 1, resp);
+    raw_write(sequencer(0, SEQ_CTRL), 1, resp);
+    start = edge_count;
+    while (queue[0].flits.size() < SEQ_WRITE_BURST && longint'(edge_count) - start < 2000) cycles(1);
+    cycles(12);
+    enable_link(0, 0);
+    foreach (queue[0].flits[i]) begin
+      data_sent[queue[0].flits[i].seq] = queue[0].flits[i].data;
+      vc_sent[queue[0].flits[i].seq] = 3'(queue[0].flits[i].vc);
+    end
+    checks++;
+    if (queue[0].flits.size() != SEQ_WRITE_BURST || queue[0].flits[0].seq != first || queue[0].flits[$].seq != seq_add(first, SEQ_WRITE_BURST - 1)) begin
+      fail($sformatf("replay_seq_write: a burst of %0d from %0d sent %0d flits", SEQ_WRITE_BURST, first, queue[0].flits.size()));
+      return;
+    end
+    queue[0].flits.delete();
+
+    // NAK of the first number, then the PHY takes one cycle in four until SEQ is written
+    do @(posedge scenario_strobe); while (!axi_clk);
+    push_nak(0, 0, K_LITERAL, int'(first));
+    for (int i = 0; i < delay; i++) queue[0].ready.push_back(i % 4 == 0);
+    cycles(delay);
+    reg_write(engine(0, E_SEQ), 32'(renumbered));
+    answered = edge_count;
+
+    start = edge_count;
+    do begin
+      raw_read(engine(0, E_STATUS), status, resp);
+      if (longint'(edge_count) - start > 600) break;
+    end while (status[16] || tx_valid[0]);
+    cycles(4);
+
+    // The first breach of each rule is reported
+    expected = first;
+    foreach (queue[0].flits[i]) begin
+      take_t item = queue[0].flits[i];
+      if (!item.replay) begin
+        if (!new_seen) fail($sformatf("replay_seq_write: new flit %0d on the disabled engine (delay %0d)", item.seq, delay));
+        new_seen = 1;
+        continue;
+      end
+      replayed++;
+      if (item.seq != expected && !disordered) begin
+        fail($sformatf("replay_seq_write: replayed flit %0d after a NAK of %0d, expected %0d (delay %0d)", item.seq, first, expected, delay));
+        disordered = 1;
+      end
+      expected = seq_add(item.seq, 1);
+      if (!data_sent.exists(item.seq)) begin
+        unsent++;
+        last_unsent = item.seq;
+      end else if ((item.data != data_sent[item.seq] || 3'(item.vc) != vc_sent[item.seq]) && !differs) begin
+        fail($sformatf("replay_seq_write: replayed flit %0d differs from its first send (delay %0d)", item.seq, delay));
+        differs = 1;
+      end
+      if (item.when - answered > latest) latest = item.when - answered;
+      if (item.when > answered + SEQ_WRITE_DRAIN && !late) begin
+        fail($sformatf("replay_seq_write: replayed flit %0d taken %0d cycles after the SEQ write was answered (delay %0d)",
+                       item.seq, item.when - answered, delay));
+        late = 1;
+      end
+    end
+    checks += 5;
+    if (unsent > 0)
+      fail($sformatf("replay_seq_write: replay from %0d ran on to %0d, %0d flits that were never sent, after SEQ was written %0d (delay %0d)",
+                     first, last_unsent, unsent, renumbered, delay));
+    if (replayed == 0) fail($sformatf("replay_seq_write: nothing replayed after a NAK of %0d (delay %0d)", first, delay));
+    if (status[16] || tx_valid[0])
+      fail($sformatf("replay_seq_write: replay from %0d still running 600 cycles after SEQ was written (delay %0d)", first, delay));
+    if (new_seen || disordered || unsent > 0 || differs || late || replayed == 0 || status[16] || tx_valid[0]) failed++;
+
+    // A replay left running is stopped by a core reset
+    if (status[16] || tx_valid[0]) begin
+      partner_defaults(0);
+      core_reset_assert(0.5);
+      cycles(16);
+      core_reset_release(0.5);
+      cycles(12);
+      configure_link(0, 12'd0, 200, 1);
+      unwatched[0] = 1;
+      record_flits[0] = 1;
+    end
+    first = renumbered;
+  endtask
+
+  task automatic test_replay_seq_write();
+    bit [11:0] first = 12'(random32());
+    int failed = 0;
+    longint latest = -1000;
+    $display("BENCH NOTE test replay_seq_write");
+    configure_link(0, first, 200, 1);
+    reg_write(script(SEQ_WRITE_SCRIPT), burst_word(SEQ_WRITE_VC, 0, 6'h0, 1, SEQ_WRITE_BURST));
+
+    // The model does not follow a SEQ write during a replay, so the port is checked here
+    unwatched[0] = 1;
+    record_flits[0] = 1;
+    for (int delay = SEQ_WRITE_FIRST_DELAY; delay <= SEQ_WRITE_LAST_DELAY; delay++) seq_write_once(first, delay, failed, latest);
+    $display("BENCH NOTE replay_seq_write: %0d of %0d delays failed, the last replayed flit taken %0d cycles after the write's response",
+             failed, SEQ_WRITE_LAST_DELAY - SEQ_WRITE_FIRST_DELAY + 1, latest);
+
+    partner_defaults(0);
+    core_reset_assert(0.5);
+    cycles(16);
+    core_reset_release(0.5);
+    cycles(12);
+  endtask
+
+  // A write and a read presented around the fall of core_rst_n, swept over
+  // both core-edge phases of the fall and over AXI cycles between the
+  // presentation and the fall. The readies must be low at every AXI edge at
+  // which the core logic is in reset. An access taken before the core logic
+  // enters reset may end with SLVERR, and one taken after the reset must be
+  // served normally and land.
+  localparam int READY_LEADS = 5;
+
+  task automatic reset_ready_once(int lead, real fall_phase, real rise_phase, ref int taken_after);
+    bit [16:0] rate = 17'(random_range(1, 'hFFFF));
+    bit [31:0] id_seen;
+    bit [31:0] rate_seen;
+    bit [1:0] write_resp;
+    bit [1:0] read_resp;
+    bit [1:0] resp;
+    int write_latency;
+    int read_latency;
+    bit write_aborted;
+    bit read_aborted;
+    longint reset_first;
+    longint reset_last;
+    longint write_edge;
+    longint read_edge;
+    bit write_after;
+    bit read_after;
+    string where;
+
+    ready_breach_edge = -1;
+    ready_watch = 1;
+    do @(posedge scenario_strobe); while (!axi_clk);
+    fork
+      begin
+        cycles(lead > 0 ? 2 * lead : 0);
+        fork
+          u_axi.write(engine(0, E_RATE), 32'(rate), 4'hF, write_resp, write_latency, write_aborted);
+          u_axi.read(A_ID, id_seen, read_resp, read_latency, read_aborted);
+        join
+      end
+      begin
+        cycles(lead < 0 ? -2 * lead : 0);
+        core_reset_assert(fall_phase);
+        cycles(12);
+        core_reset_release(rise_phase);
+      end
+    join
+    write_edge = longint'(u_axi.aw_edge);
+    read_edge = longint'(u_axi.ar_edge);
+    cycles(4);
+    ready_watch = 0;
+    reset_first = core_fall_edge + 3;
+    reset_last = core_rise_edge + 2;
+    where = $sformatf("presented %0d AXI cycles after the AXI edge before the fall, fall %0.2f cycles after that edge", lead, fall_phase);
+
+    checks++;
+    if (ready_breach_edge >= 0)
+      fail($sformatf("reset_ready: %s high at AXI edge %0d, with the core logic in reset from edge %0d to %0d (%s)",
+                     ready_breach_name, ready_breach_edge, reset_first, reset_last, where));
+
+    // Write: performed only when taken after the reset
+    write_after = write_edge > reset_last;
+    checks++;
+    if (write_aborted) fail($sformatf("reset_ready: write aborted (%s)", where));
+    else if (!write_after && write_edge >= reset_first)
+      fail($sformatf("reset_ready: write taken at AXI edge %0d, with the core logic in reset from edge %0d to %0d (%s)",
+                     write_edge, reset_first, reset_last, where));
+    else if (write_after && write_resp != RESP_OKAY)
+      fail($sformatf("reset_ready: write taken at AXI edge %0d after the core reset ended at edge %0d answered %0d (%s)",
+                     write_edge, reset_last, write_resp, where));
+    raw_read(engine(0, E_RATE), rate_seen, resp);
+    checks++;
+    if (rate_seen[16:0] != (write_after ? rate : 17'h10000))
+      fail($sformatf("reset_ready: RATE reads %05h after a write of %05h taken at AXI edge %0d, the core logic in reset from edge %0d to %0d (%s)",
+                     rate_seen[16:0], rate, write_edge, reset_first, reset_last, where));
+
+    // Read
+    read_after = read_edge > reset_last;
+    checks++;
+    if (read_aborted) fail($sformatf("reset_ready: read aborted (%s)", where));
+    else if (!read_after && read_edge >= reset_first)
+      fail($sformatf("reset_ready: read taken at AXI edge %0d, with the core logic in reset from edge %0d to %0d (%s)",
+                     read_edge, reset_first, reset_last, where));
+    else if (read_after && !(read_resp == RESP_OKAY && id_seen == ID_VALUE))
+      fail($sformatf("reset_ready: ID read taken at AXI edge %0d after the core reset ended at edge %0d gave %08h response %0d (%s)",
+                     read_edge, reset_last, id_seen, read_resp, where));
+    else if (!read_after && !(read_resp == RESP_OKAY && id_seen == ID_VALUE || read_resp == RESP_SLVERR && id_seen == 0))
+      fail($sformatf("reset_ready: ID read taken before the core reset gave %08h response %0d (%s)", id_seen, read_resp, where));
+
+    if (write_after) taken_after++;
+    if (read_after) taken_after++;
+    reg_write(engine(0, E_RATE), 32'h0001_0000);
+  endtask
+
+  task automatic test_reset_ready();
+    real phases [4] = '{0.3, 0.75, 1.2, 1.65};
+    int trials = 0;
+    int taken_after = 0;
+    $display("BENCH NOTE test reset_ready");
+    for (int lead = -READY_LEADS; lead <= READY_LEADS; lead++) begin
+      for (int p = 0; p < 4; p++) begin
+        reset_ready_once(lead, phases[p], phases[(p + lead + 8) % 4], taken_after);
+        trials++;
+      end
+    end
+    $display("BENCH NOTE reset_ready: %0d trials, %0d of %0d accesses taken after the core reset", trials, taken_after, 2 * trials);
+    checks++;
+    if (taken_after == 0) fail("reset_ready: no access was presented during the core reset");
+    check_events(8);
+  endtask
+
+  // Protocol errors in every cycle: a credit overflow, an ACK and a NAK
+  // outside the window, for as long as the backlog of any counter could
+  // hold. Every one must be counted in counter 6.
+  task automatic error_flood_run(int l, int length);
+    bit [11:0] first = chip.link[l].next_seq;
+    for (int i = 0; i < length; i++) begin
+      push_credit(l, i, 0, 255);
+      push_ack(l, i, K_LITERAL, int'(seq_add(first, 100)));
+      push_nak(l, i, K_LITERAL, int'(seq_add(first, 200)));
+    end
+  endtask
+
+  task automatic error_flood(int length, bit all_links);
+    longint count_before [LINKS];
+    longint count_after [LINKS];
+    longint predicted [LINKS];
+    for (int l = 0; l < LINKS; l++) begin
+      if (!all_links && l > 0) continue;
+      enable_link(l, 0);
+      reg_write(engine(l, E_CREDIT), 255);
+      enable_link(l, all_links);
+      read_statistic(l, C_PROTOCOL, count_before[l]);
+      predicted[l] = chip.link[l].stat[C_PROTOCOL];
+    end
+    for (int l = 0; l < LINKS; l++) if (all_links || l == 0) error_flood_run(l, length);
+    cycles(length + 16);
+    for (int l = 0; l < LINKS; l++) begin
+      if (!all_links && l > 0) continue;
+      read_statistic(l, C_PROTOCOL, count_after[l]);
+      checks++;
+      if (chip.link[l].stat[C_PROTOCOL] - predicted[l] != 3 * length)
+        fail($sformatf("error_flood: the model counted %0d protocol errors on link %0d for %0d cycles of three",
+                       chip.link[l].stat[C_PROTOCOL] - predicted[l], l, length));
+      if (count_after[l] - count_before[l] != 3 * length)
+        fail($sformatf("error_flood: link %0d %0s counted %0d protocol errors for %0d cycles of an overflow, an outside ACK and an outside NAK, expected %0d",
+                       l, all_links ? "enabled and idle" : "disabled", count_after[l] - count_before[l], length, 3 * length));
+      check_link_registers(l);
+    end
+  endtask
+
+  task automatic test_error_flood();
+    $display("BENCH NOTE test error_flood");
+    for (int l = 0; l < LINKS; l++) configure_link(l, 12'(random32()), 64, 1);
+    error_flood(300, 0);
+    error_flood(100, 0);
+    check_events(16);
+    error_flood(1200, 1);
+    check_events(16);
   endtask
 
 endmodule

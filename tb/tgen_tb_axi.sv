@@ -95,8 +95,9 @@ module tgen_tb_axi (
         r_resp_seen = rresp;
         r_data_seen = rdata;
       end
-      if (bvalid && !b_seen_valid) b_first_edge = edge_count;
-      if (rvalid && !r_seen_valid) r_first_edge = edge_count;
+      // A response seen here rose on the last AXI edge, one core edge before this one
+      if (bvalid && !b_seen_valid) b_first_edge = edge_count - 1;
+      if (rvalid && !r_seen_valid) r_first_edge = edge_count - 1;
       b_seen_valid = bvalid && !bready;
       r_seen_valid = rvalid && !rready;
       if (axi_rst_n) begin
