@@ -29,19 +29,27 @@ proc flops_behind {net} {
 }
 
 # Reset synchronizers: the first stage takes the reset port, the second the
-# first stage's output, and on core_rst_n a copy of the second stage feeds the
-# AXI slave. All stay plain flops, off the chains.
+# first stage's output, and the copies of the second stage sample the first
+# stage through their enables, so they are found by the synchronizer's
+# instance name. All stay plain flops, off the chains.
 set synchronizers {}
-foreach {port stages} {core_rst_n 2 axi_rst_n 1} {
+foreach port {core_rst_n axi_rst_n} {
   set first [flops_behind [[$block findBTerm $port] getNet]]
   if {[llength $first] != 1} {
     error "scan: $port reaches [llength $first] flops, expected the first stage of its synchronizer"
   }
   set second [flops_behind [[[lindex $first 0] findITerm QN] getNet]]
-  if {[llength $second] != $stages} {
-    error "scan: the first stage on $port feeds [llength $second] flops, expected $stages"
+  if {[llength $second] != 1} {
+    error "scan: the first stage on $port feeds [llength $second] flops, expected the second stage"
   }
-  foreach inst [concat $first $second] {
+  set prefix [regsub {\.[^.]*$} [[lindex $first 0] getName] {}]
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[string match "$prefix.stage_copy*" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+      lappend copies $inst
+    }
+  }
+  foreach inst [concat $first $second $copies] {
     dict set synchronizers [$inst getName] $port
   }
 }

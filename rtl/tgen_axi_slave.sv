@@ -36,7 +36,14 @@ module tgen_axi_slave (
   input  logic         response_valid,
   input  logic         response_error,
   input  logic [31:0]  response_rdata,
-  input  logic         core_busy
+  input  logic         core_busy,
+
+  // readies raised for the next AXI edge, and the readies as that edge sees
+  // them, from the core reset synchronizer's copies
+  output logic         write_offer,
+  output logic         read_offer,
+  input  logic         write_open,
+  input  logic         read_open
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -70,10 +77,12 @@ module tgen_axi_slave (
   assign accepting = core_reset_n && !wait_core_idle;
 
   // A ready raised on the AXI edge before the core enters reset is withdrawn
-  // by the core reset itself, which can fall on the core edge between two AXI
-  // edges, so no access is taken on an edge at which the core is in reset.
-  assign write_taken = write_ready && core_reset_n;
-  assign read_taken = read_ready && core_reset_n;
+  // on the core edge between the two AXI edges, so no access is taken on an
+  // edge at which the core domain is in reset.
+  assign write_offer = write_ready;
+  assign read_offer = read_ready;
+  assign write_taken = write_open;
+  assign read_taken = read_open;
 
   assign write_unsent = write_pending && !(request_valid && request_write);
   assign read_unsent = read_pending && !(request_valid && !request_write);

@@ -1,25 +1,36 @@
-// Two-flop synchronizer, with a copy of its output stage
-module tgen_sync (
-  input  logic clk,
-  input  logic data_in,
-  output logic data_out,
-  output logic data_copy
+// Two-flop synchronizer, with copies of its output stage that each pass
+// only while their enable is high
+module tgen_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              bypass,
+  input  logic              data_in,
+  output logic              data_out,
+  input  logic [COPIES-1:0] copy_enable,
+  output logic [COPIES-1:0] data_copy
 );
 
-  logic stage_first;
-  logic stage_second;
-  logic stage_copy_n;
+  logic              stage_first;
+  logic              stage_second;
+  logic [COPIES-1:0] stage_copy_n;
 
-  // The copy samples the same first stage, so it holds the output's value on
-  // every edge, and serves a small load that must see the value at once. It
-  // stores the inverse, because synthesis merges two flops with one input.
   always_ff @(posedge clk) begin
     stage_first <= data_in;
     stage_second <= stage_first;
-    stage_copy_n <= !stage_first;
   end
 
-  assign data_out = stage_second;
-  assign data_copy = !stage_copy_n;
+  // A copy samples the first stage on the same edge as the second stage, so
+  // it shows the output's value one edge early to a load that must act on
+  // it at once. It is stored inverted, so that the flop drives that load
+  // with no gate after it.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      stage_copy_n[copy] <= !(copy_enable[copy] && (stage_first || bypass));
+    end
+  end
+
+  assign data_out = stage_second || bypass;
+  assign data_copy = ~stage_copy_n;
 
 endmodule

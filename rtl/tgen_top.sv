@@ -87,12 +87,12 @@ module tgen_top (
   output logic [7:0]   scan_out
 );
 
-  logic              core_reset_sync;
-  logic              axi_reset_sync;
   logic              core_reset_n;
-  logic              core_reset_copy;
-  logic              core_reset_slave_n;
   logic              axi_reset_n;
+  logic              write_offer;
+  logic              read_offer;
+  logic              write_open;
+  logic              read_open;
 
   // register port crossing
   logic              request_valid;
@@ -160,27 +160,31 @@ module tgen_top (
   // Resets
 
   // Both edges of each reset are taken on its own clock. Test mode holds
-  // both released, since the synchronizers are not on a scan chain.
-  tgen_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .data_in   (core_rst_n),
-    .data_out  (core_reset_sync),
-    .data_copy (core_reset_copy)
+  // both released, since the synchronizers are not on a scan chain. The core
+  // synchronizer's copies give the AXI readies as the next AXI edge
+  // must see them: raised by the slave, and low if the core domain enters
+  // reset on that edge.
+  tgen_sync #(
+    .COPIES (2)
+  ) u_core_reset_sync (
+    .clk         (core_clk),
+    .bypass      (test_mode),
+    .data_in     (core_rst_n),
+    .data_out    (core_reset_n),
+    .copy_enable ({read_offer, write_offer}),
+    .data_copy   ({read_open, write_open})
   );
 
-  tgen_sync u_axi_reset_sync (
-    .clk       (axi_clk),
-    .data_in   (axi_rst_n),
-    .data_out  (axi_reset_sync),
-    .data_copy ()
+  tgen_sync #(
+    .COPIES (1)
+  ) u_axi_reset_sync (
+    .clk         (axi_clk),
+    .bypass      (test_mode),
+    .data_in     (axi_rst_n),
+    .data_out    (axi_reset_n),
+    .copy_enable (1'b0),
+    .data_copy   ()
   );
-
-  assign core_reset_n = core_reset_sync || test_mode;
-  assign axi_reset_n = axi_reset_sync || test_mode;
-
-  // The AXI slave takes the core reset from the synchronizer's copy stage
-  // alone, so the path from it to the readies stays short.
-  assign core_reset_slave_n = core_reset_copy || test_mode;
 
   // ------------------------------------------------------------------
   // Register port
@@ -188,7 +192,11 @@ module tgen_top (
   tgen_axi_slave u_axi_slave (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
-    .core_reset_n    (core_reset_slave_n),
+    .core_reset_n    (core_reset_n),
+    .write_offer     (write_offer),
+    .read_offer      (read_offer),
+    .write_open      (write_open),
+    .read_open       (read_open),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
