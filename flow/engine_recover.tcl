@@ -226,9 +226,16 @@ foreach net [dict values $joined] {
 global_route -end_incremental
 log [format "%d nets joined and rerouted" [dict size $joined]]
 
-# Detailed routing. The router takes up the whole block again, not only
-# the joined nets (run 7: 1,300 violations at its start, none after 22
-# minutes on eight threads).
+# Detailed routing from the guides, with every signal wire taken up first.
+# The router takes up the whole block again in any case (run 7: 1,300
+# violations at its start, none after 22 minutes on eight threads), and
+# among the kept wires of run 9 it found pins without an access point
+# (DRT-1231) and, started again after them, ended with 617 violations.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set violations ${recover}_drc.rpt
 detailed_route -output_drc $violations -drc_report_iter_step 10 -verbose 1
 set count 0
