@@ -43,6 +43,22 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# The AXI readies' flops off the tree too, hung on it later with their lead
+set ready_pins {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.stage_copy* [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    if {[[$pin getNet] getName] ne "core_clk"} {
+      error "cts: [$inst getName] is not clocked by core_clk"
+    }
+    lappend ready_pins $pin
+    $pin disconnect
+  }
+}
+if {[llength $ready_pins] != 2} {
+  error "cts: [llength $ready_pins] AXI ready flops, expected 2"
+}
+
 # Lockup latches off the tree too: the tree builder takes them for no sink
 # and leaves them on the long wire from the port
 set latch_pins {}
@@ -336,14 +352,21 @@ dict for {branch root} $roots {
   puts [format "cts: %s at %.1f ps after %d delay buffers, for %.1f ps" $branch [branch_arrival $branch] $delays $target]
 }
 
-# SRAMs on the core_clk register tree, on the net that brings each nearest
-# sram_clock_lead ahead of the registers' mean. Nets are ranked by their
-# driver's arrival, among those whose driver lies near the pin.
+# SRAMs and the AXI readies' flops on the core_clk register tree, on the net
+# that brings each nearest its lead ahead of the registers' mean. Nets are
+# ranked by their driver's arrival, among those whose driver lies near the
+# pin.
 set ungated [concat [tree_nets [[[dict get $roots core] findITerm Y] getNet]] \
   [tree_nets [[[dict get $roots core_east] findITerm Y] getNet]]]
-set sram_target [expr {[branch_arrival core] - $sram_clock_lead}]
 set reach [expr {round($sram_clock_reach * $dbu)}]
+set early_pins {}
 foreach pin $sram_pins {
+  lappend early_pins $pin [expr {[branch_arrival core] - $sram_clock_lead}]
+}
+foreach pin $ready_pins {
+  lappend early_pins $pin [expr {[branch_arrival core] - $ready_clock_lead}]
+}
+foreach {pin sram_target} $early_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set ranked {}
   foreach net $ungated {

@@ -78,11 +78,14 @@ module tgen_axi_slave (
 
   // A ready raised on the AXI edge before the core enters reset is withdrawn
   // on the core edge between the two AXI edges, so no access is taken on an
-  // edge at which the core domain is in reset.
+  // edge at which the core domain is in reset. The copies that drive the
+  // pins sample the same first stage as core_reset_n on that edge, so the
+  // ready taken here and the one at the pin agree, and the copies drive no
+  // more than the pins.
   assign write_offer = write_ready;
   assign read_offer = read_ready;
-  assign write_taken = write_open;
-  assign read_taken = read_open;
+  assign write_taken = write_ready && core_reset_n;
+  assign read_taken = read_ready && core_reset_n;
 
   assign write_unsent = write_pending && !(request_valid && request_write);
   assign read_unsent = read_pending && !(request_valid && !request_write);
@@ -213,8 +216,8 @@ module tgen_axi_slave (
     end
   end
 
-  assign s_axi_awready = write_taken;
-  assign s_axi_wready = write_taken;
-  assign s_axi_arready = read_taken;
+  assign s_axi_awready = write_open;
+  assign s_axi_wready = write_open;
+  assign s_axi_arready = read_open;
 
 endmodule
