@@ -396,7 +396,7 @@ Figure                             Value
 Formal proofs
 -------------
 
-Three proofs in ``tests/formal`` stand beside the bench. They run with
+Four proofs in ``tests/formal`` stand beside the bench. They run with
 SymbiYosys and Yosys's ``read_slang``, on the RTL as it is, with checkers
 bound into it. ``make formal`` runs them and ``make formal-fails`` runs
 each on its bad input. Every target requires the verdict it names in the
@@ -413,6 +413,9 @@ Target                  Proves                                  Engine          
                         four engines
 ``formal-replay-take``  the read register's take without a      PDR (abc pdr)                1 s
                         read advance is never reached
+``formal-epoch-reset``  the epoch-reset mutant changes no       k-induction, and a cover     14 s,
+                        output of the sequencer, for any        run                          9 s
+                        input
 ======================  ======================================  ===========================  ========
 
 **Wait-counter mutant.** The mutant is the one that the sign-off draws: bit
@@ -462,6 +465,40 @@ I1 to I5 left free, PDR proves that the valid bit is never cleared by a
 take without a read advance. On the same engine with a ``SEQ`` write that
 no longer ends a replay (``tests/cases/replay_past_seq_write.sed``) a search
 reaches it at step 10.
+
+**Epoch-reset mutant.** The sign-off's draw at the top also leaves a
+survivor in the sequencer's link state. The condition of ``if (!reset_n)``
+is stuck so that it never resets ``epoch``, while every other register of
+that block still does, so after a core reset each link's 3-bit epoch holds
+whatever count it had. The proof finds the multiplexer that feeds
+``epoch`` by its structure, checks that it is the only one, and applies the
+change with ``mutate``. A sed case would not do here, because both copies
+of the miter are the same module. The miter holds the original and the
+mutated ``tgen_sequencer`` on shared inputs, with no assumption on them. It
+starts both in one arbitrary state in which only the epochs and read tags
+may differ, resets them in the first cycle, and requires equal outputs in
+every cycle. Before the first reset the two circuits are the same, so from
+a common start they run alike up to it. The script store is a black box,
+and both copies get the same free read word, since their store pins are
+equal registers.
+
+The invariant keeps every other register equal and relates the tags to the
+epochs. For each link we take the offset between the two copies' epochs.
+Every valid tag of a script word in the five read stages carries its link's
+offset, and any other tag has the same epoch in both copies. A word runs
+when its tag equals its link's epoch, and both sides of that comparison are
+shifted by the same offset, so the absolute count never matters. Both
+copies move an epoch on the same events, so the offset holds between
+resets, and a reset clears every tag. The mutant therefore changes no
+output of the top from the first core reset on, whatever its inputs.
+Induction on the output equality alone fails at depth 6. The cover run sees
+the mutant forward a script word at an offset other than 0 (step 8). With
+the mutant's epochs stepping by 4 instead
+(``tests/cases/epoch_step_four.ys``) a count takes two values, as the 1-bit
+epoch did, and two more starts of a link while a word is in flight bring
+that word's tag round again. A bounded search (abc bmc3, 3 to 4 minutes)
+finds the stale word run, a double error whose event the original does not
+raise, at step 9.
 
 Readings of the specification
 -----------------------------

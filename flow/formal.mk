@@ -6,12 +6,14 @@ FORMAL := $(BUILD)/formal
 SBY := taskset -c $(CPUS) sby
 FORMAL_TIMEOUT := 1200
 
-.PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take \
-  formal-wait-hold-fails formal-feed-fails formal-replay-take-fails replay-tail-fails formal-short-reset
+.PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take formal-epoch-reset \
+  formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails replay-tail-fails \
+  formal-short-reset
 
-formal: formal-wait-hold formal-feed formal-replay-take
+formal: formal-wait-hold formal-feed formal-replay-take formal-epoch-reset
 
-formal-fails: formal-wait-hold-fails formal-feed-fails formal-replay-take-fails replay-tail-fails
+formal-fails: formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails \
+  replay-tail-fails
 
 # One task of tests/formal/$(1).sby must end with DONE ($(3)). For a FAIL,
 # the failed assertion must lie in $(4). A time-out, an error or an unknown
@@ -73,6 +75,19 @@ formal-replay-take:
 
 formal-replay-take-fails: $(FORMAL)/cases/tgen_engine.sv
 	$(call sby_task,replay_take,sequence_write,FAIL,replay_take_check.sv)
+
+# The epoch-reset mutant of the top against the original sequencer, with a
+# cover run, and epochs that step by 4, which must show at the ports
+formal-epoch-reset:
+	$(call sby_task,epoch_reset,proof,PASS)
+	@test "$$(grep -c '^mutate -mode const1 .*-port S -portbit 0 .*tgen_sequencer.sv:497\.' $(FORMAL)/epoch_reset_proof/src/reset.txt)" = 1 \
+	  || { echo "FAIL epoch_reset proof: the mutant was not applied"; exit 1; }
+	$(call sby_task,epoch_reset,cover,PASS)
+
+formal-epoch-reset-fails:
+	$(call sby_task,epoch_reset,step_four,FAIL,epoch_reset_miter.sv)
+	@test "$$(grep -c '^mutate -mode const1 .*-port B -portbit 2 .*tgen_sequencer.sv:514\.' $(FORMAL)/epoch_reset_step_four/src/step.txt)" = 4 \
+	  || { echo "FAIL epoch_reset step_four: the step was not changed on all four links"; exit 1; }
 
 # The replay_tail test on an engine whose replay a SEQ write does not end
 # must see the replay run past its range
