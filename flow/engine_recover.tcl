@@ -226,6 +226,27 @@ foreach net [dict values $joined] {
 global_route -end_incremental
 log [format "%d nets joined and rerouted" [dict size $joined]]
 
+# Setup on the global routes, sized and swapped only, so that no cell is
+# added or removed, with a margin for what sign-off reads worse than these
+# constraints. Sign-off of run 9 missed setup by 8.2 ps from tx_ready into
+# u_replay.output_next, through a 4-input OR of 66 ps, where the flow's
+# constraints read -1.0 ps.
+set recovery_setup_margin 12.0
+set_dont_use $dont_use
+estimate_parasitics -global_routing
+# Port budgets from the register nearest the mean on these parasitics, as
+# sign-off picks it on its own (read before any parasitics, the budgets
+# count from a register that the wires put elsewhere)
+read_constraints $flow_sdc
+global_route -start_incremental
+repair_timing -setup -setup_margin $recovery_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+log [format "sized for setup on the global routes: setup at SS %.1f ps, hold at SS, TT, FF %s ps" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] [lmap hold [worst_hold] {format %.1f $hold}]]
+
 # Detailed routing from the guides, with every signal wire taken up first.
 # The router takes up the whole block again in any case (run 7: 1,300
 # violations at its start, none after 22 minutes on eight threads), and
