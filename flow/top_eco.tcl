@@ -62,6 +62,9 @@ if {![file exists $spef]} {
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+# Port budgets again, from the register nearest the mean on the extracted
+# parasitics, as at the global-route stage
+read_constraints $flow_sdc
 report_corners $corners $record "routed"
 
 proc worst_hold {corners} {
@@ -521,6 +524,9 @@ exec openroad -no_init -exit flow/top_extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+# Port budgets again, from the register nearest the mean on the extracted
+# parasitics, as at the global-route stage
+read_constraints $flow_sdc
 file delete $routed
 report_corners $corners $record "new route, extracted"
 set setup_rerouted [worst_setup $slow]

@@ -31,6 +31,9 @@ foreach corner $corners {
   write_spef $final.$corner.spef
   read_spef -corner $corner $final.$corner.spef
 }
+# Port budgets again, from the register nearest the mean on the extracted
+# parasitics, as at the global-route stage
+read_constraints $flow_sdc
 
 set report $final.rpt
 file delete $report

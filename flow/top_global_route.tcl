@@ -47,6 +47,14 @@ set congestion_rounds 20
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
 
 estimate_parasitics -global_routing
+
+# Port budgets again, from the register nearest the mean on the routes'
+# parasitics. Read before any parasitics, the SDC took a register that the
+# wires then put about 50 ps after the mean (302.9 ps without wires, 550.7
+# ps routed, against branch means of 499 to 509 ps), so every input budget
+# started that much late and the feeds into the engines failed by up to
+# 70.8 ps after repair.
+read_constraints $flow_sdc
 report_corners $corners $report "global route"
 
 # Clock tree cells, dummy loads included, stay where the tree put them.
@@ -69,6 +77,25 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# The detailed router takes the guides of a fresh global route, so that no
+# clock net keeps a route that the repairs' incremental routing gave it
+# without its layers
+set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
+set_global_routing_layer_adjustment M6-M7 0
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion
+report_clock_layers $report "final global route"
+
+# Hold is repaired on the fresh route, with the tree cells still locked, so
+# that the incremental routing after it reroutes only data and leaf nets.
+# Repaired before it, hold ended at the aim of 16 ps and read -5.8 ps at FF
+# on the fresh route: a 130 um branch net in the channel east of engines 2
+# and 3 (clknet_5_31_0_core_clk_east) went from 147 to 244 um of guides on
+# a detour 30 um further east, and its registers came 30 ps later at SS.
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_lockup_hold $hold_aim BUFx2_ASAP7_75t_L -global_routing
 
 # Hold at both corners, in LVT buffers and delay cells. In run 6 this repair
@@ -93,14 +120,6 @@ check_placement -verbose
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
-
-# The detailed router takes the guides of a fresh global route, so that no
-# clock net keeps a route that the repairs' incremental routing gave it
-# without its layers
-set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
-set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion
-report_clock_layers $report "final global route"
 
 estimate_parasitics -global_routing
 report_clock_arrival $corners $report

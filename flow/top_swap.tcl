@@ -40,6 +40,9 @@ read_constraints $flow_sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+# Port budgets again, from the register nearest the mean on the extracted
+# parasitics, as at the global-route stage
+read_constraints $flow_sdc
 
 proc log {line} {
   set file [open $::record a]
