@@ -487,11 +487,11 @@ a build folder of its own with ``TOP=DIR``.
 Scan chains
 ~~~~~~~~~~~
 
-Every top flop but the six of the reset synchronizers becomes an ``SDFH``
+Every top flop but the seven of the reset synchronizers becomes an ``SDFH``
 at the end of the floorplan. The synchronizers are found from the reset
 ports (the flop that a reset port reaches, the flop behind it, and the
-copies of the second stage in the same synchronizer, two in
-``u_core_reset_sync`` for the AXI readies), stay ``DFFHQN`` and are on no
+copies of the second stage in the same synchronizer, three in
+``u_core_reset_sync``, one for each AXI ready), stay ``DFFHQN`` and are on no
 chain, so no chain can end on a first stage. The
 top has no clock gate of its own, and the stage fails if one has its test
 enable elsewhere than on ``scan_en``.
@@ -639,7 +639,7 @@ full, merging the cells' GDS and the engine's. The SRAMs stay empty cells.
 ``scan_in[n]`` to ``scan_out[n]``, through buffers, and fails unless it
 passes the four engines in order on their own bit, takes every scan flop
 once with SE on ``scan_en``, has a lockup latch on the clock before it at
-every change of clock, and leaves the six synchronizer flops plain and off
+every change of clock, and leaves the seven synchronizer flops plain and off
 the chains. ``make top-scan-check-fails`` takes one lockup latch out of a
 copy and passes only if the check then fails on the unguarded change.
 

@@ -182,7 +182,7 @@ enters a two-flop synchronizer on its own clock (``u_core_reset_sync``,
 ``u_axi_reset_sync``), which asserts and releases on that clock, so the logic
 enters and leaves reset on the third edge of its clock after the pin
 changes, and the engines one core edge later. ``u_core_reset_sync`` also
-has two copies of its second stage, which drive the AXI readies: each
+has three copies of its second stage, which drive the AXI readies: each
 samples the first stage while the slave raises its ready, so a ready falls
 on the core edge between two AXI edges at which the core domain enters
 reset. The synchronizer flops, the copies included, are not on the scan

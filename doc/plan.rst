@@ -81,7 +81,7 @@ Each reset can be applied alone:
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the
   core domain is out of reset, and every access outstanding when it sees
   the core reset completes with SLVERR. The readies leave the slave through
-  two copies of the core synchronizer's second stage, which sample the same
+  three copies of the core synchronizer's second stage, which sample the same
   first stage while the slave raises a ready, so a ready is withdrawn on the
   core edge at which the core domain enters reset, and no access is taken
   on an AXI edge at which the core domain is in reset. Afterwards each engine stays idle
@@ -380,7 +380,7 @@ Statistics             ``u_statistics``             core_clk   seven 64-bit coun
 Event log              ``u_event_log``              core_clk   256 entries of 128 bits, a four-entry queue for
                        (``tgen_event_log``)                    each of the five sources
 Reset synchronizers    ``u_core_reset_sync``,       own clock  two flops each. The core synchronizer also has
-                       ``u_axi_reset_sync``                    two copies of its second stage that drive the
+                       ``u_axi_reset_sync``                    three copies of its second stage that drive the
                        (``tgen_sync``)                         AXI readies, kept off the scan chains like the
                                                                two stages.
 =====================  ===========================  =========  ==================================================

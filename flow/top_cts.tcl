@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# The AXI readies' flops off the tree too, hung on it later with their lead
+# The AXI readies' flops off the tree too, on a branch of their own later
 set ready_pins {}
 foreach inst [$block getInsts] {
   if {[string match u_core_reset_sync.stage_copy* [$inst getName]]} {
@@ -55,8 +55,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
-if {[llength $ready_pins] != 2} {
-  error "cts: [llength $ready_pins] AXI ready flops, expected 2"
+if {[llength $ready_pins] != 3} {
+  error "cts: [llength $ready_pins] AXI ready flops, expected 3"
 }
 
 # Lockup latches off the tree too: the tree builder takes them for no sink
@@ -282,6 +282,23 @@ foreach pin $engine_pins {
   dict set roots $engine $buffer
   lappend engine_branches $engine $pin
 }
+
+# The AXI readies' flops: one buffer beside them, fed from the port as the
+# engines are, so that the alignment below brings them their lead ahead of
+# the registers' mean. Hung on the tree, they came 42 ps after the mean in
+# run 14, since the tree's leaves near the AXI pins come late.
+lassign [[lindex $ready_pins 0] getAvgXY] found x y
+set net [odb::dbNet_create $block axi_ready_clock]
+$net setSigType CLOCK
+set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] axi_ready_clock_buffer]
+[$buffer findITerm A] connect [[$block findBTerm core_clk] getNet]
+[$buffer findITerm Y] connect $net
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+foreach pin $ready_pins {
+  $pin connect $net
+}
+dict set roots ready $buffer
 repair_clock_nets
 legalize
 
@@ -305,6 +322,7 @@ set branches [dict create \
 foreach {engine pin} $engine_branches {
   dict set branches $engine [list [sta_pin $pin] $insertion]
 }
+dict set branches ready [list [lmap pin $ready_pins {sta_pin $pin}] $ready_clock_lead]
 
 proc branch_arrival {branch} {
   global branches
@@ -352,21 +370,14 @@ dict for {branch root} $roots {
   puts [format "cts: %s at %.1f ps after %d delay buffers, for %.1f ps" $branch [branch_arrival $branch] $delays $target]
 }
 
-# SRAMs and the AXI readies' flops on the core_clk register tree, on the net
-# that brings each nearest its lead ahead of the registers' mean. Nets are
-# ranked by their driver's arrival, among those whose driver lies near the
-# pin.
+# SRAMs on the core_clk register tree, on the net that brings each nearest
+# sram_clock_lead ahead of the registers' mean. Nets are ranked by their
+# driver's arrival, among those whose driver lies near the pin.
 set ungated [concat [tree_nets [[[dict get $roots core] findITerm Y] getNet]] \
   [tree_nets [[[dict get $roots core_east] findITerm Y] getNet]]]
+set sram_target [expr {[branch_arrival core] - $sram_clock_lead}]
 set reach [expr {round($sram_clock_reach * $dbu)}]
-set early_pins {}
 foreach pin $sram_pins {
-  lappend early_pins $pin [expr {[branch_arrival core] - $sram_clock_lead}]
-}
-foreach pin $ready_pins {
-  lappend early_pins $pin [expr {[branch_arrival core] - $ready_clock_lead}]
-}
-foreach {pin sram_target} $early_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set ranked {}
   foreach net $ungated {

@@ -39,10 +39,12 @@ module tgen_axi_slave (
   input  logic         core_busy,
 
   // readies raised for the next AXI edge, and the readies as that edge sees
-  // them, from the core reset synchronizer's copies
-  output logic         write_offer,
+  // them, from the core reset synchronizer's copies: one for each pin
+  output logic         address_offer,
+  output logic         data_offer,
   output logic         read_offer,
-  input  logic         write_open,
+  input  logic         address_open,
+  input  logic         data_open,
   input  logic         read_open
 );
 
@@ -66,6 +68,7 @@ module tgen_axi_slave (
   logic        accepting;
   logic        write_taken;
   logic        read_taken;
+  logic        data_ready_n;
   logic        write_unsent;
   logic        read_unsent;
   logic        channel_free;
@@ -82,7 +85,8 @@ module tgen_axi_slave (
   // pins sample the same first stage as core_reset_n on that edge, so the
   // ready taken here and the one at the pin agree, and the copies drive no
   // more than the pins.
-  assign write_offer = write_ready;
+  assign address_offer = write_ready;
+  assign data_offer = !data_ready_n;
   assign read_offer = read_ready;
   assign write_taken = write_ready && core_reset_n;
   assign read_taken = read_ready && core_reset_n;
@@ -109,6 +113,17 @@ module tgen_axi_slave (
       end
     end else if (accepting && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid) begin
       write_ready <= 1'b1;
+    end
+  end
+
+  // A second write ready for s_axi_wready, so that each ready pin has a flop
+  // of its own. It is stored inverted, because synthesis merges two flops
+  // with one input.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_ready_n <= 1'b1;
+    end else begin
+      data_ready_n <= write_ready || write_pending || !(accepting && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid);
     end
   end
 
@@ -216,8 +231,8 @@ module tgen_axi_slave (
     end
   end
 
-  assign s_axi_awready = write_open;
-  assign s_axi_wready = write_open;
+  assign s_axi_awready = address_open;
+  assign s_axi_wready = data_open;
   assign s_axi_arready = read_open;
 
 endmodule

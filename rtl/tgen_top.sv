@@ -89,9 +89,11 @@ module tgen_top (
 
   logic              core_reset_n;
   logic              axi_reset_n;
-  logic              write_offer;
+  logic              address_offer;
+  logic              data_offer;
   logic              read_offer;
-  logic              write_open;
+  logic              address_open;
+  logic              data_open;
   logic              read_open;
 
   // register port crossing
@@ -165,14 +167,14 @@ module tgen_top (
   // must see them: raised by the slave, and low if the core domain enters
   // reset on that edge.
   tgen_sync #(
-    .COPIES (2)
+    .COPIES (3)
   ) u_core_reset_sync (
     .clk         (core_clk),
     .bypass      (test_mode),
     .data_in     (core_rst_n),
     .data_out    (core_reset_n),
-    .copy_enable ({read_offer, write_offer}),
-    .data_copy   ({read_open, write_open})
+    .copy_enable ({read_offer, data_offer, address_offer}),
+    .data_copy   ({read_open, data_open, address_open})
   );
 
   tgen_sync #(
@@ -193,9 +195,11 @@ module tgen_top (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
     .core_reset_n    (core_reset_n),
-    .write_offer     (write_offer),
+    .address_offer   (address_offer),
+    .data_offer      (data_offer),
     .read_offer      (read_offer),
-    .write_open      (write_open),
+    .address_open    (address_open),
+    .data_open       (data_open),
     .read_open       (read_open),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
