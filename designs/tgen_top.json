@@ -69,12 +69,12 @@
       "+test=registers,script,script_restart",
       "+test=workload",
       "+test=line_rate",
-      "+test=stalls",
+      "+test=stalls,counter_carry",
       "+test=replay",
       "+test=window",
       "+test=events,error_flood",
       "+test=core_reset,reset_ready",
-      "+test=axi_reset",
+      "+test=axi_reset,axi_order",
       "+test=protocol,tx_ready_wait,replay_tail,replay_seq_write,template_stall,abort_credits,window_unsent",
       "+test=random +seed=1",
       "+test=random +seed=2"

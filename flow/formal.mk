@@ -8,12 +8,12 @@ FORMAL_TIMEOUT := 1200
 
 .PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take formal-epoch-reset \
   formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails replay-tail-fails \
-  formal-short-reset
+  formal-short-reset bench-preload bench-preload-fails
 
-formal: formal-wait-hold formal-feed formal-replay-take formal-epoch-reset
+formal: formal-wait-hold formal-feed formal-replay-take formal-epoch-reset bench-preload
 
 formal-fails: formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails \
-  replay-tail-fails
+  replay-tail-fails bench-preload-fails
 
 # One task of tests/formal/$(1).sby must end with DONE ($(3)). For a FAIL,
 # the failed assertion must lie in $(4). A time-out, an error or an unknown
@@ -108,3 +108,35 @@ replay-tail-fails: $(GATESIM_CELLS) $(FORMAL)/cases/tgen_engine.sv
 	@grep -q "BENCH FAIL .*replay_tail: replay from .* past the range" $(REPLAY_CASE)/run.log \
 	  || { tail -5 $(REPLAY_CASE)/run.log; echo "FAIL replay-tail-fails: the bench passed a replay carried past its range"; exit 1; }
 	@echo "replay-tail-fails: the bench fails on a replay carried past its range, as it must"
+
+# The bench's counter_preload test, built with TGEN_TB_PRELOAD, since it
+# writes the statistics counters' internal state, which the sign-off's bench
+# may not, to reach the 2^32, 2^48 and 2^64 carries that no run at the ports
+# can reach. Its bad input never steps the top segment of any counter.
+# $(1) folder, $(2) a command on the copy of rtl/ before the build
+PRELOAD := $(FORMAL)/preload
+PRELOAD_RTL = $(patsubst rtl/%,$(1)/rtl/%,$(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)))
+
+define preload_bench
+	@rm -rf $(1) && mkdir -p $(1)/rtl
+	@cp $(RTL) $(1)/rtl/
+	$(2)
+	@taskset -c $(CPUS) verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  +define+TGEN_TB_PRELOAD --top-module tgen_tb -Mdir $(1)/obj -Imodel -Itb $(GATESIM_MACROS) $(GATESIM_CELLS) \
+	  $(call PRELOAD_RTL,$(1)) model/tgen_reference_pkg.sv tb/tgen_tb_axi.sv tb/tgen_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	@timeout 300 $(1)/obj/Vtgen_tb +test=counter_preload +period_ns=1 > $(1)/run.log 2>&1 || true
+endef
+
+bench-preload: $(GATESIM_CELLS)
+	$(call preload_bench,$(PRELOAD)/rtl_as_is,)
+	@grep -q "^BENCH PASS" $(PRELOAD)/rtl_as_is/run.log \
+	  || { grep "BENCH FAIL" $(PRELOAD)/rtl_as_is/run.log | head -3; echo "FAIL bench-preload: counter_preload did not pass"; exit 1; }
+	@echo "bench-preload: counter_preload passes"
+
+bench-preload-fails: $(GATESIM_CELLS) tests/cases/counter_top_segment_stuck.sed
+	$(call preload_bench,$(PRELOAD)/top_segment_stuck,@sed -i -f tests/cases/counter_top_segment_stuck.sed $(PRELOAD)/top_segment_stuck/rtl/tgen_counter.sv && ! cmp -s rtl/tgen_counter.sv $(PRELOAD)/top_segment_stuck/rtl/tgen_counter.sv)
+	@grep "BENCH FAIL .*counter_preload" $(PRELOAD)/top_segment_stuck/run.log | head -2
+	@grep -q "BENCH FAIL .*counter_preload" $(PRELOAD)/top_segment_stuck/run.log \
+	  || { tail -3 $(PRELOAD)/top_segment_stuck/run.log; echo "FAIL bench-preload-fails: counter_preload passed a counter whose top segment never steps"; exit 1; }
+	@echo "bench-preload-fails: counter_preload fails on a counter whose top segment never steps, as it must"

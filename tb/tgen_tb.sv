@@ -273,6 +273,7 @@ module tgen_tb;
   int ack_delay [LINKS];
   longint last_auto_ack [LINKS];
   int storm_ack [LINKS];
+  bit storm_nak [LINKS];
   bit storm_credit [LINKS];
   bit [31:0] storm_credit_word [LINKS];
   int storm_credit_vcs [LINKS];
@@ -330,6 +331,7 @@ module tgen_tb;
     ack_delay[l] = 4;
     last_auto_ack[l] = 0;
     storm_ack[l] = 0;
+    storm_nak[l] = 0;
     storm_credit[l] = 0;
     storm_credit_word[l] = 0;
     storm_credit_vcs[l] = 0;
@@ -531,6 +533,12 @@ module tgen_tb;
         rx_nak_valid[l] = 1;
         rx_nak[l] = {20'(random32()), 12'(number)};
       end
+    end else if (storm_nak[l]) begin
+      request_t request;
+      request.kind = K_OUTSIDE;
+      request.value = random_range(0, 1023);
+      rx_nak_valid[l] = 1;
+      rx_nak[l] = {20'(random32()), 12'(resolve(l, request, 1))};
     end
   endtask
 
@@ -2700,9 +2708,12 @@ module tgen_tb;
   event test_finished;
 
   function automatic bit known_test(string name);
+`ifdef TGEN_TB_PRELOAD
+    if (name == "counter_preload") return 1;
+`endif
     return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol",
                         "tx_ready_wait", "replay_tail", "template_stall", "abort_credits", "window_unsent",
-                        "script_restart", "replay_seq_write", "reset_ready", "error_flood"};
+                        "script_restart", "replay_seq_write", "reset_ready", "error_flood", "counter_carry", "axi_order"};
   endfunction
 
   initial forever begin
@@ -2869,6 +2880,22 @@ module tgen_tb;
     @(test_go);
     if (test_request == "error_flood") begin
       test_error_flood();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "counter_carry") begin
+      test_counter_carry();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "axi_order") begin
+      test_axi_order();
       -> test_finished;
     end
   end
@@ -4009,5 +4036,534 @@ module tgen_tb;
     error_flood(1200, 1);
     check_events(16);
   endtask
+
+  // Statistics counters across the carry out of their lowest segment. Every
+  // counter is a chain of 16-bit segments, so each of the 28 is driven past
+  // a multiple of 2^16 here, through the ports alone. Counter 6 passes one
+  // multiple at one error a cycle and the next at three a cycle.
+  localparam bit [63:0] SEGMENT_SPAN = 64'h1_0000;
+  localparam int CARRY_SCRIPT = 320;
+  localparam int CARRY_MARGIN = 512;
+
+  bit [63:0] carry_start [LINKS][7];
+  longint carry_model [LINKS][7];
+
+  function automatic bit [63:0] next_boundary(bit [63:0] value);
+    return (value / SEGMENT_SPAN + 1) * SEGMENT_SPAN;
+  endfunction
+
+  // Low word, then high word, with the edge that took the low word's AR
+  task automatic read_counter_pair(int l, int c, output bit [63:0] value, output longint low_edge);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [1:0] low_resp;
+    bit [1:0] high_resp;
+    raw_read(statistic(l, c), low, low_resp);
+    low_edge = longint'(u_axi.ar_edge);
+    raw_read(statistic(l, c) + 4, high, high_resp);
+    value = {high, low};
+    checks++;
+    if (low_resp != RESP_OKAY || high_resp != RESP_OKAY)
+      fail($sformatf("link %0d counter %0d: responses %0d and %0d to its low and high words", l, c, low_resp, high_resp));
+  endtask
+
+  function automatic bit [63:0] carry_expected(int l, int c);
+    return carry_start[l][c] + 64'(chip.link[l].stat[c] - carry_model[l][c]);
+  endfunction
+
+  // Counters of events, read with the link idle
+  task automatic check_event_counters(int l, string after);
+    int kinds [5] = '{C_NEW, C_REPLAYED, C_ACK, C_NAK, C_PROTOCOL};
+    foreach (kinds[k]) begin
+      int c = kinds[k];
+      bit [63:0] value;
+      longint low_edge;
+      read_counter_pair(l, c, value, low_edge);
+      checks++;
+      if (chip.link[l].stat_uncertain[c])
+        fail($sformatf("counter_carry: the model lost count of counter %0d of link %0d %s", c, l, after));
+      else if (value != carry_expected(l, c))
+        fail($sformatf("counter_carry: link %0d counter %0d reads %016h %s, expected %016h", l, c, value, after, carry_expected(l, c)));
+    end
+  endtask
+
+  // A stall that holds in every cycle, read on both sides of the carry. The
+  // two low-word reads have one latency, so the count between them equals
+  // the edges between their ARs.
+  task automatic stall_across_carry(int l, int c, string what);
+    bit [63:0] first;
+    bit [63:0] second;
+    longint first_edge;
+    longint second_edge;
+    read_counter_pair(l, c, first, first_edge);
+    cycles(int'(next_boundary(first) - first) + 128);
+    read_counter_pair(l, c, second, second_edge);
+    checks++;
+    if (second - first != 64'(second_edge - first_edge))
+      fail($sformatf("counter_carry: link %0d %s counter read %016h and %016h, %0d edges apart", l, what, first, second, second_edge - first_edge));
+    else if (second < next_boundary(first))
+      fail($sformatf("counter_carry: link %0d %s counter stayed below %016h", l, what, next_boundary(first)));
+  endtask
+
+  // New flits at line rate with an ACK in almost every cycle and an outside
+  // NAK in every cycle: counters 0, 2, 3 and 6
+  task automatic carry_traffic(int l);
+    bit [31:0] words [$];
+    bit [63:0] flits = 0;
+    bit [63:0] remaining;
+    int base = 512 * l + CARRY_SCRIPT;
+    int kinds [3] = '{C_NEW, C_ACK, C_NAK};
+    foreach (kinds[k]) begin
+      bit [63:0] need = next_boundary(carry_start[l][kinds[k]]) - carry_start[l][kinds[k]];
+      if (need > flits) flits = need;
+    end
+    flits += CARRY_MARGIN;
+    remaining = flits;
+    while (remaining > 0) begin
+      int length = remaining > 4096 ? 4096 : int'(remaining);
+      words.push_back(burst_word((l + 1) % VCS, words.size() % 2, 6'(random32()), words.size() % 4, length));
+      remaining -= 64'(length);
+    end
+    configure_link(l, 12'(random32()), 64, 2);
+    partner_traffic(l);
+    ack_interval[l] = 1;
+    ack_delay[l] = 2;
+    write_script(base, words);
+    enable_link(l, 1);
+    storm_nak[l] = 1;
+    seq_run(l, base, base + words.size() - 1, 1);
+    wait_takes(l, longint'(flits), int'(flits) + 20000);
+    storm_nak[l] = 0;
+    quiesce(l, 4000);
+    check_event_counters(l, "after the traffic");
+  endtask
+
+  // The full window replayed again and again, with an outside ACK, an
+  // outside NAK and a credit overflow in every cycle of the first part:
+  // counters 1, 2, 3 and 6
+  task automatic carry_replays(int l);
+    bit [31:0] words [$];
+    bit [63:0] errors = carry_expected(l, C_PROTOCOL);
+    bit [63:0] replayed = carry_expected(l, C_REPLAYED);
+    int flood = int'((next_boundary(errors) - errors + CARRY_MARGIN) / 3);
+    int replays = int'((next_boundary(replayed) - replayed + CARRY_MARGIN) / WINDOW) + 1;
+    int base = 512 * l + CARRY_SCRIPT;
+    configure_link(l, 12'(random32()), 64, 2);
+    reg_write(engine(l, E_CREDIT), 255);
+    partner_traffic(l);
+    auto_ack[l] = 0;
+    words.push_back(burst_word(3, 0, 6'(random32()), 1, WINDOW));
+    write_script(base, words);
+    enable_link(l, 1);
+    seq_run(l, base, base, 1);
+    wait_idle(l, 3000);
+    chip.link[l].finish_check();
+    checks++;
+    if (chip.link[l].outstanding() != WINDOW) fail($sformatf("counter_carry: link %0d holds %0d flits, not a full window", l, chip.link[l].outstanding()));
+    storm_credit_word[l] = 32'h0000_FF00;
+    storm_credit_vcs[l] = 0;
+    storm_ack[l] = 1;
+    storm_nak[l] = 1;
+    storm_credit[l] = 1;
+    fork
+      begin
+        cycles(flood);
+        storm_ack[l] = 0;
+        storm_nak[l] = 0;
+        storm_credit[l] = 0;
+      end
+      for (int i = 0; i < replays; i++) begin
+        push_nak(l, 0, K_OLDEST, 0);
+        cycles(2);
+        wait_replay_done(l, 3000);
+      end
+    join
+    push_ack(l, 0, K_NEWEST, 0);
+    cycles(4);
+    quiesce(l, 3000);
+    check_event_counters(l, "after the replays");
+  endtask
+
+  // A burst on a VC without credit: counter 4
+  task automatic carry_credit_stall(int l);
+    int base = 512 * l + CARRY_SCRIPT;
+    enable_link(l, 0);
+    reg_write(engine(l, E_CREDIT + 24), 0);
+    enable_link(l, 1);
+    auto_credit[l] = 0;
+    reg_write(script(base), burst_word(6, 1, 6'h0, 0, 2));
+    seq_run(l, base, base, 1);
+    cycles(64);
+    stall_across_carry(l, C_CREDIT_STALL, "credit-stall");
+    push_credit(l, 0, 6, 2);
+    quiesce(l, 2000);
+    auto_credit[l] = 1;
+  endtask
+
+  // A bucket that never refills: counter 5
+  task automatic carry_shaper_stall(int l);
+    int base = 512 * l + CARRY_SCRIPT;
+    enable_link(l, 0);
+    reg_write(engine(l, E_RATE), 0);
+    reg_write(engine(l, E_DEPTH), 1);
+    enable_link(l, 1);
+    reg_write(script(base), burst_word(2, 0, 6'h0, 1, 4));
+    seq_run(l, base, base, 1);
+    cycles(64);
+    stall_across_carry(l, C_SHAPER_STALL, "shaper-stall");
+    reg_write(engine(l, E_RATE), 32'h0001_0000);
+    reg_write(engine(l, E_DEPTH), 8);
+    quiesce(l, 2000);
+  endtask
+
+  task automatic test_counter_carry();
+    $display("BENCH NOTE test counter_carry");
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c <= C_PROTOCOL; c++) begin
+        longint low_edge;
+        read_counter_pair(l, c, carry_start[l][c], low_edge);
+        carry_model[l][c] = chip.link[l].stat[c];
+      end
+    end
+    fork
+      carry_traffic(0);
+      carry_traffic(1);
+      carry_traffic(2);
+      carry_traffic(3);
+    join
+    fork
+      carry_replays(0);
+      carry_replays(1);
+      carry_replays(2);
+      carry_replays(3);
+    join
+    fork
+      carry_credit_stall(0);
+      carry_credit_stall(1);
+      carry_credit_stall(2);
+      carry_credit_stall(3);
+    join
+    fork
+      carry_shaper_stall(0);
+      carry_shaper_stall(1);
+      carry_shaper_stall(2);
+      carry_shaper_stall(3);
+    join
+
+    // Each count must have passed a carry, or the test proved nothing
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c <= C_PROTOCOL; c++) begin
+        bit [63:0] target = next_boundary(carry_start[l][c]);
+        if (c == C_CREDIT_STALL || c == C_SHAPER_STALL) continue;
+        if (c == C_PROTOCOL) target = next_boundary(target);
+        checks++;
+        if (carry_expected(l, c) < target)
+          fail($sformatf("counter_carry: link %0d counter %0d ended at %016h, short of %016h", l, c, carry_expected(l, c), target));
+      end
+    end
+    for (int l = 0; l < LINKS; l++)
+      $display("BENCH NOTE counter_carry link %0d: counters 0 to 3 and 6 at %0d, %0d, %0d, %0d and %0d", l, carry_expected(l, C_NEW),
+               carry_expected(l, C_REPLAYED), carry_expected(l, C_ACK), carry_expected(l, C_NAK), carry_expected(l, C_PROTOCOL));
+    reg_check(A_TIMESTAMP_LO);
+    reg_check(A_TIMESTAMP_HI);
+
+    // Every replay event carries the same number and most were dropped, so
+    // no entry can be told from another, and only the counts are compared
+    check_events(0);
+  endtask
+
+  // An AXI read and a write of one address taken in different cycles are
+  // served in the order taken. Each address is read slowly enough that the
+  // second access is taken while the first is outstanding.
+  localparam int ORDER_LEADS = 8;
+
+  task automatic ordered_pair(bit [15:0] address, bit [31:0] mask, bit read_first, int lead, ref int overlaps);
+    bit [31:0] previous = random32() & mask;
+    bit [31:0] written = (previous ^ (random32() | 32'h1)) & mask;
+    bit [31:0] seen;
+    bit [1:0] read_resp;
+    bit [1:0] write_resp;
+    int read_latency;
+    int write_latency;
+    bit read_aborted;
+    bit write_aborted;
+    bit [31:0] expected;
+    reg_write(address, previous);
+    fork
+      begin
+        if (!read_first) u_axi.cycles(lead);
+        u_axi.read(address, seen, read_resp, read_latency, read_aborted);
+      end
+      begin
+        if (read_first) u_axi.cycles(lead);
+        u_axi.write(address, written, 4'hF, write_resp, write_latency, write_aborted);
+      end
+    join
+    chip.apply_write(address, written, 4'hF);
+    checks++;
+    expected = u_axi.ar_edge < u_axi.aw_edge ? previous : written;
+    if (read_aborted || write_aborted || read_resp != RESP_OKAY || write_resp != RESP_OKAY)
+      fail($sformatf("axi_order %04h: read response %0d, write response %0d", address, read_resp, write_resp));
+    else if ((seen & mask) != expected)
+      fail($sformatf("axi_order %04h: read taken at edge %0d returned %08h, write of %08h over %08h taken at edge %0d",
+                     address, u_axi.ar_edge, seen, written, previous, u_axi.aw_edge));
+    else if (lead > 0 && (u_axi.ar_edge < u_axi.aw_edge) != read_first)
+      fail($sformatf("axi_order %04h: the %0s presented %0d AXI cycles later was taken first", address, read_first ? "write" : "read", lead));
+    if (u_axi.ar_edge < u_axi.aw_edge && u_axi.aw_edge < u_axi.ar_edge + read_latency) overlaps++;
+    if (u_axi.aw_edge < u_axi.ar_edge && u_axi.ar_edge < u_axi.aw_edge + write_latency) overlaps++;
+  endtask
+
+  task automatic test_axi_order();
+    bit [15:0] addresses [4];
+    bit [31:0] masks [4] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF};
+    $display("BENCH NOTE test axi_order");
+    addresses[0] = script(1990);
+    addresses[1] = engine(1, E_TPL_DATA + 12);
+    addresses[2] = engine(3, E_TPL_DATA + 4);
+    addresses[3] = sequencer(3, SEQ_LOOPS);
+    reg_write(A_ECC_INJECT, 0);
+    foreach (addresses[i]) begin
+      int overlaps = 0;
+      for (int lead = 0; lead <= ORDER_LEADS; lead++) begin
+        ordered_pair(addresses[i], masks[i], 1, lead, overlaps);
+        ordered_pair(addresses[i], masks[i], 0, lead, overlaps);
+      end
+      $display("BENCH NOTE axi_order %04h: %0d pairs taken while the first access was outstanding", addresses[i], overlaps);
+      checks++;
+      if (overlaps == 0) fail($sformatf("axi_order %04h: no access was taken while the other was outstanding", addresses[i]));
+    end
+    for (int n = 0; n < 40; n++) begin
+      int overlaps = 0;
+      ordered_pair(addresses[n % 2], masks[n % 2], 1'(random_range(0, 1)), random_range(1, 14), overlaps);
+    end
+    reg_check(script(1990));
+    reg_check(engine(1, E_TPL_DATA + 12));
+  endtask
+
+`ifdef TGEN_TB_PRELOAD
+  // Counters preloaded just below 2^16, 2^32, 2^48 and 2^64. This test writes
+  // state inside the design, the value and the full flags of each counter, by
+  // hierarchical assignment between two edges. No run can count to the carries
+  // into the upper segments (2^32 events are about a day of this bench at its
+  // speed), so their logic is reached only this way. The sign-off bench may
+  // not reach inside the design, and it also runs on netlists that lack this
+  // hierarchy, so the test is built only with +define+TGEN_TB_PRELOAD.
+  localparam longint PRELOAD_BELOW = 3;
+  localparam longint PRELOAD_LEAD = 400;
+  localparam int PRELOAD_SCRIPT = 360;
+
+  bit [63:0] preload_value;
+  int preload_link;
+  int preload_counter;
+  event preload_go;
+  bit [63:0] preload_base [LINKS][7];
+  longint preload_model [LINKS][7];
+
+  function automatic bit [3:0] full_flags(bit [63:0] value);
+    bit [3:0] flags;
+    for (int s = 0; s < 4; s++) flags[s] = value[16 * s +: 16] == 16'hFFFF;
+    return flags;
+  endfunction
+
+  for (genvar l = 0; l < LINKS; l++) begin : gen_preload
+    for (genvar c = 0; c < C_PROTOCOL; c++) begin : gen_kind
+      always @(preload_go) begin
+        if (preload_link == l && preload_counter == c) begin
+          dut.u_statistics.gen_link[l].gen_counter[c].u_counter.value = preload_value;
+          dut.u_statistics.gen_link[l].gen_counter[c].u_counter.full = full_flags(preload_value);
+        end
+      end
+    end
+
+    always @(preload_go) begin
+      if (preload_link == l && preload_counter == C_PROTOCOL) begin
+        dut.u_statistics.gen_link[l].u_error_counter.value = preload_value;
+        dut.u_statistics.gen_link[l].u_error_counter.full = full_flags(preload_value);
+      end
+    end
+  end
+
+  always @(preload_go) begin
+    if (preload_link < 0) begin
+      dut.u_statistics.u_timestamp.value = preload_value;
+      dut.u_statistics.u_timestamp.full = full_flags(preload_value);
+    end
+  end
+
+  // One preload per cycle, from one process, between two edges; a link of -1 is the timestamp
+  task automatic preload(int l, int c, bit [63:0] value);
+    @(posedge scenario_strobe);
+    preload_link = l;
+    preload_counter = c;
+    preload_value = value;
+    -> preload_go;
+  endtask
+
+  // 8 new and 8 replayed flits, 7 ACKs, 4 NAKs and 9 protocol errors
+  task automatic preload_events(int l);
+    int base = 512 * l + PRELOAD_SCRIPT;
+    reg_write(script(base), burst_word(4, 0, 6'h1, 1, 8));
+    seq_run(l, base, base, 1);
+    wait_idle(l, 2000);
+    chip.link[l].finish_check();
+    push_nak(l, 0, K_OLDEST, 0);
+    cycles(2);
+    wait_replay_done(l, 1000);
+    for (int i = 0; i < 3; i++) begin
+      push_credit(l, i, 0, 255);
+      push_ack(l, i, K_OUTSIDE, i);
+      push_nak(l, i, K_OUTSIDE, i);
+    end
+    cycles(8);
+    for (int i = 0; i < 4; i++) push_ack(l, i, K_NEWEST, 0);
+    cycles(16);
+  endtask
+
+  task automatic preload_stall_start(int l, int c);
+    int base = 512 * l + PRELOAD_SCRIPT;
+    enable_link(l, 0);
+    if (c == C_CREDIT_STALL) begin
+      reg_write(engine(l, E_CREDIT + 24), 0);
+      reg_write(script(base), burst_word(6, 1, 6'h0, 0, 1));
+    end else begin
+      reg_write(engine(l, E_RATE), 0);
+      reg_write(engine(l, E_DEPTH), 1);
+      reg_write(script(base), burst_word(2, 1, 6'h0, 0, 2));
+    end
+    enable_link(l, 1);
+    seq_run(l, base, base, 1);
+    cycles(64);
+  endtask
+
+  task automatic preload_stall_end(int l, int c);
+    if (c == C_CREDIT_STALL) push_credit(l, 0, 6, 1);
+    else begin
+      reg_write(engine(l, E_RATE), 32'h0001_0000);
+      reg_write(engine(l, E_DEPTH), 8);
+    end
+    wait_idle(l, 2000);
+    chip.link[l].finish_check();
+    push_ack(l, 0, K_NEWEST, 0);
+    cycles(8);
+  endtask
+
+  // Two reads of a count that grows by one a cycle, taken on both sides of the boundary
+  function automatic void expect_growth(string what, bit [63:0] boundary, bit [63:0] first, longint first_edge,
+                                        bit [63:0] second, longint second_edge);
+    bit [63:0] start = boundary - 64'(PRELOAD_LEAD);
+    checks++;
+    if (first - start >= 64'(PRELOAD_LEAD) || second - start < 64'(PRELOAD_LEAD))
+      fail($sformatf("counter_preload: %s preloaded to %016h read %016h and then %016h, not on both sides of %016h",
+                     what, start, first, second, boundary));
+    else if (second - first != 64'(second_edge - first_edge))
+      fail($sformatf("counter_preload: %s read %016h and %016h, %0d edges apart", what, first, second, second_edge - first_edge));
+  endfunction
+
+  task automatic preload_boundary(bit [63:0] boundary);
+    int kinds [5] = '{C_NEW, C_REPLAYED, C_ACK, C_NAK, C_PROTOCOL};
+    int stalls [2] = '{C_CREDIT_STALL, C_SHAPER_STALL};
+    bit [63:0] first [LINKS];
+    bit [63:0] second [LINKS];
+    longint first_edge [LINKS];
+    longint second_edge [LINKS];
+
+    // Event counters
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (kinds[k]) begin
+        preload_base[l][kinds[k]] = boundary - 64'(PRELOAD_BELOW);
+        preload_model[l][kinds[k]] = chip.link[l].stat[kinds[k]];
+        preload(l, kinds[k], preload_base[l][kinds[k]]);
+      end
+    end
+    fork
+      preload_events(0);
+      preload_events(1);
+      preload_events(2);
+      preload_events(3);
+    join
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (kinds[k]) begin
+        int c = kinds[k];
+        bit [63:0] value;
+        longint low_edge;
+        bit [63:0] expected = preload_base[l][c] + 64'(chip.link[l].stat[c] - preload_model[l][c]);
+        read_counter_pair(l, c, value, low_edge);
+        checks++;
+        if (value != expected)
+          fail($sformatf("counter_preload: link %0d counter %0d preloaded to %016h reads %016h after %0d events, expected %016h",
+                         l, c, preload_base[l][c], value, chip.link[l].stat[c] - preload_model[l][c], expected));
+      end
+    end
+
+    // Stall counters, preloaded while the stall holds
+    foreach (stalls[k]) begin
+      int c = stalls[k];
+      fork
+        preload_stall_start(0, c);
+        preload_stall_start(1, c);
+        preload_stall_start(2, c);
+        preload_stall_start(3, c);
+      join
+      for (int l = 0; l < LINKS; l++) preload(l, c, boundary - 64'(PRELOAD_LEAD));
+      for (int l = 0; l < LINKS; l++) read_counter_pair(l, c, first[l], first_edge[l]);
+      cycles(2 * PRELOAD_LEAD);
+      for (int l = 0; l < LINKS; l++) read_counter_pair(l, c, second[l], second_edge[l]);
+      for (int l = 0; l < LINKS; l++)
+        expect_growth($sformatf("link %0d counter %0d", l, c), boundary, first[l], first_edge[l], second[l], second_edge[l]);
+      fork
+        preload_stall_end(0, c);
+        preload_stall_end(1, c);
+        preload_stall_end(2, c);
+        preload_stall_end(3, c);
+      join
+    end
+
+    // Timestamp
+    begin
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [1:0] resp;
+      preload(-1, 0, boundary - 64'(PRELOAD_LEAD));
+      raw_read(A_TIMESTAMP_LO, low, resp);
+      first_edge[0] = longint'(u_axi.ar_edge);
+      raw_read(A_TIMESTAMP_HI, high, resp);
+      first[0] = {high, low};
+      cycles(2 * PRELOAD_LEAD);
+      raw_read(A_TIMESTAMP_LO, low, resp);
+      second_edge[0] = longint'(u_axi.ar_edge);
+      raw_read(A_TIMESTAMP_HI, high, resp);
+      second[0] = {high, low};
+      expect_growth("the timestamp", boundary, first[0], first_edge[0], second[0], second_edge[0]);
+    end
+  endtask
+
+  task automatic test_counter_preload();
+    $display("BENCH NOTE test counter_preload");
+    for (int l = 0; l < LINKS; l++) begin
+      configure_link(l, 12'(random32()), 64, 2);
+      reg_write(engine(l, E_CREDIT), 255);
+      partner_traffic(l);
+      auto_ack[l] = 0;
+      enable_link(l, 1);
+    end
+    for (int b = 1; b <= 4; b++) preload_boundary(64'h1 << (16 * b));
+
+    // The design's counters and timestamp now differ from the model's, and a
+    // core reset clears both
+    for (int l = 0; l < LINKS; l++) partner_defaults(l);
+    core_reset_assert(0.5);
+    cycles(16);
+    core_reset_release(0.5);
+    cycles(12);
+  endtask
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "counter_preload") begin
+      test_counter_preload();
+      -> test_finished;
+    end
+  end
+`endif
 
 endmodule
