@@ -182,6 +182,10 @@ read_constraints $flow_sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+# Port budgets again, from the register nearest the mean on the extracted
+# parasitics, as sign-off picks it (read before any parasitics, the budgets
+# count from a register that the wires put elsewhere)
+read_constraints $flow_sdc
 proc worst_hold {} {
   return [lmap corner $::corners {expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}}]
 }
@@ -226,25 +230,23 @@ foreach net [dict values $joined] {
 global_route -end_incremental
 log [format "%d nets joined and rerouted" [dict size $joined]]
 
-# Setup on the global routes, sized and swapped only, so that no cell is
-# added or removed, with a margin for what sign-off reads worse than these
-# constraints. Sign-off of run 9 missed setup by 8.2 ps from tx_ready into
-# u_replay.output_next, through a 4-input OR of 66 ps, where the flow's
-# constraints read -1.0 ps.
+# Setup on the ECO stage's parasitics, sized and swapped only, so that no
+# cell is added or removed, with a margin for what sign-off reads worse.
+# Sign-off of run 9 missed setup by 8.2 ps from tx_ready into
+# u_replay.output_next, through a 4-input OR of 66 ps, where the flow read
+# -1.0 ps with the budgets counted from a register chosen before the
+# parasitics were read. On the global routes' estimate instead, the same
+# engine read +78.6 ps of setup and -25.0 ps of hold at SS, which says
+# nothing of the extracted block.
 set recovery_setup_margin 12.0
 set_dont_use $dont_use
-estimate_parasitics -global_routing
-# Port budgets from the register nearest the mean on these parasitics, as
-# sign-off picks it on its own (read before any parasitics, the budgets
-# count from a register that the wires put elsewhere)
-read_constraints $flow_sdc
+read_parasitics_model
 global_route -start_incremental
 repair_timing -setup -setup_margin $recovery_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -repair_tns 100
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
-log [format "sized for setup on the global routes: setup at SS %.1f ps, hold at SS, TT, FF %s ps" \
+log [format "sized for setup: setup at SS %.1f ps, hold at SS, TT, FF %s ps" \
   [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] [lmap hold [worst_hold] {format %.1f $hold}]]
 
 # Detailed routing from the guides, with every signal wire taken up first.
