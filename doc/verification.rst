@@ -396,7 +396,7 @@ Figure                             Value
 Formal proofs
 -------------
 
-Four proofs in ``tests/formal`` stand beside the bench. They run with
+Five proofs in ``tests/formal`` stand beside the bench. They run with
 SymbiYosys and Yosys's ``read_slang``, on the RTL as it is, with checkers
 bound into it. ``make formal`` runs them and ``make formal-fails`` runs
 each on its bad input. Every target requires the verdict it names in the
@@ -416,6 +416,9 @@ Target                  Proves                                  Engine          
 ``formal-epoch-reset``  the epoch-reset mutant changes no       k-induction, and a cover     14 s,
                         output of the sequencer, for any        run                          9 s
                         input
+``formal-read-first``   the read-first mutant changes no        k-induction, and a cover     1 s,
+                        output of the AXI slave, for any        run                          1 s
+                        input the specification allows
 ======================  ======================================  ===========================  ========
 
 **Wait-counter mutant.** The mutant is the one that the sign-off draws: bit
@@ -499,6 +502,45 @@ epoch did, and two more starts of a link while a word is in flight bring
 that word's tag round again. A bounded search (abc bmc3, 3 to 4 minutes)
 finds the stale word run, a double error whose event the original does not
 raise, at step 9.
+
+**Read-first mutant.** The tenth mutant of the sign-off's draw at the top
+also survives, in the AXI slave. The expression
+``!(write_unsent || write_taken)`` that sets ``read_first`` when a read is
+taken is stuck at 0, so ``read_first`` stays 0 and a read taken before a
+write would no longer go first when both wait.
+The proof finds the hold multiplexer of ``read_first`` by its structure (pin
+A is the register itself) and applies the change to pin B with ``mutate``.
+The miter holds the original and the mutated ``tgen_axi_slave`` on shared
+AXI inputs and one ``tgen_regfile``, which the original drives and whose
+unit answers are free. Each slave has its own copies of the core reset for
+its ready pins, as in ``tgen_top``. A clock gate makes ``axi_clk`` from the
+core clock at half its rate, and ``formalff -declockgate`` turns the gate
+into an enable, so the model has one clock and a step is one core cycle.
+Both resets are low at the start, and every reset is held for at least 8
+core cycles. The check starts once both slaves and the register file have
+been in reset on one AXI edge. It requires equal outputs in every cycle,
+with the request address and data compared while the request is valid,
+since those registers are not reset.
+
+The two requests compete only when both wait on a free channel. A read
+waits only while the channel holds the write, or beside a write taken on
+the same edge, where ``read_first`` is 0 in both copies. In the first case
+the register file drops its response one core edge after the request falls,
+so the channel is free at the next AXI edge and the read goes out on it,
+before a later write can be pending. The invariant keeps the slaves'
+registers equal but for ``read_first``, holds the mutant's at 0, and states
+that a read marked first that waits never has a write waiting beside it.
+It rests on three rules of the channel: each request belongs to a pending
+access, the register file is busy only for a request that it does not
+discard, and at an AXI edge a response is high only while its request is.
+The last rule needs the clock ratio of the specification, because a core
+clock slower against ``axi_clk`` would leave a response high across an AXI
+edge. Induction succeeds at depth 4, which is two AXI cycles. The cover run
+sees a read marked first wait behind a write (step 21) and a read and a
+write wait together on a free channel (step 18). With ``read_first`` set by
+every read taken instead (``tests/cases/read_first_stuck_one.ys``), a read
+and a write taken on one edge go read first, and a search finds the
+difference at the ports at step 19.
 
 Readings of the specification
 -----------------------------

@@ -6,14 +6,14 @@ FORMAL := $(BUILD)/formal
 SBY := taskset -c $(CPUS) sby
 FORMAL_TIMEOUT := 1200
 
-.PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take formal-epoch-reset \
-  formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails replay-tail-fails \
-  formal-short-reset bench-preload bench-preload-fails
+.PHONY: formal formal-fails formal-wait-hold formal-feed formal-replay-take formal-epoch-reset formal-read-first \
+  formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails formal-read-first-fails \
+  replay-tail-fails formal-short-reset bench-preload bench-preload-fails
 
-formal: formal-wait-hold formal-feed formal-replay-take formal-epoch-reset bench-preload
+formal: formal-wait-hold formal-feed formal-replay-take formal-epoch-reset formal-read-first bench-preload
 
 formal-fails: formal-wait-hold-fails formal-feed-fails formal-replay-take-fails formal-epoch-reset-fails \
-  replay-tail-fails bench-preload-fails
+  formal-read-first-fails replay-tail-fails bench-preload-fails
 
 # One task of tests/formal/$(1).sby must end with DONE ($(3)). For a FAIL,
 # the failed assertion must lie in $(4). A time-out, an error or an unknown
@@ -88,6 +88,20 @@ formal-epoch-reset-fails:
 	$(call sby_task,epoch_reset,step_four,FAIL,epoch_reset_miter.sv)
 	@test "$$(grep -c '^mutate -mode const1 .*-port B -portbit 2 .*tgen_sequencer.sv:514\.' $(FORMAL)/epoch_reset_step_four/src/step.txt)" = 4 \
 	  || { echo "FAIL epoch_reset step_four: the step was not changed on all four links"; exit 1; }
+
+# The read-first mutant of the AXI slave against the original slave, with a
+# cover run, and read_first set by every read taken, which must show at the
+# ports
+formal-read-first:
+	$(call sby_task,read_first,proof,PASS)
+	@test "$$(grep -c '^mutate -mode const0 .*-port B -portbit 0 .*tgen_axi_slave.sv:144\.' $(FORMAL)/read_first_proof/src/first.txt)" = 1 \
+	  || { echo "FAIL read_first proof: the mutant was not applied"; exit 1; }
+	$(call sby_task,read_first,cover,PASS)
+
+formal-read-first-fails:
+	$(call sby_task,read_first,stuck_one,FAIL,read_first_miter.sv)
+	@test "$$(grep -c '^mutate -mode const1 .*-port B -portbit 0 .*tgen_axi_slave.sv:144\.' $(FORMAL)/read_first_stuck_one/src/first.txt)" = 1 \
+	  || { echo "FAIL read_first stuck_one: the mutant was not applied"; exit 1; }
 
 # The replay_tail test on an engine whose replay a SEQ write does not end
 # must see the replay run past its range
