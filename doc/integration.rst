@@ -131,8 +131,15 @@ Clocks
 ``axi_clk`` must arrive at our pin together with a rising edge of
 ``core_clk``. The two are related, and the transfers between them are timed
 paths with no synchronizer, so any offset that the chip puts between the
-two pins comes out of those paths' slack, which we have not measured. In
-shift both pins pulse together at 100 MHz, with the divider bypassed.
+two pins comes out of those paths' slack. An ``axi_clk`` edge that comes d
+ps after its ``core_clk`` edge adds d to the setup slack of the paths into
+``axi_clk`` and to the hold slack of the paths into ``core_clk``, and takes
+d from the other two. The tightest of them are the AXI readies, which start
+on ``core_clk`` one core period before the AXI edge. Flat timing reports the
+worst slack in each direction at each corner (``make flat-timing``), but no
+final layout of the present RTL has been timed yet, so no tolerance is
+given here, and the mode SDCs carry no budget for an offset. In shift both
+pins pulse together at 100 MHz, with the divider bypassed.
 
 The trees inside the block were built so that the top's registers, the
 engines' registers and the ``axi_clk`` registers share one mean arrival, with

@@ -282,6 +282,30 @@ foreach {side check} $checks {
   verdict [expr {$worst >= 0}] "$mode $corner $check: WNS [ps $worst] ps, TNS [ps $total] ps, worst $route"
 }
 
+# Paths between the two clocks, for the offset between their pins that the
+# block tolerates: an axi_clk edge later than its core_clk edge by d ps adds
+# d to the setup slack into axi_clk and to the hold slack into core_clk, and
+# takes d from the other two
+if {$mode eq "func"} {
+  foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach {side check} $checks {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        verdict 0 "$mode $corner crossing $from to $to $check: no path"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
+      verdict [expr {$slack >= 0}] [format "%s %s crossing %s to %s %s: WNS %.1f ps, %s to %s" \
+        $mode $corner $from $to $check $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # The TX ports of links 1 and 3 have the longest routes at the top
 if {$corner eq "SS" && $mode eq "func"} {
   foreach link {1 3} {
