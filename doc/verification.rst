@@ -7,7 +7,9 @@ as ``dut``, through its ports alone: an AXI4-Lite master
 reset and clock pins. A reference model, the package ``tgen_reference_pkg``
 (``model/tgen_reference_pkg.sv``), was written from the Brunig-TGEN interface
 specification alone and predicts every TX flit and every register read. The bench never looks inside the design, uses no DPI and writes no
-files. Verilator builds it with ``--binary --timing``.
+files. The one exception is the ``counter_preload`` test, which is built
+only with ``+define+TGEN_TB_PRELOAD`` and is not part of the sign-off's
+bench (see Mutants). Verilator builds it with ``--binary --timing``.
 
 Clocks and sampling
 -------------------
@@ -141,12 +143,16 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        credit-stall count, and five template-store accesses in a line-rate
        burst, each of which must cost exactly one idle cycle.
      - findings 14, 15, 22
-   * - ``+test=stalls``
+   * - ``+test=stalls,counter_carry``
      - Templates 3 and 9 on two VCs with random ready, ready toggling every
        cycle, a dip every 16 cycles and random drops, with NAKs in the
        traffic. Then a 300-cycle TX stall with a credit returned every cycle
-       and script words still arriving.
-     - findings 1, 3, 4
+       and script words still arriving. ``counter_carry`` then takes every
+       one of the 28 counters past a multiple of 2^16 at the ports (counter
+       6 once at one and once at three errors a cycle), reading low then
+       high words, and reads the stall counters on both sides of the carry
+       during a stall.
+     - findings 1, 3, 4; counter carries
    * - ``+test=replay``
      - On every link at once, NAKs 0 to 5 cycles after ready drops of 0 to
        3 cycles, NAKs in each of a replay's last cycles and just after it,
@@ -179,8 +185,11 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        access in the first AXI cycle after the release, the reset values,
        and each engine restarted in step with its partner.
      - findings 7, 8, 12
-   * - ``+test=axi_reset``
-     - An AXI reset alone at four phases in full traffic, once with an
+   * - ``+test=axi_reset,axi_order``
+     - ``axi_order``: a read then a write of one address, and the converse,
+       0 to 8 AXI cycles apart, on the script store, two ``TPL_DATA`` words
+       and ``SEQ_LOOPS``, and 40 random pairs; each read returns the value
+       of the order taken. Before it, an AXI reset alone at four phases in full traffic, once with an
        event-log read pending and once with a write pending. A timestamp read
        in the first AXI cycle after the release, then a write. In this and
        every other run, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp``
@@ -315,13 +324,18 @@ similar                            registers
 Results
 -------
 
-The twelve runs take 7.0 s together on this machine with the current RTL
-(Verilator 5.046, one thread, a local build of 23 December), and the
-sign-off's bench check takes about two minutes with its build. All twelve
+The twelve runs take about 15 s together on this machine with the mended
+RTL (Verilator 5.046, one thread), the stalls run with ``counter_carry``
+6.2 s of it, and the sign-off's bench check takes about four minutes with
+its build. All twelve
 pass under ``signoff run signoff/tgen_top.toml --only bench,coverage`` and
-at the engine (runs ``top_cov1`` and ``engine_cov1``, in Bench and mutants
-at both levels).
-The tenth run, ``protocol`` and the five directed tests, takes 1.5 s. On
+at the engine, with lines and branches covered 99.8% and 98.7% at the top
+and 99.6% and 98.1% in the engine (runs ``top_fn2`` and ``engine_fn2``, in
+Mended RTL: tests and mutants). Each of the tests ``script_restart``,
+``replay_seq_write``, ``reset_ready`` and ``error_flood`` failed on the
+RTL before the mend it tests and passes on it, and ``replay_tail`` failed
+there too, once it held the ``SEQ`` write rule.
+The tenth run, ``protocol`` and the directed tests, takes 1.5 s. On
 the RTL before the fixes in the Design review's second reading, three of
 the directed tests failed at both levels. A link behind a PHY that waits for ``tx_valid``
 never sends its first flit, a template access waits for the end of a PHY
@@ -361,10 +375,28 @@ survivors, and each now has a check of its own:
   below show. The sign-off's own proof, on the whole top, gives no result
   for it within its time.
 
-The current check catches all 30 non-equivalent mutants over all modules
-(3 more are proved equivalent) and 19 of 20 in control logic, four of them
-by hanging a run. The one survivor is the wait-counter bit above (run
-``top_mutants1`` of 23 December, in Bench and mutants at both levels).
+On the RTL of release 1.0 the check caught all 30 non-equivalent mutants
+over all modules and 19 of 20 in control logic (run ``top_mutants1``). The
+mended RTL of 26 December draws other mutants. On it the check catches 28
+of 30 over all modules (2 more are equivalent by the sign-off's own proof)
+and 18 of 20 in control logic, one of them by hanging a run, and every
+engine mutant (run ``top_fn2``, in Mended RTL: tests and mutants). The four
+survivors are:
+
+- Mutant 4, a full flag of a statistics counter stuck at 0 (bit 2 of link
+  3's counter 1), which shows only after 2^48 events. The bench's
+  ``counter_preload`` test, which preloads the counters just below each
+  segment boundary, catches it (``make bench-preload``). The sign-off's
+  bench may not name internal signals, so that test stays outside it.
+- Mutant 10, the slave's read-first expression stuck at 0, proved
+  equivalent at the ports (``make formal-read-first``).
+- Mutant 99, the epochs' reset taken off, proved equivalent at the ports
+  (``make formal-epoch-reset``).
+- Mutant 109, the wait-counter bit above, proved equivalent at the ports
+  (``make formal-wait-hold``).
+
+Mutant 102, a counter's full flag stuck at 1, survived the first draw on
+the mended RTL and is now caught by ``counter_carry``.
 
 Two lines of the replay read register, its valid bit cleared by a take
 without a read advance, are never reached. A refused flit sets the loss flag
@@ -612,8 +644,9 @@ Not covered
   round-robin rule, although the interface gives the pointer after both.
 - Reserved register bits and the read value of ``TPL_CMD``, all 0, are not
   checked.
-- The sign-off's mutant check does not read the formal proofs, so it still
-  counts the wait-counter mutant as a survivor.
+- The sign-off's mutant check does not read the formal proofs or run
+  ``counter_preload``, so it still counts mutants 4, 10, 99 and 109 as
+  survivors.
 - Finding 13 (IR drop) is a sign-off check, not a bench test.
 - The pipeline depth is not given, so the model assumes fewer than 32 flits
   between issue and the TX port, and the round-robin check skips flits within
@@ -621,8 +654,9 @@ Not covered
   under random ready or during replays.
 - Credit counters that saturate while flits may be in flight are not compared,
   and the bench keeps credits away from 255 except in the tests made for it.
-- The high words of the 64-bit counters and timestamp stay 0 in runs this
-  short, so torn 64-bit reads cannot show.
+- Bits above 2^20 of the 64-bit counters and the timestamp are reached
+  only by ``counter_preload``, outside the sign-off's bench, so torn reads
+  of them are checked there alone.
 - Credit-stall cycles are checked only within a window, and the drop counters
   only through the conservation of events, not one by one.
 - A core reset and an AXI reset together, and scan, are not run.

@@ -160,3 +160,63 @@ The twelve runs take 7.0 s together in a local build (run 10 with the
 directed tests 1.5 s), well inside the 40 s that the sign-off command
 allows. The sign-off's own proof of the survivor, on the whole top, still
 gives no result within its time.
+
+Mended RTL: tests and mutants
+-----------------------------
+
+The RTL of 26 December mends four faults of release 1.0: a start written
+to a running link could run script words twice (the sequencer's one-bit
+epoch), a ``SEQ`` write during a replay let the replay run on past its
+range, the AXI slave took an access on the edge at which the core domain
+entered reset, and protocol errors beyond one a cycle were lost from
+counter 6. Each has a test of its own in the bench, which was run on the
+RTL before the mend (commit 5b86cb0, Verilator, outside sign-off) and on
+the mended RTL:
+
+=====================  ==================================  ================  ==========
+Test                   Run                                 Before the mend   Mended
+=====================  ==================================  ================  ==========
+``script_restart``     ``registers,script,script_restart`` FAIL, 19          PASS
+``replay_seq_write``   ``protocol,...``                    FAIL, 30 of 30    PASS
+``replay_tail``        ``protocol,...``                    FAIL, 8           PASS
+``reset_ready``        ``core_reset,reset_ready``          FAIL, 12          PASS
+``error_flood``        ``events,error_flood``              FAIL, 12          PASS
+=====================  ==================================  ================  ==========
+
+Typical failing lines before the mend::
+
+    script_restart: a start of the second script 15 cycles after the first start sent the words
+      900x3 ... 923x3 1000x3 1001x3 1002x2 1000x3 1001x3 1002x2 ...
+    replay_seq_write: replay from 1592 ran on to 1707, 16 flits that were never sent, after SEQ
+      was written 1708 (delay 12)
+    reset_ready: s_axi_awready, s_axi_wready and s_axi_arready high at AXI edge 22265, with the
+      core logic in reset from edge 22264 to 22277
+    error_flood: link 0 disabled counted 320 protocol errors for 300 cycles of an overflow, an
+      outside ACK and an outside NAK, expected 900
+
+The sign-off command's function items on the mended RTL with these tests
+(runs ``top_fn2`` and ``engine_fn2``, ``--only lock,design,bench,coverage,mutants``,
+each in a folder of its own):
+
+=========================  ==========================  ==========================
+Item                       Top                         Engine
+=========================  ==========================  ==========================
+bench                      PASS, 16 of 16 items        PASS, 15 of 15 items
+coverage, lines/branches   99.8% / 98.7%               99.6% / 98.1%
+mutants, all / control     28 of 30 / 18 of 20         30 of 30 / 20 of 20
+=========================  ==========================  ==========================
+
+The first draw on the mended RTL left five survivors at the top: 4 and
+102 (full flags of statistics counters), 10 (the slave's read-first
+expression), 99 (the epochs' reset) and 109 (the wait-counter bit).
+``counter_carry`` now catches 102 at the ports. Mutant 4 needs 2^48
+events and is caught by ``counter_preload``, which preloads the counters'
+internal state and so stays outside the sign-off's bench (``make
+bench-preload``, and ``bench-preload-fails`` on counters whose top segment
+never steps). Mutants 10, 99 and 109 are proved equivalent at the ports
+(``make formal-read-first``, ``formal-epoch-reset``, ``formal-wait-hold``),
+each with a bad input that its proof must fail. The bench's figures now
+follow the definitions of the documents: AXI latencies end on the AXI edge
+after which the response is first high (event log 12, template read 16,
+script store 14 cycles), and the single-link figure counts whole periods
+(186.18 Gb/s).

@@ -40,3 +40,8 @@ engine run 8 (release 1.1),2026-12-26,tgen_engine,global_route,-0.0110,-0.293,0.
 engine run 8 (release 1.1),2026-12-26,tgen_engine,final,0.0155,0,0.0077,0,0,4457.1,bf06547
 engine run 8 (release 1.1),2026-12-26,tgen_engine,signoff,0.0150,0,0.0077,0,0,4457.1,f1d7ca8
 top run 13 (release 1.1),2026-12-26,tgen_top,global_route,-0.1510,-4.095,0.0047,0,,5063.5,f1d7ca8
+top run 13 rebuilt (budgets read again),2026-12-26,tgen_top,global_route,-0.0283,-0.064,0.0146,0,,,46a1d5a
+engine run 9 (mended RTL),2026-12-26,tgen_engine,global_route,-0.0122,-0.410,0.0096,0,,4631.4,e3427e7
+engine run 9 (mended RTL),2026-12-26,tgen_engine,final,-0.0014,-0.003,0.0067,0,0,4631.4,e3427e7
+top run 15 (mended RTL),2026-12-26,tgen_top,cts,-0.0626,-0.704,0.0140,,,4820.3,2bb35f4
+top run 15 (mended RTL),2026-12-26,tgen_top,global_route,-0.1602,-1.894,0.0082,0,,5159.5,2bb35f4
