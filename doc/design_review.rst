@@ -332,3 +332,54 @@ timing and against what a chip integrator receives.
      - The release writes each budget's reference pin literally, chosen on
        the released database as the procedure chooses it.
      - ``make release-sdc-check`` (open until it runs on release 1.1)
+
+Faults of the RTL of release 1.0
+--------------------------------
+
+Four faults of release 1.0's RTL break a rule of the interface
+specification or the statement of work for input that the specification
+allows. Each has a test that failed on that RTL and passes on the mended
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - A start written to a running link, or any two moves of a link's
+       epoch within the five-stage script read pipeline, let words in
+       flight match the link's one-bit epoch again, so script words ran
+       twice.
+     - serious
+     - The epoch is a 3-bit count, so no word in flight can see its count
+       come round.
+     - ``script_restart``; the epoch-reset mutant's proof
+       (``make formal-epoch-reset``)
+   * - 36
+     - A ``SEQ`` write during a replay moved the end of the replay's range,
+       and the replay sent entries that were never sent.
+     - serious
+     - A ``SEQ`` write ends a replay in progress.
+     - ``replay_seq_write``, ``replay_tail``; ``make formal-replay-take``
+   * - 37
+     - The AXI slave raised its readies one AXI cycle ahead from the core
+       reset synchronizer's output, so an access was taken on the AXI edge
+       at which the core domain entered reset, and answered SLVERR.
+     - medium
+     - The readies leave through copies of the synchronizer's second stage,
+       one per pin, which withdraw them on the core edge between the two
+       AXI edges.
+     - ``reset_ready``; the readies' paths at global route (open until the
+       top is signed off)
+   * - 38
+     - Protocol errors waited in an 8-bit backlog drained at one a cycle, so
+       a flood of three a cycle lost errors from counter 6.
+     - medium
+     - The engine gives the count of the cycle, 0 to 3, and counter 6 adds
+       it.
+     - ``error_flood``, ``counter_carry``
