@@ -272,6 +272,55 @@ if {$count} {
   error "recover: $count violations remain, see $violations"
 }
 
+# Setup once more on the new route's extraction, sized and swapped only, as
+# an ECO round: the wires of every net on a cell that changed or moved are
+# taken up and routed again. In run 9 the new route read -11.6 ps at SS
+# where the sizing before it had read +6.2 ps.
+read_extracted_parasitics $corners ${recover}_round.spef
+read_constraints $flow_sdc
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $recovery_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -repair_tns 100
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+log [format "sized again on the new route: %d nets routed again" [dict size $touched]]
+set violations ${recover}_round_drc.rpt
+detailed_route -output_drc $violations -drc_report_iter_step 10 -verbose 1
+set count 0
+if {[file exists $violations]} {
+  set file [open $violations]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$count} {
+  write_db ${recover}_violations.odb
+  error "recover: $count violations remain after the second sizing, see $violations"
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
