@@ -523,3 +523,72 @@ paths were recovered to the margin M of 12 ps in all six sessions.
 The engine's hand-off Liberty is written with the merged views
 (``flow/merge_timing_views.py``). The engine's picture after recovery is
 ``runs/tgen_engine_run8_route.png``.
+
+Run 9, the mended RTL
+---------------------
+
+Run 9 takes the engine of the mended RTL (commit e3427e7: a ``SEQ`` write
+ends a replay, protocol errors leave as a 2-bit count) from synthesis to
+its hand-off with release 1.1's flow::
+
+    synth: tgen_engine 24623 cells (5286 flops, 5 macros)
+    restitch: 525 leaf changes, 8 of them between gate groups, 0 buffers removed
+    cts: 396 hold buffers, 0 of them before SRAM inputs
+    repaired setup SS: worst -12.2 ps, tns -410.0 ps        (global route)
+    route: 0 violations                                     (20.7 min, eight threads)
+    eco: swapped to SLVT: 1250 cells (output 819, ready 341, return 90)
+
+Sign-off of the first recovered engine (no record) missed setup at SS by
+8.2 ps, 12 endpoints and -67.5 ps in all, from ``tx_ready`` into
+``u_replay.output_next``, through a 4-input OR of 66 ps and two
+rebuffers, where the flow had read -1.0 ps. The gap is the port budgets'
+reference: every engine stage reads its SDC before any parasitics, so
+``at_mean_arrival`` takes a register chosen without wires, while sign-off
+chooses on its extraction. Read again on the ECO stage's SPEF, the same
+engine read -10.0 ps.
+
+The recovery stage needed three changes in this run. Its router, among the
+kept wires, stopped twice on a pin without an access point (DRT-1231,
+``u_output.skid[6]_reg/SE`` and ``byte_mask[22]_reg/SE``) and, started
+again, ended with 617 violations, so it now routes every signal net again
+from its guide (25 min, no violation). It now reads the budgets again on
+the extracted parasitics and sizes for setup (sizing and threshold swaps
+alone) before the route, and once more on the new route's extraction as an
+ECO round:
+
+=======================================  =====================  =====================
+Recovery stage, flow's constraints       Setup at SS            Hold at FF
+=======================================  =====================  =====================
+Before (ECO stage's SPEF, budgets again) -10.0 ps               +6.7 ps
+Sized before the route                   +6.2 ps                +4.2 ps
+New route, extracted                     -11.1 ps               --
+Sized again, 11 cells, 19 nets rerouted  -5.0 ps                --
+After, extracted                         -5.3 ps                +5.3 ps
+=======================================  =====================  =====================
+
+The stage removed 1,761 of 2,781 hold cells (area 4,691.9 to 4,512.8 um2)
+and ends with 28,320 cells, 4,452.3 um2, 1,805 SLVT cells (6.4%) and a
+utilization of 58.4%. Sizing alone does not reach zero on the ``tx_ready``
+paths. Their cure is the budgets read on parasitics at every engine stage
+from the tree on, so that repair sees them as sign-off does, as the top's
+stages now do; the engine was not run again with that change.
+
+Sign-off of run 9's hand-off (own folder, no record)::
+
+    FAIL  slack   fail setup/func/SS: -0.005511 ns (at least 0), tx_ready to
+                  u_replay.output_next[7]_reg/D; 12 of 11142 endpoints miss, by 0.0381 ns in all
+    FAIL  record  bench figures 14, recorded as 15 (the bench's latencies now end on the AXI edge)
+    SIGNOFF FAIL tgen_engine (not signed off): 28 passed; failed: slack, record
+
+=====================================  ====================  ====================
+Figure                                 Run 8 (release 1.1)   Run 9 (mended RTL)
+=====================================  ====================  ====================
+Sign-off setup / hold                  +15.0 / +7.7 ps       -5.5 / +5.3 ps
+Cell area                              4,457.1 um2           4,452.3 um2
+Power, workload run                    46.1 mW               46.3 mW
+Static IR drop                         pass                  0.47%
+Gate-level runs (sign-off)             pass                  24 of 24
+Sign-off                               PASS, 30 passed       FAIL, 28 passed
+=====================================  ====================  ====================
+
+The engine's picture after recovery is ``runs/tgen_engine_run9_route.png``.

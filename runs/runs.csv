@@ -45,3 +45,4 @@ engine run 9 (mended RTL),2026-12-26,tgen_engine,global_route,-0.0122,-0.410,0.0
 engine run 9 (mended RTL),2026-12-26,tgen_engine,final,-0.0014,-0.003,0.0067,0,0,4631.4,e3427e7
 top run 15 (mended RTL),2026-12-26,tgen_top,cts,-0.0626,-0.704,0.0140,,,4820.3,2bb35f4
 top run 15 (mended RTL),2026-12-26,tgen_top,global_route,-0.1602,-1.894,0.0082,0,,5159.5,2bb35f4
+engine run 9 (mended RTL),2026-12-26,tgen_engine,signoff,-0.0055,-0.038,0.0053,0,0,4452.3,6a9de34

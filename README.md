@@ -21,12 +21,74 @@ hold-buffer recovery stage (`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
-Release 1.0 (commit aefde52) is the signed-off release, and `make signoff`
-at that commit rebuilds it. Release 1.1, which removes most hold cells at
-their causes and corrects the engine's timing views and the delivered
-SDCs, is in progress: its engine (back-end run 8) is signed off, its top is
-not yet rebuilt (see Release 1.1 below). The figures of this section and
-the next are release 1.0's.
+The RTL at this commit is release 1.0's with four faults mended, each
+against a rule of the interface specification: a start written to a
+running link could run script words twice (the sequencer's epoch is now a
+3-bit count), a `SEQ` write during a replay let the replay run on past its
+range (the write now ends it), the AXI slave could take an access on the
+AXI edge at which the core domain entered reset (the readies now leave
+through copies of the core reset synchronizer's second stage, one per
+pin), and protocol errors beyond one a cycle were lost from counter 6 (the
+engine now counts them out, 0 to 3 a cycle). The documents state what the
+design does where a testbench writer could not settle it, and four false
+statements are corrected.
+
+**Neither level of this RTL is signed off yet.** Release 1.0 (commit
+aefde52) is the last release signed off at both levels, and it carries the
+four faults. At this commit:
+
+- Closed: the mended RTL with a test for each fault, which failed before
+  the mend and passes after it (`runs/bench.rst`, section Mended RTL:
+  tests and mutants); the sign-off command's function items at both
+  levels (`--only lock,design,bench,coverage,mutants`, runs `top_fn2` and
+  `engine_fn2`): bench 16 of 16 and 15 of 15 items, coverage 99.8% lines
+  and 98.7% branches at the top, mutants 28 of 30 and 18 of 20 at the top
+  with every survivor either proved equivalent at the ports (`make
+  formal`: `formal-read-first`, `formal-epoch-reset`, `formal-wait-hold`)
+  or caught by the counter preload test outside sign-off's bench (`make
+  bench-preload`); `make formal formal-fails` with every verdict as it
+  must be.
+- Open: the engine of the mended RTL. Back-end run 9
+  (`runs/engine_route.rst`, section Run 9) ran to its hand-off:
+  `SIGNOFF FAIL tgen_engine: 28 passed; failed: slack, record` (own
+  folder, no record). Setup at SS misses by 5.5 ps on 12 endpoints
+  (-38.1 ps in all) from `tx_ready` into `u_replay.output_next`; hold
+  +5.3 ps, DRC, LVS, IR drop (0.47%), gate-level runs (24 of 24) and the
+  rest pass, 4,452.3 um2, 46.3 mW, utilization 58.4%. The engine's stages
+  read their port budgets before any parasitics, so the flow saw these
+  paths about 9 ps better than sign-off does; only the recovery stage
+  reads them again, and sizing there took them from -11.1 to -5.3 ps. The
+  record item fails because the bench's figures changed with their
+  definitions (AXI latencies one cycle lower) and `runs/signoff.csv` still
+  holds release 1.0's and run 8's. `views/tgen_engine/` holds run 9's
+  hand-off views, which are not signed off.
+- Open: the top of the mended RTL. Top run 15 (`runs/top_route.rst`,
+  section Runs 14 and 15) reached global route with no overflow, hold at
+  FF +8.2 ps and the AXI readies' new core-clock paths met (+14.7 ps setup
+  at SS, +10.1 ps hold at FF), but setup at SS of -160.2 ps on the feeds
+  into engines 1 and 3 (`tx3_ready`: 265 ps of repeated wire across the
+  top, and the engine's clock pin 287 ps before the port budgets'
+  reference register). It was not routed. The top's sign-off, flat
+  timing, own checks, gate-level runs, views and the release of the
+  mended RTL are not run, and the top's committed views
+  (`views/tgen_top/`) are release 1.0's.
+- Open: the offset between the two clock pins that the block tolerates.
+  On top run 15 at global route (estimates, not the final layout) an
+  `axi_clk` edge could come about 10 ps after or 15 ps before its
+  `core_clk` edge; the integration notes give no figure until the layout
+  is final, and the mode SDCs carry no budget for it.
+- Open: mutant 4 (a counter flag at bit 2^48) stays a survivor in the
+  sign-off's own count, since the test that catches it writes internal
+  state, which sign-off's bench may not.
+
+The figures of this section come from the run records named, on the flow
+of commit 6a9de34 for engine run 9, 2bb35f4 for top run 15 and c4ffac3
+for the function items; CI (`.ci/run`, empty `HOME`, fresh clone) passed on
+c4ffac3.
+
+## Release 1.0 figures
+
+These are the figures of release 1.0, on the RTL before the mends.
 
 In release 1.0 both levels are **signed off** by the sign-off command (`signoff run`, in
 full, both modes, SS, TT and FF, nothing pending), the project's flat
@@ -36,7 +98,8 @@ own check passes:
 - The engine, back-end run 7 after its ECO and hold-buffer recovery stages
   (flow of commit b74b1f3): `SIGNOFF PASS tgen_engine: 30 passed` (record
   run; `--release`: 31 passed), setup +8.5 ps, hold +3.8 ps, 46.9 mW in the
-  workload run, utilization 59.8%; hand-off views in `views/tgen_engine/`.
+  workload run, utilization 59.8%; its hand-off views are those of
+  `views/tgen_engine/` at commit aefde52.
 - The top, run 12 with its ECO stage and its swap stage, on that engine
   (flow of commit b74b1f3): `SIGNOFF PASS tgen_top: 30 passed` (record
   run; `--release`: see Release 1.0), with setup +23.9 ps at SS, hold
@@ -181,10 +244,11 @@ threads and detailed routing on eight. Each release-mode run wrote to a
 folder of its own (`--out`), so that the top's levels check read the
 engine's record run.
 
-## Release 1.1 (in progress)
+## Release 1.1 flow
 
-Release 1.1 keeps the function and the floorplans of release 1.0 and takes
-out hold cells at their causes. Release 1.0's scan chains were stitched by
+The flow of release 1.1, which the runs on the mended RTL use, keeps the
+floorplans of release 1.0 and takes out hold cells at their causes. Engine
+run 8 below was built with it on the RTL before the mends. Release 1.0's scan chains were stitched by
 placement before the clock tree, so most scan steps crossed clock leaves or
 clock-gate groups and took hold cells for the skew; the chains are now
 stitched again at the tree stage in the tree's order, and hold repair may
@@ -219,14 +283,12 @@ Closed in release 1.1 so far:
 
 Open in release 1.1:
 
-- The top is not yet rebuilt on run 8's engine. Top run 13
-  (`runs/top_route.rst`, section Run 13) took it to global route with
-  its chains stitched in the trees' order, delay cells for hold and a
-  hold aim of 16 ps in place of 22: 2,914 hold cells against 7,414 at
-  that stage, but setup at SS of -151.0 ps (release 1.0: -62.3 ps) on the
-  return feeds into engine 1, which the new views read as flat timing
-  does (75 to 87 ps of it) and run 13's placement makes 31 ps worse. It
-  was not routed; those feeds need a fix at their cause first. A recovery
+- Top run 13 (`runs/top_route.rst`, section Run 13) reached global route
+  with 2,914 hold cells against 7,414, but setup at SS of -151.0 ps on the
+  return feeds into engine 1. Most of it came from the global-route
+  stage's port budgets, which counted from a register chosen before any
+  parasitics were read (section Run 13 rebuilt); the stage now reads them
+  again on the routes. A recovery
   stage for the top's needless hold cells (`make top-recover`, judged
   flat) removed 5,034 of release 1.0's 7,457 and routed clean, but flat
   hold then missed by 13 ps at FF, since its selection leaves out how much
@@ -244,9 +306,6 @@ Open in release 1.1:
   reads the top in flat sessions, and flat timing of run 8's engine in
   release 1.0's top misses setup by 28.9 ps at `tx3_data[235]`, so the
   needless count at M waits for release 1.1's top.
-- The top's sign-off, flat timing, the own checks, the top's views and
-  the release manifest of release 1.1 are not yet run; the engine's
-  `--release` run passed (31 passed).
 - The platform's Liberty as the flow reads it still has the clock gates'
   GCLK condition, so the flow's own shift-mode timing leaves the gated
   engine flops out where it does not hold the gates' SE pins at 0; only
@@ -285,7 +344,8 @@ with address-space randomization off), and the installed ASAP7 platform under
     make checks checks-fail    # own layout checks and flat timing, and their bad inputs
     make gatesim       # gate-level scan flush and four-state reset check at both levels
     make model         # the replay protocol models (outside CI, about 2 minutes)
-    make formal formal-fails   # formal proofs beside the bench (SymbiYosys), and their bad inputs
+    make formal formal-fails   # formal proofs beside the bench (SymbiYosys) and the bench's
+                               # counter preload test, and their bad inputs
     make hold-buffers  # hold buffers of both final databases by endpoint class (release 1.0's count)
     make hold-cells    # every cell added for hold by class, and those no end needs at the margin M
     make view-agreement        # engine port paths through the timing views against flat timing
