@@ -38,6 +38,9 @@ read_constraints $flow_sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+# Port budgets again on the extracted parasitics, so that their reference
+# is the register that sign-off picks
+read_constraints $flow_sdc
 
 # Paths from and to the link ports, in ps at SS
 set tx_outputs [get_ports {tx_valid tx_data[*] tx_vc[*] tx_seq[*] tx_replay}]

@@ -21,8 +21,11 @@ write_verilog -remove_cells $fill_cells $final.v
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-write_sdc -no_timestamp $final.sdc
 read_extracted_parasitics $corners $final.spef
+# Port budgets again on the extracted parasitics, so that their reference
+# is the register that sign-off picks
+read_constraints $flow_sdc
+write_sdc -no_timestamp $final.sdc
 
 set report $final.rpt
 file delete $report

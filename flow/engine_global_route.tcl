@@ -21,6 +21,11 @@ set_global_routing_layer_adjustment $routing_layers $global_route_adjustment
 global_route -congestion_report_file $congestion -verbose
 
 estimate_parasitics -global_routing
+# Port budgets again, from the register nearest the mean on the routes'
+# parasitics, as sign-off picks it: read before any wire, they count from a
+# register that the wires put elsewhere, and the engine's port paths read
+# about 9 ps better than at sign-off (run 9)
+read_constraints $flow_sdc
 report_corners $corners $report "global route"
 report_clock_layers $report "global route"
 
@@ -69,6 +74,7 @@ global_route -congestion_report_file $congestion
 report_clock_layers $report "final global route"
 
 estimate_parasitics -global_routing
+read_constraints $flow_sdc
 report_clock_arrival $corners $report
 report_corners $corners $report "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
