@@ -200,7 +200,7 @@ $(ENGINE)/slack/%.tsv: $(ENGINE)/slack/%.inputs
 	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) INPUT=$(ENGINE)/eco.odb \
 	  SPEF=$(ENGINE)/eco.spef OUTPUT=$@ $(OPENROAD) flow/engine_hold_slack.tcl > $(@:.tsv=.log) 2>&1
 
-$(ENGINE)/recover.inputs: flow/engine_recover.tcl flow/engine_backend.tcl $(ENGINE)/eco.odb $(ENGINE)/eco.spef $(ENGINE_SLACK_TABLES) \
+$(ENGINE)/recover.inputs: flow/engine_recover.tcl flow/engine_skew.tcl flow/engine_backend.tcl $(ENGINE)/eco.odb $(ENGINE)/eco.spef $(ENGINE_SLACK_TABLES) \
   $(ENGINE_SCRIPTS) FORCE
 	$(stamp)
 

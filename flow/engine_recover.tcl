@@ -321,6 +321,56 @@ if {$count} {
   error "recover: $count violations remain after the second sizing, see $violations"
 }
 
+# Clock delay steps before the leaves whose registers capture the misses
+# that sizing leaves (flow/engine_skew.tcl), on this route's extraction,
+# then an ECO round as above for the steps and the cells that legalization
+# moves. In run 9 sizing stopped at -5.0 ps on the tx_ready paths into
+# u_replay.output_next, and on run 9's recovered database the steps read
+# +3.9 ps on its parasitics (new nets without wire).
+read_extracted_parasitics $corners ${recover}_skew.spef
+read_constraints $flow_sdc
+source flow/engine_skew.tcl
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+set steps [skew_apply]
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+log [format "%d clock delay steps; %d nets routed again" [llength $steps] [dict size $touched]]
+if {[dict size $touched]} {
+  set violations ${recover}_skew_drc.rpt
+  detailed_route -output_drc $violations -drc_report_iter_step 10 -verbose 1
+  set count 0
+  if {[file exists $violations]} {
+    set file [open $violations]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  if {$count} {
+    write_db ${recover}_violations.odb
+    error "recover: $count violations remain after the delay steps, see $violations"
+  }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
