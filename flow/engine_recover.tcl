@@ -306,7 +306,10 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# The incremental route of these few nets may end with congestion on the
+# fully routed block (run 10: GRT-0116 after 19 nets); the detailed router
+# then routes them, and any violation it leaves stops the stage below.
+global_route -end_incremental -allow_congestion
 log [format "sized again on the new route: %d nets routed again" [dict size $touched]]
 set violations ${recover}_round_drc.rpt
 detailed_route -output_drc $violations -drc_report_iter_step 10 -verbose 1
@@ -354,7 +357,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 log [format "%d clock delay steps; %d nets routed again" [llength $steps] [dict size $touched]]
 if {[dict size $touched]} {
   set violations ${recover}_skew_drc.rpt
