@@ -460,7 +460,7 @@ report_corners $corners $record "repairs on the old wires' parasitics (new nets 
 # detailed route of every net along it
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_iterations 20 -congestion_report_file [file rootname $::env(OUTPUT)]_congestion.rpt
+global_route -congestion_iterations 20 -congestion_report_file [file rootname $::env(OUTPUT)]_congestion.rpt {*}$global_route_timing
 report_clock_layers $record "ECO global route"
 global_connect
 

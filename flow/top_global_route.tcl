@@ -44,7 +44,7 @@ set_global_routing_layer_adjustment M6-M7 0
 # M7, almost all on M6 in the channel between the engine rows (y 170 to
 # 180 um), where the grid now reaches 0.3 um from the engines.
 set congestion_rounds 20
-global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose {*}$global_route_timing
 
 estimate_parasitics -global_routing
 
@@ -69,23 +69,23 @@ set clock_cells [lock_clock_cells]
 # net that the repair makes: started after a repair that had added 2,387
 # buffers, it crashed in legalization, in its callback for dirty nets
 # (trial of run 8).
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_timing
 repair_design -slew_margin $route_slew_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$global_route_timing
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_timing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$global_route_timing
 
 # The detailed router takes the guides of a fresh global route, so that no
 # clock net keeps a route that the repairs' incremental routing gave it
 # without its layers
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion {*}$global_route_timing
 report_clock_layers $report "final global route"
 
 # Hold is repaired on the fresh route, with the tree cells still locked, so
@@ -95,7 +95,7 @@ report_clock_layers $report "final global route"
 # and 3 (clknet_5_31_0_core_clk_east) went from 147 to 244 um of guides on
 # a detour 30 um further east, and its registers came 30 ps later at SS.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_timing
 repair_lockup_hold $hold_aim BUFx2_ASAP7_75t_L -global_routing
 
 # Hold at both corners, in LVT buffers and delay cells. In run 6 this repair
@@ -108,14 +108,14 @@ repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$global_route_timing
 
 # Slew once more, for the nets rerouted around the hold buffers
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_timing
 repair_design -slew_margin $route_slew_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$global_route_timing
 check_placement -verbose
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED

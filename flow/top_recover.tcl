@@ -335,7 +335,7 @@ set_thread_count 8
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_timing
 
 # Each removed cell's loads move onto its input net, whose wires go
 set joined {}
@@ -365,7 +365,7 @@ foreach net [dict values $joined] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental {*}$global_route_timing
 log [format "%d nets joined and rerouted" [dict size $joined]]
 
 # A halo of 0.1 um on M4 to M7 along the notch while the router runs, as in

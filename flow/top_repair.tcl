@@ -44,6 +44,31 @@ puts "repair: $port_buffers port buffers"
 # in a few.
 set_max_transition 170 [current_design]
 repair_design -slew_margin $route_slew_margin
+
+# Port feeds buffered again along planned paths, before setup repair. The
+# channel lines of the Z-shaped paths: the strips at the core's west, south
+# and north edges, the channel between the engine columns, the one east of
+# them, and the channel between the engine rows.
+source flow/top_feeds.tcl
+set engine_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tgen_engine"} {
+    set b [$inst getBBox]
+    lappend engine_boxes [list [expr {[$b xMin] / double($dbu)}] [expr {[$b yMin] / double($dbu)}] \
+      [expr {[$b xMax] / double($dbu)}] [expr {[$b yMax] / double($dbu)}]]
+  }
+}
+set xs [lsort -real -unique [concat {*}[lmap b $engine_boxes {list [lindex $b 0] [lindex $b 2]}]]]
+set ys [lsort -real -unique [concat {*}[lmap b $engine_boxes {list [lindex $b 1] [lindex $b 3]}]]]
+if {[llength $xs] != 4 || [llength $ys] != 4} {
+  error "repair: engine columns and rows not found ($xs; $ys)"
+}
+set core [$block getCoreArea]
+set channel_xs [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}] \
+  [expr {[lindex $xs 3] + $halo + 1.0}]]
+set channel_ys [list [expr {[$core yMin] / double($dbu) + 1.0}] [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}] \
+  [expr {[$core yMax] / double($dbu) - 1.0}]]
+plan_port_feeds $feed_buffer $halo $channel_xs $channel_ys
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
 estimate_parasitics -placement

@@ -96,6 +96,17 @@ set hold_margin 6
 # Routing, with the margins of the engine's flow for what detailed routing
 # takes
 set global_route_adjustment 0.25
+# Layer assignment that weighs resistance, for the quarter of the nets with
+# the least slack. Run 15's long feeds lay on M2 and M3 in the channels
+# (rx0_ack[11]: 85 um on M2 along the south edge, 85 ps for one stage);
+# global routing of run 15's database again with the flags for a tenth of
+# the nets, no repair, took the worst setup at SS from -160.2 to -99.2 ps
+# and the AXI read data registers from -88.3 to +9.6 ps. In run 16, with a
+# tenth, the upper engines' TX feeds, which have slack, still ran 180 um
+# down the channels on M3 (up to 483 ps of slew).
+set global_route_timing {-resistance_aware -critical_nets_percentage 25}
+# Port feeds, buffered again along planned paths (flow/top_feeds.tcl)
+set feed_buffer BUFx12f_ASAP7_75t_L
 set route_slew_margin 20
 set route_hold_margin 10
 # Hold repair on the routed database's extracted parasitics, with room for
