@@ -85,7 +85,16 @@ global_route -end_incremental -congestion_report_file $congestion {*}$global_rou
 # without its layers
 set_global_routing_layer_adjustment M2-M5 $global_route_adjustment
 set_global_routing_layer_adjustment M6-M7 0
-global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion {*}$global_route_timing
+# Run 17's fresh route ended its 20 rounds with five gcells over capacity
+# by one track each, on M6 over engine 2's north-east corner, where the
+# feeds turn into the channels (GRT-0116); when that happens it is routed
+# again with more rounds, and only a route without overflow goes on.
+if {[catch {global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion \
+      {*}$global_route_timing} message]} {
+  puts "global_route: fresh route after $congestion_rounds rounds: $message; again with [expr {3 * $congestion_rounds}]"
+  global_route -congestion_iterations [expr {3 * $congestion_rounds}] -congestion_report_file $congestion \
+    {*}$global_route_timing
+}
 report_clock_layers $report "final global route"
 
 # Hold is repaired on the fresh route, with the tree cells still locked, so
