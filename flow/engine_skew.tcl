@@ -260,11 +260,13 @@ proc skew_apply {} {
     set buffer [$block findInst $leaf]
     set input [$buffer findITerm A]
     set branch [$input getNet]
-    while {[$block findInst clock_skew_$index] ne "NULL" || [$block findNet clock_skew_$index] ne "NULL"} {
+    # The step and its net take different names: a netlist in which a cell
+    # and a net share one stops Yosys and the simulators
+    while {[$block findInst clock_skew_$index] ne "NULL" || [$block findNet clock_skew_net_$index] ne "NULL"} {
       incr index
     }
     set step [odb::dbInst_create $block [$db findMaster $skew_cell] clock_skew_$index]
-    set net [odb::dbNet_create $block clock_skew_$index]
+    set net [odb::dbNet_create $block clock_skew_net_$index]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
