@@ -592,3 +592,58 @@ Sign-off                               PASS, 30 passed       FAIL, 28 passed
 =====================================  ====================  ====================
 
 The engine's picture after recovery is ``runs/tgen_engine_run9_route.png``.
+
+Run 10: budgets on parasitics at every stage, and clock delay steps
+--------------------------------------------------------------------
+
+Run 10 takes run 9's engine (same netlist, floorplan, placement and tree)
+from global routing on, with the global-route, final and ECO stages reading
+the port budgets again once parasitics exist (commit b9428e0), so that their
+reference register is the one that sign-off picks::
+
+    global route setup SS: worst -57.0 ps, tns -7638.2 ps   (before repair)
+    repaired setup SS: worst -18.6 ps, tns -1207.6 ps       (run 9: -12.2 ps on the
+                                                             earlier reference)
+    route: 0 violations                                     (26.1 min, eight threads)
+    final, flow's constraints: setup SS -14.7 ps, hold FF +5.3 ps
+    eco: swapped to SLVT: 1145 cells (output 819, ready 236, return 90)
+    eco: setup SS -15.0 -> -10.5 ps; TX outputs +73.9 -> +129.4 ps
+
+The global-route repair now sees the ``tx_ready`` paths as sign-off does,
+and still stops short: ``tx_ready`` fans out to about 300 registers through
+two NOR2 gates, a 4-input OR and a two-level buffer tree, and its budget
+leaves about 270 ps after the 30 ps uncertainty and the derates. The
+recovery stage's sizing took the flow's setup from -10.5 to -0.9 ps before
+its route. Its second sizing round then stopped in the incremental global
+route of 34 nets on the routed block (GRT-0116); that route may now end
+congested, since the detailed router routes those nets and any violation
+it leaves still stops the stage (commit 28f4e0e).
+
+The misses that sizing leaves get clock delay steps (``flow/engine_skew.tcl``,
+in the recovery stage after its second sizing round): a ``BUFx4`` before each
+leaf buffer whose registers capture a miss, taken only if every register on
+the leaf keeps 5 ps of setup on the paths it launches, 8 ps of hold at each
+corner and a clock within 40 ps of the mean at SS. The registers that
+capture the ``tx_ready`` misses launch the TX outputs, which the ECO stage's
+swaps leave about 130 ps inside their budget. The first version took a
+leaf alone and compared late arrivals with the midway mean; it put in seven
+steps and left -4.5 ps on ``tx_data`` registers whose leaves would have
+broken hold on scan steps from neighbouring leaves. The version committed
+(commit 1f03d12) takes such neighbouring leaves into the trial as well, so
+that both sides of those scan steps move together:
+
+=======================================  =====================  =====================
+Recovery stage, flow's constraints       Setup at SS            Hold at FF
+=======================================  =====================  =====================
+Before (ECO stage's SPEF, budgets again) -10.5 ps               +5.3 ps
+Sized before the route                   -0.9 ps                +4.1 ps
+Delay steps, first version (7 leaves)    -4.5 ps                +3.1 ps
+Delay steps (15 leaves, 12 companions)   +5.1 ps                +4.6 ps
+=======================================  =====================  =====================
+
+All 57 registers under 5 ps at SS took a step; 87 nets were routed again.
+The stage removed 1,766 of 2,778 hold cells (area 4,700.9 to 4,524.3 um2)
+and ends with 28,397 cells, 4,463.8 um2, 1,800 SLVT cells (6.3%) and a
+utilization of 58.5%. The first sign-off of this hand-off stopped reading
+the netlist, since each step and its net had the same name; the net is now
+named apart (commit 2e51cdf) and the stage was run again.
