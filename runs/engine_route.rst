@@ -647,3 +647,36 @@ and ends with 28,397 cells, 4,463.8 um2, 1,800 SLVT cells (6.3%) and a
 utilization of 58.5%. The first sign-off of this hand-off stopped reading
 the netlist, since each step and its net had the same name; the net is now
 named apart (commit 2e51cdf) and the stage was run again.
+
+Sign-off of run 10's hand-off (flow of commit 2e51cdf, views committed
+at 8d9971d), the run of record and a release run in its own folder::
+
+    PASS  slack        36 of 36 items passed
+          setup/func/SS  +0.004625 ns, tx_ready to tx_data[39]_reg/D
+          hold/func/FF   +0.004587 ns, u_output.skid[122]_reg/QN to tx_data[107]_reg/D
+    PASS  clocks       10 of 10 items passed
+          port_skew/func/SS/core_clk 0.031511 ns (at most 0.05), tx_data[79]_reg/CLK at 0.2968, mean 0.2653
+    PASS  ir           drop/VDD 0.37271 %, drop/VSS 0.47857 % (at most 0.5)
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PASS tgen_engine: 30 passed; not applicable: frozen, antenna, levels, record
+    (--release) SIGNOFF PASS tgen_engine: 31 passed; not applicable: frozen, antenna, levels
+
+=====================================  ====================  ====================
+Figure                                 Run 9                 Run 10
+=====================================  ====================  ====================
+Sign-off setup / hold                  -5.5 / +5.3 ps        +4.6 / +4.6 ps
+Cell area                              4,452.3 um2           4,463.8 um2
+Power, workload run                    46.3 mW               46.3 mW
+Static IR drop (worst rail)            0.47%                 0.48%
+Gate-level runs (sign-off)             24 of 24              24 of 24
+Sign-off                               FAIL, 28 passed       PASS, 30 passed
+=====================================  ====================  ====================
+
+The record run wrote the figures to ``runs/signoff.csv``. The project's
+own engine checks on the same hand-off (``make check-engine-layout
+check-engine-layout-fails engine-scan-flush engine-scan-flush-fails
+engine-reset-check engine-reset-check-fails``) passed, and each ``-fails``
+case failed on its planted fault. The clock delay steps move the
+``tx_data`` registers, which launch the TX outputs, up to 31.5 ps after the
+mean at SS; the top's flat timing of those outputs on this engine has not
+been run. The picture after recovery is ``runs/tgen_engine_run10_route.png``.

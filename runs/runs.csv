@@ -49,6 +49,7 @@ engine run 9 (mended RTL),2026-12-26,tgen_engine,signoff,-0.0055,-0.038,0.0053,0
 engine run 10 (mended RTL),2026-12-26,tgen_engine,global_route,-0.0186,-1.208,0.0127,0,,4640.4,b9428e0
 engine run 10 (mended RTL),2026-12-26,tgen_engine,final,-0.0147,-0.584,0.0053,0,0,4640.4,b9428e0
 engine run 10 (mended RTL),2026-12-26,tgen_engine,recover,0.0051,0.000,0.0046,0,0,4463.8,2e51cdf
+engine run 10 (mended RTL),2026-12-26,tgen_engine,signoff,0.0046,0.000,0.0046,0,0,4463.8,2e51cdf
 top run 16 (planned feeds; uncommitted first planner),2026-12-26,tgen_top,global_route,0.0003,0.000,-0.0046,0,,4798.4,b9428e0
 top run 17 (planned feeds),2026-12-26,tgen_top,global_route,-0.0127,-0.033,0.0128,0,,5005.1,71ad4a4
 top run 18 (planned feeds),2026-12-26,tgen_top,global_route,-0.0043,-0.068,0.0097,0,,5007.1,71ad4a4

@@ -1,35 +1,35 @@
 name,figure,value
-tgen_engine,bench_engine_read_cycles,15
-tgen_engine,bench_engine_write_cycles,15
-tgen_engine,bench_event_log_read_cycles,13
-tgen_engine,bench_event_log_word_read_cycles,9
+tgen_engine,bench_engine_read_cycles,14
+tgen_engine,bench_engine_write_cycles,14
+tgen_engine,bench_event_log_read_cycles,12
+tgen_engine,bench_event_log_word_read_cycles,8
 tgen_engine,bench_link_gbps,256
-tgen_engine,bench_register_read_cycles,9
-tgen_engine,bench_register_write_cycles,11
+tgen_engine,bench_register_read_cycles,8
+tgen_engine,bench_register_write_cycles,10
 tgen_engine,bench_replay_latency_cycles,5
-tgen_engine,bench_script_read_cycles,15
-tgen_engine,bench_script_write_cycles,15
-tgen_engine,bench_sequencer_read_cycles,9
-tgen_engine,bench_sequencer_write_cycles,9
-tgen_engine,bench_single_flit_bursts_gbps,186.98
-tgen_engine,bench_statistics_read_cycles,11
-tgen_engine,bench_statistics_write_cycles,11
-tgen_engine,bench_template_data_read_cycles,15
-tgen_engine,bench_template_read_cycles,17
-tgen_engine,bench_template_write_cycles,15
-tgen_engine,bench_unmapped_cycles,7
-tgen_engine,cell_area_um2,4457.08
-tgen_engine,core_area_um2,15225.2
-tgen_engine,die_area_um2,15781.3
+tgen_engine,bench_script_read_cycles,14
+tgen_engine,bench_script_write_cycles,14
+tgen_engine,bench_sequencer_read_cycles,8
+tgen_engine,bench_sequencer_write_cycles,8
+tgen_engine,bench_single_flit_bursts_gbps,186.182
+tgen_engine,bench_statistics_read_cycles,10
+tgen_engine,bench_statistics_write_cycles,10
+tgen_engine,bench_template_data_read_cycles,14
+tgen_engine,bench_template_read_cycles,16
+tgen_engine,bench_template_write_cycles,14
+tgen_engine,bench_unmapped_cycles,6
+tgen_engine,cell_area_um2,4463.81
+tgen_engine,core_area_um2,15199.6
+tgen_engine,die_area_um2,15755.1
 tgen_engine,excepted_endpoints,0
 tgen_engine,exceptions,2
-tgen_engine,hold_slack_ns,0.007684
+tgen_engine,hold_slack_ns,0.004587
 tgen_engine,period_ns,1
-tgen_engine,power_mw,46.1383
-tgen_engine,setup_slack_ns,0.014966
-tgen_engine,synth_cells,24721
-tgen_engine,timed_endpoints,22996
-tgen_engine,wire_length_um,210619
+tgen_engine,power_mw,46.2986
+tgen_engine,setup_slack_ns,0.004625
+tgen_engine,synth_cells,24618
+tgen_engine,timed_endpoints,22970
+tgen_engine,wire_length_um,216055
 tgen_top,bench_engine_read_cycles,15
 tgen_top,bench_engine_write_cycles,15
 tgen_top,bench_event_log_read_cycles,13

@@ -12,12 +12,12 @@ design has 23 SRAM macros and is built on a memory release without the
 256x128 macro: the replay store and the event log are rebanked onto
 `fakeram_256x64`.
 
-<img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_route.png" width="130" alt="routed engine">
+<img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_run10_route.png" width="130" alt="routed engine">
 
-The routed top of top run 12 after its ECO stage with a new route (engines
-as blocks, the notch in the north-east corner; the later swap stage changed
-no wire or place) and the routed engine of back-end run 7 after its
-hold-buffer recovery stage (`runs/top_route.rst`, `runs/engine_route.rst`).
+The routed top of release 1.0 (top run 12 after its ECO stage with a new
+route; engines as blocks, the notch in the north-east corner) and the
+routed engine of the mended RTL (back-end run 10 after its recovery stage)
+(`runs/top_route.rst`, `runs/engine_route.rst`).
 
 ## Status
 
@@ -33,9 +33,9 @@ engine now counts them out, 0 to 3 a cycle). The documents state what the
 design does where a testbench writer could not settle it, and four false
 statements are corrected.
 
-**Neither level of this RTL is signed off yet.** Release 1.0 (commit
-aefde52) is the last release signed off at both levels, and it carries the
-four faults. At this commit:
+**The engine of this RTL is signed off; the top is not.** Release 1.0
+(commit aefde52) is the last release signed off at both levels, and it
+carries the four faults. At this commit:
 
 - Closed: the mended RTL with a test for each fault, which failed before
   the mend and passes after it (`runs/bench.rst`, section Mended RTL:
@@ -48,30 +48,27 @@ four faults. At this commit:
   or caught by the counter preload test outside sign-off's bench (`make
   bench-preload`); `make formal formal-fails` with every verdict as it
   must be.
-- Open: the engine of the mended RTL. Back-end run 9
-  (`runs/engine_route.rst`, section Run 9) ran to its hand-off:
-  `SIGNOFF FAIL tgen_engine: 28 passed; failed: slack, record` (own
-  folder, no record). Setup at SS misses by 5.5 ps on 12 endpoints
-  (-38.1 ps in all) from `tx_ready` into `u_replay.output_next`; hold
-  +5.3 ps, DRC, LVS, IR drop (0.47%), gate-level runs (24 of 24) and the
-  rest pass, 4,452.3 um2, 46.3 mW, utilization 58.4%. The engine's stages
-  read their port budgets before any parasitics, so the flow saw these
-  paths about 9 ps better than sign-off does; only the recovery stage
-  reads them again, and sizing there took them from -11.1 to -5.3 ps. The
-  record item fails because the bench's figures changed with their
-  definitions (AXI latencies one cycle lower) and `runs/signoff.csv` still
-  holds release 1.0's and run 8's. `views/tgen_engine/` holds run 9's
-  hand-off views, which are not signed off.
-- Open: the top of the mended RTL. Top run 15 (`runs/top_route.rst`,
-  section Runs 14 and 15) reached global route with no overflow, hold at
-  FF +8.2 ps and the AXI readies' new core-clock paths met (+14.7 ps setup
-  at SS, +10.1 ps hold at FF), but setup at SS of -160.2 ps on the feeds
-  into engines 1 and 3 (`tx3_ready`: 265 ps of repeated wire across the
-  top, and the engine's clock pin 287 ps before the port budgets'
-  reference register). It was not routed. The top's sign-off, flat
-  timing, own checks, gate-level runs, views and the release of the
-  mended RTL are not run, and the top's committed views
-  (`views/tgen_top/`) are release 1.0's.
+- Closed: the engine of the mended RTL. Back-end run 10
+  (`runs/engine_route.rst`, section Run 10), whose stages read the port
+  budgets again once parasitics exist and whose recovery stage puts clock
+  delay steps before the leaves that capture the last `tx_ready` misses:
+  `SIGNOFF PASS tgen_engine: 30 passed` (run of record, figures in
+  `runs/signoff.csv`; `--release`: 31 passed), setup +4.6 ps at SS, hold
+  +4.6 ps at FF, static drop 0.48% (VSS), 24 of 24 gate-level runs,
+  4,463.8 um2, 46.3 mW in the workload run, utilization 58.5%. The
+  project's own engine checks (layout, scan flush, reset, each with its
+  failing case) pass on it. `views/tgen_engine/` holds its hand-off views.
+- Open: the top of the mended RTL. Top runs 16 to 18 (`runs/top_route.rst`,
+  section Runs 16 to 18) buffer the port feeds again along planned paths
+  and weigh resistance in layer assignment; run 18, the whole top flow on
+  engine run 10's views, reached global route with no overflow, setup
+  -4.3 ps at SS (against run 15's -160.2 ps) and hold +9.7 ps at FF, but
+  14 slew misses on return feeds into engine 0 that cross engine 2 on M6
+  (up to 582 ps against the 170 ps limit). It was not routed. The top's
+  sign-off, flat timing (also of engine run 10's TX outputs, which the
+  delay steps move up to 31.5 ps later), own checks, gate-level runs,
+  views and the release of the mended RTL are not run, and the top's
+  committed views (`views/tgen_top/`) are release 1.0's.
 - Open: the offset between the two clock pins that the block tolerates.
   On top run 15 at global route (estimates, not the final layout) an
   `axi_clk` edge could come about 10 ps after or 15 ps before its
@@ -82,9 +79,10 @@ four faults. At this commit:
   state, which sign-off's bench may not.
 
 The figures of this section come from the run records named, on the flow
-of commit 6a9de34 for engine run 9, 2bb35f4 for top run 15 and c4ffac3
-for the function items; CI (`.ci/run`, empty `HOME`, fresh clone) passed on
-c4ffac3.
+of commit 2e51cdf for engine run 10 (its views committed at 8d9971d),
+71ad4a4 for top run 18 and c4ffac3 for the function items; CI (`.ci/run`,
+empty `HOME`, fresh clone) passed on b8b0457, before this session's flow
+changes, and has not been run on this commit.
 
 ## Release 1.0 figures
 
