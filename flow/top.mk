@@ -28,7 +28,7 @@ endef
 $(eval $(call top_stage,floorplan,floorplan,$(TOP_NETLIST),flow/top_scan.tcl))
 $(eval $(call top_stage,power,pdn,$(TOP)/floorplan.odb,flow/top_bumps.tcl))
 $(eval $(call top_stage,place,place,$(TOP)/power.odb,flow/top_stitch.tcl))
-$(eval $(call top_stage,repair,repair,$(TOP)/place.odb))
+$(eval $(call top_stage,repair,repair,$(TOP)/place.odb,flow/top_feeds.tcl))
 
 # Back end. The stages after placement read every corner's engine view.
 TOP_BACKEND := flow/top_backend.tcl flow/engine_backend.tcl $(foreach corner,SS FF,$(TOP_ENGINE_VIEWS)/tgen_engine_$(corner).lib)

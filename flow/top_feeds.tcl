@@ -54,6 +54,31 @@ proc feed_crosses_upright {corners} {
   return 0
 }
 
+# Estimated cost, in ps, of a path's horizontal runs across an engine on
+# rows other than the engine pin's. The engine pins lie spread along the
+# engine's edges, so crossings on their rows spread over M6, the only
+# horizontal layer over an engine, between its supply straps. In run 18
+# the return feeds into engine 0 crossed engine 2 on the rows of their
+# sources, which lie close together near its north edge: one took 376 um
+# of guides for 111 um (582 ps of slew).
+set feed_off_row_cost 50.0
+proc feed_off_row {corners pin_y} {
+  global feed_engines feed_off_row_cost
+  set cost 0.0
+  foreach {xa ya} [lrange $corners 0 end-2] {xb yb} [lrange $corners 2 end] {
+    if {$ya != $yb || abs($ya - $pin_y) < 0.5} {
+      continue
+    }
+    foreach box $feed_engines {
+      lassign $box bx0 by0 bx1 by1
+      if {$ya > $by0 && $ya < $by1 && min($xa, $xb) < $bx1 && max($xa, $xb) > $bx0} {
+        set cost [expr {$cost + $feed_off_row_cost}]
+      }
+    }
+  }
+  return $cost
+}
+
 # Rectangles where no buffer can stand, in um: hard macros with the halo,
 # and placement blockages (the notch)
 proc feed_blocked_boxes {halo} {
@@ -336,9 +361,15 @@ proc plan_port_feeds {buffer_cell halo channel_xs channel_ys} {
     if {[llength $level]} {
       set paths $level
     }
+    # The engine pin's row: the sink's for a feed into an engine, the
+    # source's for one out of it
+    set pin_y [expr {[[[$sink getInst] getMaster] getName] eq "tgen_engine" ? $ye : $ys}]
+    set best_cost 1e30
     foreach path $paths {
       set plan [feed_plan_path $path 2.0]
-      if {[lindex $plan 0] < [lindex $best 0]} {
+      set cost [expr {[lindex $plan 0] + [feed_off_row $path $pin_y]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
         set best $plan
       }
     }
