@@ -64,7 +64,9 @@ carries the four faults. At this commit:
   engine run 10's views, reached global route with no overflow, setup
   -4.3 ps at SS (against run 15's -160.2 ps) and hold +9.7 ps at FF, but
   14 slew misses on return feeds into engine 0 that cross engine 2 on M6
-  (up to 582 ps against the 170 ps limit). It was not routed. The top's
+  (up to 582 ps against the 170 ps limit). It was not routed. The flow at
+  this commit prefers such crossings on the engine pin's row (commit
+  cf4c0a5), which has not yet been run to global route. The top's
   sign-off, flat timing (also of engine run 10's TX outputs, which the
   delay steps move up to 31.5 ps later), own checks, gate-level runs,
   views and the release of the mended RTL are not run, and the top's
@@ -81,8 +83,9 @@ carries the four faults. At this commit:
 The figures of this section come from the run records named, on the flow
 of commit 2e51cdf for engine run 10 (its views committed at 8d9971d),
 71ad4a4 for top run 18 and c4ffac3 for the function items; CI (`.ci/run`,
-empty `HOME`, fresh clone) passed on b8b0457, before this session's flow
-changes, and has not been run on this commit.
+empty `HOME`, fresh clone) passed on 8cccace (1,026 s). The commits after
+it change the top's feed planner and the repair stage's inputs, which CI
+does not build, and the README.
 
 ## Release 1.0 figures
 
