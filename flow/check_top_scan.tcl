@@ -178,7 +178,7 @@ foreach port {core_rst_n axi_rst_n} {
     }
   }
 }
-check [expr {[llength $synchronizers] == 7 && $first_stages == 2}] \
+check [expr {[llength $synchronizers] == 6 && $first_stages == 2}] \
   "reset synchronizers plain and off the chains: [join $synchronizers {, }]"
 
 puts "check_top_scan: $lockups lockup latches, $passed passed, $failed failed"

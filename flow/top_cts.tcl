@@ -43,22 +43,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# The AXI readies' flops off the tree too, on a branch of their own later
-set ready_pins {}
-foreach inst [$block getInsts] {
-  if {[string match u_core_reset_sync.stage_copy* [$inst getName]]} {
-    set pin [$inst findITerm CLK]
-    if {[[$pin getNet] getName] ne "core_clk"} {
-      error "cts: [$inst getName] is not clocked by core_clk"
-    }
-    lappend ready_pins $pin
-    $pin disconnect
-  }
-}
-if {[llength $ready_pins] != 3} {
-  error "cts: [llength $ready_pins] AXI ready flops, expected 3"
-}
-
 # Lockup latches off the tree too: the tree builder takes them for no sink
 # and leaves them on the long wire from the port
 set latch_pins {}
@@ -283,22 +267,6 @@ foreach pin $engine_pins {
   lappend engine_branches $engine $pin
 }
 
-# The AXI readies' flops: one buffer beside them, fed from the port as the
-# engines are, so that the alignment below brings them their lead ahead of
-# the registers' mean. Hung on the tree, they came 42 ps after the mean in
-# run 14, since the tree's leaves near the AXI pins come late.
-lassign [[lindex $ready_pins 0] getAvgXY] found x y
-set net [odb::dbNet_create $block axi_ready_clock]
-$net setSigType CLOCK
-set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] axi_ready_clock_buffer]
-[$buffer findITerm A] connect [[$block findBTerm core_clk] getNet]
-[$buffer findITerm Y] connect $net
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-foreach pin $ready_pins {
-  $pin connect $net
-}
-dict set roots ready $buffer
 repair_clock_nets
 legalize
 
@@ -322,7 +290,6 @@ set branches [dict create \
 foreach {engine pin} $engine_branches {
   dict set branches $engine [list [sta_pin $pin] $insertion]
 }
-dict set branches ready [list [lmap pin $ready_pins {sta_pin $pin}] $ready_clock_lead]
 
 proc branch_arrival {branch} {
   global branches

@@ -28,28 +28,33 @@ proc flops_behind {net} {
   return $flops
 }
 
-# Reset synchronizers: the first stage takes the reset port, the second the
-# first stage's output, and the copies of the second stage sample the first
-# stage through their enables, so they are found by the synchronizer's
-# instance name. All stay plain flops, off the chains.
+# Reset synchronizers: the first stage takes the reset port, and each later
+# stage the stage before it, within the synchronizer's instance. All stay
+# plain flops, off the chains.
 set synchronizers {}
 foreach port {core_rst_n axi_rst_n} {
   set first [flops_behind [[$block findBTerm $port] getNet]]
   if {[llength $first] != 1} {
     error "scan: $port reaches [llength $first] flops, expected the first stage of its synchronizer"
   }
-  set second [flops_behind [[[lindex $first 0] findITerm QN] getNet]]
-  if {[llength $second] != 1} {
-    error "scan: the first stage on $port feeds [llength $second] flops, expected the second stage"
-  }
   set prefix [regsub {\.[^.]*$} [[lindex $first 0] getName] {}]
-  set copies {}
-  foreach inst [$block getInsts] {
-    if {[string match "$prefix.stage_copy*" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
-      lappend copies $inst
+  set stages $first
+  while 1 {
+    set next {}
+    foreach inst [flops_behind [[[lindex $stages end] findITerm QN] getNet]] {
+      if {[string first "$prefix." [$inst getName]] == 0} {
+        lappend next $inst
+      }
     }
+    if {[llength $next] != 1} {
+      break
+    }
+    lappend stages [lindex $next 0]
   }
-  foreach inst [concat $first $second $copies] {
+  if {[llength $stages] < 2} {
+    error "scan: the synchronizer on $port has [llength $stages] stage"
+  }
+  foreach inst $stages {
     dict set synchronizers [$inst getName] $port
   }
 }

@@ -79,15 +79,6 @@ set sram_clock_lead 50
 set sram_clock_reach 60
 set clock_tap_tries 6
 
-# The AXI readies' flops, the core reset synchronizer's copies, are clocked
-# ahead of the registers' mean too, in ps. Their paths to the pins start on
-# the core edge one period before the AXI edge, so the delay d of flop and
-# wire must lie between 10 + lead (hold at the AXI edge, 0 ps budget and
-# 10 ps uncertainty) and 70 + lead (setup, 900 ps budget and 30 ps
-# uncertainty). At the repair stage of run 14 d was 62 to 72 ps at SS, and
-# a flop's clock-to-output at FF is about half that.
-set ready_clock_lead 10
-
 # Repair after the tree, in ps. The hold margin covers the 4 to 6 ps by
 # which hold reads worse in flat timing.
 set setup_margin 0

@@ -7,6 +7,9 @@ module tgen_axi_slave (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         core_reset_n,
+  // the core reset as the core domain will see it two core edges later,
+  // that is at the next AXI edge
+  input  logic         core_reset_ahead_n,
 
   // AXI4-Lite
   input  logic         s_axi_awvalid,
@@ -36,16 +39,7 @@ module tgen_axi_slave (
   input  logic         response_valid,
   input  logic         response_error,
   input  logic [31:0]  response_rdata,
-  input  logic         core_busy,
-
-  // readies raised for the next AXI edge, and the readies as that edge sees
-  // them, from the core reset synchronizer's copies: one for each pin
-  output logic         address_offer,
-  output logic         data_offer,
-  output logic         read_offer,
-  input  logic         address_open,
-  input  logic         data_open,
-  input  logic         read_open
+  input  logic         core_busy
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -66,8 +60,6 @@ module tgen_axi_slave (
 
   logic        wait_core_idle;
   logic        accepting;
-  logic        write_taken;
-  logic        read_taken;
   logic        data_ready_n;
   logic        write_unsent;
   logic        read_unsent;
@@ -75,21 +67,12 @@ module tgen_axi_slave (
   logic        send_write;
   logic        send_read;
 
-  // Take nothing while the core is in reset, or after an AXI reset until the
-  // core has finished the access it held.
-  assign accepting = core_reset_n && !wait_core_idle;
-
-  // A ready raised on the AXI edge before the core enters reset is withdrawn
-  // on the core edge between the two AXI edges, so no access is taken on an
-  // edge at which the core domain is in reset. The copies that drive the
-  // pins sample the same first stage as core_reset_n on that edge, so the
-  // ready taken here and the one at the pin agree, and the copies drive no
-  // more than the pins.
-  assign address_offer = write_ready;
-  assign data_offer = !data_ready_n;
-  assign read_offer = read_ready;
-  assign write_taken = write_ready && core_reset_n;
-  assign read_taken = read_ready && core_reset_n;
+  // A ready raised at one AXI edge is taken at the next, so it is raised
+  // only if the core domain is out of reset at that next edge, and not
+  // after an AXI reset until the core has finished the access it held. The
+  // readies are flops on clk that drive the pins, and every access whose
+  // ready was raised is taken.
+  assign accepting = core_reset_ahead_n && !wait_core_idle;
 
   assign write_unsent = write_pending && !(request_valid && request_write);
   assign read_unsent = read_pending && !(request_valid && !request_write);
@@ -106,7 +89,7 @@ module tgen_axi_slave (
       write_pending <= 1'b0;
     end else if (write_ready) begin
       write_ready <= 1'b0;
-      write_pending <= write_taken;
+      write_pending <= 1'b1;
     end else if (write_pending) begin
       if (!core_reset_n || (request_valid && request_write && response_valid)) begin
         write_pending <= 1'b0;
@@ -143,8 +126,8 @@ module tgen_axi_slave (
       read_first <= 1'b0;
     end else if (read_ready) begin
       read_ready <= 1'b0;
-      read_pending <= read_taken;
-      read_first <= !(write_unsent || write_taken);
+      read_pending <= 1'b1;
+      read_first <= !(write_unsent || write_ready);
     end else if (read_pending) begin
       if (!core_reset_n || (request_valid && !request_write && response_valid)) begin
         read_pending <= 1'b0;
@@ -231,8 +214,8 @@ module tgen_axi_slave (
     end
   end
 
-  assign s_axi_awready = address_open;
-  assign s_axi_wready = data_open;
-  assign s_axi_arready = read_open;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = !data_ready_n;
+  assign s_axi_arready = read_ready;
 
 endmodule

@@ -1,36 +1,29 @@
-// Two-flop synchronizer, with copies of its output stage that each pass
-// only while their enable is high
+// Synchronizer: a chain of STAGES flops on clk. data_out is the last stage;
+// data_ahead is the stage AHEAD edges before it, which shows a load on a
+// clock of half the rate the value that data_out will have at its next edge.
 module tgen_sync #(
-  parameter int COPIES = 1
+  parameter int STAGES = 2,
+  parameter int AHEAD = 0
 ) (
-  input  logic              clk,
-  input  logic              bypass,
-  input  logic              data_in,
-  output logic              data_out,
-  input  logic [COPIES-1:0] copy_enable,
-  output logic [COPIES-1:0] data_copy
+  input  logic clk,
+  input  logic bypass,
+  input  logic data_in,
+  output logic data_out,
+  output logic data_ahead
 );
 
-  logic              stage_first;
-  logic              stage_second;
-  logic [COPIES-1:0] stage_copy_n;
-
-  always_ff @(posedge clk) begin
-    stage_first <= data_in;
-    stage_second <= stage_first;
+  // The tap ahead must itself be at least the second stage
+  if (STAGES - AHEAD < 2 || AHEAD < 0) begin : gen_bad_tap
+    $error("tgen_sync: the tap %0d stages ahead of %0d leaves less than two stages", AHEAD, STAGES);
   end
 
-  // A copy samples the first stage on the same edge as the second stage, so
-  // it shows the output's value one edge early to a load that must act on
-  // it at once. It is stored inverted, so that the flop drives that load
-  // with no gate after it.
+  logic [STAGES-1:0] stage;
+
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < COPIES; copy++) begin
-      stage_copy_n[copy] <= !(copy_enable[copy] && (stage_first || bypass));
-    end
+    stage <= {stage[STAGES-2:0], data_in};
   end
 
-  assign data_out = stage_second || bypass;
-  assign data_copy = ~stage_copy_n;
+  assign data_out = stage[STAGES-1] || bypass;
+  assign data_ahead = stage[STAGES-1-AHEAD] || bypass;
 
 endmodule

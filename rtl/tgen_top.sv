@@ -89,12 +89,7 @@ module tgen_top (
 
   logic              core_reset_n;
   logic              axi_reset_n;
-  logic              address_offer;
-  logic              data_offer;
-  logic              read_offer;
-  logic              address_open;
-  logic              data_open;
-  logic              read_open;
+  logic              core_reset_ahead_n;
 
   // register port crossing
   logic              request_valid;
@@ -163,29 +158,29 @@ module tgen_top (
 
   // Both edges of each reset are taken on its own clock. Test mode holds
   // both released, since the synchronizers are not on a scan chain. The core
-  // synchronizer's copies give the AXI readies as the next AXI edge
-  // must see them: raised by the slave, and low if the core domain enters
-  // reset on that edge.
+  // domain takes its reset from the fourth stage, and the AXI slave reads
+  // the second, which shows at each AXI edge whether the core domain will
+  // be in reset at the next one.
   tgen_sync #(
-    .COPIES (3)
+    .STAGES (4),
+    .AHEAD  (2)
   ) u_core_reset_sync (
-    .clk         (core_clk),
-    .bypass      (test_mode),
-    .data_in     (core_rst_n),
-    .data_out    (core_reset_n),
-    .copy_enable ({read_offer, data_offer, address_offer}),
-    .data_copy   ({read_open, data_open, address_open})
+    .clk        (core_clk),
+    .bypass     (test_mode),
+    .data_in    (core_rst_n),
+    .data_out   (core_reset_n),
+    .data_ahead (core_reset_ahead_n)
   );
 
   tgen_sync #(
-    .COPIES (1)
+    .STAGES (2),
+    .AHEAD  (0)
   ) u_axi_reset_sync (
-    .clk         (axi_clk),
-    .bypass      (test_mode),
-    .data_in     (axi_rst_n),
-    .data_out    (axi_reset_n),
-    .copy_enable (1'b0),
-    .data_copy   ()
+    .clk        (axi_clk),
+    .bypass     (test_mode),
+    .data_in    (axi_rst_n),
+    .data_out   (axi_reset_n),
+    .data_ahead ()
   );
 
   // ------------------------------------------------------------------
@@ -195,12 +190,7 @@ module tgen_top (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
     .core_reset_n    (core_reset_n),
-    .address_offer   (address_offer),
-    .data_offer      (data_offer),
-    .read_offer      (read_offer),
-    .address_open    (address_open),
-    .data_open       (data_open),
-    .read_open       (read_open),
+    .core_reset_ahead_n (core_reset_ahead_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

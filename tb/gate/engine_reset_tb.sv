@@ -12,7 +12,7 @@ module engine_reset_tb;
   logic         cfg_rvalid;
   logic         evt_valid;
   logic         script_taken;
-  logic [6:0]   stat;
+  logic [7:0]   stat;
   logic [255:0] tx_data;
   logic [11:0]  tx_seq;
   logic [2:0]   tx_vc;
@@ -56,7 +56,7 @@ module engine_reset_tb;
     .stat_nak          (stat[3]),
     .stat_credit_stall (stat[4]),
     .stat_shaper_stall (stat[5]),
-    .stat_proto_error  (stat[6]),
+    .stat_proto_error  (stat[7:6]),
     .evt_valid         (evt_valid),
     .evt_code          (evt_code),
     .evt_data          (evt_data)
@@ -78,14 +78,15 @@ module engine_reset_tb;
       check("stat_nak", stat[3]);
       check("stat_credit_stall", stat[4]);
       check("stat_shaper_stall", stat[5]);
-      check("stat_proto_error", stat[6]);
+      check("stat_proto_error[0]", stat[6]);
+      check("stat_proto_error[1]", stat[7]);
     end
     if (cycle == 8 + 64) begin
       $display("engine_reset: tx_data %0d, tx_seq %0d, tx_vc %0d, cfg_rdata %0d, evt_data %0d unknown bits (not judged)",
                count_unknown(tx_data), count_unknown(tx_seq), count_unknown(tx_vc),
                count_unknown(cfg_rdata), count_unknown(evt_data));
       if (unknown) $fatal(1, "engine_reset: FAIL, %0d unknown control outputs", unknown);
-      $display("engine_reset: 12 control outputs known for 64 cycles after an 8-cycle reset");
+      $display("engine_reset: 13 control output bits known for 64 cycles after an 8-cycle reset");
       $display("engine_reset: PASS");
       $finish;
     end
