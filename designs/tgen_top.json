@@ -74,7 +74,7 @@
       "+test=window",
       "+test=events,error_flood",
       "+test=core_reset,reset_ready",
-      "+test=axi_reset,axi_order",
+      "+test=axi_reset,axi_order,axi_edges",
       "+test=protocol,tx_ready_wait,replay_tail,replay_seq_write,template_stall,abort_credits,window_unsent",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -371,11 +371,11 @@ one.
        reset synchronizer's output, so an access was taken on the AXI edge
        at which the core domain entered reset, and answered SLVERR.
      - medium
-     - The readies leave through copies of the synchronizer's second stage,
-       one per pin, which withdraw them on the core edge between the two
-       AXI edges.
-     - ``reset_ready``; the readies' paths at global route (open until the
-       top is signed off)
+     - The readies are flops on ``axi_clk``. The core domain takes its reset
+       from the fourth stage of its synchronizer and the slave reads the
+       second, so a ready is raised only if the core domain is out of reset
+       at the AXI edge that takes it.
+     - ``reset_ready``, ``axi_edges``
    * - 38
      - Protocol errors waited in an 8-bit backlog drained at one a cycle, so
        a flood of three a cycle lost errors from counter 6.

@@ -487,12 +487,12 @@ a build folder of its own with ``TOP=DIR``.
 Scan chains
 ~~~~~~~~~~~
 
-Every top flop but the seven of the reset synchronizers becomes an ``SDFH``
+Every top flop but the six of the reset synchronizers becomes an ``SDFH``
 at the end of the floorplan. The synchronizers are found from the reset
-ports (the flop that a reset port reaches, the flop behind it, and the
-copies of the second stage in the same synchronizer, three in
-``u_core_reset_sync``, one for each AXI ready), stay ``DFFHQN`` and are on no
-chain, so no chain can end on a first stage. The
+ports (the flop that a reset port reaches, then each flop behind the last
+one inside the same synchronizer: four in ``u_core_reset_sync``, two in
+``u_axi_reset_sync``), stay ``DFFHQN`` and are on no chain, so no chain can
+end on a first stage. The
 top has no clock gate of its own, and the stage fails if one has its test
 enable elsewhere than on ``scan_en``.
 

@@ -134,11 +134,10 @@ paths with no synchronizer, so any offset that the chip puts between the
 two pins comes out of those paths' slack. An ``axi_clk`` edge that comes d
 ps after its ``core_clk`` edge adds d to the setup slack of the paths into
 ``axi_clk`` and to the hold slack of the paths into ``core_clk``, and takes
-d from the other two. The tightest of them are the AXI readies, which start
-on ``core_clk`` one core period before the AXI edge. Flat timing reports the
-worst slack in each direction at each corner (``make flat-timing``), but no
-final layout of the present RTL has been timed yet, so no tolerance is
-given here, and the mode SDCs carry no budget for an offset. In shift both
+d from the other two. Flat timing reports the worst slack in each direction
+at each corner (``make flat-timing``), but no final layout of the present
+RTL has been timed yet, so no tolerance is given here, and the mode SDCs
+carry no budget for an offset. In shift both
 pins pulse together at 100 MHz, with the divider bypassed.
 
 The trees inside the block were built so that the top's registers, the
@@ -185,17 +184,16 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each
-enters a two-flop synchronizer on its own clock (``u_core_reset_sync``,
-``u_axi_reset_sync``), which asserts and releases on that clock, so the logic
-enters and leaves reset on the third edge of its clock after the pin
-changes, and the engines one core edge later. ``u_core_reset_sync`` also
-has three copies of its second stage, which drive the AXI readies: each
-samples the first stage while the slave raises its ready, so a ready falls
-on the core edge between two AXI edges at which the core domain enters
-reset. The synchronizer flops, the copies included, are not on the scan
-chains. The readies' paths therefore start on ``core_clk``, on the core
-edge one core period before the AXI edge, and meet the port's output
-budget within that period.
+enters a synchronizer on its own clock, which asserts and releases on that
+clock. ``u_core_reset_sync`` has four flops on ``core_clk``, and the core
+domain enters and leaves reset on the fifth core edge after the pin
+changes, the engines one core edge later. ``u_axi_reset_sync`` has two
+flops on ``axi_clk``, and the AXI domain enters and leaves reset on the
+third AXI edge. The AXI slave reads the core synchronizer's second stage, so
+that it raises a ready only when the core domain will be out of reset at
+the AXI edge that takes the access. Every AXI output, the readies included,
+is launched by a flop on ``axi_clk``. The synchronizer flops are not on the
+scan chains.
 
 The chip must:
 

@@ -16,10 +16,11 @@ coincides with a rising edge of ``core_clk``. Every port is sampled and driven
 on rising edges. The AXI4-Lite port is on ``axi_clk``, and every other port is
 on ``core_clk``.
 
-``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
-through a two-flop synchronizer on its own clock, so the logic enters and
-leaves reset on the third edge of its own clock after the pin changes, and
-the engines one core edge later. A reset must be held for at least 8 core
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, and each
+is synchronized on its own clock. The core domain enters and leaves reset on
+the fifth core edge after ``core_rst_n`` changes, and the engines one core
+edge later. The AXI domain enters and leaves reset on the third ``axi_clk``
+edge after ``axi_rst_n`` changes. A reset must be held for at least 8 core
 cycles, with both clocks running.
 
 Core reset alone
@@ -27,12 +28,12 @@ Core reset alone
   window are emptied, credits, VC slots, prefetch FIFOs, the sequencers, the
   statistics, the timestamp and the event-log pointers are cleared, and all
   registers of the core domain return to their reset values. ``tx{L}_valid``
-  is low from the fourth core edge after ``core_rst_n`` falls until software
+  is low from the sixth core edge after ``core_rst_n`` falls until software
   enables the engine again. Returns that arrive while the core domain is in
   reset are discarded. The template store and the script store keep their
   contents. The AXI slave stays up. It holds ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready`` low while the core domain is in
-  reset, and every access that is outstanding when the slave sees the core
+  ``s_axi_wready`` and ``s_axi_arready`` low at every ``axi_clk`` edge at
+  which the core domain is in reset, and every access that is outstanding when the slave sees the core
   reset completes with SLVERR (read data 0). An access presented during the
   core reset is taken after it ends and served normally.
 AXI reset alone

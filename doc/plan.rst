@@ -60,9 +60,10 @@ Resets
 ------
 
 There are two reset domains. ``core_rst_n`` and ``axi_rst_n`` are
-asynchronous and active low. Each enters a two-flop synchronizer in the top
-(``u_core_reset_sync``, ``u_axi_reset_sync``) that both asserts and releases
-on its own clock. A flop therefore enters and leaves reset on a known edge. The
+asynchronous and active low. Each enters a synchronizer in the top that
+both asserts and releases on its own clock: ``u_core_reset_sync`` has four
+flops on ``core_clk`` and ``u_axi_reset_sync`` two on ``axi_clk``. A flop
+therefore enters and leaves reset on a known edge. The
 clocks run during reset, and a reset lasts at least 8 core cycles.
 
 Every flop has a synchronous reset from those synchronizers, because ASAP7
@@ -80,11 +81,14 @@ Each reset can be applied alone:
   return that arrives meanwhile. The AXI slave stays up. It holds
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the
   core domain is out of reset, and every access outstanding when it sees
-  the core reset completes with SLVERR. The readies leave the slave through
-  three copies of the core synchronizer's second stage, which sample the same
-  first stage while the slave raises a ready, so a ready is withdrawn on the
-  core edge at which the core domain enters reset, and no access is taken
-  on an AXI edge at which the core domain is in reset. Afterwards each engine stays idle
+  the core reset completes with SLVERR. The readies are flops on
+  ``axi_clk`` that drive the pins, and a ready raised at one AXI edge is
+  taken at the next. The core domain takes its reset from the fourth stage
+  of its synchronizer, and the slave reads the second, which holds at each
+  AXI edge the value that the fourth will have at the next one. The slave
+  therefore raises a ready only if the core domain is out of reset at the
+  edge that takes it, and no access is taken at an AXI edge at which the
+  core domain is in reset. Afterwards each engine stays idle
   until software has loaded its credits and its starting sequence number and
   enabled it. The link partner, which the system re-initializes, then
   starts in step with it.
@@ -379,10 +383,9 @@ Statistics             ``u_statistics``             core_clk   seven 64-bit coun
                        (``tgen_statistics``)                   with a snapshot of the high word on a low-word read
 Event log              ``u_event_log``              core_clk   256 entries of 128 bits, a four-entry queue for
                        (``tgen_event_log``)                    each of the five sources
-Reset synchronizers    ``u_core_reset_sync``,       own clock  two flops each. The core synchronizer also has
-                       ``u_axi_reset_sync``                    three copies of its second stage that drive the
-                       (``tgen_sync``)                         AXI readies, kept off the scan chains like the
-                                                               two stages.
+Reset synchronizers    ``u_core_reset_sync``,       own clock  four flops on core_clk and two on axi_clk, off
+                       ``u_axi_reset_sync``                    the scan chains. The AXI slave reads the core
+                       (``tgen_sync``)                         synchronizer's second stage.
 =====================  ===========================  =========  ==================================================
 
 The sequencer reads one 39-bit word per cycle from the script store, corrects

@@ -23,6 +23,20 @@ describes the coming edge: a flit moves at that edge if ``tx{L}_valid`` and
 ``tx{L}_ready`` are both high in the sample, and a return word is taken at it
 if its valid is high.
 
+The AXI outputs may change only at AXI edges. In every run the bench
+compares the AXI outputs sampled after each core edge that lies between two
+AXI edges with those sampled after the AXI edge before it. The first change
+is reported with its edge and the outputs that moved, and the total for the
+run is reported at its end.
+
+The core reset passes a four-stage synchronizer. The core logic enters and
+leaves reset on the fifth core edge after ``core_rst_n`` changes, and the
+engines, behind their pin register, on the sixth. The bench therefore
+requires ``tx{L}_valid`` low from the sixth core edge after the fall, does
+not judge the TX ports at the edges before that or at the two edges after
+the engines leave reset, and sends no returns until the engines are out of
+reset. The AXI reset takes effect on the third ``axi_clk`` edge.
+
 Reference model
 ---------------
 
@@ -185,7 +199,7 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        access in the first AXI cycle after the release, the reset values,
        and each engine restarted in step with its partner.
      - findings 7, 8, 12
-   * - ``+test=axi_reset,axi_order``
+   * - ``+test=axi_reset,axi_order,axi_edges``
      - ``axi_order``: a read then a write of one address, and the converse,
        0 to 8 AXI cycles apart, on the script store, two ``TPL_DATA`` words
        and ``SEQ_LOOPS``, and 40 random pairs; each read returns the value
@@ -195,7 +209,16 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        every other run, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp``
        must be 0 from each AXI reset until the first response on their
        channel.
-     - findings 10, 12
+       ``axi_edges``: four rounds of 8 script-store writes and 8 reads (the
+       ID in the first round, then the words of the round before), the
+       writes and the reads in two processes so that they overlap. The
+       accesses follow back to back in two rounds and 0 to 2 or 0 to 3 AXI
+       cycles apart in the others, and ``BREADY`` and ``RREADY`` are held
+       back for up to 0, 1, 3 and 5 AXI cycles. The test fails if any AXI
+       output changed at a core edge between two AXI edges, or if it
+       compared no such edge, saw no write or read ready, or never had a
+       read and a write outstanding together.
+     - findings 10, 12; AXI outputs on ``axi_clk``
    * - ``+test=protocol``
      - CE1: an ACK 3,839 behind ``LAST_ACK`` with the window full. CE2: the
        first replayed flit NAKed again. CE3: NAKs at ten alignments against a
@@ -278,8 +301,9 @@ and CE1 to CE5 to the counterexamples in Replay protocol models.
        ``reset_ready``: a write of ``RATE`` and a read of ``ID`` are
        presented together, 5 AXI cycles before to 5 after the AXI edge that
        precedes the fall of ``core_rst_n``, at four phases of the fall. The
-       readies must be low at every AXI edge from the third core edge after
-       the fall to the second after the rise. An access taken before that
+       readies must be low at every AXI edge from the fifth core edge after
+       the fall to the fourth after the rise, the edges at which the core
+       logic is in reset. An access taken before that
        may end with SLVERR, and one taken after it must end with OKAY, read
        the ID and leave ``RATE`` written.
        ``error_flood``: a credit return of 255 on VC 0 at 255 credits, an
@@ -342,11 +366,8 @@ never sends its first flit, a template access waits for the end of a PHY
 stall (1,555 cycles for the first commit in the test), and an ACK of the flit in the skid entry or
 a NAK of the number after it is taken as inside the window. The replay end
 and the abort tests pass.
-An earlier bench expected ``tx{L}_valid`` low from the second core edge after
-``core_rst_n`` falls and a replay latency of 4 edges from the capture edge.
-The specification now gives the fourth edge, since the reset passes the
-top's synchronizer and the engine's pin register, and counts the latency pin
-to pin, which gives 5.
+An earlier bench expected a replay latency of 4 edges from the capture
+edge. The specification counts the latency pin to pin, which gives 5.
 
 An earlier mutant check, run with ``+test=core_reset`` left out, left four
 survivors, and each now has a check of its own:
@@ -377,19 +398,16 @@ survivors, and each now has a check of its own:
 
 On the RTL of release 1.0 the check caught all 30 non-equivalent mutants
 over all modules and 19 of 20 in control logic (run ``top_mutants1``). The
-mended RTL of 26 December draws other mutants. On it the check catches 28
-of 30 over all modules (2 more are equivalent by the sign-off's own proof)
-and 18 of 20 in control logic, one of them by hanging a run, and every
-engine mutant (run ``top_fn2``, in Mended RTL: tests and mutants). The four
-survivors are:
+present RTL draws other mutants. On it the check catches 29 of 30 over all
+modules (2 more are equivalent by the sign-off's own proof) and 18 of 20 in
+control logic, two of them by hanging a run (run ``top_fn3``, in AXI
+readies on axi_clk: tests and mutants). The three survivors are:
 
 - Mutant 4, a full flag of a statistics counter stuck at 0 (bit 2 of link
   3's counter 1), which shows only after 2^48 events. The bench's
   ``counter_preload`` test, which preloads the counters just below each
   segment boundary, catches it (``make bench-preload``). The sign-off's
   bench may not name internal signals, so that test stays outside it.
-- Mutant 10, the slave's read-first expression stuck at 0, proved
-  equivalent at the ports (``make formal-read-first``).
 - Mutant 99, the epochs' reset taken off, proved equivalent at the ports
   (``make formal-epoch-reset``).
 - Mutant 109, the wait-counter bit above, proved equivalent at the ports
@@ -535,19 +553,22 @@ that word's tag round again. A bounded search (abc bmc3, 3 to 4 minutes)
 finds the stale word run, a double error whose event the original does not
 raise, at step 9.
 
-**Read-first mutant.** The tenth mutant of the sign-off's draw at the top
-also survives, in the AXI slave. The expression
-``!(write_unsent || write_taken)`` that sets ``read_first`` when a read is
+**Read-first mutant.** The sign-off's draw on the RTL of 26 December had a
+surviving mutant in the AXI slave, which the present draw no longer holds.
+The proof stays, since the mutant is applied by its structure. The expression
+``!(write_unsent || write_ready)`` that sets ``read_first`` when a read is
 taken is stuck at 0, so ``read_first`` stays 0 and a read taken before a
 write would no longer go first when both wait.
 The proof finds the hold multiplexer of ``read_first`` by its structure (pin
 A is the register itself) and applies the change to pin B with ``mutate``.
 The miter holds the original and the mutated ``tgen_axi_slave`` on shared
 AXI inputs and one ``tgen_regfile``, which the original drives and whose
-unit answers are free. Each slave has its own copies of the core reset for
-its ready pins, as in ``tgen_top``. A clock gate makes ``axi_clk`` from the
-core clock at half its rate, and ``formalff -declockgate`` turns the gate
-into an enable, so the model has one clock and a step is one core cycle.
+unit answers are free. Both slaves take the core reset from a four-stage
+synchronizer as in ``tgen_top``, the fourth stage as the core reset and the
+second as the core reset at the next AXI edge. A clock gate makes
+``axi_clk`` from the core clock at half its rate, and
+``formalff -declockgate`` turns the gate into an enable, so the model has
+one clock and a step is one core cycle.
 Both resets are low at the start, and every reset is held for at least 8
 core cycles. The check starts once both slaves and the register file have
 been in reset on one AXI edge. It requires equal outputs in every cycle,

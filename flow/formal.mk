@@ -94,13 +94,13 @@ formal-epoch-reset-fails:
 # ports
 formal-read-first:
 	$(call sby_task,read_first,proof,PASS)
-	@test "$$(grep -c '^mutate -mode const0 .*-port B -portbit 0 .*tgen_axi_slave.sv:144\.' $(FORMAL)/read_first_proof/src/first.txt)" = 1 \
+	@test "$$(grep -c '^mutate -mode const0 .*-port B -portbit 0 .*tgen_axi_slave.sv:127\.' $(FORMAL)/read_first_proof/src/first.txt)" = 1 \
 	  || { echo "FAIL read_first proof: the mutant was not applied"; exit 1; }
 	$(call sby_task,read_first,cover,PASS)
 
 formal-read-first-fails:
 	$(call sby_task,read_first,stuck_one,FAIL,read_first_miter.sv)
-	@test "$$(grep -c '^mutate -mode const1 .*-port B -portbit 0 .*tgen_axi_slave.sv:144\.' $(FORMAL)/read_first_stuck_one/src/first.txt)" = 1 \
+	@test "$$(grep -c '^mutate -mode const1 .*-port B -portbit 0 .*tgen_axi_slave.sv:127\.' $(FORMAL)/read_first_stuck_one/src/first.txt)" = 1 \
 	  || { echo "FAIL read_first stuck_one: the mutant was not applied"; exit 1; }
 
 # The replay_tail test on an engine whose replay a SEQ write does not end

@@ -220,3 +220,33 @@ follow the definitions of the documents: AXI latencies end on the AXI edge
 after which the response is first high (event log 12, template read 16,
 script store 14 cycles), and the single-link figure counts whole periods
 (186.18 Gb/s).
+
+AXI readies on axi_clk: tests and mutants
+-----------------------------------------
+
+The readies are now launched by flops on ``axi_clk``, and the core domain
+takes its reset from the fourth stage of its synchronizer, so the bench's
+reset timing moved to the fifth core edge (core logic) and the sixth
+(engines). A monitor in every run compares each AXI output after each core
+edge between two AXI edges with its value after the AXI edge before, and
+the ``axi_edges`` test runs overlapping reads and writes with held-back
+``bready`` and ``rready`` to give it many edges. On the RTL before the
+change it fails::
+
+    BENCH FAIL edge 25: s_axi_awready, s_axi_wready changed at core edge 24, between the AXI edges 23 and 25
+    BENCH FAIL edge 1277: axi_edges: AXI outputs changed at 123 of 453 core edges between AXI edges
+
+and on the present RTL it passes (453 edges compared, readies at 33 write
+and 32 read AXI edges). ``reset_ready`` passes too (44 trials, 32 of 88
+accesses taken after the reset); built with the slave accepting on the
+core reset itself, or with its tap one stage ahead instead of two, it
+fails. All twelve bench lines pass.
+
+The sign-off command's function items at the top on this RTL (run
+``top_fn3``, ``--only design,bench,mutants``, outside the checkout, so
+the lock was not compared there): design 14 of 14, bench 16 of 16, mutants
+2 of 2. The draw changed with the bench: mutants are caught 29 of 30 over
+all modules (2 equivalent) and 18 of 20 in control logic (2 by a hung
+run). The survivors are 4, 99 and 109, as before; the read-first mutant is
+not drawn any more. ``make formal formal-fails`` gives every verdict as it
+must be (``formal-short-reset`` was not run).

@@ -305,6 +305,14 @@ module tgen_tb;
   longint ready_breach_edge;
   string ready_breach_name;
 
+  // AXI outputs as sampled after the last AXI edge
+  bit [40:0] axi_outputs_held;
+  longint axi_edge_checks;
+  longint axi_edge_breaches;
+  longint write_ready_edges;
+  longint read_ready_edges;
+  longint overlap_edges;
+
   // Results
   int latency_min [string];
   int latency_max [string];
@@ -367,6 +375,12 @@ module tgen_tb;
     write_unanswered = 0;
     ready_watch = 0;
     ready_breach_edge = -1;
+    axi_outputs_held = 0;
+    axi_edge_checks = 0;
+    axi_edge_breaches = 0;
+    write_ready_edges = 0;
+    read_ready_edges = 0;
+    overlap_edges = 0;
     returns_during_reset = 0;
     log_checked = 0;
     for (int l = 0; l < LINKS; l++) begin
@@ -438,7 +452,7 @@ module tgen_tb;
   task automatic drive_link(int l);
     bit ready;
     longint next_edge = longint'(edge_count) + 1;
-    bit in_reset = core_pin_low || (longint'(edge_count) - core_rise_edge < 4);
+    bit in_reset = core_pin_low || core_in_reset();
 
     // Ready
     if (queue[l].ready.size() > 0) ready = queue[l].ready.pop_front();
@@ -542,10 +556,13 @@ module tgen_tb;
     end
   endtask
 
-  // Core reset as the bench sees it at the engines: in reset from the fourth
-  // core edge after the pin falls until the fourth edge after it rises,
-  // blurred for the edges before and two edges after.
-  localparam int RESET_EDGES = 4;
+  // Core reset in edges after the pin changes. The core logic takes it on
+  // the fifth edge and the engines, behind their pin register, on the sixth.
+  // The engines' outputs are judged as in reset from the sixth edge after
+  // the fall until the sixth after the rise, blurred for the edges before
+  // and two edges after.
+  localparam int CORE_RESET_EDGES = 5;
+  localparam int RESET_EDGES = CORE_RESET_EDGES + 1;
 
   function automatic bit core_in_reset();
     if (core_pin_low) return longint'(edge_count) - core_fall_edge >= RESET_EDGES;
@@ -561,6 +578,7 @@ module tgen_tb;
   always @(posedge sample_strobe) begin
     bit in_reset;
     bit blur;
+    bit [40:0] axi_outputs;
     edge_now = edge_count + 1;
     in_reset = core_in_reset();
     blur = core_reset_blur();
@@ -591,6 +609,25 @@ module tgen_tb;
       if (!in_reset && !blur && s.valid && s.ready) note_take(l, s);
     end
 
+    // AXI outputs change only at AXI edges, so the sample after each core
+    // edge between two AXI edges must equal the one after the AXI edge
+    // before it. Only the first change is reported, since a fault here
+    // shows in every access, and the run's total is reported at its end.
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+    if (axi_clk) axi_outputs_held = axi_outputs;
+    else begin
+      axi_edge_checks++;
+      if (axi_outputs !== axi_outputs_held) begin
+        axi_edge_breaches++;
+        if (axi_edge_breaches == 1)
+          fail($sformatf("%s changed at core edge %0d, between the AXI edges %0d and %0d",
+                         axi_output_names(axi_outputs ^ axi_outputs_held), edge_count, edge_count - 1, edge_count + 1));
+      end
+      if (s_axi_awready || s_axi_wready) write_ready_edges++;
+      if (s_axi_arready) read_ready_edges++;
+      if (u_axi.write_busy && u_axi.read_busy) overlap_edges++;
+    end
+
     // Ready outputs of the AXI slave while the logic behind it is in reset
     if (!axi_clk) begin
       bit core_solid;
@@ -600,12 +637,13 @@ module tgen_tb;
       if ((core_solid || axi_solid) && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("AXI ready high while the %0s reset is in force", axi_solid ? "AXI" : "core"));
 
-      // Exact edges: the core logic is in reset from the third core edge
-      // after the pin falls until the third edge after it rises, that edge
+      // Exact edges: the core logic is in reset from the fifth core edge
+      // after the pin falls until the fifth edge after it rises, that edge
       // excluded
       if (ready_watch && ready_breach_edge < 0) begin
         bit core_logic_reset;
-        core_logic_reset = core_pin_low ? (longint'(edge_count) - core_fall_edge >= 2) : (longint'(edge_count) - core_rise_edge < 2);
+        core_logic_reset = core_pin_low ? (longint'(edge_count) + 1 - core_fall_edge >= CORE_RESET_EDGES)
+                                        : (longint'(edge_count) + 1 - core_rise_edge < CORE_RESET_EDGES);
         if (core_logic_reset && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
           ready_breach_edge = longint'(edge_count) + 1;
           ready_breach_name = s_axi_arready ? (s_axi_awready ? "s_axi_awready, s_axi_wready and s_axi_arready" : "s_axi_arready")
@@ -635,6 +673,20 @@ module tgen_tb;
       finish_run();
     end
   end
+
+  // Outputs that differ in a mask of axi_outputs_held
+  function automatic string axi_output_names(bit [40:0] mask);
+    string names = "";
+    if (mask[40]) names = {names, ", s_axi_awready"};
+    if (mask[39]) names = {names, ", s_axi_wready"};
+    if (mask[38]) names = {names, ", s_axi_bvalid"};
+    if (mask[37:36] != 0) names = {names, ", s_axi_bresp"};
+    if (mask[35]) names = {names, ", s_axi_arready"};
+    if (mask[34]) names = {names, ", s_axi_rvalid"};
+    if (mask[33:2] != 0) names = {names, ", s_axi_rdata"};
+    if (mask[1:0] != 0) names = {names, ", s_axi_rresp"};
+    return names.substr(2, names.len() - 1);
+  endfunction
 
   function automatic void note_take(int l, port_sample_t s);
     take_t item;
@@ -880,6 +932,7 @@ module tgen_tb;
 
   task automatic finish_run();
     print_figures();
+    if (axi_edge_breaches > 1) fail($sformatf("AXI outputs changed at %0d core edges between AXI edges in the run", axi_edge_breaches));
     if (latency_max.exists("event_log_read") && latency_min["event_log_read"] != latency_max["event_log_read"])
       fail($sformatf("event-log reads took %0d to %0d cycles, the interface makes them fixed", latency_min["event_log_read"], latency_max["event_log_read"]));
     if (latency_max.exists("script_read") && latency_min["script_read"] != latency_max["script_read"])
@@ -2713,7 +2766,7 @@ module tgen_tb;
 `endif
     return name inside {"registers", "workload", "line_rate", "stalls", "replay", "window", "events", "script", "core_reset", "axi_reset", "random", "protocol",
                         "tx_ready_wait", "replay_tail", "template_stall", "abort_credits", "window_unsent",
-                        "script_restart", "replay_seq_write", "reset_ready", "error_flood", "counter_carry", "axi_order"};
+                        "script_restart", "replay_seq_write", "reset_ready", "error_flood", "counter_carry", "axi_order", "axi_edges"};
   endfunction
 
   initial forever begin
@@ -2896,6 +2949,14 @@ module tgen_tb;
     @(test_go);
     if (test_request == "axi_order") begin
       test_axi_order();
+      -> test_finished;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_request == "axi_edges") begin
+      test_axi_edges();
       -> test_finished;
     end
   end
@@ -3927,8 +3988,8 @@ module tgen_tb;
     read_edge = longint'(u_axi.ar_edge);
     cycles(4);
     ready_watch = 0;
-    reset_first = core_fall_edge + 3;
-    reset_last = core_rise_edge + 2;
+    reset_first = core_fall_edge + CORE_RESET_EDGES;
+    reset_last = core_rise_edge + CORE_RESET_EDGES - 1;
     where = $sformatf("presented %0d AXI cycles after the AXI edge before the fall, fall %0.2f cycles after that edge", lead, fall_phase);
 
     checks++;
@@ -4338,6 +4399,86 @@ module tgen_tb;
     end
     reg_check(script(1990));
     reg_check(engine(1, E_TPL_DATA + 12));
+  endtask
+
+  // Reads and writes on the AXI port, back to back and overlapping, with the
+  // response readies raised up to 5 AXI cycles late. The monitor compares
+  // the AXI outputs across every core edge between two AXI edges, and the
+  // test makes sure that it saw both readies and overlapping accesses.
+  localparam int EDGES_SCRIPT = 1940;
+  localparam int EDGES_ROUNDS = 4;
+  localparam int EDGES_WORDS = 8;
+
+  task automatic edges_write(int round, int index, int gap, ref int writes);
+    bit [15:0] address = script(EDGES_SCRIPT + EDGES_WORDS * round + index);
+    bit [31:0] data = random32();
+    bit [1:0] resp;
+    int latency;
+    bit aborted;
+    if (gap > 0) u_axi.cycles(random_range(0, gap));
+    u_axi.write(address, data, 4'hF, resp, latency, aborted);
+    chip.apply_write(address, data, 4'hF);
+    writes++;
+    checks++;
+    if (aborted || resp != RESP_OKAY) fail($sformatf("axi_edges: write %04h = %08h answered %0d", address, data, resp));
+  endtask
+
+  // Round 0 reads the ID, every later round the words of the round before
+  task automatic edges_read(int round, int index, int gap, ref int reads);
+    bit [15:0] address = round == 0 ? A_ID : script(EDGES_SCRIPT + EDGES_WORDS * (round - 1) + index);
+    bit [31:0] value;
+    bit [31:0] care;
+    bit [1:0] expected;
+    bit [31:0] data;
+    bit [1:0] resp;
+    int latency;
+    bit aborted;
+    chip.predict_read(address, value, care, expected);
+    if (gap > 0) u_axi.cycles(random_range(0, gap));
+    u_axi.read(address, data, resp, latency, aborted);
+    reads++;
+    read_checked(address, data, resp, latency, aborted, value, care, expected);
+  endtask
+
+  task automatic test_axi_edges();
+    int delays [EDGES_ROUNDS] = '{0, 1, 3, 5};
+    int gaps [EDGES_ROUNDS] = '{0, 2, 0, 3};
+    longint edge_checks = axi_edge_checks;
+    longint breaches = axi_edge_breaches;
+    longint write_readies = write_ready_edges;
+    longint read_readies = read_ready_edges;
+    longint overlaps = overlap_edges;
+    int writes = 0;
+    int reads = 0;
+    $display("BENCH NOTE test axi_edges");
+    reg_write(A_ECC_INJECT, 0);
+    for (int round = 0; round < EDGES_ROUNDS; round++) begin
+      u_axi.response_delay_max = delays[round];
+      fork
+        for (int i = 0; i < EDGES_WORDS; i++) edges_write(round, i, gaps[round], writes);
+        for (int i = 0; i < EDGES_WORDS; i++) edges_read(round, i, gaps[round], reads);
+      join
+    end
+    u_axi.response_delay_max = 0;
+    u_axi.cycles(2);
+
+    edge_checks = axi_edge_checks - edge_checks;
+    breaches = axi_edge_breaches - breaches;
+    write_readies = write_ready_edges - write_readies;
+    read_readies = read_ready_edges - read_readies;
+    overlaps = overlap_edges - overlaps;
+    $display("BENCH NOTE axi_edges: %0d writes and %0d reads, both outstanding at %0d AXI edges, write readies at %0d and read readies at %0d AXI edges",
+             writes, reads, overlaps, write_readies, read_readies);
+    $display("BENCH NOTE axi_edges: %0d core edges between AXI edges compared, %0d with an AXI output changed", edge_checks, breaches);
+    checks++;
+    if (edge_checks == 0) fail("axi_edges: no core edge between two AXI edges was compared");
+    checks++;
+    if (write_readies == 0 || read_readies == 0 || overlaps == 0)
+      fail($sformatf("axi_edges: write readies at %0d and read readies at %0d AXI edges, a read beside a write at %0d, too little to judge",
+                     write_readies, read_readies, overlaps));
+    checks++;
+    if (breaches > 0)
+      fail($sformatf("axi_edges: AXI outputs changed at %0d of %0d core edges between AXI edges", breaches, edge_checks));
   endtask
 
 `ifdef TGEN_TB_PRELOAD

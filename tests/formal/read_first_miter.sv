@@ -59,33 +59,31 @@ module read_first_miter (
     end
   end
 
-  // Synchronizers, with a copy of the core reset for each ready pin of
-  // both slaves
-  logic       core_reset_n;
-  logic       axi_reset_n;
-  logic [5:0] offers;
-  logic [5:0] opens;
+  // Synchronizers as in tgen_top
+  logic core_reset_n;
+  logic core_reset_ahead_n;
+  logic axi_reset_n;
 
   tgen_sync #(
-    .COPIES (6)
+    .STAGES (4),
+    .AHEAD  (2)
   ) u_core_reset_sync (
-    .clk         (clk),
-    .bypass      (1'b0),
-    .data_in     (core_rst_n),
-    .data_out    (core_reset_n),
-    .copy_enable (offers),
-    .data_copy   (opens)
+    .clk        (clk),
+    .bypass     (1'b0),
+    .data_in    (core_rst_n),
+    .data_out   (core_reset_n),
+    .data_ahead (core_reset_ahead_n)
   );
 
   tgen_sync #(
-    .COPIES (1)
+    .STAGES (2),
+    .AHEAD  (0)
   ) u_axi_reset_sync (
-    .clk         (axi_clk),
-    .bypass      (1'b0),
-    .data_in     (axi_rst_n),
-    .data_out    (axi_reset_n),
-    .copy_enable (1'b0),
-    .data_copy   ()
+    .clk        (axi_clk),
+    .bypass     (1'b0),
+    .data_in    (axi_rst_n),
+    .data_out   (axi_reset_n),
+    .data_ahead ()
   );
 
   typedef struct packed {
@@ -99,9 +97,6 @@ module read_first_miter (
     logic [1:0]  s_axi_rresp;
     logic        request_valid;
     logic        request_write;
-    logic        address_offer;
-    logic        data_offer;
-    logic        read_offer;
   } outputs_t;
 
   outputs_t gold;
@@ -120,13 +115,11 @@ module read_first_miter (
   logic [31:0] response_rdata;
   logic        core_busy;
 
-  assign offers = {gate.read_offer, gate.data_offer, gate.address_offer,
-    gold.read_offer, gold.data_offer, gold.address_offer};
-
   tgen_axi_slave u_gold (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
     .core_reset_n    (core_reset_n),
+    .core_reset_ahead_n (core_reset_ahead_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (gold.s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -152,19 +145,14 @@ module read_first_miter (
     .response_valid  (response_valid),
     .response_error  (response_error),
     .response_rdata  (response_rdata),
-    .core_busy       (core_busy),
-    .address_offer   (gold.address_offer),
-    .data_offer      (gold.data_offer),
-    .read_offer      (gold.read_offer),
-    .address_open    (opens[0]),
-    .data_open       (opens[1]),
-    .read_open       (opens[2])
+    .core_busy       (core_busy)
   );
 
   tgen_axi_slave u_gate (
     .clk             (axi_clk),
     .reset_n         (axi_reset_n),
     .core_reset_n    (core_reset_n),
+    .core_reset_ahead_n (core_reset_ahead_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (gate.s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -190,13 +178,7 @@ module read_first_miter (
     .response_valid  (response_valid),
     .response_error  (response_error),
     .response_rdata  (response_rdata),
-    .core_busy       (core_busy),
-    .address_offer   (gate.address_offer),
-    .data_offer      (gate.data_offer),
-    .read_offer      (gate.read_offer),
-    .address_open    (opens[3]),
-    .data_open       (opens[4]),
-    .read_open       (opens[5])
+    .core_busy       (core_busy)
   );
 
   // The original drives the register file. The units' answers are free, and
@@ -236,20 +218,14 @@ module read_first_miter (
     .engine_rdata      ('0)
   );
 
-  // The check starts one core edge after the first AXI edge at which both
-  // slaves and the register file are in reset, once the readies' copies
-  // have sampled the cleared offers
-  logic reset_seen = 1'b0;
+  // The check starts after the first AXI edge at which both slaves and the
+  // register file are in reset
   logic live = 1'b0;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n && !core_reset_n) begin
-      reset_seen <= 1'b1;
+      live <= 1'b1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    live <= reset_seen;
   end
 
   // Both slaves' registers but read_first. The address and data registers
