@@ -53,3 +53,5 @@ engine run 10 (mended RTL),2026-12-26,tgen_engine,signoff,0.0046,0.000,0.0046,0,
 top run 16 (planned feeds; uncommitted first planner),2026-12-26,tgen_top,global_route,0.0003,0.000,-0.0046,0,,4798.4,b9428e0
 top run 17 (planned feeds),2026-12-26,tgen_top,global_route,-0.0127,-0.033,0.0128,0,,5005.1,71ad4a4
 top run 18 (planned feeds),2026-12-26,tgen_top,global_route,-0.0043,-0.068,0.0097,0,,5007.1,71ad4a4
+top run 19 (feed crossings on the pin's row),2026-12-27,tgen_top,global_route,,,,104,,,cf4c0a5
+top run 20 (AXI readies on axi_clk),2026-12-27,tgen_top,global_route,-0.0019,-0.003,0.0160,0,,4960.2,ab6362a
