@@ -471,7 +471,7 @@ inputs into their registers (``s_axi_wdata[21]``: -9.9 ps at SS, -13.0 ps
 at FF). The count leaves out what a removal takes from the cells that stay:
 on that path the kept ``hold15834`` and the ``AO21`` behind it came 33 ps
 faster at SS once the cells after them were gone, beyond the 140 ps of the
-removed cells. Until the count covers that, the swap stage reads the ECO
+removed cells. Until the count covers that, the final stage reads the ECO
 database, and the recovery stage is not on the way to the final top.
 
 The views for the chip follow the engine's: the abstract keeps the pins and

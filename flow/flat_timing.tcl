@@ -295,13 +295,16 @@ if {$mode eq "func"} {
         verdict 0 "$mode $corner crossing $from to $to $check: no path"
         continue
       }
+      # The path's fields are read before report_checks, whose search
+      # frees the path (the session crashed on axi_clk to core_clk)
       set path [lindex $paths 0]
       set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
       report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
         -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
       verdict [expr {$slack >= 0}] [format "%s %s crossing %s to %s %s: WNS %.1f ps, %s to %s" \
-        $mode $corner $from $to $check $slack \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        $mode $corner $from $to $check $slack $start $end]
     }
   }
 }

@@ -5,13 +5,13 @@ TOP := $(BUILD)/tgen_top
 TOP_NETLIST := $(SYNTH)/tgen_top.v
 TOP_ENGINE_VIEWS := $(ENGINE)/views
 # The engine's hand-off after its threshold swaps (see the Makefile): the
-# stages from the top's swaps on, the GDS and the top's views read it
+# final stage, the GDS and the top's views read it
 TOP_HANDOFF_VIEWS := $(ENGINE)/handoff
 TOP_ENGINE_GDS := $(ENGINE)/recover.gds
 TOP_SCRIPTS := flow/common.tcl flow/top_settings.tcl $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) \
   $(PLATFORM)/manifest.sha256 $(TOP_ENGINE_VIEWS)/tgen_engine.lef $(TOP_ENGINE_VIEWS)/tgen_engine_SS.lib
 
-.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-recover top-swap top-final top-gds top-image top-views \
+.PHONY: top-floorplan top-pdn top-place top-repair top-cts top-global_route top-route top-eco top-recover top-ports top-final top-gds top-image top-views \
   top-floorplan-check top-floorplan-check-fails top-withdrawn-macro-check top-scan-check top-scan-check-fails
 
 # Stages: name, script, input, and any other file the script reads
@@ -38,8 +38,7 @@ $(eval $(call top_stage,route,route,$(TOP)/global_route.odb))
 # The ECO stage also reads the engine's TT view (its corners are SS, TT, FF)
 $(eval $(call top_stage,eco,eco,$(TOP)/route.odb,$(TOP_BACKEND) $(TOP_ENGINE_VIEWS)/tgen_engine_TT.lib flow/top_extract.tcl))
 
-# Threshold swaps on the routed top (flow/top_swap.tcl), and the final
-# database, on the engine's hand-off views
+# The final database, on the engine's hand-off views
 TOP_HANDOFF_SCRIPTS := flow/common.tcl flow/top_settings.tcl flow/top_backend.tcl flow/engine_backend.tcl \
   $(foreach mode,flow func shift,constraints/tgen_top.$(mode).sdc) $(PLATFORM)/manifest.sha256 \
   $(TOP_HANDOFF_VIEWS)/tgen_engine.lef $(foreach corner,SS TT FF,$(TOP_HANDOFF_VIEWS)/tgen_engine_$(corner).lib)
@@ -51,7 +50,7 @@ $(TOP)/eco.spef: $(TOP)/eco.odb
 # every hold cell and the hold slack through it come from one flat session
 # for each corner and sign-off mode (flow/top_hold_slack.tcl), on the ECO
 # database's netlist and SPEF and the engine's hand-off netlist and SPEF;
-# the cells that no path needs are removed and their nets rerouted. The swap
+# the cells that no path needs are removed and their nets rerouted. The final
 # stage still reads the ECO database: on release 1.0's ECO database the
 # recovered top missed hold by up to 14 ps, since the selection leaves out
 # how much faster the kept cells get when the cells after them go.
@@ -85,20 +84,21 @@ $(TOP)/recover.odb: $(TOP)/recover.inputs
 $(TOP)/recover.spef $(TOP)/recover.v $(TOP)/recover.def: $(TOP)/recover.odb
 	@test -f $@
 
-$(TOP)/swap.inputs: flow/top_swap.tcl flow/eco_swap.tcl $(TOP)/eco.odb $(TOP)/eco.spef $(TOP_HANDOFF_SCRIPTS) FORCE
+# Buffers at the AXI pins that meet logic directly, on the ECO database
+$(TOP)/ports.inputs: flow/top_ports.tcl $(TOP)/eco.odb $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/swap.odb: $(TOP)/swap.inputs
-	@echo "top: swap"
-	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ \
-	  $(OPENROAD) flow/top_swap.tcl > $(TOP)/swap.log 2>&1 || { grep -v STA-1212 $(TOP)/swap.log | tail -20; exit 1; }
+$(TOP)/ports.odb: $(TOP)/ports.inputs
+	@echo "top: ports"
+	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/eco.odb OUTPUT=$@ $(OPENROAD) flow/top_ports.tcl > $(TOP)/ports.log 2>&1 \
+	  || { grep -v STA-1212 $(TOP)/ports.log | tail -20; exit 1; }
 
-$(TOP)/final.inputs: flow/top_final.tcl $(TOP)/swap.odb $(TOP_HANDOFF_SCRIPTS) FORCE
+$(TOP)/final.inputs: flow/top_final.tcl $(TOP)/ports.odb $(TOP_HANDOFF_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/final.odb: $(TOP)/final.inputs
 	@echo "top: final"
-	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/swap.odb OUTPUT=$@ $(OPENROAD) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
+	@ENGINE_VIEWS=$(TOP_HANDOFF_VIEWS) INPUT=$(TOP)/ports.odb OUTPUT=$@ $(OPENROAD) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
 	  || { grep -v STA-1212 $(TOP)/final.log | tail -20; exit 1; }
 
 top-floorplan: $(TOP)/floorplan.odb
@@ -112,7 +112,7 @@ top-global_route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-recover: $(TOP)/recover.odb
-top-swap: $(TOP)/swap.odb
+top-ports: $(TOP)/ports.odb
 top-final: $(TOP)/final.odb
 
 # GDS of the routed top, with the engine's GDS merged, through a copy of the

@@ -1,5 +1,7 @@
 # tgen_top threshold swaps on the routed ECO database, for the port paths
-# through engines 1 and 3 that flat timing reads short. No cell is added,
+# through engines 1 and 3 that flat timing reads short. Not part of the
+# build: it names cells of top run 12 (release 1.0) and runs at commit
+# aefde52, where the final stage read its database. No cell is added,
 # moved or removed and no wire changes: each swapped cell takes the cell of
 # the other threshold with the same layout (flow/eco_swap.tcl). The stage
 # reads the engine's hand-off views, from the engine's own threshold swaps

@@ -30,35 +30,35 @@ tgen_engine,setup_slack_ns,0.004625
 tgen_engine,synth_cells,24618
 tgen_engine,timed_endpoints,22970
 tgen_engine,wire_length_um,216055
-tgen_top,bench_engine_read_cycles,15
-tgen_top,bench_engine_write_cycles,15
-tgen_top,bench_event_log_read_cycles,13
-tgen_top,bench_event_log_word_read_cycles,9
+tgen_top,bench_engine_read_cycles,14
+tgen_top,bench_engine_write_cycles,14
+tgen_top,bench_event_log_read_cycles,12
+tgen_top,bench_event_log_word_read_cycles,8
 tgen_top,bench_link_gbps,256
-tgen_top,bench_register_read_cycles,9
-tgen_top,bench_register_write_cycles,11
+tgen_top,bench_register_read_cycles,8
+tgen_top,bench_register_write_cycles,10
 tgen_top,bench_replay_latency_cycles,5
-tgen_top,bench_script_read_cycles,15
-tgen_top,bench_script_write_cycles,15
-tgen_top,bench_sequencer_read_cycles,9
-tgen_top,bench_sequencer_write_cycles,9
-tgen_top,bench_single_flit_bursts_gbps,186.98
-tgen_top,bench_statistics_read_cycles,11
-tgen_top,bench_statistics_write_cycles,11
-tgen_top,bench_template_data_read_cycles,15
-tgen_top,bench_template_read_cycles,17
-tgen_top,bench_template_write_cycles,15
-tgen_top,bench_unmapped_cycles,7
-tgen_top,cell_area_um2,5264.9
+tgen_top,bench_script_read_cycles,14
+tgen_top,bench_script_write_cycles,14
+tgen_top,bench_sequencer_read_cycles,8
+tgen_top,bench_sequencer_write_cycles,8
+tgen_top,bench_single_flit_bursts_gbps,186.182
+tgen_top,bench_statistics_read_cycles,10
+tgen_top,bench_statistics_write_cycles,10
+tgen_top,bench_template_data_read_cycles,14
+tgen_top,bench_template_read_cycles,16
+tgen_top,bench_template_write_cycles,14
+tgen_top,bench_unmapped_cycles,6
+tgen_top,cell_area_um2,4966.3
 tgen_top,core_area_um2,99941.1
 tgen_top,die_area_um2,101317
 tgen_top,excepted_endpoints,8
 tgen_top,exceptions,8
-tgen_top,hold_slack_ns,0.009812
+tgen_top,hold_slack_ns,0.002381
 tgen_top,max_delays_ns,1
 tgen_top,period_ns,1
-tgen_top,power_mw,228.089
-tgen_top,setup_slack_ns,0.023851
-tgen_top,synth_cells,23657
-tgen_top,timed_endpoints,22982
-tgen_top,wire_length_um,536296
+tgen_top,power_mw,225.48
+tgen_top,setup_slack_ns,0.044831
+tgen_top,synth_cells,23698
+tgen_top,timed_endpoints,23062
+tgen_top,wire_length_um,539256
