@@ -134,10 +134,24 @@ paths with no synchronizer, so any offset that the chip puts between the
 two pins comes out of those paths' slack. An ``axi_clk`` edge that comes d
 ps after its ``core_clk`` edge adds d to the setup slack of the paths into
 ``axi_clk`` and to the hold slack of the paths into ``core_clk``, and takes
-d from the other two. Flat timing reports the worst slack in each direction
-at each corner (``make flat-timing``), but no final layout of the present
-RTL has been timed yet, so no tolerance is given here, and the mode SDCs
-carry no budget for an offset. In shift both
+d from the other two. Flat timing of top run 20 (``make flat-timing``, both
+levels extracted, with the 30 ps setup and 10 ps hold uncertainty) gives
+the worst slack of the paths between the clocks:
+
+==========================  ========  ========  ========
+Paths, check                SS        TT        FF
+==========================  ========  ========  ========
+core_clk to axi_clk, setup  +166.8    +247.7    +287.5
+core_clk to axi_clk, hold   +24.9     +22.0     +25.0
+axi_clk to core_clk, setup  +214.2    +325.2    +383.9
+axi_clk to core_clk, hold   +111.1    +62.2     +26.1
+==========================  ========  ========  ========
+
+An ``axi_clk`` edge may therefore arrive at our pin up to 22 ps after its
+``core_clk`` edge (the hold of the paths into ``axi_clk`` at TT binds) or up
+to 26 ps before it (the hold of the paths into ``core_clk`` at FF binds).
+The mode SDCs carry no budget for the offset, so the chip must keep it
+within that window. In shift both
 pins pulse together at 100 MHz, with the divider bypassed.
 
 The trees inside the block were built so that the top's registers, the
@@ -597,26 +611,21 @@ Function:
 - The engine has no replay timer and relies on the link partner's two rules
   above.
 
-Sign-off leaves nothing open at either level: engine run 7 after its
-recovery stage and top run 12 after its swap stage on it end ``SIGNOFF
-PASS`` with ``signoff/pending`` empty.
+Sign-off leaves nothing open at either level: engine run 10 after its
+recovery stage and top run 20 after its port-buffer stage on it end
+``SIGNOFF PASS`` with ``signoff/pending`` empty.
 
 Open outside sign-off:
 
 - Flat timing of the top (``make flat-timing``, both levels' netlists and
-  parasitics) passes all six sessions, with little room: setup at SS in the
-  functional mode by 6.4 ps (engine 3's TX outputs into the tx3 ports) and
-  hold at FF by 1.1 ps (engine 2's event output into the event log). The
-  engine's views carry no derate on the engine's own clock insertion and
-  data paths, so timed through the views, as the chip will, the top reads
-  its port paths through the engines 13 to 18 ps better than flat.
-- The top's useful skew: engines 1 and 3 are clocked one delay step (about
-  31 ps at SS) and, since the swap stage, about 12 ps more after engines 0
-  and 2, to give the port feeds into them their setup. Their outputs give
-  that up (engine 3's into the tx3 ports at +6.4 ps flat).
-- The top carries 7,451 hold buffers (in run 12, 5,891 sat in chains that
-  no end needs). The engine carries 4,347 after its recovery stage, which
-  kept 12 ps on every path through a removed buffer.
+  parasitics, top run 20 on engine run 10) passes every session, with
+  little room on hold: 2.4 ps at TT (``tx0_ready`` into engine 0's TX data
+  registers), 2.8 ps at FF (engine 3's event output into the event log)
+  and 5.3 ps at SS. Setup at SS passes by 32.4 ps, inside engine 0, and
+  the TX outputs of engines 1 and 3, which the engine's clock delay steps
+  move later, reach the tx1 and tx3 ports with 67.9 and 62.6 ps.
+- The top carries 2,651 hold buffers (top run 20), 108 of them before SRAM
+  inputs.
 - Capture mode is not timed and no test patterns exist (see Scan).
 - The SRAMs have no GDS in the release, and their timing is typical only.
 

@@ -12,84 +12,89 @@ design has 23 SRAM macros and is built on a memory release without the
 256x128 macro: the replay store and the event log are rebanked onto
 `fakeram_256x64`.
 
-<img src="runs/tgen_top_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_run10_route.png" width="130" alt="routed engine">
+<img src="runs/tgen_top_run20_route.png" width="300" alt="routed top level"> <img src="runs/tgen_engine_run10_route.png" width="130" alt="routed engine">
 
-The routed top of release 1.0 (top run 12 after its ECO stage with a new
-route; engines as blocks, the notch in the north-east corner) and the
-routed engine of the mended RTL (back-end run 10 after its recovery stage)
-(`runs/top_route.rst`, `runs/engine_route.rst`).
+The routed top of the present RTL (top run 20, final database; engines as
+blocks, the notch in the north-east corner) and the routed engine (back-end
+run 10 after its recovery stage) (`runs/top_route.rst`,
+`runs/engine_route.rst`).
 
 ## Status
 
-The RTL at this commit is release 1.0's with four faults mended, each
+The RTL at this commit is release 1.0's with five faults mended, each
 against a rule of the interface specification: a start written to a
 running link could run script words twice (the sequencer's epoch is now a
 3-bit count), a `SEQ` write during a replay let the replay run on past its
 range (the write now ends it), the AXI slave could take an access on the
-AXI edge at which the core domain entered reset (the readies now leave
-through copies of the core reset synchronizer's second stage, one per
-pin), and protocol errors beyond one a cycle were lost from counter 6 (the
-engine now counts them out, 0 to 3 a cycle). The documents state what the
-design does where a testbench writer could not settle it, and four false
-statements are corrected.
+AXI edge at which the core domain entered reset, protocol errors beyond
+one a cycle were lost from counter 6 (the engine now counts them out, 0 to
+3 a cycle), and the AXI readies changed on `core_clk` edges between AXI
+edges. The readies are now flops on `axi_clk`; the core reset
+synchronizer has four stages, the core domain takes its reset from the
+fourth (fifth core edge after the pin, engines one edge later) and the
+slave reads the second, so it raises a ready only when the core domain is
+out of reset at the AXI edge that takes it.
 
-**The engine of this RTL is signed off; the top is not.** Release 1.0
-(commit aefde52) is the last release signed off at both levels, and it
-carries the four faults. At this commit:
+**The engine of this RTL is signed off; the top's sign-off of record is
+open at this commit** (its run on top run 20's final database had passed
+every check so far, with DRC still running). The figures of release 1.0,
+which carries the faults, follow in Release 1.0 figures.
 
-- Closed: the mended RTL with a test for each fault, which failed before
-  the mend and passes after it (`runs/bench.rst`, section Mended RTL:
-  tests and mutants); the sign-off command's function items at both
-  levels (`--only lock,design,bench,coverage,mutants`, runs `top_fn2` and
-  `engine_fn2`): bench 16 of 16 and 15 of 15 items, coverage 99.8% lines
-  and 98.7% branches at the top, mutants 28 of 30 and 18 of 20 at the top
-  with every survivor either proved equivalent at the ports (`make
-  formal`: `formal-read-first`, `formal-epoch-reset`, `formal-wait-hold`)
-  or caught by the counter preload test outside sign-off's bench (`make
-  bench-preload`); `make formal formal-fails` with every verdict as it
-  must be.
-- Closed: the engine of the mended RTL. Back-end run 10
-  (`runs/engine_route.rst`, section Run 10), whose stages read the port
-  budgets again once parasitics exist and whose recovery stage puts clock
-  delay steps before the leaves that capture the last `tx_ready` misses:
-  `SIGNOFF PASS tgen_engine: 30 passed` (run of record, figures in
-  `runs/signoff.csv`; `--release`: 31 passed), setup +4.6 ps at SS, hold
-  +4.6 ps at FF, static drop 0.48% (VSS), 24 of 24 gate-level runs,
-  4,463.8 um2, 46.3 mW in the workload run, utilization 58.5%. The
-  project's own engine checks (layout, scan flush, reset, each with its
-  failing case) pass on it. `views/tgen_engine/` holds its hand-off views.
-- Open: the top of the mended RTL. Top runs 16 to 18 (`runs/top_route.rst`,
-  section Runs 16 to 18) buffer the port feeds again along planned paths
-  and weigh resistance in layer assignment; run 18, the whole top flow on
-  engine run 10's views, reached global route with no overflow, setup
-  -4.3 ps at SS (against run 15's -160.2 ps) and hold +9.7 ps at FF, but
-  14 slew misses on return feeds into engine 0 that cross engine 2 on M6
-  (up to 582 ps against the 170 ps limit). It was not routed. The flow at
-  this commit prefers such crossings on the engine pin's row (commit
-  cf4c0a5), which has not yet been run to global route. The top's
-  sign-off, flat timing (also of engine run 10's TX outputs, which the
-  delay steps move up to 31.5 ps later), own checks, gate-level runs,
-  views and the release of the mended RTL are not run, and the top's
-  committed views (`views/tgen_top/`) are release 1.0's.
-- Open: the offset between the two clock pins that the block tolerates.
-  On top run 15 at global route (estimates, not the final layout) an
-  `axi_clk` edge could come about 10 ps after or 15 ps before its
-  `core_clk` edge; the integration notes give no figure until the layout
-  is final, and the mode SDCs carry no budget for it.
+- Closed: the RTL with a test for each fault, which fails before the mend
+  and passes after it (`runs/bench.rst`, sections Mended RTL: tests and
+  mutants, and AXI readies on axi_clk: tests and mutants). All twelve
+  bench lines pass; the sign-off command's function items at the top
+  (run `top_fn3`): bench 16 of 16, mutants 29 of 30 over all modules and
+  18 of 20 in control logic; the survivors 99 and 109 are proved
+  equivalent at the ports (`make formal`), and 4 is caught by the counter
+  preload test outside sign-off's bench (`make bench-preload`); `make
+  formal formal-fails` gives every verdict as it must be.
+- Closed: the engine, back-end run 10 (`runs/engine_route.rst`, section
+  Run 10): `SIGNOFF PASS tgen_engine: 30 passed` (run of record, renewed
+  on the locked gate-level reset bench that checks both bits of
+  `stat_proto_error`; figures in `runs/signoff.csv`; `--release` on the
+  earlier bench: 31 passed), setup +4.6 ps at SS, hold +4.6 ps at FF,
+  static drop 0.48% (VSS), 24 of 24 gate-level runs, 4,463.8 um2, 46.3 mW
+  in the workload run. `views/tgen_engine/` holds its hand-off views.
+- Open: the top, run 20 (`runs/top_route.rst`, sections Runs 19 and 20
+  and Run 20 routed), the whole top flow on engine run 10's views with the
+  ECO stage and the port-buffer stage. Sign-off of the database before the
+  port-buffer stage passed every check but the port buffers (DRC clean in
+  36 minutes; its figures are those now in `runs/signoff.csv`); the run of
+  record on the final database had not ended at this commit. Flat timing
+  of the top with its four engines (`make flat-timing`): 6 of 6 sessions
+  pass, setup +32.4 ps at SS, hold +2.4 ps at TT and +2.8 ps at FF; the TX
+  outputs of engines 1 and 3 reach their ports with 67.9 and 62.6 ps. The
+  own layout and notch checks pass (8 of 8, 7 of 7) and fail on their bad
+  inputs; the gate-level runs at the top were still running.
+  `views/tgen_top/` holds its views.
+- Closed: the offset between the two clock pins. An `axi_clk` edge may
+  come up to 22 ps after or 26 ps before its `core_clk` edge (flat timing
+  of run 20 at SS, TT and FF; integration notes, section Clocks); the mode
+  SDCs carry no budget for it.
 - Open: mutant 4 (a counter flag at bit 2^48) stays a survivor in the
   sign-off's own count, since the test that catches it writes internal
   state, which sign-off's bench may not.
+- Open: the top's repair stage leaves the AXI pins without buffers of its
+  own, and the port-buffer stage adds them on the routed database where
+  the hold and synthesis buffers do not stand (two pins in run 20).
+- Open: the planned feed nets are held from buffering, so their slew and
+  hold rest on the plan and on sizing; the first global route of run 19
+  (the same planner on the RTL before the readies moved) stopped on 104
+  overflows, and only the stage's fresh route has a second try.
 
-The figures of this section come from the run records named, on the flow
-of commit 2e51cdf for engine run 10 (its views committed at 8d9971d),
-71ad4a4 for top run 18 and c4ffac3 for the function items; CI (`.ci/run`,
-empty `HOME`, fresh clone) passed on 8cccace (1,026 s). The commits after
-it change the top's feed planner and the repair stage's inputs, which CI
-does not build, and the README.
+The figures of this section come from the run records named: engine run
+10 on the flow of commit 2e51cdf (its views committed at 8d9971d), top run
+20 on the flow of commit ab6362a with the port-buffer stage of 40f393f,
+and the function items on the RTL and bench of 434e90d. CI (`.ci/run`,
+empty `HOME`, fresh clone) passed on 5f3f4b1 (1,237 s).
 
 ## Release 1.0 figures
 
-These are the figures of release 1.0, on the RTL before the mends.
+These are the figures of release 1.0, on the RTL before the mends. Release 1.0's top swap stage
+(`flow/top_swap.tcl`) names cells of top run 12, which the new layout does
+not have; it stays in the tree, outside the build and CI, and runs at
+commit aefde52.
 
 In release 1.0 both levels are **signed off** by the sign-off command (`signoff run`, in
 full, both modes, SS, TT and FF, nothing pending), the project's flat
@@ -268,8 +273,8 @@ cell added for hold by class and those that no end needs to keep M.
 | Engine SLVT cells | 1,859 (5.9%) | 1,751 (6.2%) | engine run 8 sign-off |
 | Engine sign-off setup / hold | +8.5 / +3.8 ps | +15.0 / +7.7 ps | engine run 8 sign-off |
 | Engine sign-off | SIGNOFF PASS, 30 passed (record); 31 (`--release`) | SIGNOFF PASS, 30 passed (record); 31 (`--release`, own folder) | engine run 8, f1d7ca8 |
-| Top hold cells (hold-cell report) | 7,465, 545.4 um2 (4,106 needless at 10 ps) | top not yet rebuilt | |
-| Top cell area, power, margins | 5,264.9 um2, 228.1 mW, +23.9 / +9.8 ps, flat +6.4 / +1.1 ps | top not yet rebuilt | |
+| Top hold cells (hold-cell report) | 7,465, 545.4 um2 (4,106 needless at 10 ps) | 2,651 hold buffers by the final stage's count (hold-cell report not run) | top run 20, 40f393f |
+| Top cell area, power, margins | 5,264.9 um2, 228.1 mW, +23.9 / +9.8 ps, flat +6.4 / +1.1 ps | 4,966.3 um2; flow +43.6 / +5.0 ps; flat +32.4 / +2.4 ps | top run 20 sign-off |
 
 Closed in release 1.1 so far:
 
@@ -284,17 +289,12 @@ Closed in release 1.1 so far:
 
 Open in release 1.1:
 
-- Top run 13 (`runs/top_route.rst`, section Run 13) reached global route
-  with 2,914 hold cells against 7,414, but setup at SS of -151.0 ps on the
-  return feeds into engine 1. Most of it came from the global-route
-  stage's port budgets, which counted from a register chosen before any
-  parasitics were read (section Run 13 rebuilt); the stage now reads them
-  again on the routes. A recovery
-  stage for the top's needless hold cells (`make top-recover`, judged
-  flat) removed 5,034 of release 1.0's 7,457 and routed clean, but flat
-  hold then missed by 13 ps at FF, since its selection leaves out how much
-  faster the kept cells get; the swap stage still reads the ECO database
-  (`runs/top_route.rst`, section Recovery stage trial).
+- A recovery stage for the top's needless hold cells (`make top-recover`,
+  judged flat) removed 5,034 of release 1.0's 7,457 and routed clean, but
+  flat hold then missed by 13 ps at FF, since its selection leaves out how
+  much faster the kept cells get; the final stage reads the ECO database
+  and the recovery stage was not run on top run 20 (`runs/top_route.rst`,
+  section Recovery stage trial).
 - The engine's timing views now carry the top's on-chip variation in their
   setup and hold arcs, but `make view-agreement` fails: on release 1.0's
   databases 66 setup paths per mode through the TX outputs of engines 1
