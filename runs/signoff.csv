@@ -49,16 +49,16 @@ tgen_top,bench_template_data_read_cycles,14
 tgen_top,bench_template_read_cycles,16
 tgen_top,bench_template_write_cycles,14
 tgen_top,bench_unmapped_cycles,6
-tgen_top,cell_area_um2,4966.3
+tgen_top,cell_area_um2,4966.44
 tgen_top,core_area_um2,99941.1
 tgen_top,die_area_um2,101317
 tgen_top,excepted_endpoints,8
 tgen_top,exceptions,8
-tgen_top,hold_slack_ns,0.002381
+tgen_top,hold_slack_ns,0.003177
 tgen_top,max_delays_ns,1
 tgen_top,period_ns,1
-tgen_top,power_mw,225.48
-tgen_top,setup_slack_ns,0.044831
+tgen_top,power_mw,225.479
+tgen_top,setup_slack_ns,0.043822
 tgen_top,synth_cells,23698
 tgen_top,timed_endpoints,23062
-tgen_top,wire_length_um,539256
+tgen_top,wire_length_um,539300
