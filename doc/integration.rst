@@ -611,10 +611,9 @@ Function:
 - The engine has no replay timer and relies on the link partner's two rules
   above.
 
-Engine run 10 after its recovery stage ends ``SIGNOFF PASS`` with
-``signoff/pending`` empty. Top run 20 after its port-buffer stage is not yet
-signed off: its run of record had not ended when these notes were written,
-and the run before the port-buffer stage failed only the port buffers.
+Sign-off leaves nothing open at either level: engine run 10 after its
+recovery stage and top run 20 after its port-buffer stage on it end
+``SIGNOFF PASS`` with ``signoff/pending`` empty.
 
 Open outside sign-off:
 

@@ -35,9 +35,7 @@ fourth (fifth core edge after the pin, engines one edge later) and the
 slave reads the second, so it raises a ready only when the core domain is
 out of reset at the AXI edge that takes it.
 
-**The engine of this RTL is signed off; the top's sign-off of record is
-open at this commit** (its run on top run 20's final database had passed
-every check so far, with DRC still running). The figures of release 1.0,
+**Both levels of this RTL are signed off.** The figures of release 1.0,
 which carries the faults, follow in Release 1.0 figures.
 
 - Closed: the RTL with a test for each fault, which fails before the mend
@@ -56,17 +54,21 @@ which carries the faults, follow in Release 1.0 figures.
   earlier bench: 31 passed), setup +4.6 ps at SS, hold +4.6 ps at FF,
   static drop 0.48% (VSS), 24 of 24 gate-level runs, 4,463.8 um2, 46.3 mW
   in the workload run. `views/tgen_engine/` holds its hand-off views.
-- Open: the top, run 20 (`runs/top_route.rst`, sections Runs 19 and 20
+- Closed: the top, run 20 (`runs/top_route.rst`, sections Runs 19 and 20
   and Run 20 routed), the whole top flow on engine run 10's views with the
-  ECO stage and the port-buffer stage. Sign-off of the database before the
-  port-buffer stage passed every check but the port buffers (DRC clean in
-  36 minutes; its figures are those now in `runs/signoff.csv`); the run of
-  record on the final database had not ended at this commit. Flat timing
+  ECO stage and the port-buffer stage: `SIGNOFF PASS tgen_top: 30 passed`
+  (run of record, figures in `runs/signoff.csv`), setup +43.8 ps at SS,
+  hold +6.8, +3.2 and +5.1 ps at SS, TT and FF, static drop 1.83% (VDD)
+  and 1.72% (VSS), clock slew 27.7 ps at TT, DRC clean, 4,966.4 um2,
+  225.5 mW in the workload run. The sign-off of the database before the
+  port-buffer stage failed only its port-buffer item. Flat timing
   of the top with its four engines (`make flat-timing`): 6 of 6 sessions
   pass, setup +32.4 ps at SS, hold +2.4 ps at TT and +2.8 ps at FF; the TX
   outputs of engines 1 and 3 reach their ports with 67.9 and 62.6 ps. The
   own layout and notch checks pass (8 of 8, 7 of 7) and fail on their bad
-  inputs; the gate-level runs at the top were still running.
+  inputs. Sign-off's gate-level runs at the top pass (24 of 24); the
+  project's own top scan flush and reset check were still running at this
+  commit (the engine's pass, and their failing cases fail).
   `views/tgen_top/` holds its views.
 - Closed: the offset between the two clock pins. An `axi_clk` edge may
   come up to 22 ps after or 26 ps before its `core_clk` edge (flat timing
