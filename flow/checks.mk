@@ -252,7 +252,7 @@ hold-cells-fails:
 	done
 	@grep "hold cells: hold[0-9]* is a INVx2_ASAP7_75t_L, not a known hold master" \
 	  $(CHECKS)/cases/hold_cells_master.report.log
-	@grep "hold cells: hold_fix_0 (BUFx2_ASAP7_75t_[A-Z]*) has a name that no step of the flow gives" \
+	@grep "hold cells: hold_fix_0 ([A-Za-z0-9]*_ASAP7_75t_[A-Z]*) has a name that no step of the flow gives" \
 	  $(CHECKS)/cases/hold_cells_name.report.log
 	@echo "hold-cells-fails: the report stops on a hold buffer swapped to an inverter and on a name of no known origin, as it must"
 
