@@ -66,14 +66,23 @@ which carries the faults, follow in Release 1.0 figures.
   pass, setup +32.4 ps at SS, hold +2.4 ps at TT and +2.8 ps at FF; the TX
   outputs of engines 1 and 3 reach their ports with 67.9 and 62.6 ps. The
   own layout and notch checks pass (8 of 8, 7 of 7) and fail on their bad
-  inputs. Sign-off's gate-level runs at the top pass (24 of 24); the
-  project's own top scan flush and reset check were still running at this
-  commit (the engine's pass, and their failing cases fail).
+  inputs; the project's top scan flush passes (26,015 flops in 8 chains,
+  every chain in order), as do the engine's scan flush and reset check,
+  whose failing cases fail; sign-off's gate-level runs pass at both
+  levels (24 of 24 each). The top's reset check and its failing cases
+  were still running at this commit.
   `views/tgen_top/` holds its views.
 - Closed: the offset between the two clock pins. An `axi_clk` edge may
   come up to 22 ps after or 26 ps before its `core_clk` edge (flat timing
   of run 20 at SS, TT and FF; integration notes, section Clocks); the mode
   SDCs carry no budget for it.
+- Open: three of the project's failing cases. `hold-buffers-fails` stops
+  on the engine's first hold cell, a delay cell (`HB4xp67`) that release
+  1.0's hold-buffer report does not take for a buffer, before it reaches
+  the planted fault; `view-agreement-fails` cannot read the top's SPEF of
+  run 20 against release 1.0's engine views (24 warnings), and `make
+  view-agreement`, which failed on release 1.0's databases, was not run on
+  run 20. The hold-cell report (`make hold-cells`) was not run on run 20.
 - Open: mutant 4 (a counter flag at bit 2^48) stays a survivor in the
   sign-off's own count, since the test that catches it writes internal
   state, which sign-off's bench may not.
@@ -89,7 +98,8 @@ The figures of this section come from the run records named: engine run
 10 on the flow of commit 2e51cdf (its views committed at 8d9971d), top run
 20 on the flow of commit ab6362a with the port-buffer stage of 40f393f,
 and the function items on the RTL and bench of 434e90d. CI (`.ci/run`,
-empty `HOME`, fresh clone) passed on 5f3f4b1 (1,237 s).
+empty `HOME`, fresh clone) passed on 082eb42 (1,265 s); the later
+commits change a failing case's expected message and the README.
 
 ## Release 1.0 figures
 
