@@ -69,8 +69,9 @@ which carries the faults, follow in Release 1.0 figures.
   inputs; the project's top scan flush passes (26,015 flops in 8 chains,
   every chain in order), as do the engine's scan flush and reset check,
   whose failing cases fail; sign-off's gate-level runs pass at both
-  levels (24 of 24 each). The top's reset check and its failing cases
-  were still running at this commit.
+  levels (24 of 24 each). The top's reset check passes (49 control
+  bits known after an 8-cycle reset), and the top's failing cases fail
+  (`make gatesim`).
   `views/tgen_top/` holds its views.
 - Closed: the offset between the two clock pins. An `axi_clk` edge may
   come up to 22 ps after or 26 ps before its `core_clk` edge (flat timing
